@@ -20,7 +20,7 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
    * - mac
      - 2 to 25, 2 to 93, less the buffer's block RAMs
      - receive and transmit MACs, their FIFOs, header windows, aggregators, egress
-       editors, MDIO, ``tx_clk`` reset synchronizer
+       editors, MDIO, statistics, ``tx_clk`` reset synchronizer
      - the ``rx_clk`` and ``tx_clk`` logic stays next to its pins, and only the
        ``event_clk`` side of the FIFOs reaches inwards
    * - buffer
@@ -42,18 +42,23 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
    * - band
      - 26 to 124, 2 to 33, less the watchdog
      - RISC-V cores and the slow-path shell, register bus, QSPI front end, global
-       registers, statistics, ``core_clk`` reset synchronizer
+       registers, ``core_clk`` reset synchronizer
      - above the centre and towards the QSPI pins at the middle of bank 2, with the
        block RAMs of row 22 for the cores
    * - watchdog
-     - 112 to 124, 2 to 21
+     - 116 to 124, 2 to 13
      - watchdog, relay drive, ``osc_clk`` part of the reset generator
      - near the relay and ``prog_n`` pins at the top of bank 2
 
 The parsers and rewrite engines sit with the lookup engines rather than in the centre,
 because the centre would otherwise be about 80% full and a centre split in two pieces
 separated the scheduler from its queues, and the band is needed whole for the cores,
-which pack to about 14,500 LUT sites. The regions as placed are about 65% to 81% full
+which pack to about 14,500 LUT sites. The statistics unit sits in the mac region
+because the band was 81% full with it and the router could not clear the slow-path
+shell's wires there (``runs/pnr/run8.rst``). Its queues take one pulse per counted event
+and give no back-pressure, so the longer wires from the centre and the engines carry
+no handshake. The watchdog region was cut to what its 345 LUTs need, which gives
+the band about 1,200 more sites. The regions as placed are about 65% to 81% full
 (``runs/pnr/run7.rst``), and the attempts behind them are recorded in
 ``runs/pnr/floorplan.rst``.
 
