@@ -594,7 +594,8 @@ Global (``RB_GLOBAL``, 0x00000)
      - 31:16
      - RO
      - 0
-     - firmware kicks, wrapping
+     - firmware kicks, wrapping. Each core kicks once as its firmware starts and
+       every 42 ms after that (:doc:`spec_slowpath`, Learn procedure).
    * - 0x018
      - ``BUS_ERROR``
      - 0

@@ -660,7 +660,10 @@ The procedure fixes the following points that the sections above leave open.
   of the record to the ``RELEASE``. Detours with learning off are neither timed nor
   counted as learns or failures. MGMT and PUNT detours are counted only by the
   scheduler (``ST_SLOW_CONSUMED``).
-* The main loop sends ``KICK`` every 2^21 ``core_clk`` cycles (42 ms).
+* The firmware sends ``KICK`` once as its main loop starts, after the start-up code has
+  cleared the search area and the copy of ``FW_CONFIG`` has been read, and then every
+  2^21 ``core_clk`` cycles (42 ms). The first kick comes 91.0 us after the core leaves
+  reset (``qspi_registers`` at commit cacd526), and a core takes no detour before it.
 
 Relocation
 ~~~~~~~~~~

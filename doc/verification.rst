@@ -762,8 +762,14 @@ interface document, so a field that one of them changes and the other does not f
 Fields whose value moves at idle (``HEARTBEAT``, ``SWEEP_POSITION``, ``SWEEP_PERIODS``,
 ``WD_STATUS`` bits 5 and 31:16) are read against a range. ``LINK``, ``PORT_STATUS`` bits
 11:8 and 19:16 are read with the links up and the transmit FIFOs empty. ``HEARTBEAT``
-bits 31:16 count firmware kicks. Every core kicks once as it starts, so they read 0 to 4
-with the firmware and zero with the stand-in.
+bits 31:16 count firmware kicks, which :doc:`spec_slowpath` (Learn procedure) fixes at
+one per core as its main loop starts and one every 2^21 ``core_clk`` cycles after that.
+The sweep expects four kicks for every kick time that has surely passed and allows four
+for every one that may have passed, taking the first between 87 and 98 us after time
+zero (92.7 us in ``qspi_registers`` at commit cacd526). It therefore reads zero before
+the cores start and exactly four from 98 us to 42 ms with the firmware, and zero with
+the stand-in. A case whose cores or event domain are reset before its sweep ends is
+refused, because their kicks start again.
 
 .. list-table::
    :header-rows: 1
@@ -1030,6 +1036,10 @@ one planted fault, to show that a check of the testbench fails:
        from a copy of ``fw/``)
      - the quarantine rule in ``ageing_sweep`` and ``quarantine``, and the placement
        check of ``ageing_sweep``
+   * - ``no_first_kick``
+     - the firmware sends no ``KICK`` as its main loop starts (an image built from a
+       copy of ``fw/``)
+     - the ``HEARTBEAT`` kick count of the sweep in ``qspi_registers``
 
 Core unit testbench
 -------------------

@@ -403,6 +403,15 @@ class Case:
                 planned, self.sweep_end_ns = registers.sweep_ops(sweep, self.image, 0 if self.standin else FW_CORES)
             except registers.SweepError as error:
                 raise CaseError(str(error))
+            # the kick count of HEARTBEAT is planned for cores that start at time zero
+            restarts = [e["time_ns"] for e in self.events if e["kind"] == "reset" and e["domain"] in ("event", "core")]
+            restarts += [_int(r["time_ns"]) for r in self.spec.get("registers", []) if r["op"] == "write" and (
+                _int(r["addr"]) == regmap.CORE_RESET or
+                _int(r["addr"]) == regmap.CONTROL and _int(r.get("data", 0)) & 0xF00)]
+            restarts += [r["time_ns"] for r in self.spec.get("firmware_reload", [])]
+            if not self.standin and any(t < self.sweep_end_ns for t in restarts):
+                raise CaseError("register_sweep: a core or event reset before the sweep ends at %d ns" %
+                                self.sweep_end_ns)
             ops.extend(planned)
         for item in self.ecc_inject:
             for k, mask in enumerate(item["mask"]):

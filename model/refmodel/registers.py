@@ -9,6 +9,10 @@ ACTION_SAMPLES = (0, 1, 0x555, 0xAAA, 4095)
 PROFILE_SAMPLES = (1, 32, 63)
 COUNTER_SAMPLES = (0, 19, 131, 511)
 CLEAR_WAIT_NS = 20000
+# a core's first KICK comes as its main loop starts, 92.7 us after time zero in
+# qspi_registers at commit cacd526, and every 2^21 core_clk cycles after that
+FIRST_KICK_NS = (87000, 98000)
+KICK_PERIOD_NS = (1 << 21) * 20
 
 
 class SweepError(Exception):
@@ -18,10 +22,10 @@ class SweepError(Exception):
 class Sweep:
     """Register accesses that check reset values and access codes against the map."""
 
-    def __init__(self, start_ns, image, kicks=0):
+    def __init__(self, start_ns, image, cores=0):
         self.time = start_ns
         self.image = image
-        self.kicks = kicks
+        self.cores = cores
         self.ops = []
         self.values = {}
         for register in REGISTERS:
@@ -82,8 +86,13 @@ class Sweep:
         if field.reset == "heartbeat_running":
             return 0, 1
         if field.reset == "kicks":
-            return 0, self.kicks
+            return self.cores * self.kicks_by(self.time, FIRST_KICK_NS[1]), \
+                self.cores * self.kicks_by(self.time + regmap.access_ns(1), FIRST_KICK_NS[0])
         return 0, (1 << (field.high - field.low + 1)) - 1
+
+    @staticmethod
+    def kicks_by(time, first):
+        return 0 if time < first else 1 + (time - first) // KICK_PERIOD_NS
 
     # the value a register holds after a write
 
@@ -185,8 +194,8 @@ class Sweep:
         self.write(regmap.BUS_ERROR, ALL)
 
 
-def sweep_ops(spec, image, kicks=0):
-    sweep = Sweep(spec["start_ns"], image, kicks)
+def sweep_ops(spec, image, cores=0):
+    sweep = Sweep(spec["start_ns"], image, cores)
     groups = spec.get("groups", ["reset", "codes", "actions", "profiles", "counters", "unlisted", "no_block"])
     steps = {"reset": sweep.reset_values, "codes": sweep.write_codes, "actions": sweep.action_samples,
              "profiles": sweep.profile_samples, "counters": sweep.counter_samples, "unlisted": sweep.unlisted,

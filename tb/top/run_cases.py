@@ -175,6 +175,7 @@ PLANTS = {
                         "sweep_write_data = {3'b000, 33'd0};"),
     "core_halt": ("fw/detour.c", "    counters.detours++;\n", "    counters.detours++;\n    __asm__ volatile(\"ebreak\");\n"),
     "quarantine_free": ("fw/firmware.h", "return (low | high) == 0;", "return (low & 0) == 0 && !(high & ENTRY_VALID);"),
+    "no_first_kick": ("fw/main.c", "    publish_all();\n    command(CMD_KICK, 0);\n", "    publish_all();\n"),
 }
 
 

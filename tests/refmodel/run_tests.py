@@ -19,7 +19,7 @@ from refmodel import flowkey as fk  # noqa: E402
 from refmodel import frames as fr  # noqa: E402
 from refmodel.defs import DEFS, port_counter, INGRESS_DROPS, EGRESS_DROPS  # noqa: E402
 from refmodel import mdio, regmap, registers, watchdog  # noqa: E402
-from refmodel.case import CaseError  # noqa: E402
+from refmodel.case import Case, CaseError  # noqa: E402
 from refmodel.model import ecc_kind  # noqa: E402
 from refmodel.meter import TickMeter, TwoRateMeter, GREEN, YELLOW, RED  # noqa: E402
 import emulate  # noqa: E402
@@ -619,10 +619,43 @@ def sweep_expectations():
     check(version["expect"] == 0x10101, "VERSION bit 16 in the upgrade image")
     plain = next(op for op in upgrade if op["addr"] == regmap.RB_GLOBAL + 0x014)
     check({"bits": [31, 16], "min": 0, "max": 0} in plain.get("fields", []), "HEARTBEAT kicks zero with the stand-in")
-    firmware, _ = registers.sweep_ops({"start_ns": 30000, "groups": ["reset"]}, "golden", 4)
-    heartbeat = next(op for op in firmware if op["addr"] == regmap.RB_GLOBAL + 0x014)
-    check({"bits": [31, 16], "min": 0, "max": 4} in heartbeat.get("fields", []),
-          "HEARTBEAT kicks up to one per core with the firmware")
+    # one kick per core as the main loop starts, 87 to 98 us after time zero, then one every 2^21 core_clk cycles
+    def kicks(read_ns):
+        lead = next(op["time_ns"] for op in registers.sweep_ops({"start_ns": 0, "groups": ["reset"]}, "golden", 4)[0]
+                    if op["addr"] == regmap.RB_GLOBAL + 0x014)
+        ops, _ = registers.sweep_ops({"start_ns": read_ns - lead, "groups": ["reset"]}, "golden", 4)
+        heartbeat = next(op for op in ops if op["addr"] == regmap.RB_GLOBAL + 0x014)
+        field = [(f["min"], f["max"]) for f in heartbeat.get("fields", []) if f["bits"] == [31, 16]]
+        return field[0] if heartbeat["time_ns"] == read_ns and len(field) == 1 else None
+
+    period = (1 << 21) * 20
+    check(kicks(40000) == (0, 0), "HEARTBEAT kicks zero before the cores start: %s" % (kicks(40000),))
+    check(kicks(84000) == (0, 0) and kicks(90000) == (0, 4) and kicks(97000) == (0, 4),
+          "HEARTBEAT kicks open while the cores start: %s %s %s" % (kicks(84000), kicks(90000), kicks(97000)))
+    check(kicks(98000) == (4, 4) and kicks(300000) == (4, 4),
+          "HEARTBEAT kicks one per core once the cores run: %s %s" % (kicks(98000), kicks(300000)))
+    check(kicks(period + 90000) == (4, 8) and kicks(period + 98000) == (8, 8),
+          "HEARTBEAT kicks one more per core after 2^21 core_clk cycles: %s %s" % (kicks(period + 90000),
+                                                                                   kicks(period + 98000)))
+
+    # the cores start again at an event reset, so one inside the sweep is refused
+    with open(os.path.join(ROOT, "tests", "cases", "top", "qspi_registers.json")) as handle:
+        spec = json.load(handle)
+    spec["events"][0]["time_ns"] = 200000
+    spec.pop("testbench", None)
+    scratch = tempfile.mkdtemp(prefix="refmodel_")
+    try:
+        path = os.path.join(scratch, "sweep_reset.json")
+        with open(path, "w") as handle:
+            json.dump(spec, handle)
+        try:
+            Case(path).register_ops()
+            refused = ""
+        except CaseError as error:
+            refused = str(error)
+    finally:
+        shutil.rmtree(scratch)
+    check("reset before the sweep ends" in refused, "an event reset inside the sweep is refused: %r" % refused)
 
 
 @test
