@@ -268,9 +268,11 @@ cycle after each reset ends.
        command written while busy, an absent PHY
      - frames and data as written, busy while a frame runs, ``mdc`` timing, setup, hold
        and turnaround at the PHY model
-   * - ``watchdog_heartbeat`` (not built)
-     - forwarding cleared while alive with a long timeout
-     - expiry 15 to 16 ms after the last heartbeat change
+   * - ``watchdog_heartbeat``, ``watchdog_heartbeat_golden`` (release)
+     - forwarding cleared while alive with a long timeout, in the upgrade and the
+       golden image
+     - expiry 15 to 16 ms after the last heartbeat change, ``prog_n`` in the upgrade
+       image only, relay in bypass until a kick with the heartbeat running
    * - ``link_ecc`` (not built)
      - single and double bit errors through ``LINK_MASK`` and ``FREE_MASK``
      - ``LINK_CORRECTED``, admission stopped as ``ST_DROP_NO_CELL``, relay opened

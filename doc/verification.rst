@@ -98,7 +98,7 @@ A case is a JSON object. Unknown keys are an error in the case generator.
      - ``golden`` (default) or ``upgrade``, the value of ``UPGRADE_IMAGE`` in the build
    * - ``watchdog``
      - ``{"forward": false}`` leaves ``CONTROL.forward`` out of the configuration. The
-       key also turns on the relay check of the case.
+       key also turns on the relay and expiry checks of the case.
    * - ``mdio``
      - ``{"phys": [...], "delay_ns"}``, the PHY addresses that answer (default 0 to 3)
        and their clock-to-output delay (default 300 ns)
@@ -444,6 +444,8 @@ The testbench writes ``observed.txt`` with one record a line, in time order:
    mdio <time_ns> <op> <phy> <register> <data>
    relay <time_ns> <value>
    prog <time_ns> <width_ns>
+   beat <time_ns>
+   wdstate <time_ns> <state>
    err <text>
    end <time_ns>
 
@@ -454,7 +456,10 @@ result of the read on line ``index`` (0 based) of ``regs.txt`` with its QSPI sta
 nibble. ``mdio`` is a clause 22 frame seen by the MDIO PHY model (op 1 for a read, with
 the data the PHY returned, 0xFFFF from an address that nobody answers). ``relay`` is a
 change of ``relay_inline`` and ``prog`` a low pulse of ``prog_n`` with its start and
-width. ``sp`` is a detour request accepted by the slow path. The other slow-path records
+width. ``beat`` is a change of the heartbeat after its synchronizer into ``osc_clk``
+and ``wdstate`` a change of the watchdog state (0 start-up window, 1 alive, 2 expired),
+both taken from inside the design (``TB_WATCHDOG_BEAT``, ``TB_WATCHDOG_STATE``), because
+the heartbeat rule is timed from a change that no pin shows. ``sp`` is a detour request accepted by the slow path. The other slow-path records
 are written only with the real slow path: ``lat`` is a verdict taken by the scheduler,
 with the time of the event's hold allocation (its miss), ``lw`` a learn-port write
 accepted by the SRAM controller, ``wd`` the completion of a word-0 learn write, ``qw`` a
@@ -534,6 +539,11 @@ interleaving of flows. A flow is identified by its ingress port and case flow na
    * - relay
      - ``relay_inline`` holds each expected level over its interval (cases with the
        ``watchdog`` key)
+   * - watchdog expiry
+     - each expiry of the model enters the expired state once within its window, one
+       caused by a stopped heartbeat 15.000 to 16.000 ms (and one ``osc_clk`` cycle)
+       after the last ``beat``, and no other expiry is seen (cases with the ``watchdog``
+       key)
    * - learned table
      - with the firmware, the preload with the sweep's expected writes and every ``lw``
        record applied in order holds every flow the model learns with its action, and
@@ -959,11 +969,23 @@ The management cases follow. They check the status and value of every read they 
    * - ``watchdog_golden``
      - the same in the golden image
      - no ``prog_n`` pulse, the same relay levels and ``WD_STATUS``
+   * - ``watchdog_heartbeat`` (release)
+     - upgrade image with ``forward`` and a 60 s timeout, made alive by a kick at
+       1.5 ms, ``forward`` cleared at 3 ms, a kick after the expiry
+     - the expiry 15 to 16 ms after the last heartbeat change, one ``prog_n`` pulse of
+       1.28 us in the model's window, the relay in bypass from the write of
+       ``forward``, ``WD_STATUS`` alive 13.5 ms after it and expired after the expiry,
+       and the late kick refused
+   * - ``watchdog_heartbeat_golden`` (release)
+     - the same in the golden image, then ``forward`` set again and a kick
+     - the same expiry without a ``prog_n`` pulse, the relay in bypass until the new
+       kick and inline after it, the expired flag kept
 
 The 10 s start-up window after configuration is not waited for. Its value is read in the
 sweep, and the cases shorten the window through ``WD_STARTUP`` and a new start through
 ``WD_CONTROL``, which the table allows. The expiry 15 to 16 ms after the heartbeat stops
-is not run in CI.
+is run only in the release cases ``watchdog_heartbeat`` and
+``watchdog_heartbeat_golden``.
 
 ``line_rate_full`` (10 ms on all ports) and ``drift_full`` (+100 and -100 ppm for 10 ms)
 are release-only, and so are ``learn_100k`` and ``learn_100k_85`` (20 ms of 64-byte line
@@ -972,7 +994,10 @@ rate over a table preloaded to 71% and 85% fill, 50,000 new flows a second),
 ``latency_1522`` and ``latency_mix`` (10 ms of 1,522-byte frames, and of 64, 594 and
 1,518-byte frames in 7:4:1, with learning under way) and ``reset_core_reload_full``
 (the whole image of every core rewritten under ``CORE_RESET`` at 90% load, 11.8 ms of
-register writes, so the detours queued meanwhile time out). A fully all-ones key cannot come from a frame, because protocol 255
+register writes, so the detours queued meanwhile time out), and so are
+``watchdog_heartbeat`` and ``watchdog_heartbeat_golden`` (about 20 ms each).
+
+A fully all-ones key cannot come from a frame, because protocol 255
 takes zero transport ports, so it is covered by the model's own key recovery test.
 
 The model's own tests check the incremental checksum against full recomputation on
@@ -1040,6 +1065,10 @@ one planted fault, to show that a check of the testbench fails:
      - the firmware sends no ``KICK`` as its main loop starts (an image built from a
        copy of ``fw/``)
      - the ``HEARTBEAT`` kick count of the sweep in ``qspi_registers``
+   * - ``heartbeat_ticks``
+     - the watchdog's heartbeat limit 15 ticks instead of 16
+     - the heartbeat expiry rule in ``watchdog_heartbeat`` (the expiry lies in the
+       model's window but 14.9 ms after the last change)
 
 Core unit testbench
 -------------------

@@ -41,7 +41,7 @@ class Report:
 
 def parse_observed(path):
     records = {"tx": [], "rd": {}, "sp": [], "lat": [], "lw": [], "or": [], "rel": [], "wd": [], "qw": [], "err": [],
-               "end": None, "mdio": [], "relay": [], "prog": []}
+               "end": None, "mdio": [], "relay": [], "prog": [], "beat": [], "wdstate": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -108,6 +108,14 @@ def parse_observed(path):
                     if len(fields) != 3:
                         raise ValueError("field count")
                     records["or"].append({"time": float(fields[1]), "port": int(fields[2])})
+                elif kind == "beat":
+                    if len(fields) != 2:
+                        raise ValueError("field count")
+                    records["beat"].append(float(fields[1]))
+                elif kind == "wdstate":
+                    if len(fields) != 3 or fields[2] not in ("0", "1", "2"):
+                        raise ValueError("field count")
+                    records["wdstate"].append({"time": float(fields[1]), "state": int(fields[2])})
                 elif kind == "err":
                     records["err"].append(" ".join(fields[1:]))
                 elif kind == "end":
@@ -414,6 +422,11 @@ def check_mdio(report, expected, observed):
     report.check("MDIO frames", seen == frames, detail)
 
 
+EXPIRED_STATE = 2
+# the 16th 1 ms tick after the change, and the state register one osc_clk cycle later
+HEARTBEAT_AGE_NS = (15000000, 16000000 + 80)
+
+
 def check_watchdog(report, expected, observed):
     rules = expected.get("watchdog", {})
     pulses = observed["prog"]
@@ -440,6 +453,24 @@ def check_watchdog(report, expected, observed):
         report.check("relay_inline %d from %.0f to %.0f ns%s" % (level["value"], level["from_ns"], level["to_ns"],
                                                                  " (%s)" % level["name"] if level.get("name") else ""),
                      ok, "%d at the start, %d changes away inside" % (value, len(inside)))
+
+    # every expiry in its window, and one after a stopped heartbeat 15 to 16 ms after its last change
+    entries = [r["time"] for r in observed["wdstate"] if r["state"] == EXPIRED_STATE]
+    for window in rules.get("expiry", []):
+        match = [t for t in entries if window["from_ns"] <= t <= window["to_ns"]]
+        detail = "%d entries to expired in %.0f to %.0f ns" % (len(match), window["from_ns"], window["to_ns"])
+        ok = len(match) == 1
+        if ok and window["name"] == "heartbeat stopped":
+            beats = [t for t in observed["beat"] if t < match[0]]
+            age = match[0] - beats[-1] if beats else None
+            ok = age is not None and HEARTBEAT_AGE_NS[0] <= age <= HEARTBEAT_AGE_NS[1]
+            detail += ", %s after the last heartbeat change (%.0f to %.0f)" % (
+                "%.0f ns" % age if age is not None else "no change seen", HEARTBEAT_AGE_NS[0], HEARTBEAT_AGE_NS[1])
+        report.check("watchdog expiry (%s)" % window["name"], ok, detail)
+        entries = [t for t in entries if t not in match]
+    if "expiry" in rules:
+        report.check("no other watchdog expiry", not entries,
+                     "%d%s" % (len(entries), " (first at %.3f ns)" % entries[0] if entries else ""))
 
 
 def main():

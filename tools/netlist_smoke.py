@@ -185,6 +185,8 @@ def wrapper(module, folder):
 
     # a reset case forces nets inside the design, which the netlist does not keep
     lines.append("    wire unused_event_arst, unused_core_arst, unused_sram_arst, unused_tx_arst;")
+    lines.append("    wire unused_watchdog_beat;")
+    lines.append("    wire [1:0] unused_watchdog_state;")
     lines.append("")
     has_slow_path = any(cell["type"] == "loge_slow_path" for cell in module["cells"].values())
     lines.append("endmodule")
@@ -198,7 +200,8 @@ DEFINES = ["-DSIMULATION",
            "-DTB_EVENT_RST_N=dut.event_rst_n", "-DTB_SRAM_RST_N=dut.sram_rst_n", "-DTB_TX_RST_N=dut.tx_rst_n",
            "-DTB_SRAM_DQ_DRIVE=dut.sram_dq_drive", "-DTB_SRAM_DQ_OUT=dut.sram_dq_out",
            "-DTB_EVENT_ARST=dut.unused_event_arst", "-DTB_CORE_ARST=dut.unused_core_arst",
-           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst"]
+           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst",
+           "-DTB_WATCHDOG_BEAT=dut.unused_watchdog_beat", "-DTB_WATCHDOG_STATE=dut.unused_watchdog_state"]
 
 
 def cell_models():

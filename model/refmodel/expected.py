@@ -257,9 +257,10 @@ def build(model):
         rules = watchdog.Watchdog(case, case.register_ops()).run(case.end_ns)
     except watchdog.WatchdogError as error:
         raise ValueError(str(error))
-    # prog_n is checked in every case, the relay only where the case asks for it
+    # prog_n is checked in every case, the relay and the expiries only where the case asks for it
     if "watchdog" not in case.spec:
         rules["relay"] = []
+        del rules["expiry"]
     counters = []
     for ident in final_counter_ids(model):
         low_frames, high_frames, low_bytes, high_bytes = bounds.get(ident, [0, 0, 0, 0])

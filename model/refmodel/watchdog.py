@@ -126,7 +126,8 @@ class Watchdog:
         else:
             relay.append({"from_ns": level_start, "to_ns": end_ns, "value": 0, "name": "not alive"})
         self.expiries = expiries
-        return {"prog": prog, "relay": [r for r in relay if r["to_ns"] > r["from_ns"]]}
+        expiry = [{"from_ns": low - MARGIN_NS, "to_ns": high + MARGIN_NS, "name": reason} for low, high, reason in expiries]
+        return {"prog": prog, "relay": [r for r in relay if r["to_ns"] > r["from_ns"]], "expiry": expiry}
 
     def running(self, when, forward_on, forward_off):
         if forward_on is not None:

@@ -176,6 +176,8 @@ PLANTS = {
     "core_halt": ("fw/detour.c", "    counters.detours++;\n", "    counters.detours++;\n    __asm__ volatile(\"ebreak\");\n"),
     "quarantine_free": ("fw/firmware.h", "return (low | high) == 0;", "return (low & 0) == 0 && !(high & ENTRY_VALID);"),
     "no_first_kick": ("fw/main.c", "    publish_all();\n    command(CMD_KICK, 0);\n", "    publish_all();\n"),
+    "heartbeat_ticks": ("rtl/top/loge_watchdog.v", "parameter        HEARTBEAT_TICKS = 16,",
+                        "parameter        HEARTBEAT_TICKS = 15,"),
 }
 
 

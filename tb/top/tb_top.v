@@ -41,6 +41,14 @@
 `define TB_UPGRADE_IMAGE 0
 `endif
 
+// the heartbeat as the watchdog sees it in osc_clk, and the watchdog state
+`ifndef TB_WATCHDOG_BEAT
+`define TB_WATCHDOG_BEAT dut.watchdog.heartbeat_sync
+`endif
+`ifndef TB_WATCHDOG_STATE
+`define TB_WATCHDOG_STATE dut.watchdog.state
+`endif
+
 module tb_top;
 
     reg [8*512-1:0] folder;
@@ -180,6 +188,15 @@ module tb_top;
             $fwrite(observed, "prog %0.3f %0.3f\n", prog_start / 1000.0, ($realtime - prog_start) / 1000.0);
             prog_start = -1.0;
         end
+
+    // the heartbeat rule is timed from the last change that reaches osc_clk, which no pin shows
+    always @(`TB_WATCHDOG_BEAT)
+        if ($realtime > 0.0)
+            $fwrite(observed, "beat %0.3f\n", $realtime / 1000.0);
+
+    always @(`TB_WATCHDOG_STATE)
+        if ($realtime > 0.0)
+            $fwrite(observed, "wdstate %0.3f %0d\n", $realtime / 1000.0, `TB_WATCHDOG_STATE);
 
     // SRAM: the gateway's outputs reach it after the ECP5 clock-to-pin delay (assumed 3.5 to
     // 5.0 ns) and 1 ns of board flight, its data returns after the flight alone

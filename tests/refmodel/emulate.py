@@ -95,6 +95,11 @@ def ideal_observed(model, directory, choose=None):
         lines.append((middle, "prog %.3f %.3f" % (middle, sum(window["width_ns"]) / 2)))
     for level in rules["relay"]:
         lines.append((level["from_ns"], "relay %.3f %d" % (level["from_ns"], level["value"])))
+    for window in rules.get("expiry", []):
+        middle = (window["from_ns"] + window["to_ns"]) / 2
+        lines.append((middle, "wdstate %.3f 2" % middle))
+        if window["name"] == "heartbeat stopped":
+            lines.append((middle - 15.5e6, "beat %.3f" % (middle - 15.5e6)))
     lines.sort(key=lambda item: item[0])
     end = max([t for t, _ in lines] + [model.case.end_ns]) + 1
     with open(os.path.join(directory, "observed.txt"), "w") as handle:

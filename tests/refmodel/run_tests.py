@@ -931,7 +931,18 @@ def comparator_accepts_and_rejects():
         management["qspi_registers"] = [("status", status_changed), ("masked bit", masked_bit),
                                         ("prog_n in the golden image", extra_prog)]
         management["mdio"] = [("MDIO data", mdio_data)]
-        management["watchdog_fallback"] = [("prog_n width", short_prog), ("relay never inline", relay_stuck)]
+        def beat_early(lines):
+            # the last heartbeat change 16.5 ms before the expiry instead of 15.5 ms
+            return [("beat %.3f" % (float(line.split()[1]) - 1e6)) if line.startswith("beat ") else line
+                    for line in lines]
+
+        def no_expiry(lines):
+            return [line for line in lines if not line.startswith("wdstate ")]
+
+        management["watchdog_fallback"] = [("prog_n width", short_prog), ("relay never inline", relay_stuck),
+                                           ("no expiry seen", no_expiry)]
+        management["watchdog_heartbeat"] = [("expiry 16.5 ms after the last heartbeat change", beat_early),
+                                            ("no expiry seen", no_expiry)]
         management["ecc_inject"] = [("no bad-FCS frame", ecc_frame_good)]
         for name, changes in management.items():
             directory = os.path.join(scratch, name)
