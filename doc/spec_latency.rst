@@ -84,11 +84,14 @@ counts, because every fast-path frame that arrives behind it waits for it.
 
 As a consequence a detoured frame longer than 455 bytes (FCS included, 451 in the
 event) is never forwarded at the reset value, and one of ``L`` bytes is forwarded only
-when the backlog ahead of it is at most ``475 - (L + 24)`` byte times. It is forwarded
+when the backlog ahead of it is at most ``475 - (L + 24)`` byte times. The check counts
+the frame after its edits, so with a VLAN push action the limit is 451 bytes and with
+a pop 459 bytes. It is forwarded
 only when ``B_SLOW`` has been raised, which gives up the 30 us bound on that egress.
 Otherwise it is dropped. The flow's later frames take the fast path once the learn is
 written. The held followers are not charged against ``B_SLOW``, because they are the
-3 us term of the bound.
+3 us term of the bound. They meet ``LATENCY_LIMIT`` below like every frame, which a
+slow learn makes them miss. :doc:`operation` (Limitations) gives the figures.
 
 Example. Port 0 receives 1,522-byte frames at line rate for port 1, and two new flows
 arrive one after the other with 32 us learns. Without the rule each re-injected first
