@@ -22,7 +22,15 @@ Loge gateway
 
    formats
    interface
+   operation
    testplan
    verification
    models
    design_review
+
+.. toctree::
+   :maxdepth: 2
+   :caption: Hand-off
+
+   handoff
+   unit_resources

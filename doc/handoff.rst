@@ -1,0 +1,251 @@
+Hand-off
+========
+
+The gateway is one Verilog design for the LFE5U-85F, grade 8, CABGA554, with the
+slow-path firmware in C, a Python reference model and the flow scripts that turn them
+into a bitstream and a flash image. Everything below is built from a clean checkout
+with the tools of the next section, and every figure named here comes from a run
+record in ``runs/`` or from a generated page that names its commit.
+
+Tools
+-----
+
+The versions were read from the tools themselves (``yosys -V``, ``nextpnr-ecp5
+--version``, ``ecppack --version``, ``verilator --version``, ``iverilog -V``,
+``riscv64-unknown-elf-gcc --version``, ``dpkg -l``) on the machine that made the
+records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool
+     - Version
+     - Used for
+   * - yosys
+     - 0.69 (``0.69+post``, git v0.69)
+     - synthesis (``synth_ecp5``), the hierarchical resource count
+   * - nextpnr-ecp5
+     - 0.11 (``nextpnr-0.11.1``)
+     - pack, place and route, timing
+   * - ecppack, ecpunpack
+     - Project Trellis 1.4-12-ge821bcb, database of the LFE5U-85F
+     - bitstreams, flash image read-back, pin plan (``iodb.json``)
+   * - Verilator
+     - 5.046
+     - lint, top-level cases, coverage
+   * - Icarus Verilog
+     - 13.0
+     - unit testbenches, four-state run, netlist smoke run
+   * - gcc-riscv64-unknown-elf
+     - 14.2.0+19 (Debian package, rv32i with libgcc, no C library)
+     - firmware
+   * - Python
+     - 3.11
+     - reference model, case generator, comparator, flow scripts
+   * - GNU make
+     - 4.4.1
+     - targets below
+   * - rumur
+     - v2025.02.02 (Debian package)
+     - Murphi models of the ordering protocol
+
+``.ci/run`` installs make, g++, python3 and gcc-riscv64-unknown-elf from Debian where
+they are missing. The others are expected on the path. Every yosys run sets
+``TMPDIR=/tmp``.
+
+Building every result
+---------------------
+
+``build`` is a link to a folder under ``/var/cache`` and is never committed. The
+firmware is built first, because the cores' RAMs take its image at synthesis and at
+time zero in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Record
+   * - ``make firmware``
+     - ``build/fw/iram.hex``, ``build/fw/dram.hex``
+     -
+   * - ``make test``
+     - the CI set (firmware host tests, lint, unit testbenches, model tests, the CI
+       top-level cases, synthesis, pack, flash-image check, planted faults), one line
+       ``N passed, N failed``
+     - README status table
+   * - ``make release``
+     - the CI set with the release-only cases (``--release``), place and route on
+       seeds 1 to 4, coverage, netlist smoke run
+     - ``runs/top/``, ``runs/pnr/``
+   * - ``make pnr SEED=n``
+     - one full-size place and route in ``build/pnr/seed<n>/`` (report, region check,
+       bitstream, placement picture)
+     - ``runs/pnr/``
+   * - ``make flash-image SEED=n``
+     - golden and upgrade images and ``build/flash/loge_flash.bin``, read back and
+       checked
+     - ``runs/pnr/flash-image.rst``
+   * - ``make model``
+     - the two Murphi models
+     - ``runs/model/``
+   * - ``make coverage``, ``make netlist-smoke``
+     - line coverage, the smoke case on the synthesized netlist
+     - ``runs/top/``
+   * - ``make -C flow ooc`` and ``flow/ooc/*.sh``
+     - units out of context
+     - ``runs/ooc/``
+   * - ``python3 flow/unit_resources.py``
+     - resources per unit, :doc:`unit_resources`
+     - the page itself
+   * - ``python3 tools/pinplan.py --install``
+     - ``constraints/loge.lpf`` and the pin tables of :doc:`pins`
+     - ``--check`` in ``make test``
+
+Pins and banks
+--------------
+
+The plan is :doc:`pins`. Its LPF and its tables are written by ``tools/pinplan.py``
+from the Trellis database of the LFE5U-85F (``iodb.json``), and ``make test`` fails
+when either differs from what the generator would write or when the packed design
+leaves a port without its site and standard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Bank
+     - VCCIO (V)
+     - Used of
+     - Signals
+   * - left
+     - 6
+     - 2.5
+     - 30 of 48
+     - RGMII ports 0 and 1, MDC, MDIO, PHY resets
+   * - left
+     - 7
+     - 2.5
+     - 24 of 32
+     - RGMII ports 2 and 3
+   * - right
+     - 2
+     - 3.3
+     - 26 of 32
+     - oscillator, QSPI, relay drive, ``prog_n``, SRAM address 2 to 18
+   * - right
+     - 3
+     - 3.3
+     - 48 of 48
+     - SRAM data, clock, control, address 0 and 1
+   * - bottom
+     - 8
+     - 3.3
+     - dedicated pins
+     - configuration flash
+
+Clocks and resets
+-----------------
+
+:doc:`spec_clocks` gives the clock plan, the PLL settings, the crossings and the reset
+of every domain. In short, two EHXPLLL run at a 500 MHz VCO from the 25 MHz oscillator.
+PLL A gives ``tx_clk`` (125 MHz, with a 90 degree copy for ``rgmii_txc``) and
+``sram_clk`` (100 MHz, with a 180 degree copy for the SRAM clock pin), and PLL B gives
+``event_clk`` (62.5 MHz) and ``core_clk`` (50 MHz). Each PHY brings its own 125 MHz
+``rx_clk``, the host drives ``qspi_sck`` up to 25 MHz, and the watchdog runs on
+``osc_clk``. Every domain has its own reset, asserted asynchronously and released
+synchronously, and a PLL that loses lock resets the domains it clocks. The top level's
+own crossings are listed in ``rtl/top/crossings.rst``.
+
+Floorplan
+---------
+
+:doc:`spec_floorplan` gives the regions: the MACs on the PHY side, the packet buffer in
+the two middle block-RAM rows, the scheduler at the centre, the engines and the SRAM
+controller beside banks 2 and 3, the cores and the register bus in a band above the
+centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
+nextpnr and checks every routed run against them.
+``runs/pnr/run7.rst`` has the fill of each region and ``runs/pnr/run7-placement.png``
+the placement of run 7.
+
+Crossings and interface budgets
+-------------------------------
+
+Every clock crossing is in the crossing table of :doc:`spec_clocks` with its
+synchronizer, and :doc:`io_budgets` bounds each crossing in the routed delays and gives
+the timing budget of each external interface, with its assumed figures marked. The
+external interfaces themselves are specified in :doc:`interface`.
+
+Resources
+---------
+
+:doc:`unit_resources` compares every unit with the requirements' table. It is generated
+by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
+commit. The design as a whole packs to 59,379 LUT sites (71% of 83,640) and 141
+DP16KD (``runs/pnr/run7.rst``, commit 497894f), against the requirements' 53,700 LUTs
+and 152 block RAMs. The scheduler and the cores are the units that exceed their
+estimates most.
+
+Starting the gateway
+--------------------
+
+The registers a host writes before the relay goes inline, and the watchdog's part in
+it, are in :doc:`operation` (Start-up). The testbench's configuration follows the same
+order.
+
+Limitations and known issues
+----------------------------
+
+:doc:`operation` (Limitations) describes what a user sees of the slow-path allowance
+and the hold window. Every missed target, failing test, unbuilt part and known
+weakness is listed with its reason under "Known issues" in ``README.md``, and the
+failing tests are in ``tests/known_misses.txt``.
+
+Release figures
+---------------
+
+The release runs of ``make release`` fill this table. Until then it holds no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Seed 1 (committed)
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - ``event_clk`` (62.5 MHz)
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``core_clk`` (50 MHz)
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``sram_clk`` (100 MHz)
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``tx_clk`` and ``rx_clk`` (125 MHz)
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - ``qspi_sck`` and ``osc_clk`` (25 MHz)
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - LUT sites, DP16KD
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
+   * - commit and run record
+     - to be filled
+     - to be filled
+     - to be filled
+     - to be filled
