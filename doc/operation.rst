@@ -100,37 +100,28 @@ with no backlog ahead of it:
 * A shorter first frame is dropped too when the egress already holds more than
   ``475 - (L + 20)`` byte times (3.1 us for a 64-byte frame).
 
-While the learn lasts, frames of the same flow are held behind the first frame for the
-first 3 us after its miss (``HOLD_WINDOW``, 187 cycles), up to 16 per port pair. A frame
-of the flow whose lookup completes later than that is dropped and counted as
-``ST_DROP_HOLD_WINDOW`` until the learn is written. The held frames follow the first
-frame into policing when the learn ends and are then checked against the 29.0 us
-hand-off deadline (``LATENCY_LIMIT``) like every frame. Their age at the hand-off is
-the learn time plus their own reception and about 2 us of pipeline, and at line rate
-the later ones queue behind the earlier ones on the egress, so all of them reach about
-the same age. They are dropped as ``ST_DROP_EGRESS_LATE`` when the learn takes longer
-than about:
+While the learn lasts, frames of the same flow are held behind the first frame when
+their lookup completes within 3 us of its miss (``HOLD_WINDOW``, 187 cycles), up to 16
+per port pair. A later frame of the flow is dropped and counted as
+``ST_DROP_HOLD_WINDOW`` until the learn is written. At line rate a flow's frames follow
+each other every ``(L + 20) x 8 ns``, so only frames shorter than about 350 bytes are
+ever held. A flow of longer frames loses every frame that arrives during the learn
+(a 1,518-byte flow with a 13 us learn loses its first and second frames).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Frames of the flow
-     - Reception (us)
-     - Learn time at which the held frames are dropped (us)
-   * - 64 bytes
-     - 0.6
-     - 26
-   * - 594 bytes
-     - 4.8
-     - 22
-   * - 1,522 bytes
-     - 12.2
-     - 15
-
-Any backlog of other flows on the egress lowers these figures by its wire time. With the
-firmware at 71% table fill the learn time has a median of 4.7 us and a 99th percentile
-of 50 us (``runs/top/2026-12-22-learn-full.rst``, commit 604dd9b), so the held frames
-of most new flows are forwarded and those of the slowest learns are not.
+The held frames follow the first frame into policing when the learn ends and meet the
+29.0 us hand-off deadline (``LATENCY_LIMIT``) like every frame. A held frame's
+reception overlaps the learn, so its age at the hand-off is the learn time plus about
+2 us of parse, lookup, policing and rewrite, and at line rate the later ones queue
+behind the earlier ones on the egress, so all of them reach about the same age. They
+are dropped as ``ST_DROP_EGRESS_LATE`` when the learn takes longer than about 26 us,
+less the wire time of any backlog of other flows on the egress. With 64-byte frames at
+line rate and an idle egress, every held frame was forwarded after a 25 us learn, one
+frame was dropped after 26 us, three after 27 us and after 28 us all five, the first
+frame included
+(``runs/top/2026-12-22-new-flow-limits.rst``). With the firmware at 71% table fill the
+learn time has a median of 4.7 us and a 99th percentile of 50 us
+(``runs/top/2026-12-22-learn-full.rst``, commit 604dd9b), so the held frames of most
+new flows are forwarded and those of the slowest learns are not.
 
 These drops are the specification's choice (:doc:`spec_latency`, Slow-path allowance).
 Without them a slow learn leaves a backlog on its egress that never drains at equal
