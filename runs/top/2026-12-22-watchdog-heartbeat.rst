@@ -82,5 +82,5 @@ cores or the event domain before its sweep ends is refused.
 
 The model's first-detour window of a core after its reset (``fw_boot_min_ns`` and
 ``fw_boot_max_ns``, 78 and 90 us) ends before the firmware's first kick at 91.0 us,
-after which the first detour comes. No case sends a miss in that gap, so it has not
-shown, and the window was not changed here.
+after which the first detour comes. Every case passes with it, but whether any case
+sends a miss into that gap was not examined, and the window was not changed here.
