@@ -621,9 +621,9 @@ def sweep_expectations():
     check({"bits": [31, 16], "min": 0, "max": 0} in plain.get("fields", []), "HEARTBEAT kicks zero with the stand-in")
     # one kick per core as the main loop starts, 87 to 98 us after time zero, then one every 2^21 core_clk cycles
     def kicks(read_ns):
-        lead = next(op["time_ns"] for op in registers.sweep_ops({"start_ns": 0, "groups": ["reset"]}, "golden", 4)[0]
+        offset = next(op["time_ns"] for op in registers.sweep_ops({"start_ns": 0, "groups": ["reset"]}, "golden", 4)[0]
                     if op["addr"] == regmap.RB_GLOBAL + 0x014)
-        ops, _ = registers.sweep_ops({"start_ns": read_ns - lead, "groups": ["reset"]}, "golden", 4)
+        ops, _ = registers.sweep_ops({"start_ns": read_ns - offset, "groups": ["reset"]}, "golden", 4)
         heartbeat = next(op for op in ops if op["addr"] == regmap.RB_GLOBAL + 0x014)
         field = [(f["min"], f["max"]) for f in heartbeat.get("fields", []) if f["bits"] == [31, 16]]
         return field[0] if heartbeat["time_ns"] == read_ns and len(field) == 1 else None
