@@ -107,8 +107,8 @@ Pins and banks
 
 The plan is :doc:`pins`. Its LPF and its tables are written by ``tools/pinplan.py``
 from the Trellis database of the LFE5U-85F (``iodb.json``), and ``make test`` fails
-when either differs from what the generator would write or when the packed design
-leaves a port without its site and standard.
+when either differs from what the generator would write or when the packed design has
+another number of I/O cells than the LPF has located pins.
 
 .. list-table::
    :header-rows: 1
