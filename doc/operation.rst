@@ -10,9 +10,9 @@ in :doc:`interface`.
 Start-up
 --------
 
-Every table below is zero or at its reset value after configuration. A zero action
-word forwards without edits and unmetered, so frames pass before anything is written,
-but the relay stays in bypass. The top-level testbench configures the gateway in this
+Every register and table below is at its reset value after configuration. A zero
+action word forwards without edits and unmetered, so frames pass before anything is
+written, but the relay stays in bypass. The top-level testbench configures the gateway in this
 order (``config_writes`` in ``model/refmodel/case.py``), and every step is needed only
 where its reset value does not suit:
 
@@ -54,11 +54,16 @@ The heartbeat reaches the watchdog within 1.05 ms of the write of ``forward``. A
 before that changes nothing. After the kick the watchdog is alive with ``WD_TIMEOUT``
 (1 s) to run, and ``relay_inline`` goes high. The slow-path firmware kicks every 42 ms,
 so it also makes the watchdog alive within 42 ms of the heartbeat and keeps it alive
-while the heartbeat runs. The host's kick only shortens the wait. A watchdog that is still in its start-up window (``WD_STARTUP``, 10 s)
-when the window runs out expires. In the upgrade image that loads the golden image.
+while the heartbeat runs. The host's kick only shortens the wait. A watchdog that is
+still in its start-up window (``WD_STARTUP``, 10 s) when the window runs out expires,
+and in the upgrade image that loads the golden image.
 
-``FW_CONFIG`` words 3 to 23 reach the firmware within 655 us, so learning rules written
-before ``forward`` apply to the first new flows. The flow table is the SRAM's content.
+Frames are forwarded whatever the value of ``forward``, so a new flow that arrives
+before the slow-path configuration has reached the firmware (``FW_CONFIG`` words 3 to
+23, within 655 us of the write) is learned with action 0 and keeps it until the ageing
+sweep removes it. A host that must avoid this holds the receive enables of
+``PORT_ENABLE`` at 0 until the configuration is written. The flow table is the SRAM's
+content.
 The testbench's SRAM model starts at zero, which is an empty table, but the state of a
 board SRAM at power-up is not specified here, and a word 0 that reads valid is taken as
 a flow. The host therefore writes word 0 of every entry to zero through ``TABLE_CMD``
@@ -71,9 +76,9 @@ The heartbeat runs while ``forward`` is set, the buffer has no link fault and fr
 move or none wait. An alive watchdog expires 15 to 16 ms after the last heartbeat
 change it has seen, and the relay returns to bypass at once. Clearing ``forward`` opens
 the relay at once and expires the watchdog 15 to 16 ms after the last heartbeat change,
-which is 14 to 16 ms after the write. In the upgrade image the
-expiry pulses ``prog_n`` and the golden image is loaded, so a host that needs
-forwarding off for longer clears ``WD_CONTROL`` first. The golden image waits in the
+which is 14 to 16 ms after the write. In the upgrade image the expiry pulses
+``prog_n`` and the golden image is loaded, so a host that needs forwarding off for
+longer clears ``WD_CONTROL`` first. The golden image waits in the
 expired state with the relay in bypass until ``forward`` is set again and a kick
 arrives while the heartbeat runs. The release cases ``watchdog_heartbeat`` and
 ``watchdog_heartbeat_golden`` show both (see :doc:`verification`).
