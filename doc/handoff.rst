@@ -183,8 +183,10 @@ Resources
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
 commit. The design as a whole packs to 59,379 LUT sites (71% of 83,640) and 141
 DP16KD (``runs/pnr/run7.rst``, commit 497894f), against the requirements' 53,700 LUTs
-and 152 block RAMs. The scheduler and the cores are the units that exceed their
-estimates most.
+and 152 block RAMs. The scheduler (13,533 LUTs against 8,500, and 39 block RAMs
+against 20) and the cores (14,497 against 10,200) exceed their estimates by the most
+LUTs, followed by the packet buffer and the register bus. The MACs, parsers, lookup
+engines, policers and rewrite engines stay under theirs.
 
 Starting the gateway
 --------------------
