@@ -22,6 +22,7 @@ module loge_cell_manager #(
     output wire [4:0]        link_read_grant,
     output reg  [4:0]        link_read_valid,
     output wire [14:0]       link_read_entry,
+    output wire              link_read_uncorrectable,
     // slow-path chains
     input  wire              sp_link_valid,
     input  wire [10:0]       sp_link_cell,
@@ -45,7 +46,8 @@ module loge_cell_manager #(
     output wire [5*9-1:0]    owner_cells,
     output reg               free_error,
     output reg  [1:0]        entry_corrected,
-    output reg               entry_uncorrectable,
+    output reg  [1:0]        entry_uncorrectable,
+    output reg               free_stopped,
     output reg               link_fault
 );
 
@@ -86,6 +88,7 @@ module loge_cell_manager #(
     reg         sp_end_pending;
     reg  [10:0] sp_end_cell;
     reg  [1:0]  sp_link_count;
+    wire        free_read_corrected, free_read_uncorrectable;
 
     wire [4:0] alloc_eligible = alloc_request & quota_ok & {!sp_end_pending && sp_link_count == 2'd0, 4'b1111};
     wire [4:0] alloc_pick;
@@ -104,7 +107,8 @@ module loge_cell_manager #(
     wire fresh_push = fresh != CELLS && !fifo_arriving && spare_count != 2'd2;
     wire fifo_issue = fresh == CELLS && fifo_count != 12'd0
                    && ({1'b0, spare_count} + {2'b0, fifo_arriving}) < 3'd2;
-    wire incoming   = fresh_push || fifo_arriving;
+    wire fifo_taken = fifo_arriving && !free_read_uncorrectable;
+    wire incoming   = fresh_push || fifo_taken;
     wire [10:0] incoming_cell = fifo_arriving ? fifo_read_data : fresh;
 
     always @(posedge clk or negedge rst_n)
@@ -146,7 +150,6 @@ module loge_cell_manager #(
     // free list, entries stored as {code, cell}
     wire [4:0]  push_code;
     wire [15:0] free_stored;
-    wire        free_read_corrected, free_read_uncorrectable;
 
     loge_entry_encode #(.DATA_W(11), .CHECK_W(5)) free_encode (.data(push_cell), .check(push_code));
 
@@ -185,7 +188,7 @@ module loge_cell_manager #(
             free_cells <= CELLS;
             free_error <= 1'b0;
         end else begin
-            free_cells <= free_cells + {10'd0, push_ok} - {10'd0, alloc_any};
+            free_cells <= free_cells + {10'd0, push_ok} - {10'd0, alloc_any} - {10'd0, fifo_arriving && !fifo_taken};
             free_error <= push_valid && !push_ok;
         end
 
@@ -322,7 +325,8 @@ module loge_cell_manager #(
             sp_end_cell <= spare_first;
     end
 
-    assign link_read_entry = link_b_data;
+    assign link_read_entry         = link_b_data;
+    assign link_read_uncorrectable = link_b_uncorrectable;
 
     // free engine: single cells go first, then the two chain walkers, then a new chain.
     // a walker issues at most every other cycle because its next cell comes from the RAM,
@@ -391,11 +395,13 @@ module loge_cell_manager #(
                 walker_ready[1] <= 1'b0;
             if (chain_start)
                 walker_busy[start_walker] <= 1'b1;
+            // a cell whose entry cannot be trusted is kept, with the rest of its chain,
+            // because its owner and successor are unknown. the event_clk reset returns them.
             if (walk_valid && walk_chain) begin
-                walker_ready[walk_walker] <= !link_a_data[11];
-                walker_busy[walk_walker]  <= !link_a_data[11];
+                walker_ready[walk_walker] <= !link_a_data[11] && !link_a_uncorrectable;
+                walker_busy[walk_walker]  <= !link_a_data[11] && !link_a_uncorrectable;
             end
-            push_valid <= walk_valid;
+            push_valid <= walk_valid && !link_a_uncorrectable;
         end
 
     always @(posedge clk) begin
@@ -415,14 +421,16 @@ module loge_cell_manager #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             entry_corrected     <= 2'd0;
-            entry_uncorrectable <= 1'b0;
+            entry_uncorrectable <= 2'd0;
+            free_stopped        <= 1'b0;
             link_fault          <= 1'b0;
         end else begin
             entry_corrected     <= {1'b0, a_read && link_a_corrected} + {1'b0, b_read && link_b_corrected}
                                  + {1'b0, free_read && free_read_corrected};
-            entry_uncorrectable <= (a_read && link_a_uncorrectable) || (b_read && link_b_uncorrectable)
-                                 || (free_read && free_read_uncorrectable);
-            if (entry_uncorrectable)
+            entry_uncorrectable <= {1'b0, a_read && link_a_uncorrectable} + {1'b0, b_read && link_b_uncorrectable}
+                                 + {1'b0, free_read && free_read_uncorrectable};
+            free_stopped        <= a_read && link_a_uncorrectable;
+            if (entry_uncorrectable != 2'd0)
                 link_fault <= 1'b1;
         end
 

@@ -123,6 +123,7 @@ module loge_frame_path (
     wire [4:0]      link_read_request, link_read_grant, link_read_valid;
     wire [5*11-1:0] link_read_cell;
     wire [14:0]     link_read_entry;
+    wire            link_read_uncorrectable;
     wire [8:0]      chain_request, chain_grant;
     wire [9*11-1:0] chain_head;
     wire [3:0]      single_request, single_grant;
@@ -136,8 +137,8 @@ module loge_frame_path (
     reg  [20:0]     link_inject_mask;
     reg  [15:0]     free_inject_mask;
     wire            link_inject_taken, free_inject_taken;
-    wire [1:0]      entry_corrected;
-    wire            entry_uncorrectable;
+    wire [1:0]      entry_corrected, entry_uncorrectable;
+    wire            free_stopped;
 
     loge_cell_manager #(
         .CELLS(`CELLS), .PORT_SHARE(`PORT_CELL_SHARE), .SLOW_KEEP(`SLOW_CELL_KEEP)
@@ -149,14 +150,15 @@ module loge_frame_path (
         .link_write_entry(link_write_entry), .link_write_grant(link_write_grant),
         .link_read_request(link_read_request), .link_read_cell(link_read_cell),
         .link_read_grant(link_read_grant), .link_read_valid(link_read_valid),
-        .link_read_entry(link_read_entry),
+        .link_read_entry(link_read_entry), .link_read_uncorrectable(link_read_uncorrectable),
         .sp_link_valid(sp_link_valid), .sp_link_cell(sp_link_cell), .sp_link_next(sp_link_next),
         .chain_request(chain_request), .chain_head(chain_head), .chain_grant(chain_grant),
         .single_request(single_request), .single_cell(single_cell), .single_grant(single_grant),
         .link_inject(link_inject), .link_inject_mask(link_inject_mask), .link_inject_taken(link_inject_taken),
         .free_inject(free_inject), .free_inject_mask(free_inject_mask), .free_inject_taken(free_inject_taken),
         .free_cells(free_cells), .owner_cells(owner_cells), .free_error(free_error),
-        .entry_corrected(entry_corrected), .entry_uncorrectable(entry_uncorrectable), .link_fault(link_fault)
+        .entry_corrected(entry_corrected), .entry_uncorrectable(entry_uncorrectable),
+        .free_stopped(free_stopped), .link_fault(link_fault)
     );
 
     assign chain_request[0] = running && free_valid;
@@ -252,7 +254,7 @@ module loge_frame_path (
                 .response_corrected(response_corrected), .response_uncorrectable(response_uncorrectable),
                 .link_request(link_read_request[p]), .link_cell(link_read_cell[p*11 +: 11]),
                 .link_grant(link_read_grant[p]), .link_valid(link_read_valid[p]),
-                .link_next(link_read_entry[10:0]),
+                .link_next(link_read_entry[10:0]), .link_uncorrectable(link_read_uncorrectable),
                 .single_request(editor_single_request[p]), .single_cell(editor_single_cell[p*11 +: 11]),
                 .single_grant(editor_single_grant[p]),
                 .chain_request(chain_request[5+p]), .chain_head(chain_head[(5+p)*11 +: 11]),
@@ -286,12 +288,15 @@ module loge_frame_path (
                       ECC_LAST          = 12'h058,
                       LINK_CORRECTED    = 12'h05c,
                       LINK_SELECT       = 12'h060,
-                      LINK_DATA         = 12'h064;
+                      LINK_DATA         = 12'h064,
+                      LINK_UNCORRECTABLE = 12'h068,
+                      FREE_STOPPED      = 12'h06c;
 
     wire [11:0] register = {rb_addr[11:2], 2'b00};
 
     reg        status_free_error;
     reg [31:0] corrected_count, uncorrectable_count, link_corrected_count;
+    reg [31:0] link_uncorrectable_count, free_stopped_count;
     reg [12:0] last_error_address;
     reg        last_error_uncorrectable;
     reg [10:0] link_select;
@@ -328,6 +333,8 @@ module loge_frame_path (
             ECC_LAST:          read_value = {15'd0, last_error_uncorrectable, 3'd0, last_error_address};
             LINK_CORRECTED:    read_value = link_corrected_count;
             LINK_SELECT:       read_value = {21'd0, link_select};
+            LINK_UNCORRECTABLE: read_value = link_uncorrectable_count;
+            FREE_STOPPED:      read_value = free_stopped_count;
             default:           read_value = 32'd0;
         endcase
     end
@@ -345,6 +352,8 @@ module loge_frame_path (
             link_inject_mask         <= 21'd0;
             free_inject_mask         <= 16'd0;
             link_corrected_count     <= 32'd0;
+            link_uncorrectable_count <= 32'd0;
+            free_stopped_count       <= 32'd0;
             word_uncorrectable       <= 1'b0;
             link_select              <= 11'd0;
             status_free_error        <= 1'b0;
@@ -368,7 +377,7 @@ module loge_frame_path (
             if (link_read_valid[4]) begin
                 link_read_waiting <= 1'b0;
                 rb_ack   <= 1'b1;
-                rb_rdata <= {17'd0, link_read_entry};
+                rb_rdata <= {16'd0, link_read_uncorrectable, link_read_entry};
             end
 
             if (rb_start && rb_write)
@@ -395,7 +404,9 @@ module loge_frame_path (
                 link_inject <= 1'b0;
             if (free_inject_taken)
                 free_inject <= 1'b0;
-            link_corrected_count <= link_corrected_count + {30'd0, entry_corrected};
+            link_corrected_count     <= link_corrected_count + {30'd0, entry_corrected};
+            link_uncorrectable_count <= link_uncorrectable_count + {30'd0, entry_uncorrectable};
+            free_stopped_count       <= free_stopped_count + {31'd0, free_stopped};
             word_uncorrectable   <= response_uncorrectable;
             if (free_error)
                 status_free_error <= 1'b1;
@@ -414,7 +425,7 @@ module loge_frame_path (
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused = &{1'b0, adm_accept, eg_base[`BASE_ORIGIN], eg_base[`BASE_ARRIVAL], eg_base[`BASE_SLOT],
                     eg_base[`BASE_PORT], eg_edit[`EDIT_EGRESS], eg_edit[`EDIT_VLAN_COUNT], rb_addr[17:12],
-                    rb_addr[1:0], write_busy[3:0], link_read_entry[14:11], entry_uncorrectable};
+                    rb_addr[1:0], write_busy[3:0], link_read_entry[14:11]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

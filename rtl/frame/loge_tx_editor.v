@@ -40,6 +40,7 @@ module loge_tx_editor #(
     input  wire                   link_grant,
     input  wire                   link_valid,
     input  wire [`CELL_W-1:0]     link_next,
+    input  wire                   link_uncorrectable,
     // frees
     output reg                    single_request,
     output reg  [`CELL_W-1:0]     single_cell,
@@ -71,7 +72,7 @@ module loge_tx_editor #(
 
     // fetch
     reg [`CELL_W-1:0] fetch_cell, next_cell;
-    reg               fetch_cell_ok, next_ok, link_todo;
+    reg               fetch_cell_ok, next_ok, link_todo, chain_broken;
     reg [1:0]         fetch_word;
     reg [6:0]         fetch_left;
     reg [1:0]         outstanding, stored;
@@ -93,14 +94,20 @@ module loge_tx_editor #(
     wire issue   = read_request && read_grant;
     wire advance = phase == RUN && !fetch_cell_ok && next_ok;
 
+    // past a link entry that cannot be trusted the words are zeros marked bad, so the
+    // frame keeps its length and the transmit mac ends it with a bad fcs
+    wire fill        = phase == RUN && chain_broken && !fetch_cell_ok && fetch_left != 7'd0
+                    && outstanding == 2'd0 && stored != 2'd3;
+    wire store_write = response_valid || fill;
+
     // word store, three words in order
     reg [127:0] store_data [0:2];
     reg [2:0]   store_corrected, store_uncorrectable;
     reg [1:0]   write_slot, read_slot;
 
     always @(posedge clk)
-        if (response_valid)
-            store_data[write_slot] <= response_data;
+        if (store_write)
+            store_data[write_slot] <= fill ? 128'd0 : response_data;
 
     // serialize with edits, input offsets are frame offsets before any push or pop
     reg  [10:0] offset;
@@ -158,6 +165,7 @@ module loge_tx_editor #(
             fetch_cell_ok           <= 1'b0;
             next_ok                 <= 1'b0;
             link_todo               <= 1'b0;
+            chain_broken            <= 1'b0;
             fetch_left              <= 7'd0;
             fetch_word              <= 2'd0;
             outstanding             <= 2'd0;
@@ -194,6 +202,7 @@ module loge_tx_editor #(
                     fetch_left    <= frame_words;
                     link_todo     <= eg_length > 11'd64;
                     next_ok       <= 1'b0;
+                    chain_broken  <= 1'b0;
                     loading       <= 1'b1;
                     inserted      <= 1'b0;
                     offset        <= 11'd0;
@@ -226,8 +235,12 @@ module loge_tx_editor #(
             end
             if (link_grant)
                 link_todo <= 1'b0;
-            if (link_valid)
-                next_ok <= 1'b1;
+            if (link_valid) begin
+                next_ok      <= !link_uncorrectable;
+                chain_broken <= link_uncorrectable;
+            end
+            if (fill)
+                fetch_left <= fetch_left - 1'b1;
             if (advance) begin
                 fetch_cell_ok <= 1'b1;
                 next_ok       <= 1'b0;
@@ -236,11 +249,11 @@ module loge_tx_editor #(
 
             // word store
             outstanding <= outstanding + {1'b0, issue} - {1'b0, response_valid};
-            stored      <= stored + {1'b0, response_valid} - {1'b0, consume};
-            if (response_valid) begin
+            stored      <= stored + {1'b0, store_write} - {1'b0, consume};
+            if (store_write) begin
                 write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 1'b1;
-                store_corrected[write_slot]     <= response_corrected;
-                store_uncorrectable[write_slot] <= response_uncorrectable;
+                store_corrected[write_slot]     <= response_corrected && !fill;
+                store_uncorrectable[write_slot] <= response_uncorrectable || fill;
             end
             if (consume) begin
                 read_slot       <= read_slot == 2'd2 ? 2'd0 : read_slot + 1'b1;
