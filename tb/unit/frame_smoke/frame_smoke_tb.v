@@ -407,6 +407,52 @@ module frame_smoke_tb;
         end
     endfunction
 
+    // a domain reset of the frame path alone
+    task reset_path;
+        begin
+            @(posedge clk);
+            rst_n <= 1'b0;
+            repeat (4) @(posedge clk);
+            rst_n <= 1'b1;
+            repeat (3) @(posedge clk);
+        end
+    endtask
+
+    // slow-path cells, an allocation gives up after 40 cycles without a grant
+    task slow_alloc;
+        output               ok;
+        output [`CELL_W-1:0] number;
+        integer wait_cycles;
+        begin
+            @(posedge clk);
+            sp_alloc_valid <= 1'b1;
+            ok = 1'b0;
+            wait_cycles = 0;
+            while (!ok && wait_cycles < 40) begin
+                @(negedge clk);
+                ok   = sp_alloc_ready;
+                number = sp_alloc_cell;
+                wait_cycles = wait_cycles + 1;
+                @(posedge clk);
+            end
+            sp_alloc_valid <= 1'b0;
+        end
+    endtask
+
+    task slow_free;
+        input [`CELL_W-1:0] number;
+        begin
+            @(posedge clk);
+            sp_free_valid <= 1'b1;
+            sp_free_cell  <= number;
+            @(negedge clk);
+            while (!sp_free_ready)
+                @(negedge clk);
+            @(posedge clk);
+            sp_free_valid <= 1'b0;
+        end
+    endtask
+
     function integer cells_of;
         input integer length;
         cells_of = (length + 63) / 64;
@@ -416,6 +462,11 @@ module frame_smoke_tb;
     reg [63:0]         window_word;
     reg [`CELL_W-1:0]  slow_first, slow_second, slow_third;
     integer            i;
+    integer            errors;
+    reg                granted;
+    reg [`CELL_W-1:0]  granted_cell;
+    reg [1535:0]       slow_held;
+    integer            slow_count, refused, twice;
     integer    cycle_limit;
 
     initial begin
@@ -423,7 +474,7 @@ module frame_smoke_tb;
         forever begin
             @(posedge clk);
             cycle_limit = cycle_limit + 1;
-            if (cycle_limit > 60000) begin
+            if (cycle_limit > 80000) begin
                 $display("time-out");
                 $display("%0d passed, %0d failed", passed, failed + 1);
                 $fatal(1, "frame smoke test timed out");
@@ -820,6 +871,108 @@ module frame_smoke_tb;
         repeat (60) @(posedge clk);
         check(!admitted[2] && stat_frames[2*32 + `ST_DROP_NO_CELL] == drops_before + 1,
               "admission stopped by the link fault");
+
+        // the free engine stops at the broken head entry and keeps the whole chain
+        register_read(12'h068, value);
+        check(value == 32'd1, "uncorrectable link entry counted");
+        register_read(12'h06c, value);
+        check(value == 32'd1, "chain free stopped at the broken entry");
+        register_read(12'h00c, value);
+        check(value == cells_of(200), "broken chain kept by port 1");
+        register_read(12'h000, value);
+        check(value == 1536 - cells_of(200), "no cell of the broken chain freed");
+        register_write(12'h060, {21'd0, admitted_base[1][`BASE_HEAD]});
+        register_read(12'h064, value);
+        check(value[15] == 1'b1, "LINK_DATA flags the broken entry");
+        register_read(12'h068, value);
+        check(value == 32'd2, "the LINK_DATA read counted");
+
+        // the reset clears the fault and returns every cell
+        reset_path;
+        register_read(12'h020, value);
+        check(value == 32'd0 && !link_fault, "fault cleared by the reset");
+        register_read(12'h000, value);
+        check(value == 32'd1536, "every cell free after the reset");
+        register_read(12'h068, value);
+        check(value == 32'd0, "uncorrectable count cleared by the reset");
+
+        // a frame read past a broken link keeps its length and ends with a bad FCS
+        register_write(12'h048, 32'h0000_0003);
+        register_write(12'h030, 32'h0000_0002);
+        admitted[1] <= 1'b0;
+        send_frame(1, 2);
+        wait (admitted[1]);
+        sent_done[0]   = 1'b0;
+        sent_length[0] = 0;
+        done_seen[0]   = 1'b0;
+        hand_off(0, 9'd6, admitted_base[1], {`EDIT_W{1'b0}});
+        wait (sent_done[0] && done_seen[0]);
+        repeat (20) @(posedge clk);
+        check(sent_length[0] == 200 && sent_status[0] == 3'd1, "frame past a broken link ended with a bad FCS");
+        errors = 0;
+        for (i = 0; i < 200; i = i + 1)
+            if (sent[0][i] !== (i < 64 ? frame[2][i] : 8'h00))
+                errors = errors + 1;
+        check(errors == 0, "first cell sent, zeros past the broken link");
+        check(link_fault, "link fault from the editor's read");
+        register_read(12'h068, value);
+        check(value == 32'd2, "editor and free engine read the broken entry");
+        register_read(12'h06c, value);
+        check(value == 32'd1, "single-cell free stopped at the broken entry");
+        register_read(12'h00c, value);
+        check(value == cells_of(200), "cells at and past the broken link kept");
+        register_read(12'h020, value);
+        check(value == 32'd2, "link fault without free error");
+        check(stat_frames[0*32 + `ST_ECC_CORRECTED] == 0, "no corrected words counted for the broken frame");
+
+        // a broken free-list entry is never handed out: cell 0 is freed with two flipped
+        // bits, which read as cell 3, held here until the fault
+        reset_path;
+        slow_held  = 1536'd0;
+        slow_count = 0;
+        twice      = 0;
+        for (i = 0; i < 4; i = i + 1) begin
+            slow_alloc(granted, granted_cell);
+            slow_held[granted_cell] = 1'b1;
+        end
+        check(slow_held[3:0] == 4'b1111, "cells 0 to 3 to the slow path");
+        register_write(12'h04c, 32'h0000_0003);
+        register_write(12'h030, 32'h0000_0004);
+        slow_free(11'd0);
+        slow_held[0] = 1'b0;
+        repeat (8) @(posedge clk);
+        register_read(12'h030, value);
+        check(value == 32'd0, "free-list injection taken");
+        refused = 0;
+        while (!refused) begin
+            slow_alloc(granted, granted_cell);
+            if (!granted)
+                refused = 1;
+            else begin
+                if (slow_held[granted_cell])
+                    twice = twice + 1;
+                slow_held[granted_cell] = 1'b1;
+                slow_count = slow_count + 1;
+                // keep cells 1 to 3 and return the rest before the slow path's 32 are used
+                if (slow_count == 28) begin
+                    for (i = 4; i < 1536; i = i + 1)
+                        if (slow_held[i]) begin
+                            slow_free(i);
+                            slow_held[i] = 1'b0;
+                        end
+                    slow_count = 0;
+                end
+            end
+        end
+        check(twice == 0, "no cell handed out twice");
+        check(link_fault, "link fault from the free list");
+        register_read(12'h068, value);
+        check(value == 32'd1, "broken free-list entry counted");
+        register_read(12'h06c, value);
+        check(value == 32'd0, "no free stopped");
+        register_read(12'h004, second_value);
+        register_read(12'h000, value);
+        check(value + second_value == 32'd1535, "the broken entry's cell is neither free nor held");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -5,6 +5,8 @@ module frame_stress_tb;
 
     parameter FRAMES = 120;
     parameter PACED  = 1;       // 0 sends at four bytes a cycle and stalls the transmit FIFOs at random
+    parameter FAULT  = 0;       // two bits inverted in mid-run: 1 of a link entry, 2 of a free-list entry
+    parameter FAULT_AFTER = 8;  // frames admitted before a free-list fault is armed
 
     reg clk = 1'b0;
     always #8 clk = ~clk;
@@ -57,8 +59,9 @@ module frame_stress_tb;
     wire [`BUF_DATA_W-1:0]  sp_buf_rdata;
     wire                    rb_ack;
     wire [31:0]             rb_rdata;
-    reg                     rb_valid = 0;
+    reg                     rb_valid = 0, rb_write = 0;
     reg  [`REG_ADDR_W-1:0]  rb_addr = 0;
+    reg  [31:0]             rb_wdata = 0;
     wire [7:0]              stat_valid;
     wire [8*`STAT_ID_W-1:0] stat_id;
     wire [8*`LEN_W-1:0]     stat_bytes;
@@ -82,7 +85,7 @@ module frame_stress_tb;
         .sp_buf_valid(1'b0), .sp_buf_ready(sp_buf_ready), .sp_buf_write(1'b0),
         .sp_buf_addr(13'd0), .sp_buf_wdata(128'd0),
         .sp_buf_rvalid(sp_buf_rvalid), .sp_buf_rdata(sp_buf_rdata),
-        .rb_valid(rb_valid), .rb_write(1'b0), .rb_addr(rb_addr), .rb_wdata(32'd0),
+        .rb_valid(rb_valid), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata),
         .rb_ack(rb_ack), .rb_rdata(rb_rdata),
         .stat_valid(stat_valid), .stat_id(stat_id), .stat_bytes(stat_bytes)
     );
@@ -104,18 +107,23 @@ module frame_stress_tb;
         for (p = 0; p < 4; p = p + 1)
             for (n = 0; n < FRAMES; n = n + 1) begin
                 length[p][n] = ($urandom(seed) % 3 == 0) ? 60 + $urandom % 1459 : 60 + $urandom % 40;
+                // long frames in the fault run, so that the broken entry is most likely a link
+                if (FAULT == 1)
+                    length[p][n] = 600 + $urandom % 919;
                 edit[p][n]   = {$urandom, $urandom};
                 // a frame that is popped or has its tag replaced carries a tag, so IPv4 starts at 18
                 edit[p][n][`EDIT_L3_OFFSET] = (edit[p][n][`EDIT_VLAN_OP] == `VLAN_POP
                                                || edit[p][n][`EDIT_VLAN_OP] == `VLAN_REPLACE
                                                || ($urandom % 2)) ? 6'd18 : 6'd14;
-                refuse[p][n] = ($urandom % 10) == 0;
+                // a refused frame is freed by the free engine alone, so the fault run keeps every frame
+                refuse[p][n] = !FAULT && ($urandom % 10) == 0;
             end
     end
 
     // receive side at line rate: bytes arrive every 8 ns plus preamble, FCS and gap
     integer arrived [0:3];
     integer backlog_peak [0:3];
+    integer sources_done = 0;
 
     genvar g;
     generate
@@ -160,6 +168,7 @@ module frame_stress_tb;
                     // FCS, preamble and gap
                     credit = credit - 24;
                 end
+                sources_done = sources_done + 1;
             end
         end
     endgenerate
@@ -329,14 +338,16 @@ module frame_stress_tb;
     endfunction
 
     // transmit checker
-    integer out_offset [0:3], out_frames [0:3], out_start [0:3], slow_frames [0:3];
+    integer out_offset [0:3], out_frames [0:3], out_start [0:3], slow_frames [0:3], frame_errors [0:3];
     integer t, b, errors_here, source_index;
+    integer bad_frames = 0;
 
     initial
         for (t = 0; t < 4; t = t + 1) begin
-            out_offset[t]  = 0;
-            out_frames[t]  = 0;
-            slow_frames[t] = 0;
+            out_offset[t]   = 0;
+            out_frames[t]   = 0;
+            slow_frames[t]  = 0;
+            frame_errors[t] = 0;
         end
 
     always @(negedge clk)
@@ -353,19 +364,24 @@ module frame_stress_tb;
                 for (b = 0; b <= txf_bytes[t*2 +: 2]; b = b + 1)
                     if (txf_data[t*32 + b*8 +: 8] !== expected_byte(t ^ 1, source_index, out_offset[t] + b))
                         errors_here = errors_here + 1;
-                if (errors_here != 0) begin
-                    failed = failed + 1;
-                    if (failed < 10)
-                        $display("FAIL port %0d frame %0d offset %0d data %h", t, out_frames[t], out_offset[t],
-                                 txf_data[t*32 +: 32]);
-                end
+                if (errors_here != 0 && frame_errors[t] == 0 && failed < 10)
+                    $display("  port %0d frame %0d offset %0d data %h", t, out_frames[t], out_offset[t],
+                             txf_data[t*32 +: 32]);
+                frame_errors[t] = frame_errors[t] + errors_here;
                 out_offset[t] = out_offset[t] + txf_bytes[t*2 +: 2] + 1;
                 if (txf_eof[t]) begin
-                    if (out_offset[t] != expected_length(t ^ 1, source_index) || txf_status[t*3 +: 3] != 0) begin
+                    // a frame read past a broken link may differ, but only with a bad fcs
+                    if (FAULT && txf_status[t*3 +: 3] == 3'd1 && out_offset[t] == expected_length(t ^ 1, source_index)) begin
+                        bad_frames = bad_frames + 1;
+                        $display("port %0d frame %0d ends with a bad FCS", t, out_frames[t]);
+                    end else if (out_offset[t] != expected_length(t ^ 1, source_index) || txf_status[t*3 +: 3] != 0
+                                 || frame_errors[t] != 0) begin
                         failed = failed + 1;
-                        $display("FAIL port %0d frame %0d length %0d", t, out_frames[t], out_offset[t]);
+                        $display("FAIL port %0d frame %0d length %0d status %0d, %0d bytes differ", t, out_frames[t],
+                                 out_offset[t], txf_status[t*3 +: 3], frame_errors[t]);
                     end else
                         passed = passed + 1;
+                    frame_errors[t] = 0;
                     // the editor must keep ahead of the 2 bytes a cycle the MAC sends
                     if (out_offset[t] > 200 && (cycle - out_start[t] + 1) * 2 >= out_offset[t])
                         slow_frames[t] = slow_frames[t] + 1;
@@ -374,29 +390,150 @@ module frame_stress_tb;
                 end
             end
 
-    integer cells_free;
+    // every cell is handed out only while free and returned only while allocated
+    reg     [1535:0] allocated = 0;
+    integer          allocated_count = 0, cell_errors = 0;
+
+    always @(posedge clk)
+        if (rst_n) begin
+            if (dut.cells.alloc_grant != 5'd0) begin
+                if (allocated[dut.cells.alloc_cell]) begin
+                    cell_errors = cell_errors + 1;
+                    $display("FAIL cell %0d handed out while allocated", dut.cells.alloc_cell);
+                end
+                allocated[dut.cells.alloc_cell] = 1'b1;
+                allocated_count = allocated_count + 1;
+            end
+            if (dut.cells.push_ok) begin
+                if (!allocated[dut.cells.push_cell]) begin
+                    cell_errors = cell_errors + 1;
+                    $display("FAIL cell %0d freed while free", dut.cells.push_cell);
+                end
+                allocated[dut.cells.push_cell] = 1'b0;
+                allocated_count = allocated_count - 1;
+            end
+        end
+
+    // register bus
+    task register_access;
+        input         write;
+        input  [11:0] offset;
+        input  [31:0] data;
+        output [31:0] value;
+        begin
+            @(posedge clk);
+            rb_valid <= 1'b1;
+            rb_write <= write;
+            rb_addr  <= `RB_BUFFER + offset;
+            rb_wdata <= data;
+            @(negedge clk);
+            while (!rb_ack)
+                @(negedge clk);
+            value = rb_rdata;
+            @(posedge clk);
+            rb_valid <= 1'b0;
+            rb_write <= 1'b0;
+        end
+    endtask
+
+    // two flipped bits in the next link entry once a quarter of the frames are in, or in
+    // the next free-list entry after eight frames, which is read about 1,536 cells later
+    integer    admitted_total;
+    reg [31:0] unused_value;
+    reg        fault_armed = 0, fault_taken = 0, fault_link = 0;
+
+    always @(posedge clk)
+        if (fault_armed && !fault_taken && dut.cells.link_inject_taken) begin
+            fault_taken = 1'b1;
+            fault_link  = !dut.cells.link_b_write_data[11];
+            $display("link entry of cell %0d inverted, %0s", dut.cells.link_b_address,
+                     fault_link ? "a link" : "an end mark");
+        end
+
+    always @(posedge clk)
+        if (fault_armed && !fault_taken && dut.cells.free_inject_taken) begin
+            fault_taken = 1'b1;
+            $display("free-list entry of cell %0d inverted", dut.cells.push_cell);
+        end
+
+    initial
+        if (FAULT != 0) begin
+            wait (rst_n);
+            admitted_total = 0;
+            while (admitted_total < (FAULT == 1 ? FRAMES : FAULT_AFTER)) begin
+                @(posedge clk);
+                admitted_total = admitted[0] + admitted[1] + admitted[2] + admitted[3];
+            end
+            if (FAULT == 1) begin
+                register_access(1'b1, 12'h048, 32'h0000_0003, unused_value);
+                register_access(1'b1, 12'h030, 32'h0000_0002, unused_value);
+            end else begin
+                register_access(1'b1, 12'h04c, 32'h0000_0003, unused_value);
+                register_access(1'b1, 12'h030, 32'h0000_0004, unused_value);
+            end
+            fault_armed = 1'b1;
+        end
+
+    task check_register;
+        input [11:0]     offset;
+        input [31:0]     low, high;
+        input [8*40-1:0] what;
+        reg   [31:0]     value;
+        begin
+            register_access(1'b0, offset, 32'd0, value);
+            if (value >= low && value <= high)
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0s: %0d, expected %0d to %0d", what, value, low, high);
+            end
+        end
+    endtask
+
     initial begin
         repeat (5) @(posedge clk);
         rst_n <= 1'b1;
+        if (FAULT) begin
+            // admission stops at the fault, so the sources end without every frame admitted
+            wait (sources_done == 4);
+            repeat (500) @(posedge clk);
+        end
         wait (out_frames[0] == egress_count[0] && out_frames[1] == egress_count[1]
               && out_frames[2] == egress_count[2] && out_frames[3] == egress_count[3]
-              && admitted[0] == FRAMES && admitted[1] == FRAMES && admitted[2] == FRAMES && admitted[3] == FRAMES
+              && (FAULT || (admitted[0] == FRAMES && admitted[1] == FRAMES && admitted[2] == FRAMES
+                            && admitted[3] == FRAMES))
               && free_read == free_write);
         repeat (50) @(posedge clk);
-        @(posedge clk);
-        rb_valid <= 1'b1;
-        rb_addr  <= `RB_BUFFER;
-        @(negedge clk);
-        while (!rb_ack)
-            @(negedge clk);
-        cells_free = rb_rdata;
-        @(posedge clk);
-        rb_valid <= 1'b0;
-        if (cells_free != 1536) begin
-            failed = failed + 1;
-            $display("FAIL %0d cells free at the end", cells_free);
+        if (FAULT) begin
+            if (fault_taken && bad_frames == (fault_link ? 1 : 0))
+                passed = passed + 1;
+            else begin
+                failed = failed + 1;
+                $display("FAIL %0d frames with a bad FCS after the fault", bad_frames);
+            end
+            check_register(12'h020, 2, 2, "link fault without free error");
+            if (FAULT == 1) begin
+                check_register(12'h06c, 1, 1, "frees stopped");
+                check_register(12'h068, fault_link ? 2 : 1, fault_link ? 2 : 1, "uncorrectable entries");
+                check_register(12'h000, 1536 - allocated_count, 1536 - allocated_count, "free cells");
+                if (allocated_count >= 1)
+                    passed = passed + 1;
+                else begin
+                    failed = failed + 1;
+                    $display("FAIL the chain behind the broken entry was freed");
+                end
+            end else begin
+                // the cell of the broken free-list entry is neither free nor held
+                check_register(12'h06c, 0, 0, "frees stopped");
+                check_register(12'h068, 1, 1, "uncorrectable entries");
+                check_register(12'h000, 1535 - allocated_count, 1535 - allocated_count, "free cells");
+            end
         end else
+            check_register(12'h000, 1536, 1536, "cells free at the end");
+        if (cell_errors == 0)
             passed = passed + 1;
+        else
+            failed = failed + 1;
         for (q = 0; q < 4; q = q + 1) begin
             $display("port %0d: %0d frames out, receive backlog peak %0d bytes, frames slower than the line %0d",
                      q, out_frames[q], backlog_peak[q], slow_frames[q]);
