@@ -1193,6 +1193,24 @@ Buffer (``RB_BUFFER``, 0x03000)
      - RO
      -
      - owner: 0 to 3 receive port, 4 slow path
+   * -
+     -
+     - 15
+     - RO
+     -
+     - the entry was read with an uncorrectable error, bits 14:0 are as read
+   * - 0x068
+     - ``LINK_UNCORRECTABLE``
+     - 31:0
+     - RO
+     - 0
+     - link-table and free-list entries read with an uncorrectable error, wrapping
+   * - 0x06C
+     - ``FREE_STOPPED``
+     - 31:0
+     - RO
+     - 0
+     - cell frees stopped at an entry read with an uncorrectable error, wrapping
 
 Every access is acknowledged in the cycle after it starts, except a read of
 ``LINK_DATA``, which waits a few cycles for the link table. The error counts and
@@ -1203,12 +1221,16 @@ half test detection. The stored word is laid out in :doc:`spec_buffer`.
 The link table and the free list carry their own code (see :doc:`spec_buffer`, Cells
 and links). ``LINK_DATA`` returns the corrected entry. ``LINK_CORRECTED`` counts every
 read of an entry with one flipped bit, by the chain walkers of the free engine, the
-egress editors, ``LINK_DATA`` and the allocator. A read with two flipped bits sets
-``BUFFER_STATUS`` bit 1 and ``ERROR_FLAGS`` bit 0 two cycles after the read, and from
-then on every allocation is refused, so frames are dropped as ``ST_DROP_NO_CELL`` and the slow path
-gets no cell. The heartbeat stops with it, which expires the watchdog (see
-``RB_WATCHDOG``). Frames already admitted still leave, and one whose chain passes the
-bad entry can leave with wrong data until the relay opens. Only an ``event_clk`` reset
+egress editors, ``LINK_DATA`` and the allocator, and ``LINK_UNCORRECTABLE`` every read
+with two. A read with two flipped bits sets ``BUFFER_STATUS`` bit 1 and ``ERROR_FLAGS``
+bit 0 two cycles after the read, and from then on every allocation is refused, so
+frames are dropped as ``ST_DROP_NO_CELL`` and the slow path gets no cell. The
+heartbeat stops with it, which expires the watchdog (see ``RB_WATCHDOG``). Frames
+already admitted still leave. The entry itself is never used (see
+:doc:`spec_buffer`, Broken entries): a frame read past a broken link leaves with its
+length and a bad FCS and is counted ``ST_DROP_ECC``, a free that reaches it stops and
+counts ``FREE_STOPPED``, and a broken free-list entry is never allocated. The cells
+behind a broken entry stay allocated, and only an ``event_clk`` reset returns them and
 clears the fault.
 
 ``LINK_MASK`` bits 14:0 cover the entry and bits 20:15 its code, and ``FREE_MASK`` bits

@@ -52,7 +52,7 @@ Every read is checked and corrected in the pipeline of its reader.
      - the egress editor marks the frame (``txf_status[0]``), the transmit MAC ends it
        with a bad FCS and counts ``ST_DROP_ECC`` against the egress port instead of
        ``ST_TX_GOOD``, a slow-path read returns an error flag
-     - the chain can no longer be trusted, so an error flag is set, admission
+     - the entry is not used (see Broken entries), an error flag is set, admission
        stops (frames are counted as ``ST_DROP_NO_CELL``) and the forwarding heartbeat
        stops, which opens the relay. Software recovers with an ``event_clk`` reset.
 
@@ -62,6 +62,41 @@ configuration reads as zero without an error. ``ECC_INJECT`` with ``ECC_MASK``,
 ``LINK_MASK`` and ``FREE_MASK`` (see :doc:`interface`) invert chosen stored bits of the
 next word or entry written, so the testbench can reach every path. Corrected entries are
 counted in ``LINK_CORRECTED``.
+
+Broken entries
+--------------
+
+A link-table or free-list entry read with an uncorrectable error is a broken entry.
+Its next cell, owner and cell number are unknown, so no reader acts on them, and the
+cells that only the entry could reach stay allocated until the ``event_clk`` reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reader
+     - Action on a broken entry
+   * - egress editor, following a frame's chain
+     - The cell that holds the entry is streamed whole. Every later word of the frame
+       is sent as zeros and marked uncorrectable, so the frame keeps its length and the
+       transmit MAC ends it with a bad FCS and counts ``ST_DROP_ECC`` against the egress
+       port. No cell past the entry is read or freed.
+   * - free engine, single cell or chain walk
+     - The cell is not returned and stays charged to its owner. A chain walk ends
+       there, so the rest of the chain stays allocated. ``FREE_STOPPED`` counts it.
+   * - allocator, free list
+     - The cell number is dropped and never allocated, so that cell is neither free nor
+       held until the reset.
+   * - register block, ``LINK_DATA``
+     - The entry is returned as read, with bit 15 set.
+
+Every read of a broken entry counts once in ``LINK_UNCORRECTABLE``. A frame of several
+cells whose first link is broken is therefore read twice: once by its editor and once
+by the free engine when the editor returns the cell, and one ``FREE_STOPPED`` is
+counted. An end-of-chain entry is not read by the editor, so a broken one leaves the
+frame's data and FCS good and is found only by the free engine. The fault of the
+first broken entry stops admission two cycles after the read, and a frame already
+admitted still leaves. Only a frame read past a broken entry carries wrong data, and
+it always ends with a bad FCS.
 
 Stored word
 -----------

@@ -88,6 +88,12 @@ WD_KEY = 0x4B49434B
 LINK_MASK = RB_BUFFER + 0x048
 FREE_MASK = RB_BUFFER + 0x04C
 LINK_CORRECTED = RB_BUFFER + 0x05C
+LINK_SELECT = RB_BUFFER + 0x060
+LINK_DATA = RB_BUFFER + 0x064
+LINK_UNCORRECTABLE = RB_BUFFER + 0x068
+FREE_STOPPED = RB_BUFFER + 0x06C
+BUFFER_STATUS = RB_BUFFER + 0x020
+FREE_CELLS = RB_BUFFER + 0x000
 STATS_CLEAR_ONE = RB_STATS + 0x2008
 CORE_RESET = RB_SLOW + 0x000
 CORE_STATUS = RB_SLOW + 0x004
@@ -252,7 +258,9 @@ def _registers():
         Register("LINK_CORRECTED", b + 0x05C, [(31, 0, "RO", 0)]),
         Register("LINK_SELECT", b + 0x060, [(10, 0, "RW", 0)]),
         # an entry never written since configuration reads as zero
-        Register("LINK_DATA", b + 0x064, [(10, 0, "RO", 0), (11, 11, "RO", 0), (14, 12, "RO", 0)]),
+        Register("LINK_DATA", b + 0x064, [(10, 0, "RO", 0), (11, 11, "RO", 0), (14, 12, "RO", 0), (15, 15, "RO", 0)]),
+        Register("LINK_UNCORRECTABLE", b + 0x068, [(31, 0, "RO", 0)]),
+        Register("FREE_STOPPED", b + 0x06C, [(31, 0, "RO", 0)]),
     ]
     for port in range(4):
         table.append(Register("DEFAULT_ACTION[%d]" % port, p + 4 * port, [(11, 0, "RW", 0)]))
@@ -299,7 +307,7 @@ REGISTERS = _registers()
 
 # offsets that a block serves without a register, which read zero and are acknowledged
 UNLISTED = [RB_GLOBAL + 0x02C, RB_GLOBAL + 0x03C, RB_GLOBAL + 0xFFC, RB_MAC + 0x00C, RB_MAC + 0xFFC, RB_SCHED + 0x01C, RB_SCHED + 0x05C,
-            RB_SCHED + 0xFFC, RB_BUFFER + 0x024, RB_BUFFER + 0x068, RB_BUFFER + 0xFFC, RB_PARSE + 0x01C,
+            RB_SCHED + 0xFFC, RB_BUFFER + 0x024, RB_BUFFER + 0x070, RB_BUFFER + 0xFFC, RB_PARSE + 0x01C,
             RB_PARSE + 0xFFC, RB_FLOW + 0x018, RB_FLOW + 0x040, RB_FLOW + 0xFFC, RB_POLICE + 0x000,
             RB_POLICE + 0x0FC, RB_POLICE + 0x500, RB_POLICE + 0xFFC, RB_WATCHDOG + 0x014, RB_WATCHDOG + 0xFFC,
             RB_STATS + 0x200C, RB_STATS + 0x3FFC]
