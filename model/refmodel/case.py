@@ -29,7 +29,7 @@ CASE_KEYS = {"ci", "setup_end_ns", "end_ns", "ports", "gateway_mac", "mgmt_ether
              "actions", "profiles", "tick_shift", "flows", "traffic", "slowpath", "events",
              "registers", "checks", "comment", "slow_path", "firmware", "population", "new_flows",
              "firmware_reload", "age_limit", "sweep_race", "image", "configure_ns", "register_sweep", "mdio",
-             "ecc_inject", "watchdog", "final_reads"}
+             "ecc_inject", "link_inject", "watchdog", "final_reads"}
 RELOAD_KEYS = {"time_ns", "cores", "iram_words", "dram_words", "keep"}
 IMAGE_DIR = os.path.join(ROOT, "build", "fw")
 NEW_FLOW_KEYS = {"seed", "count", "start_ns", "interval_ns", "ports", "offsets_ns", "size", "proto", "dport"}
@@ -289,6 +289,11 @@ class Case:
         for item in self.ecc_inject:
             if set(item) - {"time_ns", "mask"} or len(item.get("mask", [])) != 5:
                 raise CaseError("ecc_inject: each item needs time_ns and five mask words")
+        self.link_inject = sorted(spec.get("link_inject", []), key=lambda item: item.get("time_ns", 0))
+        for item in self.link_inject:
+            if set(item) - {"time_ns", "table", "mask"} or item.get("table") not in ("link", "free") \
+                    or "time_ns" not in item or "mask" not in item:
+                raise CaseError("link_inject: each item needs time_ns, table (link or free) and mask")
         self._make_frames()
         self._schedule()
         last = max((f.rx_end_ns for f in self.frames if f.sent), default=0)
@@ -408,6 +413,10 @@ class Case:
             for k, mask in enumerate(item["mask"]):
                 ops.append(self._op(0, item["time_ns"], regmap.ecc_mask_address(k), _int(mask)))
             ops.append(self._op(0, item["time_ns"], regmap.ECC_INJECT, 1, ecc=True))
+        for item in self.link_inject:
+            link = item["table"] == "link"
+            ops.append(self._op(0, item["time_ns"], regmap.LINK_MASK if link else regmap.FREE_MASK, _int(item["mask"])))
+            ops.append(self._op(0, item["time_ns"], regmap.ECC_INJECT, 2 if link else 4, link_fault=item["table"]))
         for item in self.spec.get("registers", []):
             _check_keys("register access", item, REGISTER_KEYS)
             op = 0 if item["op"] == "write" else 1

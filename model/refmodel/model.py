@@ -47,6 +47,10 @@ class Params:
     sweep_origin_ns = 8650
     sweep_slack_ns = 3000
     ecc_margin_ns = 1000
+    # a broken free-list entry written first after a reset is read when the spare cells
+    # take it, after the 1,535th allocation
+    free_list_reads_at = 1535
+    allocation_margin_ns = 1000
 
 
 class Outcome:
@@ -368,6 +372,7 @@ class Model:
         self.apply_congestion()
         self.apply_events()
         self.apply_ecc()
+        self.apply_link_faults()
         self.results.sort(key=lambda r: r.frame.serial)
         return self
 
@@ -972,6 +977,99 @@ class Model:
             result.outcomes = []
             for outcome in changed:
                 result.add(outcome)
+
+    def apply_link_faults(self):
+        # a broken link or free-list entry stops admission from the read that finds it until
+        # the next event_clk reset; only a frame read past a broken link carries it
+        self.link_victims = []
+        injects = [op for op in self.case.register_ops() if op.get("link_fault")]
+        for op, item in zip(injects, self.case.link_inject):
+            effect = op["start_ns"] + regmap.WRITE_EFFECT_NS
+            flips = bin(item["mask"]).count("1")
+            if flips not in (1, 2) or item["mask"] >> (21 if item["table"] == "link" else 16):
+                raise ValueError("link injection at %d ns: one or two bits of the entry" % item["time_ns"])
+            if flips == 1:
+                # corrected wherever it is read, so it changes no frame
+                continue
+            resets = sorted(e["time_ns"] for e in self.case.events
+                            if e["kind"] == "reset" and e["domain"] == "event" and e["time_ns"] > effect)
+            until = resets[0] if resets else float("inf")
+            if item["table"] == "link":
+                earliest, latest = self._broken_link(item, effect)
+            else:
+                earliest, latest = self._broken_free_entry(item, effect, until)
+            self._stop_admission(earliest, latest, until)
+
+    def _broken_link(self, item, effect):
+        # the next link written is the first one of the next frame received on any port
+        p = self.params
+        for frame in self.case.frames:
+            if frame.sent and frame.rx_first_ns - p.ecc_margin_ns <= effect <= frame.rx_end_ns + p.ecc_margin_ns:
+                raise ValueError("link injection at %d ns meets frame %d" % (item["time_ns"], frame.serial))
+        later = [r for r in self.results if r.frame.rx_first_ns > effect]
+        if not later:
+            raise ValueError("link injection at %d ns has no frame after it" % item["time_ns"])
+        result = min(later, key=lambda r: r.frame.rx_first_ns)
+        if [o.kind for o in result.outcomes] != ["tx"]:
+            raise ValueError("link injection at %d ns: frame %d is not simply forwarded" % (
+                item["time_ns"], result.frame.serial))
+        self.link_victims.append(result.frame.serial)
+        # the editor reads the frame's first link, a single cell's end mark is read only by
+        # the free engine, and either read comes before the frame's first word is queued
+        if result.frame.nbytes - 4 > 64:
+            result.fast_path = False
+            result.notes.append("read past a broken link")
+            tx = result.outcomes[0]
+            egress = tx.egress
+            keep = [c for c in tx.counts if c[0] != port_counter(egress, "TX_GOOD")]
+            result.outcomes = [Outcome("abort", None, keep + [(port_counter(egress, "DROP_ECC"), 1,
+                                                               egress_bytes(result))], egress=egress)]
+        return result.frame.rx_end_ns + p.pipeline_min_ns, result.frame.rx_end_ns + p.pipeline_max_ns
+
+    def _broken_free_entry(self, item, effect, until):
+        # the entry written next is the first cell freed after the injection, which must
+        # come before any frame since the last event_clk reset, so that it is the first
+        # free-list entry read
+        p = self.params
+        resets = [e["time_ns"] + e["duration_ns"] for e in self.case.events
+                  if e["kind"] == "reset" and e["domain"] == "event" and e["time_ns"] < effect]
+        since = max(resets, default=0)
+        if any(f.sent and since <= f.rx_first_ns <= effect + p.ecc_margin_ns for f in self.case.frames):
+            raise ValueError("free-list injection at %d ns comes after a frame" % item["time_ns"])
+        allocations = []
+        for result in self.results:
+            frame = result.frame
+            if effect < frame.rx_first_ns < until and not frame.cut:
+                cells = -(-(frame.nbytes - 4) // 64)
+                allocations += [frame.rx_first_ns + (8 + 64 * j) * 8.0 for j in range(cells)]
+        allocations.sort()
+        reads = p.free_list_reads_at
+        if len(allocations) < reads + 1:
+            raise ValueError("free-list injection at %d ns: %d cells allocated after it, the entry is read "
+                             "after %d" % (item["time_ns"], len(allocations), reads))
+        return (allocations[reads - 2] - p.allocation_margin_ns,
+                allocations[min(reads, len(allocations) - 1)] + p.allocation_margin_ns)
+
+    def _stop_admission(self, earliest, latest, until):
+        # a frame needs a cell at its start and every 64 bytes, and one that is refused any
+        # of them is dropped as no cell in place of its receive count
+        for result in self.results:
+            frame = result.frame
+            if frame.rx_first_ns >= until or not any(c[0] == port_counter(frame.port, "RX_GOOD")
+                                                     for o in result.outcomes for c in o.counts):
+                continue
+            first = frame.rx_first_ns + 8 * 8.0
+            last = frame.rx_end_ns
+            length = frame.nbytes - 4
+            drop = Outcome("drop", "DROP_NO_CELL", [(port_counter(frame.port, "DROP_NO_CELL"), 1, length)])
+            if first > latest:
+                result.fast_path = False
+                result.notes.append("admission stopped")
+                result.outcomes = [drop]
+            elif last >= earliest:
+                result.fast_path = False
+                result.notes.append("admission stopping")
+                result.add(drop)
 
     def _rxstop(self, event):
         p = self.params

@@ -31,7 +31,7 @@ CI_CASES = ("smoke", "line_rate_short", "fcs_length_errors", "learn", "hold_wind
             "entry_widths", "signature_collision", "freeze_relocate", "slow_stall_arp", "slow_verdicts",
             "learn_duplicate", "reset_core_reload", "hold_retire_learn", "ageing_sweep", "quarantine",
             "reset_core_clk")
-MANAGEMENT_CASES = ("mdio", "ecc_inject", "qspi_registers", "watchdog_fallback", "watchdog_golden")
+MANAGEMENT_CASES = ("mdio", "ecc_inject", "qspi_registers", "watchdog_fallback", "watchdog_golden", "link_ecc")
 TESTS = []
 
 
@@ -671,6 +671,39 @@ def ecc_outcomes():
 
 
 @test
+def link_fault_outcomes():
+    model = Model(load("link_ecc")).run()
+    check(len(model.link_victims) == 1, "one link victim: %s" % model.link_victims)
+    victim = model.results[model.link_victims[0]]
+    ids = [c[0] for c in victim.outcomes[0].counts]
+    check(victim.frame.nbytes - 4 > 64 and victim.labels() == ["abort"] and port_counter(1, "DROP_ECC") in ids
+          and port_counter(1, "TX_GOOD") not in ids, "victim read past its broken link ends with a bad FCS")
+    reset = next(e["time_ns"] for e in model.case.events if e["kind"] == "reset")
+    later = [r for r in model.results if victim.frame.rx_end_ns + model.params.pipeline_max_ns + 8 * 64 <
+             r.frame.rx_first_ns < reset]
+    check(later and all(r.labels() == ["DROP_NO_CELL"] for r in later),
+          "%d frames after the link fault dropped as no cell" % len(later))
+    phase = [r for r in model.results if r.frame.rx_first_ns > reset]
+    stopped = [r for r in phase if r.labels() == ["DROP_NO_CELL"]]
+    sure = sum(-(-(r.frame.nbytes - 4) // 64) for r in phase if r.labels() == ["tx"])
+    maybe = sum(-(-(r.frame.nbytes - 4) // 64) for r in phase if r.labels() == ["tx", "DROP_NO_CELL"])
+    check(stopped and sure <= model.params.free_list_reads_at <= sure + maybe,
+          "free-list fault after %d to %d cells, %d frames dropped after it" % (sure, sure + maybe, len(stopped)))
+    # a broken end mark leaves its single-cell frame alone
+    spec = json.load(open(os.path.join(CASES, "link_ecc.json")))
+    spec["traffic"] = [dict(spec["traffic"][0], size=64, rate=0.066)] + spec["traffic"][2:]
+    scratch = tempfile.mkdtemp(prefix="refmodel_")
+    try:
+        path = os.path.join(scratch, "link_ecc_short.json")
+        json.dump(spec, open(path, "w"))
+        short = Model(load(path)).run()
+    finally:
+        shutil.rmtree(scratch)
+    victim = short.results[short.link_victims[0]]
+    check(victim.frame.nbytes == 64 and victim.labels() == ["tx"], "a single-cell victim leaves with a good FCS")
+
+
+@test
 def watchdog_windows():
     rules = {}
     for name in ("watchdog_fallback", "watchdog_golden"):
@@ -900,6 +933,23 @@ def comparator_accepts_and_rejects():
         management["mdio"] = [("MDIO data", mdio_data)]
         management["watchdog_fallback"] = [("prog_n width", short_prog), ("relay never inline", relay_stuck)]
         management["ecc_inject"] = [("no bad-FCS frame", ecc_frame_good)]
+
+        def victim_good_fcs(lines):
+            return [line.replace(" 0 20 ", " 1 20 ", 1) if line.startswith("tx ") and line.split()[3] == "0"
+                    else line for line in lines]
+
+        def chain_freed(lines):
+            i = next(i for i, line in enumerate(lines) if line.startswith("rd ") and line.split()[3] == "03000")
+            fields = lines[i].split()
+            fields[4] = "%08x" % 1536
+            lines[i] = " ".join(fields)
+            return lines
+
+        def freed_twice(lines):
+            return lines[:-1] + ["err buffer at 80000.000 ns: cell 3 freed while free"] + lines[-1:]
+
+        management["link_ecc"] = [("victim with a good FCS", victim_good_fcs), ("broken chain freed", chain_freed),
+                                  ("cell freed twice", freed_twice)]
         for name, changes in management.items():
             directory = os.path.join(scratch, name)
             model = emulate.generate(name, directory)
