@@ -20,7 +20,7 @@ the time of writing these have one: ``smoke``, ``line_rate_short``,
 ``rx_clock_stop``, ``fcs_length_errors``, ``signature_collision``, ``egress_late``,
 ``reset_tx``, ``reset_event_tx``, ``reset_qspi``, ``reset_core_reload``,
 ``reset_core_domain``, ``overtake_latency``, ``slow_stall``, ``slow_stall_arp``,
-``hold_retire_sweep``, ``mdio``, ``qspi_registers``, ``ecc_inject``,
+``hold_retire_sweep``, ``mdio``, ``qspi_registers``, ``ecc_inject``, ``link_ecc``,
 ``watchdog_fallback`` and ``watchdog_golden``.
 Every other case is not yet built.
 
@@ -271,9 +271,14 @@ cycle after each reset ends.
    * - ``watchdog_heartbeat`` (not built)
      - forwarding cleared while alive with a long timeout
      - expiry 15 to 16 ms after the last heartbeat change
-   * - ``link_ecc`` (not built)
-     - single and double bit errors through ``LINK_MASK`` and ``FREE_MASK``
-     - ``LINK_CORRECTED``, admission stopped as ``ST_DROP_NO_CELL``, relay opened
+   * - ``link_ecc``
+     - two flipped bits in a forwarded frame's first link through ``LINK_MASK``, an
+       ``event_clk`` reset, then two in the first free-list entry through ``FREE_MASK``
+       under load
+     - the frame read past the broken link leaves with a bad FCS and no frame leaves with
+       wrong data and a good FCS, admission stopped as ``ST_DROP_NO_CELL``, no cell
+       handed out or freed twice, the broken chain kept until the reset, the fault
+       registers and ``ERROR_FLAGS`` bit 0
 
 Scheduler unit testbench
 ------------------------

@@ -105,6 +105,9 @@ A case is a JSON object. Unknown keys are an error in the case generator.
    * - ``ecc_inject``
      - ``[{"time_ns", "mask": [m0, m1, m2, m3, m4]}]``: writes ``ECC_MASK[0..4]`` and
        arms ``ECC_INJECT`` at ``time_ns``
+   * - ``link_inject``
+     - ``[{"time_ns", "table": "link"|"free", "mask"}]``: writes ``LINK_MASK`` or
+       ``FREE_MASK`` and arms ``ECC_INJECT`` bit 1 or 2 at ``time_ns``
    * - ``final_reads``
      - false leaves out the final counter reads, so the counters are not checked
    * - ``checks``
@@ -461,8 +464,8 @@ accepted by the SRAM controller, ``wd`` the completion of a word-0 learn write, 
 write of word 3 to an entry whose word 0 is in quarantine (a late policer write-back),
 ``rel`` a ``RELEASE`` command and ``or`` an originated frame taken by the scheduler.
 ``err`` is any error the testbench detects
-(a setup overrun, a PHY timing violation, a time-out), and every ``err`` line fails the
-comparison. ``end`` is written last. A file without it is incomplete and fails.
+(a setup overrun, a PHY timing violation, a time-out, a cell handed out or freed twice),
+and every ``err`` line fails the comparison. ``end`` is written last. A file without it is incomplete and fails.
 
 Expected file
 -------------
@@ -734,6 +737,21 @@ bit in either half, or one in each, is corrected, and the frame leaves unchanged
 a half make the frame an ``abort`` on its egress port, counted ``ST_DROP_ECC`` instead of
 ``ST_TX_GOOD``. More than two bits in a half are refused.
 
+Link faults. A ``link_inject`` item takes effect at the same time after its access. The
+model takes the mask as uncorrectable and follows :doc:`spec_buffer` (Broken entries).
+A broken link entry is the first link written by the next frame to arrive on any port,
+and the model refuses the item within 1 us of a frame in reception and when that frame
+is not simply forwarded. A frame of more than 64 bytes becomes an ``abort`` counted
+``ST_DROP_ECC``, and a single-cell frame, whose end mark is broken, leaves unchanged.
+The fault is then found between 300 ns and 5 us after the frame's last byte. A broken
+free-list entry must be armed before any frame since the last ``event_clk`` reset, so
+that it is the first cell freed and the first entry read, which happens at the 1,535th
+cell allocated (``free_list_reads_at``). The model takes a frame's cells to be
+allocated at its start and every 64 bytes, and the fault between the 1,534th and the
+1,536th, widened by 1 us each side. From the fault to the next ``event_clk`` reset a
+frame that starts after it is dropped as ``ST_DROP_NO_CELL`` in place of ``ST_RX_GOOD``,
+and one whose reception overlaps it may also be.
+
 MDIO. ``model/refmodel/mdio.py`` follows the writes of ``MDIO_COMMAND`` from their
 planned start times. A frame takes 64 bits of 416 ns and a write while one runs is
 ignored. A read returns the PHY model's register or 0xFFFF from an address that does not
@@ -943,6 +961,17 @@ The management cases follow. They check the status and value of every read they 
      - three corrected frames sent unchanged, two bad-FCS frames, ``ST_ECC_CORRECTED``
        and ``ST_DROP_ECC``, ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``, ``ECC_LAST`` and
        ``ERROR_FLAGS`` bit 3 after each, ``ECC_INJECT`` cleared
+   * - ``link_ecc``
+     - two bits of the first link of a 300-byte frame inverted through ``LINK_MASK``
+       with light traffic on ports 0 and 2, an ``event_clk`` reset, then two bits of the
+       first free-list entry through ``FREE_MASK``, read at about the 1,535th cell under
+       72-byte frames at 95% of line rate on all ports
+     - the victim leaves with its length and a bad FCS on port 1 and no other frame
+       leaves with wrong data, ``ST_DROP_ECC``, frames after each fault dropped as
+       ``ST_DROP_NO_CELL``, ``BUFFER_STATUS``, ``ERROR_FLAGS`` bit 0,
+       ``LINK_UNCORRECTABLE``, ``FREE_STOPPED``, the victim's five cells kept by port 0,
+       the fault cleared by the reset, one cell lost to the broken free-list entry, and
+       no cell handed out or freed twice (buffer monitor)
    * - ``watchdog_fallback``
      - upgrade image without ``forward``: a 2 ms start-up window entered again through
        ``WD_CONTROL``, a kick without heartbeat; then ``forward``, a 2 ms timeout, two
@@ -993,6 +1022,15 @@ its entry is allowed only with ``sweep_race``, whose outcomes are then loose. La
 dropped, which is the case for the frames of an oversubscribed egress port and around
 resets and clock stops.
 
+Buffer monitor
+--------------
+
+``tb/top/buffer_monitor.v`` follows every cell of the packet buffer in every case. It
+takes an allocation from the grants of the cell manager and a free from the cells it
+returns to the free list, and writes an ``err`` record when a cell is handed out while
+allocated or returned while free. An ``event_clk`` reset frees every cell. The netlist
+runs leave it out (``TB_NO_BUFFER_MONITOR``), because the names it reads are not kept.
+
 Slow-path monitor
 -----------------
 
@@ -1030,6 +1068,10 @@ one planted fault, to show that a check of the testbench fails:
        from a copy of ``fw/``)
      - the quarantine rule in ``ageing_sweep`` and ``quarantine``, and the placement
        check of ``ageing_sweep``
+   * - ``link_follow``
+     - the egress editor follows a link entry read with an uncorrectable error
+     - the buffer monitor, the frame bytes, the bad-FCS count and ``FREE_CELLS`` in
+       ``link_ecc``
 
 Core unit testbench
 -------------------

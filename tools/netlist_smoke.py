@@ -198,7 +198,8 @@ DEFINES = ["-DSIMULATION",
            "-DTB_EVENT_RST_N=dut.event_rst_n", "-DTB_SRAM_RST_N=dut.sram_rst_n", "-DTB_TX_RST_N=dut.tx_rst_n",
            "-DTB_SRAM_DQ_DRIVE=dut.sram_dq_drive", "-DTB_SRAM_DQ_OUT=dut.sram_dq_out",
            "-DTB_EVENT_ARST=dut.unused_event_arst", "-DTB_CORE_ARST=dut.unused_core_arst",
-           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst"]
+           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst",
+           "-DTB_NO_BUFFER_MONITOR"]
 
 
 def cell_models():

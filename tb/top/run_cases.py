@@ -23,7 +23,7 @@ REPLACED = "rtl/slowpath/loge_slow_path.v"
 STANDIN = "tb/top/slow_path_standin.v"
 MONITOR = "tb/top/slow_path_monitor.v"
 TESTBENCH = ["tb/top/models/board_delay.v", "tb/top/models/mdio_phy.v", "tb/top/models/rgmii_phy.v",
-             "tb/top/models/sram_zbt.v", "tb/top/qspi_host.v", "tb/top/tb_top.v"]
+             "tb/top/models/sram_zbt.v", "tb/top/qspi_host.v", "tb/top/buffer_monitor.v", "tb/top/tb_top.v"]
 FIRMWARE = os.path.join(ROOT, "build", "fw")
 IMAGE = ("iram.hex", "dram.hex")
 CASES = os.path.join(ROOT, "tests", "cases", "top")
@@ -175,6 +175,7 @@ PLANTS = {
                         "sweep_write_data = {3'b000, 33'd0};"),
     "core_halt": ("fw/detour.c", "    counters.detours++;\n", "    counters.detours++;\n    __asm__ volatile(\"ebreak\");\n"),
     "quarantine_free": ("fw/firmware.h", "return (low | high) == 0;", "return (low & 0) == 0 && !(high & ENTRY_VALID);"),
+    "link_follow": ("rtl/frame/loge_tx_editor.v", "next_ok      <= !link_uncorrectable;", "next_ok      <= 1'b1;"),
 }
 
 

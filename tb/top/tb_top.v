@@ -114,6 +114,10 @@ module tb_top;
     slow_path_monitor slow_monitor ();
 `endif
 
+`ifndef TB_NO_BUFFER_MONITOR
+    buffer_monitor buffer_check ();
+`endif
+
     // checks are off while the testbench holds a domain in reset and shortly after
     reg reset_forced, model_check, reset_nearby;
 
