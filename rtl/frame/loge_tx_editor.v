@@ -102,12 +102,12 @@ module loge_tx_editor #(
 
     // word store, three words in order
     reg [127:0] store_data [0:2];
-    reg [2:0]   store_corrected, store_uncorrectable;
+    reg [2:0]   store_corrected, store_uncorrectable, store_filled;
     reg [1:0]   write_slot, read_slot;
 
     always @(posedge clk)
-        if (store_write)
-            store_data[write_slot] <= fill ? 128'd0 : response_data;
+        if (response_valid)
+            store_data[write_slot] <= response_data;
 
     // serialize with edits, input offsets are frame offsets before any push or pop
     reg  [10:0] offset;
@@ -115,7 +115,7 @@ module loge_tx_editor #(
     reg  [6:0]  corrected_words;
 
     wire [127:0] word  = store_data[read_slot];
-    wire [31:0]  chunk = word[offset[3:2]*32 +: 32];
+    wire [31:0]  chunk = store_filled[read_slot] ? 32'd0 : word[offset[3:2]*32 +: 32];
     wire         available   = stored != 2'd0;
     wire         room        = !txf_valid || txf_ready;
     wire         at_tag      = offset == 11'd12;
@@ -174,6 +174,7 @@ module loge_tx_editor #(
             read_slot               <= 2'd0;
             store_corrected         <= 3'd0;
             store_uncorrectable     <= 3'd0;
+            store_filled            <= 3'd0;
             loading                 <= 1'b0;
             inserted                <= 1'b0;
             uncorrectable_seen      <= 1'b0;
@@ -254,6 +255,7 @@ module loge_tx_editor #(
                 write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 1'b1;
                 store_corrected[write_slot]     <= response_corrected && !fill;
                 store_uncorrectable[write_slot] <= response_uncorrectable || fill;
+                store_filled[write_slot]        <= fill;
             end
             if (consume) begin
                 read_slot       <= read_slot == 2'd2 ? 2'd0 : read_slot + 1'b1;
