@@ -201,7 +201,8 @@ DEFINES = ["-DSIMULATION",
            "-DTB_SRAM_DQ_DRIVE=dut.sram_dq_drive", "-DTB_SRAM_DQ_OUT=dut.sram_dq_out",
            "-DTB_EVENT_ARST=dut.unused_event_arst", "-DTB_CORE_ARST=dut.unused_core_arst",
            "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst",
-           "-DTB_WATCHDOG_BEAT=dut.unused_watchdog_beat", "-DTB_WATCHDOG_STATE=dut.unused_watchdog_state"]
+           "-DTB_WATCHDOG_BEAT=dut.unused_watchdog_beat", "-DTB_WATCHDOG_STATE=dut.unused_watchdog_state",
+           "-DTB_NO_BUFFER_MONITOR"]
 
 
 def cell_models():

@@ -23,7 +23,7 @@ REPLACED = "rtl/slowpath/loge_slow_path.v"
 STANDIN = "tb/top/slow_path_standin.v"
 MONITOR = "tb/top/slow_path_monitor.v"
 TESTBENCH = ["tb/top/models/board_delay.v", "tb/top/models/mdio_phy.v", "tb/top/models/rgmii_phy.v",
-             "tb/top/models/sram_zbt.v", "tb/top/qspi_host.v", "tb/top/tb_top.v"]
+             "tb/top/models/sram_zbt.v", "tb/top/qspi_host.v", "tb/top/buffer_monitor.v", "tb/top/tb_top.v"]
 FIRMWARE = os.path.join(ROOT, "build", "fw")
 IMAGE = ("iram.hex", "dram.hex")
 CASES = os.path.join(ROOT, "tests", "cases", "top")
@@ -178,6 +178,7 @@ PLANTS = {
     "no_first_kick": ("fw/main.c", "    publish_all();\n    command(CMD_KICK, 0);\n", "    publish_all();\n"),
     "heartbeat_ticks": ("rtl/top/loge_watchdog.v", "parameter        HEARTBEAT_TICKS = 16,",
                         "parameter        HEARTBEAT_TICKS = 15,"),
+    "link_follow": ("rtl/frame/loge_tx_editor.v", "next_ok      <= !link_uncorrectable;", "next_ok      <= 1'b1;"),
 }
 
 
