@@ -164,9 +164,9 @@ module loge_sp_shell #(
     // core's own grant or reset can take away what it waits for
     wire [3:0]   learn_next, rsp_next, freeze_next, alloc_next, buf_next, orig_next, hash_next, quick_next,
                  kick_next;
-    wire [3:0]   granted_now;
+    wire [3:0]   granted_now, link_next;
     reg  [3:0]   learn_wanted, rsp_wanted, freeze_wanted, alloc_wanted, buf_wanted, orig_wanted, hash_wanted,
-                 quick_wanted, kick_wanted;
+                 quick_wanted, kick_wanted, link_wanted;
     wire [3:0]   still = core_live;
     wire [3:0]   learn_want  = learn_wanted & still;
     wire [3:0]   rsp_want    = rsp_wanted & still;
@@ -189,6 +189,7 @@ module loge_sp_shell #(
             hash_wanted   <= 4'd0;
             quick_wanted  <= 4'd0;
             kick_wanted   <= 4'd0;
+            link_wanted   <= 4'd0;
         end else begin
             learn_wanted  <= learn_next & ~granted_now;
             rsp_wanted    <= rsp_next & ~granted_now;
@@ -199,6 +200,7 @@ module loge_sp_shell #(
             hash_wanted   <= hash_next & ~granted_now;
             quick_wanted  <= quick_next & ~granted_now;
             kick_wanted   <= kick_next & ~granted_now;
+            link_wanted   <= link_next & ~granted_now;
         end
 
     genvar c;
@@ -589,14 +591,19 @@ module loge_sp_shell #(
         end
     end
 
-    // originated frames: a request stays up until the scheduler takes it, because the
-    // scheduler has taken it once it answers
+    // originated frames: the chain is walked first, and a request stays up until the
+    // scheduler takes it, because the scheduler has taken it once it answers
     reg  [1:0] orig_owner;
+    reg        walk_accept, walk_refuse;
+    wire       scan_busy, link_active, link_start;
+    wire [21:0] link_cells;
     wire [2:0] orig_pick  = pick_next(orig_want, orig_owner);
     wire       orig_taken = sp_orig_valid && sp_orig_ready;
-    wire       orig_start = (!sp_orig_valid || orig_taken) && orig_pick[2];
+    wire       orig_start = !sp_orig_valid && !scan_busy && !link_active && orig_pick[2];
+    wire       orig_live  = core_live[orig_owner];
+    wire       orig_shown = walk_accept && orig_live;
     wire [3:0] orig_grant = {4{orig_start}} & (4'd1 << orig_pick[1:0]);
-    wire [3:0] orig_done  = {4{orig_taken}} & (4'd1 << orig_owner);
+    wire [3:0] orig_done  = {4{orig_taken || walk_refuse}} & (4'd1 << orig_owner);
     wire [1:0] orig_index = orig_pick[1:0];
     wire [21:0] orig_frame = orig_frames[orig_index];
     wire [37:0] orig_command = commands[orig_index];
@@ -608,26 +615,31 @@ module loge_sp_shell #(
             sp_orig_port  <= 2'd0;
             orig_owner    <= 2'd0;
         end else if (orig_start) begin
-            sp_orig_valid <= 1'b1;
             orig_owner    <= orig_index;
             sp_orig_port  <= orig_command[1:0];
             sp_orig_base  <= {1'b1, now + 1'b1, {`HDR_SLOT_W{1'b0}}, orig_frame[21:11], orig_frame[10:0],
                               orig_command[1:0]};
+        end else if (orig_shown) begin
+            sp_orig_valid               <= 1'b1;
+            sp_orig_base[`BASE_ARRIVAL] <= now + 1'b1;
         end else if (orig_taken)
             sp_orig_valid <= 1'b0;
 
-    // cells given out by ALLOC, kept until the core's next ORIGINATE starts and hands them
-    // over with its frame. A reset core's other cells are freed one at a time.
-    // A free waits four cycles after the last ALLOC, because the cell manager writes the
-    // end mark of a new cell two cycles after its grant and the free reads that entry.
-    reg  [31:0]       cell_valid, cell_orphan;
-    reg  [2:0]        alloc_age;
-    reg  [1:0]        cell_core   [0:31];
+    // cells given out by ALLOC, kept until their core's next ORIGINATE. It hands them over
+    // when its chain runs through exactly these cells, as many as its length needs, and
+    // frees them all otherwise. A reset core's cells are freed too. Frees go one at a time,
+    // four cycles after the last ALLOC at the earliest, because the cell manager writes
+    // the end mark of a new cell two cycles after its grant and the free reads that entry.
+    reg  [31:0]        cell_valid, cell_orphan, cell_linked;
+    reg  [2:0]         alloc_age;
+    reg  [1:0]         cell_core   [0:31];
     reg  [`CELL_W-1:0] cell_number [0:31];
-    reg  [4:0]        cell_slot, orphan_slot, free_index;
-    reg               orphan_found;
-    wire              free_taken = sp_free_valid && sp_free_ready;
-    integer           k, m;
+    reg  [`CELL_W-1:0] cell_next   [0:31];
+    reg  [5:0]         cell_count  [0:3];
+    reg  [4:0]         cell_slot, orphan_slot, free_index;
+    reg                orphan_found;
+    wire               free_taken = sp_free_valid && sp_free_ready;
+    integer            k, m;
 
     always @(*) begin
         cell_slot    = 5'd0;
@@ -643,10 +655,96 @@ module loge_sp_shell #(
         end
     end
 
+    // lookup of a cell number, one place a cycle. LINK copies the next cell into the place
+    // of the linked cell, and the walk of an ORIGINATE follows these copies from the head.
+    reg                scan_active, scan_walk;
+    reg  [4:0]         scan_index;
+    reg  [5:0]         walk_count;
+    reg  [`CELL_W-1:0] scan_cell, scan_next;
+    reg  [15:0]        refuse_count;
+    wire [`CELL_W-1:0] scan_number = cell_number[scan_index];
+    wire               scan_step   = scan_active && !walk_accept && !walk_refuse;
+    wire               scan_hit    = scan_step && cell_valid[scan_index] && !cell_orphan[scan_index] &&
+                                     scan_number == scan_cell &&
+                                     (!scan_walk || cell_core[scan_index] == orig_owner);
+    wire               scan_miss   = scan_step && !scan_hit && scan_index == 5'd31;
+    wire [10:0]        orig_length = sp_orig_base[`BASE_LEN];
+    wire [5:0]         orig_cells  = {1'b0, orig_length[10:6]} + {5'd0, orig_length[5:0] != 6'd0};
+    wire               walk_fit    = orig_cells == cell_count[orig_owner];
+    wire               walk_on     = scan_walk && scan_hit;
+    wire               walk_last   = walk_count == orig_cells;
+    wire               walk_next   = walk_on && walk_fit && cell_linked[scan_index] && !walk_last;
+    wire               walk_good   = walk_on && walk_fit && !cell_linked[scan_index] && walk_last;
+
+    assign scan_busy = scan_active;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            scan_active <= 1'b0;
+            scan_walk   <= 1'b0;
+            scan_index  <= 5'd0;
+            walk_accept <= 1'b0;
+            walk_refuse <= 1'b0;
+        end else begin
+            walk_accept <= 1'b0;
+            walk_refuse <= 1'b0;
+            if (orig_start || link_start) begin
+                scan_active <= 1'b1;
+                scan_walk   <= orig_start;
+                scan_index  <= 5'd0;
+            end else if (walk_accept || walk_refuse || (scan_walk && !orig_live))
+                scan_active <= 1'b0;
+            else if (walk_good)
+                walk_accept <= 1'b1;
+            else if (walk_next)
+                scan_index <= 5'd0;
+            else if (walk_on || (scan_walk && scan_miss))
+                walk_refuse <= 1'b1;
+            else if (scan_hit || scan_miss)
+                scan_active <= 1'b0;
+            else if (scan_step)
+                scan_index <= scan_index + 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (orig_start) begin
+            scan_cell  <= orig_frame[21:11];
+            walk_count <= 6'd1;
+        end else if (link_start)
+            {scan_next, scan_cell} <= link_cells;
+        else if (walk_next) begin
+            scan_cell  <= cell_next[scan_index];
+            walk_count <= walk_count + 1'b1;
+        end
+        if (scan_hit && !scan_walk)
+            cell_next[scan_index] <= scan_next;
+    end
+
+    // refused ORIGINATEs, read in ORIG_ERRORS
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            refuse_count <= 16'd0;
+        else if (walk_refuse && orig_live && refuse_count != 16'hffff)
+            refuse_count <= refuse_count + 1'b1;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            cell_count[0] <= 6'd0;
+            cell_count[1] <= 6'd0;
+            cell_count[2] <= 6'd0;
+            cell_count[3] <= 6'd0;
+        end else
+            for (m = 0; m < 4; m = m + 1)
+                if (!core_live[m] || ((walk_accept || walk_refuse) && orig_owner == m[1:0]))
+                    cell_count[m] <= 6'd0;
+                else if (alloc_taken && alloc_owner == m[1:0])
+                    cell_count[m] <= cell_count[m] + 1'b1;
+
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             cell_valid    <= 32'd0;
             cell_orphan   <= 32'd0;
+            cell_linked   <= 32'd0;
             free_index    <= 5'd0;
             sp_free_valid <= 1'b0;
             alloc_age     <= 3'd0;
@@ -656,9 +754,16 @@ module loge_sp_shell #(
             else if (!alloc_age[2])
                 alloc_age <= alloc_age + 1'b1;
 
+            if (scan_hit && !scan_walk)
+                cell_linked[scan_index] <= 1'b1;
+
             for (m = 0; m < 32; m = m + 1) begin
-                if (orig_start && !cell_orphan[m] && cell_core[m] == orig_index)
-                    cell_valid[m] <= 1'b0;
+                if (orig_live && cell_valid[m] && !cell_orphan[m] && cell_core[m] == orig_owner) begin
+                    if (orig_shown)
+                        cell_valid[m] <= 1'b0;
+                    if (walk_refuse)
+                        cell_orphan[m] <= 1'b1;
+                end
                 if (cell_valid[m] && !core_live[cell_core[m]])
                     cell_orphan[m] <= 1'b1;
             end
@@ -666,6 +771,7 @@ module loge_sp_shell #(
             if (alloc_taken) begin
                 cell_valid[cell_slot]  <= 1'b1;
                 cell_orphan[cell_slot] <= 1'b0;
+                cell_linked[cell_slot] <= 1'b0;
             end
 
             if (free_taken) begin
@@ -694,7 +800,9 @@ module loge_sp_shell #(
     reg  [5:0]  quick_op;
     reg  [31:0] quick_word;
     reg  [31:0] quick_publish;
-    wire [2:0]  quick_pick  = pick_next(quick_want, quick_owner);
+    // a LINK waits while the lookup is busy or an ORIGINATE waits for it
+    wire        link_blocked = scan_busy || link_active || orig_want != 4'd0;
+    wire [2:0]  quick_pick  = pick_next(quick_want & ~(link_wanted & {4{link_blocked}}), quick_owner);
     wire        quick_start = !quick_active && !clearing && quick_pick[2];
     wire [3:0]  quick_grant = {4{quick_start}} & (4'd1 << quick_pick[1:0]);
     wire [3:0]  quick_done  = {4{quick_active}} & (4'd1 << quick_owner);
@@ -721,6 +829,11 @@ module loge_sp_shell #(
     wire unused_quick_word = ^quick_word[31:27];
     wire quick_claim   = quick_active && quick_op == OP_CLAIM && core_live[quick_owner];
     wire quick_publish_write = quick_active && quick_op == OP_PUBLISH && core_live[quick_owner];
+
+    // LINK lookups
+    assign link_active = quick_active && quick_op == OP_LINK;
+    assign link_start  = link_active && core_live[quick_owner];
+    assign link_cells  = {quick_word[26:16], quick_word[10:0]};
 
     // kicks: one pulse per KICK with a low cycle after it, so a counter of cycles or of
     // edges sees every kick, also of two cores in the same cycle
@@ -879,6 +992,8 @@ module loge_sp_shell #(
                         status_word = {28'd0, core_hold};
                     else if (rb_offset[5:2] == 4'd1)
                         status_word = {16'd0, ~core_live, core_halted, frozen, record_valid};
+                    else if (rb_offset[5:2] == 4'd2)
+                        status_word = {16'd0, refuse_count};
                     else if (rb_offset[5:4] == 2'd1)
                         status_word = {13'd0, halt_words[rb_offset[3:2]]};
                 6'd1:    status_word = fw_words[rb_offset[5:2]];
@@ -998,6 +1113,7 @@ module loge_sp_shell #(
             assign release_fire[c] = release_pending && !release_verdict && release_writes == 5'd0 &&
                                      release_timer == HOLD_LAST[HOLD_W-1:0];
             assign kick_next[c]    = free && op == OP_KICK;
+            assign link_next[c]    = free && op == OP_LINK;
 
             // counts of learn requests from the grant to the answer
             wire       issue        = (learn_load && learn_index == ME) || (fill_grant && fill_core == ME);

@@ -27,7 +27,7 @@ module tb_slow_path;
 
     // register block
     localparam [17:0] R_CORE_RESET = 18'h14000, R_CORE_STATUS = 18'h14004,
-                      R_CORE_HALT = 18'h14010, R_FW_WORDS = 18'h14040,
+                      R_ORIG_ERRORS = 18'h14008, R_CORE_HALT = 18'h14010, R_FW_WORDS = 18'h14040,
                       R_FW_CONFIG = 18'h14080, R_FIRMWARE = 18'h20000;
 
     // clocks and resets
@@ -1236,6 +1236,7 @@ module tb_slow_path;
             begin_test("register_reset_values");
             rb_expect(current, R_CORE_RESET, 32'd0, 32'hFFFF_FFFF);
             rb_expect(current, R_CORE_STATUS, 32'd0, 32'hFFFF_FFFF);
+            rb_expect(current, R_ORIG_ERRORS, 32'd0, 32'hFFFF_FFFF);
             for (i = 0; i < 4; i = i + 1)
                 rb_expect(current, R_CORE_HALT + 4 * i, 32'd0, 32'hFFFF_FFFF);
             for (i = 0; i < 16; i = i + 1)
@@ -1244,10 +1245,9 @@ module tb_slow_path;
                 rb_expect(current, R_FW_CONFIG + 4 * i, 32'd0, 32'hFFFF_FFFF);
 
             begin_test("register_unlisted");
-            rb_write_reg(18'h14008, 32'hFFFF_FFFF);
+            rb_write_reg(18'h1400C, 32'hFFFF_FFFF);
             rb_write_reg(18'h14100, 32'hFFFF_FFFF);
             rb_write_reg(18'h14FFC, 32'hFFFF_FFFF);
-            rb_expect(current, 18'h14008, 32'd0, 32'hFFFF_FFFF);
             rb_expect(current, 18'h1400C, 32'd0, 32'hFFFF_FFFF);
             rb_expect(current, 18'h14100, 32'd0, 32'hFFFF_FFFF);
             rb_expect(current, 18'h14FFC, 32'd0, 32'hFFFF_FFFF);
@@ -2193,6 +2193,159 @@ module tb_slow_path;
         end
     endtask
 
+    // cells for a test, taken by core c with ALLOC
+    reg [10:0] took [0:31];
+
+    task automatic take_cells(input integer c, input integer n);
+        integer i, slot, first;
+        begin
+            for (i = 0; i < n; i = i + 1) begin
+                cmd(c, C_ALLOC, 0);
+                resp_slot(c, slot);
+                if (i == 0)
+                    first = slot;
+            end
+            wait_done(4'd1 << c, 2000);
+            for (i = 0; i < n; i = i + 1)
+                took[i] = result(c, first + 2 * i);
+        end
+    endtask
+
+    // an ORIGINATE and the cells freed with it
+    task automatic originate_check(input integer id, input integer c, input [10:0] head, input [10:0] length,
+                                   input presented, input integer freed, input string what);
+        integer frees, origs, start;
+        begin
+            frees = free_count;
+            origs = orig_count;
+            cmd(c, C_ORIG_LEN, {5'd0, head, 5'd0, length});
+            cmd(c, C_ORIGINATE, c);
+            cmd(c, C_CONFIG_READ, 3);
+            resp(c, config_words[3], 32'hFFFF_FFFF);
+            wait_done(4'd1 << c, 3000);
+            start = cycle;
+            while ((orig_count - origs != presented || free_count - frees != freed) && cycle - start < 200)
+                @(posedge event_clk);
+            wait_cycles(50);
+            if (orig_count - origs != presented || free_count - frees != freed)
+                error(id, $sformatf("%0s: %0d frames presented (%0d expected), %0d cells freed (%0d expected)",
+                                    what, orig_count - origs, presented, free_count - frees, freed));
+        end
+    endtask
+
+    // an ORIGINATE is presented only when its chain runs through exactly the cells its core
+    // took and as many as its length needs; otherwise all of them are freed
+    task automatic test_orig_cells;
+        integer id_chain, id_refused, id_count, i, frees, origs;
+        reg [10:0] cells [0:3];
+        reg [10:0] pair [0:3];
+        reg [10:0] other;
+        reg [31:0] counts;
+        begin
+            find_test("orig_chain", id_chain);
+            find_test("orig_refused", id_refused);
+            find_test("orig_errors", id_count);
+            current = id_chain;
+            wait_cycles(200);
+            fill_pool;
+            rb_read(R_ORIG_ERRORS, counts);
+
+            // cell 0 linked to 1 and then to 2, and 2 to 1: the chain is 0, 2, 1
+            take_cells(2, 3);
+            cells[0] = took[0]; cells[1] = took[1]; cells[2] = took[2];
+            cmd(2, C_LINK, {5'd0, cells[1], 5'd0, cells[0]});
+            cmd(2, C_LINK, {5'd0, cells[2], 5'd0, cells[0]});
+            cmd(2, C_LINK, {5'd0, cells[1], 5'd0, cells[2]});
+            originate_check(id_chain, 2, cells[0], 11'd129, 1, 0, "chain of three relinked");
+            if (handed[cells[0]] !== 1'b1 || handed[cells[1]] !== 1'b1 || handed[cells[2]] !== 1'b1)
+                error(id_chain, $sformatf("cells %0d %0d %0d handed %b%b%b", cells[0], cells[1], cells[2],
+                                          handed[cells[0]], handed[cells[1]], handed[cells[2]]));
+            take_cells(0, 1);
+            cells[3] = took[0];
+            originate_check(id_chain, 0, cells[3], 11'd64, 1, 0, "single cell of 64 bytes");
+
+            // two cores linking and originating at once, eight cells and four
+            take_cells(3, 4);
+            for (i = 0; i < 4; i = i + 1)
+                pair[i] = took[i];
+            take_cells(1, 8);
+            frees = free_count;
+            origs = orig_count;
+            for (i = 1; i < 8; i = i + 1) begin
+                cmd(1, C_LINK, {5'd0, took[i], 5'd0, took[i - 1]});
+                if (i < 4)
+                    cmd(3, C_LINK, {5'd0, pair[i], 5'd0, pair[i - 1]});
+            end
+            cmd(3, C_ORIG_LEN, {5'd0, pair[0], 5'd0, 11'd256});
+            cmd(3, C_ORIGINATE, 3);
+            cmd(1, C_ORIG_LEN, {5'd0, took[0], 5'd0, 11'd449});
+            cmd(1, C_ORIGINATE, 1);
+            wait_done(4'hA, 3000);
+            wait_cycles(300);
+            if (orig_count - origs != 2 || free_count != frees)
+                error(id_chain, $sformatf("two cores at once: %0d frames presented, %0d cells freed",
+                                          orig_count - origs, free_count - frees));
+            for (i = 0; i < 8; i = i + 1)
+                if (handed[took[i]] !== 1'b1 || (i < 4 && handed[pair[i]] !== 1'b1))
+                    error(id_chain, $sformatf("two cores at once: cell %0d of a chain not handed over", i));
+
+            // a cell left off the chain
+            current = id_refused;
+            take_cells(2, 4);
+            cells[0] = took[0]; cells[1] = took[1]; cells[2] = took[2];
+            cmd(2, C_LINK, {5'd0, took[1], 5'd0, took[0]});
+            cmd(2, C_LINK, {5'd0, took[2], 5'd0, took[1]});
+            originate_check(id_refused, 2, took[0], 11'd150, 0, 4, "a cell left off the chain");
+            if (given[cells[0]] !== 1'b0 || given[cells[1]] !== 1'b0 || given[cells[2]] !== 1'b0 ||
+                    given[took[3]] !== 1'b0)
+                error(id_refused, "a cell of the refused frame not freed");
+
+            // chain and length that do not agree
+            take_cells(1, 2);
+            cmd(1, C_LINK, {5'd0, took[1], 5'd0, took[0]});
+            originate_check(id_refused, 1, took[0], 11'd64, 0, 2, "two cells for 64 bytes");
+            take_cells(1, 2);
+            originate_check(id_refused, 1, took[0], 11'd65, 0, 2, "65 bytes in two cells not linked");
+
+            // a loop
+            take_cells(1, 2);
+            cmd(1, C_LINK, {5'd0, took[1], 5'd0, took[0]});
+            cmd(1, C_LINK, {5'd0, took[0], 5'd0, took[1]});
+            originate_check(id_refused, 1, took[0], 11'd100, 0, 2, "loop of two cells");
+
+            // a head that the core did not take
+            take_cells(3, 1);
+            other = rnd(1536);
+            while (given[other] === 1'b1)
+                other = rnd(1536);
+            originate_check(id_refused, 3, other, 11'd60, 0, 1, "head not taken by the core");
+
+            // a chain into a cell of another core, which keeps that cell
+            take_cells(0, 2);
+            cells[0] = took[0];
+            cells[2] = took[1];
+            take_cells(1, 1);
+            cells[1] = took[0];
+            cmd(0, C_LINK, {5'd0, cells[1], 5'd0, cells[0]});
+            originate_check(id_refused, 0, cells[0], 11'd100, 0, 2, "chain into a cell of another core");
+            if (given[cells[0]] !== 1'b0 || given[cells[2]] !== 1'b0 || given[cells[1]] !== 1'b1)
+                error(id_refused, "the refused core's cells kept or the other core's cell freed");
+            originate_check(id_refused, 1, cells[1], 11'd60, 1, 0, "the other core's cell");
+
+            // a chain into a cell that left with an earlier frame
+            take_cells(2, 1);
+            cmd(2, C_LINK, {5'd0, cells[3], 5'd0, took[0]});
+            originate_check(id_refused, 2, took[0], 11'd100, 0, 1, "chain into a cell handed over");
+
+            current = id_count;
+            rb_expect(id_count, R_ORIG_ERRORS, counts + 32'd7, 32'hFFFF_FFFF);
+            rb_write_reg(R_ORIG_ERRORS, 32'h0);
+            rb_expect(id_count, R_ORIG_ERRORS, counts + 32'd7, 32'hFFFF_FFFF);
+            if (pool_count != 15)
+                error(id_count, $sformatf("pool holds %0d of 15 with 17 cells handed over", pool_count));
+        end
+    endtask
+
     // wait until core c presents its ORIGINATE
     task automatic start_wait(input integer c);
         integer start;
@@ -2206,7 +2359,7 @@ module tb_slow_path;
     endtask
 
     task automatic test_originate;
-        integer n, start, slot, id_base, id_order, id_arrival, offset_now;
+        integer n, i, start, slot, id_base, id_order, id_arrival, offset_now;
         reg [10:0] length, head;
         reg [1:0] port;
         begin
@@ -2214,10 +2367,17 @@ module tb_slow_path;
             find_test("originate_order", id_order);
             find_test("originate_arrival", id_arrival);
             current = id_base;
+            recover(4'hF);
+            wait_cycles(300);
             for (n = 0; n < 4; n = n + 1) begin
-                // lengths of both parities, so an arrival stamp that depends on the length shows
+                // lengths of both parities, so an arrival stamp that depends on the length shows,
+                // in a chain of as many cells as the length needs
                 length = n == 3 ? 11'h7FF : rnd(760) * 2 + n % 2;
-                head   = rnd(1536);
+                fill_pool;
+                take_cells(1, (length + 63) / 64);
+                for (i = 1; i < (length + 63) / 64; i = i + 1)
+                    cmd(1, C_LINK, {5'd0, took[i], 5'd0, took[i - 1]});
+                head   = took[0];
                 port   = n;
                 start  = orig_count;
                 orig_hold = n != 0;
@@ -2817,6 +2977,7 @@ module tb_slow_path;
         test_release_timing;
         test_originate;
         test_cell_return;
+        test_orig_cells;
         test_unknown_offsets;
         test_response_limit;
         test_halt;
