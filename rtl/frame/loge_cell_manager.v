@@ -26,13 +26,14 @@ module loge_cell_manager #(
     input  wire              sp_link_valid,
     input  wire [10:0]       sp_link_cell,
     input  wire [10:0]       sp_link_next,
-    // frees: whole chains (0 scheduler, 1-4 receive ports, 5-8 egress editors) and single cells
+    // frees: whole chains (0 scheduler, 1-4 receive ports, 5-8 egress editors) and single
+    // cells (0-3 egress editors, 4 slow path)
     input  wire [8:0]        chain_request,
     input  wire [9*11-1:0]   chain_head,
     output wire [8:0]        chain_grant,
-    input  wire [3:0]        single_request,
-    input  wire [4*11-1:0]   single_cell,
-    output wire [3:0]        single_grant,
+    input  wire [4:0]        single_request,
+    input  wire [5*11-1:0]   single_cell,
+    output wire [4:0]        single_grant,
     // error injection, one entry each, stored bits inverted
     input  wire              link_inject,
     input  wire [20:0]       link_inject_mask,
@@ -332,10 +333,10 @@ module loge_cell_manager #(
     reg         walk_valid, walk_chain, walk_walker;
     reg  [10:0] walk_cell;
 
-    wire [3:0] single_pick;
+    wire [4:0] single_pick;
     wire       single_any = |single_request;
 
-    loge_frame_arbiter #(.N(4)) single_arbiter (
+    loge_frame_arbiter #(.N(5)) single_arbiter (
         .clk(clk), .rst_n(rst_n),
         .request(single_request), .advance(1'b1), .grant(single_pick)
     );
@@ -361,7 +362,7 @@ module loge_cell_manager #(
     integer s;
     always @* begin
         single_selected = 11'd0;
-        for (s = 0; s < 4; s = s + 1)
+        for (s = 0; s < 5; s = s + 1)
             if (single_pick[s])
                 single_selected = single_selected | single_cell[s*11 +: 11];
         chain_selected = 11'd0;

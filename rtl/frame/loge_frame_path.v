@@ -125,9 +125,9 @@ module loge_frame_path (
     wire [14:0]     link_read_entry;
     wire [8:0]      chain_request, chain_grant;
     wire [9*11-1:0] chain_head;
-    wire [3:0]      single_request, single_grant;
-    wire [4*11-1:0] single_cell;
-    wire [3:0]      editor_single_request, editor_single_grant;
+    wire [4:0]      single_request, single_grant;
+    wire [5*11-1:0] single_cell;
+    wire [3:0]      editor_single_request;
     wire [4*11-1:0] editor_single_cell;
     wire [10:0]     free_cells;
     wire [5*9-1:0]  owner_cells;
@@ -168,12 +168,10 @@ module loge_frame_path (
     assign sp_alloc_ready   = alloc_grant[4];
     assign sp_alloc_cell    = alloc_cell;
 
-    // cells freed by the slow path share the single-cell port of egress 0, which goes first
-    assign single_request      = {editor_single_request[3:1], editor_single_request[0] || (running && sp_free_valid)};
-    assign single_cell         = {editor_single_cell[4*11-1:11],
-                                  editor_single_request[0] ? editor_single_cell[10:0] : sp_free_cell};
-    assign editor_single_grant = {single_grant[3:1], single_grant[0] && editor_single_request[0]};
-    assign sp_free_ready       = single_grant[0] && !editor_single_request[0];
+    // cells freed by the slow path have their own single-cell requester
+    assign single_request = {running && sp_free_valid, editor_single_request};
+    assign single_cell    = {sp_free_cell, editor_single_cell};
+    assign sp_free_ready  = single_grant[4];
 
     // a read waits for the window's own earlier write to reach the RAM
     assign write_request[4]         = running && sp_buf_valid && sp_buf_write;
@@ -254,7 +252,7 @@ module loge_frame_path (
                 .link_grant(link_read_grant[p]), .link_valid(link_read_valid[p]),
                 .link_next(link_read_entry[10:0]),
                 .single_request(editor_single_request[p]), .single_cell(editor_single_cell[p*11 +: 11]),
-                .single_grant(editor_single_grant[p]),
+                .single_grant(single_grant[p]),
                 .chain_request(chain_request[5+p]), .chain_head(chain_head[(5+p)*11 +: 11]),
                 .chain_grant(chain_grant[5+p]),
                 .stat_valid(stat_valid[4+p]), .stat_id(stat_id[(4+p)*`STAT_ID_W +: `STAT_ID_W]),

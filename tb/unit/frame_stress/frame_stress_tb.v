@@ -52,7 +52,9 @@ module frame_stress_tb;
     wire [4*`EVENT_W-1:0]   eg_done_event;
     wire [4*16-1:0]         tx_backlog;
     wire [4*64-1:0]         hw_rd_data;
-    wire                    sp_alloc_ready, sp_buf_ready, sp_buf_rvalid;
+    reg                     sp_alloc_valid = 0, sp_free_valid = 0;
+    reg  [`CELL_W-1:0]      sp_free_cell = 0;
+    wire                    sp_alloc_ready, sp_free_ready, sp_buf_ready, sp_buf_rvalid;
     wire [`CELL_W-1:0]      sp_alloc_cell;
     wire [`BUF_DATA_W-1:0]  sp_buf_rdata;
     wire                    rb_ack;
@@ -77,8 +79,9 @@ module frame_stress_tb;
         .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_event(eg_event), .eg_base(eg_base), .eg_edit(eg_edit),
         .eg_done_valid(eg_done_valid), .eg_done_event(eg_done_event), .tx_backlog(tx_backlog),
         .hw_rd_en(4'b0000), .hw_rd_addr(28'd0), .hw_rd_data(hw_rd_data),
-        .sp_alloc_valid(1'b0), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_cell(sp_alloc_cell),
-        .sp_link_valid(1'b0), .sp_link_cell(11'd0), .sp_link_next(11'd0), .sp_free_valid(1'b0), .sp_free_cell(11'd0),
+        .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_cell(sp_alloc_cell),
+        .sp_link_valid(1'b0), .sp_link_cell(11'd0), .sp_link_next(11'd0),
+        .sp_free_valid(sp_free_valid), .sp_free_ready(sp_free_ready), .sp_free_cell(sp_free_cell),
         .sp_buf_valid(1'b0), .sp_buf_ready(sp_buf_ready), .sp_buf_write(1'b0),
         .sp_buf_addr(13'd0), .sp_buf_wdata(128'd0),
         .sp_buf_rvalid(sp_buf_rvalid), .sp_buf_rdata(sp_buf_rdata),
@@ -374,6 +377,114 @@ module frame_stress_tb;
                 end
             end
 
+    // slow-path cells taken eight at a time and freed back to back while the ports run, as
+    // after a core reset. Each free must be taken by the fifth cycle it is presented.
+    localparam FREE_BOUND = 5;
+    reg [`CELL_W-1:0] slow_cell [0:7];
+    reg     slow_stop = 1'b0, slow_idle = 1'b0;
+    integer slow_frees = 0, free_wait = 0, free_wait_peak = 0, free_beside_egress = 0, k;
+
+    initial begin
+        wait (rst_n);
+        repeat (200) @(posedge clk);
+        while (!slow_stop) begin
+            sp_alloc_valid <= 1'b1;
+            for (k = 0; k < 8; k = k + 1) begin
+                @(negedge clk);
+                while (!sp_alloc_ready)
+                    @(negedge clk);
+                slow_cell[k] = sp_alloc_cell;
+                @(posedge clk);
+            end
+            sp_alloc_valid <= 1'b0;
+            repeat (4) @(posedge clk);
+            for (k = 0; k < 8; k = k + 1) begin
+                sp_free_valid <= 1'b1;
+                sp_free_cell  <= slow_cell[k];
+                @(negedge clk);
+                while (!sp_free_ready)
+                    @(negedge clk);
+                @(posedge clk);
+            end
+            sp_free_valid <= 1'b0;
+            repeat (20 + $urandom % 40) @(posedge clk);
+        end
+        slow_idle = 1'b1;
+    end
+
+    always @(posedge clk)
+        if (sp_free_valid) begin
+            free_wait = free_wait + 1;
+            if (free_wait > free_wait_peak)
+                free_wait_peak = free_wait;
+            if (dut.editor_single_request[0])
+                free_beside_egress = free_beside_egress + 1;
+            if (sp_free_ready) begin
+                if (free_wait > FREE_BOUND) begin
+                    failed = failed + 1;
+                    $display("FAIL slow-path free of cell %0d taken in its cycle %0d", sp_free_cell, free_wait);
+                end
+                slow_frees = slow_frees + 1;
+                free_wait  = 0;
+            end
+        end
+
+    // the same bound while egress 0 asks for a single free in every cycle: the testbench holds
+    // its request up and hands it twelve slow-path cells, one per grant
+    reg               egress_forced = 1'b0;
+    reg [`CELL_W-1:0] egress_cell = 0;
+    reg [`CELL_W-1:0] forced_cell [0:12];
+    integer           forced_frees, forced_wait;
+    reg               slow_taken, egress_taken;
+
+    task forced_free_check;
+        begin
+            sp_alloc_valid <= 1'b1;
+            for (k = 0; k < 13; k = k + 1) begin
+                @(negedge clk);
+                while (!sp_alloc_ready)
+                    @(negedge clk);
+                forced_cell[k] = sp_alloc_cell;
+                @(posedge clk);
+            end
+            sp_alloc_valid <= 1'b0;
+            repeat (4) @(posedge clk);
+            forced_frees  = 0;
+            egress_forced = 1'b1;
+            egress_cell   = forced_cell[0];
+            force dut.port[0].transmit.single_request = egress_forced;
+            force dut.port[0].transmit.single_cell = egress_cell;
+            sp_free_valid <= 1'b1;
+            sp_free_cell  <= forced_cell[12];
+            forced_wait = 0;
+            @(negedge clk);
+            while (egress_forced || sp_free_valid) begin
+                if (sp_free_valid)
+                    forced_wait = forced_wait + 1;
+                slow_taken   = sp_free_valid && sp_free_ready;
+                egress_taken = egress_forced && dut.single_grant[0];
+                @(posedge clk);
+                if (slow_taken)
+                    sp_free_valid <= 1'b0;
+                if (egress_taken) begin
+                    forced_frees = forced_frees + 1;
+                    egress_cell   <= forced_cell[forced_frees];
+                    egress_forced <= forced_frees != 12;
+                end
+                @(negedge clk);
+            end
+            release dut.port[0].transmit.single_request;
+            release dut.port[0].transmit.single_cell;
+            repeat (20) @(posedge clk);
+            $display("slow-path free beside a held request of egress 0 taken in its cycle %0d", forced_wait);
+            if (forced_wait > FREE_BOUND) begin
+                failed = failed + 1;
+                $display("FAIL slow-path free waited %0d cycles beside egress 0", forced_wait);
+            end else
+                passed = passed + 1;
+        end
+    endtask
+
     integer cells_free;
     initial begin
         repeat (5) @(posedge clk);
@@ -382,7 +493,10 @@ module frame_stress_tb;
               && out_frames[2] == egress_count[2] && out_frames[3] == egress_count[3]
               && admitted[0] == FRAMES && admitted[1] == FRAMES && admitted[2] == FRAMES && admitted[3] == FRAMES
               && free_read == free_write);
+        slow_stop = 1'b1;
+        wait (slow_idle);
         repeat (50) @(posedge clk);
+        forced_free_check;
         @(posedge clk);
         rb_valid <= 1'b1;
         rb_addr  <= `RB_BUFFER;
@@ -403,6 +517,13 @@ module frame_stress_tb;
             if (PACED && (backlog_peak[q] > 512 || slow_frames[q] != 0))
                 failed = failed + 1;
         end
+        $display("slow-path frees: %0d, longest wait %0d cycles, %0d cycles beside a single free of egress 0",
+                 slow_frees, free_wait_peak, free_beside_egress);
+        if (slow_frees < 100 || free_beside_egress == 0) begin
+            failed = failed + 1;
+            $display("FAIL slow-path frees did not meet the frees of egress 0");
+        end else
+            passed = passed + 1;
         $display("%0d cycles", cycle);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
