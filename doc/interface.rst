@@ -1736,6 +1736,13 @@ cycle. For 32 cycles after an ``event_clk`` reset the block clears ``FW_CONFIG``
      - RO
      - 1 while ``core_clk`` is in reset
      - core ``c`` is in reset (``CORE_RESET`` or the ``core_clk`` domain reset)
+   * - 0x008
+     - ``ORIG_ERRORS``
+     - 15:0
+     - RO
+     - 0
+     - ``ORIGINATE`` commands refused because their chain did not hold exactly the
+       cells the core had taken (:doc:`spec_slowpath`, Originated frames), saturating
    * - 0x010 + 4c
      - ``CORE_HALT[c]``
      - 18:0

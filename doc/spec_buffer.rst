@@ -28,9 +28,10 @@ its own 32. When the share is used up the frame is dropped, its partial chain is
 freed and ``ST_DROP_NO_CELL`` is counted. A chain is freed whole (``free_*``) when its
 frame has been streamed into the transmit FIFO or dropped, one cell per cycle, back
 into the free list and the owner's share. The egress editors return single cells as
-they stream, and the slow path returns the cells of a reset core one at a time on the
-single-cell port of egress 0, after that editor. At most 11.8 M cells/s are allocated
-(two cells per 85 byte times on four ports), 19% of the free list's cycles.
+they stream, and the slow path returns the cells it frees one at a time on its own
+single-cell port. Single cells go before the chains, one a cycle in round-robin order
+over these five ports. At most 11.8 M cells/s are allocated (two cells per 85 byte
+times on four ports), 19% of the free list's cycles.
 
 Error correction
 ----------------

@@ -349,7 +349,7 @@ command that waits for a shared port holds the core's later commands.
      - ``ORIGINATE``
      - port 1:0
      -
-     - hand the staged frame to the egress port (see Originated frames)
+     - hand the staged frame to the egress port, or refuse it (see Originated frames)
    * - 0x68
      - ``CONFIG_READ``
      - index 4:0
@@ -385,9 +385,11 @@ word and ``ALLOC`` the cell in bits 10:0. A load from the command offsets return
 Each shared port (learn port, verdicts, freezes, cells, buffer window, originations,
 kicks and the quick commands ``THAW``, ``CLAIM``, ``LINK``, ``CONFIG_READ`` and
 ``PUBLISH``) serves the cores in round-robin order. On the learn port the mailbox fill's
-reads go first. Every ``KICK`` gives its own ``firmware_kick`` pulse of one cycle, and
-the kick port takes a new one only after a low cycle, so the kick counter of
-``HEARTBEAT`` and any edge counter see each one, also when several cores kick at once.
+reads go first. A ``LINK`` also waits while the cell lookup of Originated frames is busy
+or an ``ORIGINATE`` waits to start. Every ``KICK`` gives its own ``firmware_kick`` pulse
+of one cycle, and the kick port takes a new one only after a low cycle, so the kick
+counter of ``HEARTBEAT`` and any edge counter see each one, also when several cores kick
+at once.
 
 Claims
 ~~~~~~
@@ -421,13 +423,38 @@ and ``ORIGINATE``. The shell builds the base record: length and head from
 holds no header slot), ``BASE_ORIGIN`` 1 and ``BASE_ARRIVAL`` the event time of the
 first cycle in which it presents ``sp_orig_valid``. The event entry is taken at the hand-over
 from the 32 kept for frames the slow path originates, and ``ORIGINATE`` waits until
-the scheduler accepts it, holding only cells of the slow path's pool. An ``ORIGINATE``
-hands over every cell that the core has taken with ``ALLOC`` since its previous
-``ORIGINATE``, so a core takes only the cells of the frame it originates next. A cell
-taken and not linked into that frame is no longer tracked by the shell and never
-returns to the pool. Egress queues
+the scheduler accepts it, holding only cells of the slow path's pool. Egress queues
 are never reserved, so an originated frame whose egress queue is at its limit is
 dropped and counted against that port like any other.
+
+Before it presents the frame, the shell follows the chain from the head through the
+links that ``LINK`` commands wrote. The frame is presented only when the chain
+
+* runs through cells that the core has taken with ``ALLOC`` since its previous
+  ``ORIGINATE`` and still holds,
+* ends at a cell without a link after exactly as many cells as the length needs,
+  (length + 63) / 64, and
+* leaves none of those cells out.
+
+Otherwise the ``ORIGINATE`` is refused. Nothing is presented, every cell that the core
+took since its previous ``ORIGINATE`` is freed (see Buffer window), ``ORIG_ERRORS``
+counts the refusal and the core's next command runs. A frame with a cell left off its
+chain, a loop, a link into a cell of another core or of an earlier frame, or a chain
+longer or shorter than its length is therefore never presented, and none of its cells
+is lost. The length is checked because the egress editor reads and frees as many cells
+as the length needs. A shorter chain would make it free cell 0, which the end mark of
+the last cell names as the next, and a longer one would leave cells that nothing
+frees. A core that gives up a frame after ``ALLOC`` returns its cells with an
+``ORIGINATE`` that is refused, for example one of length 0.
+
+For every cell it holds, the shell keeps a copy of the next cell that the last ``LINK``
+of that cell named, and ``ALLOC`` clears it. A cell number is found by a lookup that
+compares one of the 32 places per cycle, from place 0. A ``LINK`` looks up its first cell
+and, if a core holds it, stores the copy, which takes at most 32 cycles. The walk of an
+``ORIGINATE`` starts once the scheduler has taken the previous originated frame. It looks
+up each cell of the chain in turn and stops at the first failure, so it ends within 560
+cycles (31 cells in the highest places and a miss), and within 33 cycles for a frame of
+one cell.
 
 Register block
 --------------
@@ -473,6 +500,12 @@ Register block
      - RO
      - 0
      - core ``c`` is in reset (``CORE_RESET`` or the ``core_clk`` domain reset)
+   * - 0x008
+     - ``ORIG_ERRORS``
+     - 15:0
+     - RO
+     - 0
+     - refused ``ORIGINATE`` commands, saturating at 65,535
    * - 0x010 + 4c
      - ``CORE_HALT[c]``
      - 31:0
@@ -529,10 +562,10 @@ port or the buffer window is withdrawn. A ``FREEZE`` or ``ORIGINATE`` request st
 until the scheduler answers, because the scheduler may already have acted on it. A
 freeze acknowledged for a core that was reset meanwhile is thawed at once, and the
 core's next ``FREEZE`` is requested only after that thaw, so the two never meet at the
-scheduler. The cells that a reset core took with ``ALLOC`` and that no started
+scheduler. The cells that a reset core took with ``ALLOC`` and that no presented
 ``ORIGINATE`` of it handed over are returned to the slow path's pool (see Buffer
-window). Cells of an ``ORIGINATE`` that was presented before the reset stay with that
-frame.
+window), also when its ``ORIGINATE`` was being walked. Cells of an ``ORIGINATE`` that
+was presented before the reset stay with that frame.
 Firmware
 --------
 
@@ -959,9 +992,16 @@ have reached the RAM, so it returns the new data. Words are returned corrected, 
 two-bit error. The shell keeps the flag with the word and sets ``RESP_HI`` bit 31 of
 each of its four ``BUF_READ`` responses, and of no other response.
 
-The shell keeps the cells it gave out until their ``ORIGINATE`` starts. When a core is
-reset, each of its cells that no started ``ORIGINATE`` took is freed alone through
-``sp_free``, one request at a time and at the earliest four cycles after the last
-``sp_alloc`` grant, because the cell manager writes the end mark of a new cell two
-cycles after its grant and the free reads that entry for the owner. ``sp_free`` shares
-the single-cell free port of egress 0, which goes first.
+The shell keeps the cells it gave out until their core's next ``ORIGINATE`` hands them
+over or refuses them, and it frees those of a refused ``ORIGINATE`` and those that a reset
+core held and no presented ``ORIGINATE`` took. Each is freed alone through ``sp_free``,
+one request at a time and at the earliest four cycles after the last ``sp_alloc``
+grant, because the cell manager writes the end mark of a new cell two cycles after its
+grant and the free reads that entry for the owner.
+
+``sp_free`` is the fifth requester of the free engine's single-cell arbiter, after the
+four egress editors. That arbiter grants one request in every cycle while the frame
+path runs, and it is round robin, so the requesters after the last winner go first. A
+free therefore waits for at most one grant to each editor and is taken (``sp_free_ready``)
+at the latest in the fifth cycle in which it is presented, whatever the traffic on the
+egress ports.

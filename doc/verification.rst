@@ -1217,6 +1217,20 @@ is a stand-in for the local registers and command FIFO, with no waiting on an em
 mailbox beyond the random stalls. Branch and jump offsets stay within the 8 KB
 instruction RAM, so the widest ``JAL`` offsets are covered only by the encoder check.
 
+Frame-path stress testbench
+---------------------------
+
+``tb/unit/frame_stress`` runs ``loge_frame_path`` with 120 frames on each port at line
+rate, a third of them up to 1,518 bytes and the others 60 to 99 bytes, each port's
+frames leaving on its neighbour. It checks every byte and length on the transmit side
+and that all 1,536 cells are free at the end. Beside this traffic the testbench takes
+eight slow-path cells at a time and frees them back to back through ``sp_free``, as
+the shell does after a refused ``ORIGINATE`` or a core reset, and each free must be
+taken by the fifth cycle in which it is presented (:doc:`spec_slowpath`, Buffer
+window). The editors free a cell at most once per cell streamed, which does not stress
+that bound, so at the end the testbench also holds egress 0's single-free request up
+for twelve grants while one more slow-path free waits.
+
 Slow-path unit testbench
 ------------------------
 
@@ -1361,9 +1375,18 @@ count line.
        cores' reset and the pool whole again, and the cells of an originated chain and
        of an ``ORIGINATE`` presented before its core's reset never returned
    * - ``originate_base``, ``originate_order``, ``originate_arrival``
-     - every base record field, ``ORIGINATE`` holding the next command until the
-       scheduler takes the frame, ``BASE_ARRIVAL`` a fixed offset from the cycle in which
-       the frame is first presented
+     - every base record field on chains of as many cells as the length needs (up to 32),
+       ``ORIGINATE`` holding the next command until the scheduler takes the frame,
+       ``BASE_ARRIVAL`` a fixed offset from the cycle in which the frame is first presented
+   * - ``orig_chain``
+     - presented with no cell freed: a chain of three whose first cell was linked twice,
+       one cell of 64 bytes, and chains of eight and four cells that two cores link and
+       originate at once
+   * - ``orig_refused``, ``orig_errors``
+     - refused, with every cell of the core freed and nothing presented: a cell left off
+       the chain, two cells for 64 bytes, 65 bytes in two cells not linked, a loop, a head
+       the core did not take, a link into a cell of another core (which keeps it) and one
+       into a cell of an earlier frame. ``ORIG_ERRORS`` counts the seven and ignores writes
    * - ``config_read``, ``publish``, ``publish_kept``, ``kick``, ``unknown_offsets``
      - ``CONFIG_READ``, ``PUBLISH``, ``FW_WORDS`` kept through a core reset, one kick
        one-cycle pulse per ``KICK`` (also for four cores at once and three back to
@@ -1422,8 +1445,18 @@ fault below was caught.
    * - the uncorrectable flag of a buffer read dropped, or set on every response after
        it
      - ``buf_read_error``
-   * - cells of a reset core kept, or the cells of a started ``ORIGINATE`` freed
-     - ``cell_return``
+   * - cells of a reset core kept, or the cells of a presented ``ORIGINATE`` freed
+     - ``cell_return``, ``orig_chain``
+   * - an ``ORIGINATE`` presented while its core holds cells off the chain
+     - ``orig_refused``
+   * - the chain not followed past its head
+     - ``orig_chain``, ``originate_base``
+   * - a chain through a cell of another core accepted
+     - ``orig_refused``
+   * - a ``LINK`` taken while an ``ORIGINATE`` is walked
+     - ``orig_chain``, ``originate_base``
+   * - a refusal not counted
+     - ``orig_errors``
    * - mailbox words 1 and 2 swapped
      - ``mailbox_base_parse``
    * - ``HASH`` giving four responses
