@@ -20,7 +20,7 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
    * - mac
      - 2 to 25, 2 to 93, less the buffer's block RAMs
      - receive and transmit MACs, their FIFOs, header windows, aggregators, egress
-       editors, MDIO, statistics, ``tx_clk`` reset synchronizer
+       editors, MDIO, ``tx_clk`` reset synchronizer
      - the ``rx_clk`` and ``tx_clk`` logic stays next to its pins, and only the
        ``event_clk`` side of the FIFOs reaches inwards
    * - buffer
@@ -29,20 +29,21 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
      - between the MACs and the egress editors on one side and the scheduler on the
        other, and the scheduler keeps the right part of both rows and row 82
    * - centre
-     - 26 to 83, 35 to 93, and the block RAMs of columns 90 to 93 in rows 46, 70 and 82
+     - 26 to 83, 35 to 93, less the band, and the block RAMs of columns 90 to 93 in rows
+       46, 70 and 82
      - scheduler, sequence trackers, event store, packet buffer logic, ``event_clk``
        reset synchronizer
      - the reservation and arbitration loop spans every queue, so it is kept compact
    * - engines
-     - 84 to 124, 35 to 93, less the centre's block RAMs
+     - 84 to 124, 35 to 93, less the band and the centre's block RAMs
      - header parsers, lookup engines, SRAM controller and sweep, policers, rewrite
        engines, action and profile tables, ``sram_clk`` reset synchronizer
      - SRAM I/O registers and the 100 MHz domain stay next to their pins, with room
        for the upgrade's subscriber meters
    * - band
-     - 26 to 124, 2 to 33, less the watchdog
+     - 26 to 124, 2 to 33, less the watchdog, and 70 to 124, 35 to 37
      - RISC-V cores and the slow-path shell, register bus, QSPI front end, global
-       registers, ``core_clk`` reset synchronizer
+       registers, statistics, ``core_clk`` reset synchronizer
      - above the centre and towards the QSPI pins at the middle of bank 2, with the
        block RAMs of row 22 for the cores
    * - watchdog
@@ -53,12 +54,11 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
 The parsers and rewrite engines sit with the lookup engines rather than in the centre,
 because the centre would otherwise be about 80% full and a centre split in two pieces
 separated the scheduler from its queues, and the band is needed whole for the cores,
-which pack to about 14,500 LUT sites. The statistics unit sits in the mac region
-because the band was 81% full with it and the router could not clear the slow-path
-shell's wires there (``runs/pnr/run8.rst``). Its queues take one pulse per counted event
-and give no back-pressure, so the longer wires from the centre and the engines carry
-no handshake. The watchdog region was cut to what its 345 LUTs need, which gives
-the band about 1,200 more sites. The regions as placed are about 65% to 81% full
+which pack to about 14,500 LUT sites. The band reaches three rows down over the top of the centre's right part and of the
+engines, where the slow-path shell meets the units it talks to, because with the band
+81% full the router could not clear the shell's wires there (``runs/pnr/run8.rst``).
+The watchdog region was cut to what its 345 LUTs need, which gives the band about
+1,200 more sites. The regions as placed are about 65% to 81% full
 (``runs/pnr/run7.rst``), and the attempts behind them are recorded in
 ``runs/pnr/floorplan.rst``.
 

@@ -14,6 +14,7 @@ REGIONS = (
     ("mac",       (2, 2, 25, 93), None),
     ("watchdog",  (116, 2, 124, 13), None),
     ("band",      (26, 2, 124, 33), None),
+    ("band",      (70, 35, 124, 37), None),
     ("centre",    (26, 35, 83, 93), None),
     ("centre",    (90, 46, 93, 82), "DP16KD"),
     ("engines",   (84, 35, 124, 93), None),
@@ -24,11 +25,11 @@ REGIONS = (
 # that net (_LSR_), so those cells stay with the watchdog. The packet buffer's logic
 # sits in the centre beside its RAMs.
 UNITS = (
-    ("mac",       r"port\[\d\]\.mac\.|frame_path\.port\[\d\]\.|global_regs\.mdio\.|stats\.|resets\.sync_tx\.(?!.*_LSR_)"),
+    ("mac",       r"port\[\d\]\.mac\.|frame_path\.port\[\d\]\.|global_regs\.mdio\.|resets\.sync_tx\.(?!.*_LSR_)"),
     ("buffer",    r"frame_path\."),
     ("engines",   r"engines\.|resets\.sync_sram\.(?!.*_LSR_)"),
     ("centre",    r"scheduler\.|resets\.sync_event\.(?!.*_LSR_)"),
-    ("band",      r"(slow_path|qspi|regbus|global_regs)\.|resets\.sync_core\.(?!.*_LSR_)"),
+    ("band",      r"(slow_path|qspi|regbus|global_regs|stats)\.|resets\.sync_core\.(?!.*_LSR_)"),
     ("watchdog",  r"(watchdog|resets)\.|relay_inline"),
 )
 

@@ -90,3 +90,19 @@ back-pressure, and the watchdog region, 345 LUTs in 1,976 sites, is cut to colum
 to 124 and rows 2 to 13, which gives the band about 1,200 more sites (commit 857bb62).
 As constrained the band then holds 15,409 LUT cells on 22,968 sites (67%), and the mac
 region 12,722 on 16,320 (78%).
+
+A first relief moved the statistics unit (2,189 LUT cells) to the mac region and cut the
+watchdog region (commit 857bb62). Seeds 1 and 2 of run 7's netlist were routed again
+with router1 and were worse than before: after 49,000 router iterations about 235,000
+arcs were left on both and each thousand iterations ripped up 470 to 565 arcs in 34 to
+51 s, where run 7's seed 1 ripped up about 100 in 2 s at that point and reached that
+regime only after 280,000 iterations. The statistics queues take about 450 wires from
+every region, and in the mac region, then 78% full, they met the aggregators' and
+egress editors' 128-bit paths into the buffer. Both seeds were stopped and the move
+reverted.
+
+The band now reaches three rows further down, over columns 70 to 124 of rows 35 to 37
+(the top of the centre's right part and of the engines, where run 8's hot spot
+lies), and keeps the smaller watchdog region. That gives it about 2,500 sites more
+than in run 7: 17,709 LUT cells of run 7 would fill it to 73%. The centre loses 336
+sites and the engines 984.
