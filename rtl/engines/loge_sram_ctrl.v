@@ -21,6 +21,8 @@ module loge_sram_ctrl #(
     // learn requester: the core of the request, and a request refused by the learn gate
     input  wire [1:0]                        learn_core,
     input  wire                              learn_drop,
+    output reg                               learn_issue_valid,
+    output reg  [1:0]                        learn_issue_core,
     output reg                               learn_write_done,
     output reg  [1:0]                        learn_write_core,
     output wire                              sram_up,
@@ -95,6 +97,17 @@ module loge_sram_ctrl #(
             grant <= pick;
 
     assign req_ready = grant;
+
+    // a word-0 write that goes to the SRAM, for the scheduler's hold entries
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            learn_issue_valid <= 1'b0;
+            learn_issue_core  <= 2'd0;
+        end else begin
+            learn_issue_valid <= grant[`SRQ_LEARN] && !learn_drop && req_write[`SRQ_LEARN] &&
+                                 req_addr[`SRQ_LEARN*`SRAM_ADDR_W +: 2] == 2'd0;
+            learn_issue_core  <= learn_core;
+        end
 
     reg                     grant_write;
     reg [`SRAM_ADDR_W-1:0]  grant_addr;

@@ -50,7 +50,8 @@ module loge_frame_path (
     // slow-path buffer window
     input  wire                   sp_alloc_valid,
     output wire                   sp_alloc_ready,
-    output wire [`CELL_W-1:0]     sp_alloc_cell,
+    output reg                    sp_alloc_rvalid,
+    output reg  [`CELL_W-1:0]     sp_alloc_cell,
     input  wire                   sp_link_valid,
     input  wire [`CELL_W-1:0]     sp_link_cell,
     input  wire [`CELL_W-1:0]     sp_link_next,
@@ -163,25 +164,66 @@ module loge_frame_path (
     assign chain_head[10:0] = free_head;
     assign free_ready       = chain_grant[0];
 
-    // slow-path window
-    assign alloc_request[4] = running && sp_alloc_valid;
-    assign sp_alloc_ready   = alloc_grant[4];
-    assign sp_alloc_cell    = alloc_cell;
+    // slow-path window, every request through a slice beside its arbiter
+    wire         alloc_waiting, free_waiting, access_valid;
+    wire [10:0]  free_cell;
+    wire [141:0] access_entry;
+    wire         access_write = access_entry[141];
+    wire [12:0]  access_address = access_entry[140:128];
+    wire         free_taken;
+    wire [2:0]   unused_stale;
+    wire [154:0] unused_spare;
 
-    // cells freed by the slow path share the single-cell port of egress 0, which goes first
-    assign single_request      = {editor_single_request[3:1], editor_single_request[0] || (running && sp_free_valid)};
+    // the cell comes back a cycle after the grant
+    loge_slice #(.WIDTH(1)) alloc_slice (
+        .clk(clk), .rst_n(rst_n), .accept(running),
+        .in_valid(sp_alloc_valid), .in_ready(sp_alloc_ready), .in_data(1'b0),
+        .out_valid(alloc_waiting), .out_ready(alloc_grant[4]), .out_data(unused_spare[154]),
+        .out_stale(unused_stale[0]), .spare_data(unused_spare[153]), .stale_out(1'b0), .stale_spare(1'b0)
+    );
+
+    assign alloc_request[4] = running && alloc_waiting;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            sp_alloc_rvalid <= 1'b0;
+        else
+            sp_alloc_rvalid <= alloc_grant[4];
+
+    always @(posedge clk)
+        sp_alloc_cell <= alloc_cell;
+
+    // cells freed by the slow path share the single-cell port of egress 0, which goes
+    // first. A freed cell waits while a window access is in its slice, so a write that a
+    // core handed over as it went into reset lands before that core's cells are reused.
+    loge_slice #(.WIDTH(11)) free_slice (
+        .clk(clk), .rst_n(rst_n), .accept(running),
+        .in_valid(sp_free_valid), .in_ready(sp_free_ready), .in_data(sp_free_cell),
+        .out_valid(free_waiting), .out_ready(free_taken), .out_data(free_cell),
+        .out_stale(unused_stale[1]), .spare_data(unused_spare[152:142]), .stale_out(1'b0), .stale_spare(1'b0)
+    );
+
+    wire free_request = running && free_waiting && !access_valid;
+
+    assign single_request      = {editor_single_request[3:1], editor_single_request[0] || free_request};
     assign single_cell         = {editor_single_cell[4*11-1:11],
-                                  editor_single_request[0] ? editor_single_cell[10:0] : sp_free_cell};
+                                  editor_single_request[0] ? editor_single_cell[10:0] : free_cell};
     assign editor_single_grant = {single_grant[3:1], single_grant[0] && editor_single_request[0]};
-    assign sp_free_ready       = single_grant[0] && !editor_single_request[0];
+    assign free_taken          = single_grant[0] && !editor_single_request[0];
 
     // a read waits for the window's own earlier write to reach the RAM
-    assign write_request[4]         = running && sp_buf_valid && sp_buf_write;
-    assign write_address[4*13 +: 13] = sp_buf_addr;
-    assign write_data[4*128 +: 128]  = sp_buf_wdata;
-    assign read_request[4]          = running && sp_buf_valid && !sp_buf_write && !write_busy[4];
-    assign read_address[4*13 +: 13]  = sp_buf_addr;
-    assign sp_buf_ready             = write_grant[4] || read_grant[4];
+    loge_slice #(.WIDTH(142)) access_slice (
+        .clk(clk), .rst_n(rst_n), .accept(running),
+        .in_valid(sp_buf_valid), .in_ready(sp_buf_ready), .in_data({sp_buf_write, sp_buf_addr, sp_buf_wdata}),
+        .out_valid(access_valid), .out_ready(write_grant[4] || read_grant[4]), .out_data(access_entry),
+        .out_stale(unused_stale[2]), .spare_data(unused_spare[141:0]), .stale_out(1'b0), .stale_spare(1'b0)
+    );
+
+    assign write_request[4]          = running && access_valid && access_write;
+    assign write_address[4*13 +: 13] = access_address;
+    assign write_data[4*128 +: 128]  = access_entry[127:0];
+    assign read_request[4]           = running && access_valid && !access_write && !write_busy[4];
+    assign read_address[4*13 +: 13]  = access_address;
     assign sp_buf_rvalid            = response_valid && response_source == 3'd4;
     assign sp_buf_rdata             = response_data;
     assign sp_buf_rerror            = response_uncorrectable;

@@ -126,6 +126,57 @@ module loge_scheduler #(
         else
             running <= &tracker_ready;
 
+    // verdicts and originated frames arrive through slices beside their users. A verdict
+    // of a core seen in reset while it waits in its slice is dropped there, as the
+    // core's reset drops the event it names.
+    reg  [3:0]              rsp_down;
+    wire                    rsp_valid, rsp_stale, rsp_offer;
+    wire [1:0]              rsp_core;
+    wire [EW-1:0]           rsp_event;
+    wire [1:0]              rsp_verdict;
+    wire [`LR_W-1:0]        rsp_lr;
+    wire [EW+`LR_W+3:0]     rsp_spare;
+    wire                    rsp_drop = rsp_valid && (rsp_stale || rsp_down[rsp_core]);
+    wire                    rsp_take;
+    wire                    unused_rsp_spare = ^rsp_spare[EW+`LR_W+3:2];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            rsp_down <= 4'd0;
+        else
+            rsp_down <= sp_core_reset;
+
+    loge_slice #(.WIDTH(EW+`LR_W+4)) rsp_slice (
+        .clk(clk), .rst_n(rst_n), .accept(running),
+        .in_valid(sp_rsp_valid), .in_ready(sp_rsp_ready),
+        .in_data({sp_rsp_event, sp_rsp_verdict, sp_rsp_lr, sp_rsp_core}),
+        .out_valid(rsp_valid), .out_ready(rsp_take || rsp_drop),
+        .out_data({rsp_event, rsp_verdict, rsp_lr, rsp_core}),
+        .out_stale(rsp_stale), .spare_data(rsp_spare),
+        .stale_out(rsp_down[rsp_core]), .stale_spare(rsp_down[rsp_spare[1:0]])
+    );
+
+    assign rsp_offer = rsp_valid && running && !rsp_drop;
+
+    // the shell forgets a detour once its verdict is in the slice, so no detour is offered
+    // until hold has taken that verdict and emptied the core's record
+    wire hold_req_valid;
+
+    assign sp_req_valid = hold_req_valid && !rsp_valid;
+
+    wire                    orig_valid, orig_ready;
+    wire [`BASE_W-1:0]      orig_base;
+    wire [1:0]              orig_port;
+    wire                    unused_orig_stale;
+    wire [`BASE_W+1:0]      unused_orig_spare;
+
+    loge_slice #(.WIDTH(`BASE_W+2)) orig_slice (
+        .clk(clk), .rst_n(rst_n), .accept(running),
+        .in_valid(sp_orig_valid), .in_ready(sp_orig_ready), .in_data({sp_orig_base, sp_orig_port}),
+        .out_valid(orig_valid), .out_ready(orig_ready), .out_data({orig_base, orig_port}),
+        .out_stale(unused_orig_stale), .spare_data(unused_orig_spare), .stale_out(1'b0), .stale_spare(1'b0)
+    );
+
     wire       lookup_room_tracker, police_room_tracker, rewrite_room_tracker;
     wire [2:0] tracker_stall;
 
@@ -216,7 +267,7 @@ module loge_scheduler #(
     sched_entries entries (
         .clk(clk), .rst_n(rst_n),
         .alloc_available(alloc_available), .alloc_event(alloc_event),
-        .alloc_take(adm_alloc_take || orig_take), .alloc_port(orig_take ? sp_orig_port : adm_alloc_port),
+        .alloc_take(adm_alloc_take || orig_take), .alloc_port(orig_take ? orig_port : adm_alloc_port),
         .alloc_origin(orig_take), .share_room(share_room), .keep_room(keep_room),
         .done_valid(eg_done_valid), .done_event(eg_done_event),
         .release_valid(entry_valid), .release_ready(entry_ready), .release_event(entry_event),
@@ -538,11 +589,11 @@ module loge_scheduler #(
         .lrw_valid(lrw_valid), .lrw_ready(lrw_ready), .lrw_event(lrw_event), .lrw_data(lrw_data),
         .drop_valid(drop_valid[1]), .drop_ready(drop_ready[1]), .drop_data(drop_data[1*21 +: 21]),
         .frozen_valid(frozen_valid), .frozen_bucket(frozen_bucket),
-        .sp_req_valid(sp_req_valid), .sp_req_ready(sp_req_ready), .sp_req_core(sp_req_core),
+        .sp_req_valid(hold_req_valid), .sp_req_ready(sp_req_ready && !rsp_valid), .sp_req_core(sp_req_core),
         .sp_req_event(sp_req_event), .sp_req_reason(sp_req_reason), .sp_req_base(sp_req_base),
         .sp_req_pr(sp_req_pr),
-        .sp_rsp_valid(sp_rsp_valid && running), .sp_rsp_ready(sp_rsp_ready), .sp_rsp_core(sp_rsp_core),
-        .sp_rsp_event(sp_rsp_event), .sp_rsp_verdict(sp_rsp_verdict), .sp_rsp_lr(sp_rsp_lr),
+        .sp_rsp_valid(rsp_offer), .sp_rsp_ready(rsp_take), .sp_rsp_core(rsp_core),
+        .sp_rsp_event(rsp_event), .sp_rsp_verdict(rsp_verdict), .sp_rsp_lr(rsp_lr),
         .sp_core_reset(sp_core_reset),
         .learn_issue_valid(learn_issue_valid), .learn_issue_core(learn_issue_core),
         .learn_write_done(learn_write_done), .learn_write_core(learn_write_core),
@@ -572,8 +623,8 @@ module loge_scheduler #(
         .finish_bucket(finish_bucket), .finish_punt(finish_punt), .finish_port(finish_port),
         .finish_egress(finish_egress), .finish_length(finish_length), .finish_arrival(finish_arrival),
         .finish_vlan(finish_vlan), .finish_slow(finish_slow), .finish_follower(finish_follower),
-        .sp_orig_valid(sp_orig_valid && running), .sp_orig_ready(sp_orig_ready),
-        .sp_orig_base(sp_orig_base), .sp_orig_port(sp_orig_port),
+        .sp_orig_valid(orig_valid && running), .sp_orig_ready(orig_ready),
+        .sp_orig_base(orig_base), .sp_orig_port(orig_port),
         .keep_room(keep_room), .alloc_available(alloc_available), .alloc_event(alloc_event),
         .orig_take(orig_take),
         .ingress_request(ingress_request), .ingress_grant(ingress_grant),

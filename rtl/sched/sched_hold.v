@@ -347,8 +347,26 @@ module sched_hold #(
     reg  [LQ:0]     learn_take;
     reg  [SLOTS-1:0] learn_wait;
 
-    wire          learn_owned = record_valid[learn_issue_core];
-    wire [SW-1:0] learn_slot  = record_slot[learn_issue_core];
+    // the SRAM controller reports a write a cycle after the learn gate judged it, so the
+    // write belongs to the records of that cycle
+    reg  [3:0]      record_valid_last;
+    reg  [SW-1:0]   record_slot_last [0:3];
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            record_valid_last <= 4'd0;
+        else
+            record_valid_last <= record_valid;
+
+    always @(posedge clk) begin
+        record_slot_last[0] <= record_slot[0];
+        record_slot_last[1] <= record_slot[1];
+        record_slot_last[2] <= record_slot[2];
+        record_slot_last[3] <= record_slot[3];
+    end
+
+    wire          learn_owned = record_valid_last[learn_issue_core];
+    wire [SW-1:0] learn_slot  = record_slot_last[learn_issue_core];
     wire [SW+2:0] learn_head  = learn_queue[learn_take[LQ-1:0]];
     wire [SW-1:0] done_slot   = learn_head[SW+1:2];
     // only the last write of a slot still queued releases it

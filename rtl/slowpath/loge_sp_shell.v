@@ -41,8 +41,9 @@ module loge_sp_shell #(
     input  wire [`SRAM_DATA_W-1:0] learn_rsp_data,
     input  wire                    learn_rsp_error,
 
-    output wire                    sp_alloc_valid,
+    output reg                     sp_alloc_valid,
     input  wire                    sp_alloc_ready,
+    input  wire                    sp_alloc_rvalid,
     input  wire [`CELL_W-1:0]      sp_alloc_cell,
     output reg                     sp_link_valid,
     output reg  [`CELL_W-1:0]      sp_link_cell,
@@ -221,19 +222,21 @@ module loge_sp_shell #(
                                     loge_candidate(hash_input, 1), loge_candidate(hash_input, 0)};
     wire [9:0]   hash_bucket = {hash_input[105], loge_bucket_hash(hash_input)};
 
-    // learn port: one request register, a tag per request in flight
+    // learn port: one request register, a tag per request in flight. The valid is the
+    // register itself; a request whose core has left live is withdrawn only in a cycle
+    // without ready, and one handed over in that cycle is dropped by the controller.
     reg        learn_held;
     reg        learn_fill;
     reg  [3:0] tag_store [0:15];
     reg  [4:0] tag_head, tag_tail;
     wire [4:0] tag_count = tag_tail - tag_head;
     wire       learn_owner_live = core_live[learn_req_core];
-    wire       learn_taken      = learn_req_valid && learn_req_ready;
-    wire       learn_dropped    = learn_held && !learn_owner_live;
+    wire       learn_taken      = learn_held && learn_req_ready;
+    wire       learn_dropped    = learn_held && !learn_owner_live && !learn_req_ready;
     wire       learn_free       = !learn_held || learn_taken || learn_dropped;
     wire       learn_room       = learn_free && tag_count < 5'd14;
 
-    assign learn_req_valid = learn_held && learn_owner_live;
+    assign learn_req_valid = learn_held;
 
     reg          fill_busy;
     reg  [1:0]   fill_core;
@@ -450,15 +453,16 @@ module loge_sp_shell #(
 
     // verdicts; one of a core in reset is withdrawn, because the scheduler drops its event
     reg        rsp_held;
-    wire [2:0] rsp_pick  = pick_next(rsp_want, sp_rsp_core);
-    wire       rsp_taken = sp_rsp_valid && sp_rsp_ready;
-    wire       rsp_start = (!rsp_held || rsp_taken || !core_live[sp_rsp_core]) && rsp_pick[2];
+    wire [2:0] rsp_pick     = pick_next(rsp_want, sp_rsp_core);
+    wire       rsp_taken    = rsp_held && sp_rsp_ready;
+    wire       rsp_withdraw = rsp_held && !sp_rsp_ready && !core_live[sp_rsp_core];
+    wire       rsp_start    = (!rsp_held || rsp_taken || rsp_withdraw) && rsp_pick[2];
     wire [3:0] rsp_grant = {4{rsp_start}} & (4'd1 << rsp_pick[1:0]);
     wire [3:0] rsp_done  = {4{rsp_taken}} & (4'd1 << sp_rsp_core);
     wire [1:0] rsp_index = rsp_pick[1:0];
     wire [37:0] rsp_command = commands[rsp_index];
 
-    assign sp_rsp_valid = rsp_held && core_live[sp_rsp_core];
+    assign sp_rsp_valid = rsp_held;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -473,7 +477,7 @@ module loge_sp_shell #(
             sp_rsp_event   <= record_event[rsp_index];
             sp_rsp_verdict <= rsp_command[1:0];
             sp_rsp_lr      <= verdict_lrs[rsp_index];
-        end else if (rsp_taken || !core_live[sp_rsp_core])
+        end else if (rsp_taken || rsp_withdraw)
             rsp_held <= 1'b0;
 
     // freezes: a request stays up until the scheduler answers, because the scheduler may
@@ -509,26 +513,42 @@ module loge_sp_shell #(
                 freeze_stale <= 1'b1;
         end
 
-    // cells for originated frames; a request of a core in reset is withdrawn
-    reg        alloc_held;
+    // cells for originated frames: the request is handed over, and the cell comes back
+    // (sp_alloc_rvalid) a cycle or more later. A request of a core in reset is withdrawn
+    // while it waits for ready. A cell that arrives after its core was seen in reset is
+    // kept as an orphan, because the core may be live again by then.
+    reg        alloc_held, alloc_stale;
     reg  [1:0] alloc_owner;
-    wire [2:0] alloc_pick  = pick_next(alloc_want, alloc_owner);
-    wire       alloc_taken = sp_alloc_valid && sp_alloc_ready;
-    wire       alloc_start = (!alloc_held || alloc_taken || !core_live[alloc_owner]) && alloc_pick[2];
-    wire [3:0] alloc_grant = {4{alloc_start}} & (4'd1 << alloc_pick[1:0]);
-    wire [3:0] alloc_done  = {4{alloc_taken}} & (4'd1 << alloc_owner);
-
-    assign sp_alloc_valid = alloc_held && core_live[alloc_owner];
+    wire [2:0] alloc_pick     = pick_next(alloc_want, alloc_owner);
+    wire       alloc_withdraw = sp_alloc_valid && !sp_alloc_ready && !core_live[alloc_owner];
+    wire       alloc_taken    = alloc_held && sp_alloc_rvalid;
+    wire       alloc_start    = (!alloc_held || alloc_taken || alloc_withdraw) && alloc_pick[2];
+    wire [3:0] alloc_grant    = {4{alloc_start}} & (4'd1 << alloc_pick[1:0]);
+    wire [3:0] alloc_done     = {4{alloc_taken && !alloc_stale}} & (4'd1 << alloc_owner);
+    wire       alloc_orphan   = alloc_stale || !core_live[alloc_owner];
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            alloc_held  <= 1'b0;
-            alloc_owner <= 2'd0;
+            alloc_held     <= 1'b0;
+            alloc_stale    <= 1'b0;
+            sp_alloc_valid <= 1'b0;
+            alloc_owner    <= 2'd0;
         end else if (alloc_start) begin
-            alloc_held  <= 1'b1;
-            alloc_owner <= alloc_pick[1:0];
-        end else if (alloc_taken || !core_live[alloc_owner])
-            alloc_held <= 1'b0;
+            alloc_held     <= 1'b1;
+            alloc_stale    <= 1'b0;
+            sp_alloc_valid <= 1'b1;
+            alloc_owner    <= alloc_pick[1:0];
+        end else begin
+            if (alloc_withdraw) begin
+                alloc_held     <= 1'b0;
+                sp_alloc_valid <= 1'b0;
+            end else if (sp_alloc_ready)
+                sp_alloc_valid <= 1'b0;
+            if (alloc_taken)
+                alloc_held <= 1'b0;
+            if (alloc_held && !core_live[alloc_owner])
+                alloc_stale <= 1'b1;
+        end
 
     // buffer window: a read keeps the window until its owner has taken the four words
     reg          buf_held, buf_busy, buf_reading;
@@ -538,14 +558,14 @@ module loge_sp_shell #(
     reg  [3:0]   buf_done;
     wire [3:0]   buf_free;
     wire [2:0]   buf_pick  = pick_next(buf_want, buf_owner);
-    wire         buf_taken = sp_buf_valid && sp_buf_ready;
+    wire         buf_taken = buf_held && sp_buf_ready;
     wire         buf_start = !buf_busy && buf_pick[2];
     wire [3:0]   buf_grant = {4{buf_start}} & (4'd1 << buf_pick[1:0]);
     wire [1:0]   buf_index = buf_pick[1:0];
     wire [37:0]  buf_command = commands[buf_index];
     wire [5:0]   buf_op    = buf_command[37:32];
 
-    assign sp_buf_valid = buf_held && core_live[buf_owner];
+    assign sp_buf_valid = buf_held;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -564,7 +584,7 @@ module loge_sp_shell #(
                 buf_owner    <= buf_index;
                 sp_buf_write <= buf_op == OP_BUF_WRITE;
                 sp_buf_addr  <= buf_command[`BUF_ADDR_W-1:0];
-            end else if (buf_held && !core_live[buf_owner]) begin
+            end else if (buf_held && !core_live[buf_owner] && !sp_buf_ready) begin
                 buf_held <= 1'b0;
                 buf_busy <= 1'b0;
             end else if (buf_taken) begin
@@ -665,7 +685,7 @@ module loge_sp_shell #(
 
             if (alloc_taken) begin
                 cell_valid[cell_slot]  <= 1'b1;
-                cell_orphan[cell_slot] <= 1'b0;
+                cell_orphan[cell_slot] <= alloc_orphan;
             end
 
             if (free_taken) begin

@@ -225,10 +225,10 @@ module loge_top #(
     wire [`SRAM_DATA_W-1:0]     learn_req_wdata;
     wire                        learn_rsp_valid, learn_rsp_error, learn_write_done;
     wire [`SRAM_DATA_W-1:0]     learn_rsp_data;
-    wire [1:0]                  learn_req_core, learn_write_core;
+    wire [1:0]                  learn_req_core, learn_write_core, learn_issue_core;
     wire [3:0]                  learn_open;
-    wire                        learn_req_drop, learn_issue_valid;
-    wire                        sp_alloc_valid, sp_alloc_ready;
+    wire                        learn_issue_valid;
+    wire                        sp_alloc_valid, sp_alloc_ready, sp_alloc_rvalid;
     wire [`CELL_W-1:0]          sp_alloc_cell;
     wire                        sp_link_valid;
     wire [`CELL_W-1:0]          sp_link_cell, sp_link_next;
@@ -346,7 +346,7 @@ module loge_top #(
         .sp_orig_base(sp_orig_base),
         .sp_orig_port(sp_orig_port),
         .learn_issue_valid(learn_issue_valid),
-        .learn_issue_core(learn_req_core),
+        .learn_issue_core(learn_issue_core),
         .learn_write_done(learn_write_done),
         .learn_write_core(learn_write_core),
         .learn_open(learn_open),
@@ -416,6 +416,7 @@ module loge_top #(
         .hw_rd_data(hw_rd_data),
         .sp_alloc_valid(sp_alloc_valid),
         .sp_alloc_ready(sp_alloc_ready),
+        .sp_alloc_rvalid(sp_alloc_rvalid),
         .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(sp_link_valid),
         .sp_link_cell(sp_link_cell),
@@ -443,12 +444,6 @@ module loge_top #(
         .word_uncorrectable(word_uncorrectable),
         .link_fault(link_fault)
     );
-
-    // learn gate: a write from a core that holds neither a detour nor an acknowledged
-    // freeze is answered with an error and never reaches the SRAM
-    assign learn_req_drop    = learn_req_write && !learn_open[learn_req_core];
-    assign learn_issue_valid = learn_req_valid && learn_req_ready && learn_req_write && !learn_req_drop &&
-                               learn_req_addr[1:0] == 2'd0;
 
     loge_engines engines (
         .clk(event_clk),
@@ -503,7 +498,10 @@ module loge_top #(
         .learn_req_addr(learn_req_addr),
         .learn_req_wdata(learn_req_wdata),
         .learn_req_core(learn_req_core),
-        .learn_req_drop(learn_req_drop),
+        .learn_open(learn_open),
+        .learn_core_reset(sp_core_reset),
+        .learn_issue_valid(learn_issue_valid),
+        .learn_issue_core(learn_issue_core),
         .learn_rsp_valid(learn_rsp_valid),
         .learn_rsp_data(learn_rsp_data),
         .learn_rsp_error(learn_rsp_error),
@@ -570,6 +568,7 @@ module loge_top #(
         .learn_rsp_error(learn_rsp_error),
         .sp_alloc_valid(sp_alloc_valid),
         .sp_alloc_ready(sp_alloc_ready),
+        .sp_alloc_rvalid(sp_alloc_rvalid),
         .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(sp_link_valid),
         .sp_link_cell(sp_link_cell),

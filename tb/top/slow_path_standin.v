@@ -43,6 +43,7 @@ module loge_slow_path (
     input  wire                   learn_rsp_error,
     output wire                   sp_alloc_valid,
     input  wire                   sp_alloc_ready,
+    input  wire                   sp_alloc_rvalid,
     input  wire [`CELL_W-1:0]     sp_alloc_cell,
     output wire                   sp_link_valid,
     output wire [`CELL_W-1:0]     sp_link_cell,
@@ -333,6 +334,7 @@ module loge_slow_path (
     reg [`CELL_W-1:0]     reply_cell;
 
     reg                   alloc_out;
+    reg                   alloc_wait;
     reg                   buf_out, buf_write_out;
     reg [`BUF_ADDR_W-1:0] buf_addr_out;
     reg [`BUF_DATA_W-1:0] buf_data_out;
@@ -401,6 +403,7 @@ module loge_slow_path (
         answer_verdict = 2'd0;
         answer_lr    = {`LR_W{1'b0}};
         alloc_out    = 1'b0;
+        alloc_wait   = 1'b0;
         buf_out      = 1'b0;
         buf_write_out = 1'b0;
         buf_addr_out = {`BUF_ADDR_W{1'b0}};
@@ -557,6 +560,7 @@ module loge_slow_path (
             write_valid    <= 1'b0;
             answer_valid   <= 1'b0;
             alloc_out      <= 1'b0;
+            alloc_wait     = 1'b0;
             buf_out        <= 1'b0;
             orig_out       <= 1'b0;
             freeze_out     <= 1'b0;
@@ -761,12 +765,15 @@ module loge_slow_path (
                         end
                     end
                 W_ALLOC:
-                    if (alloc_out && sp_alloc_ready) begin
-                        alloc_out    <= 1'b0;
+                    if (alloc_wait && sp_alloc_rvalid) begin
+                        alloc_wait   = 1'b0;
                         reply_cell   = sp_alloc_cell;
                         writes_done  = 0;
                         window_state = W_WRITE;
-                    end else
+                    end else if (alloc_out && sp_alloc_ready) begin
+                        alloc_out  <= 1'b0;
+                        alloc_wait = 1'b1;
+                    end else if (!alloc_wait)
                         alloc_out <= 1'b1;
                 W_WRITE:
                     if (writes_done < 4) begin

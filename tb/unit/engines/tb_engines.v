@@ -92,9 +92,10 @@ module tb_engines;
     reg  [18:0] learn_req_addr = 0;
     reg  [35:0] learn_req_wdata = 0;
     reg  [1:0]  learn_req_core = 0;
-    wire        learn_req_ready, learn_rsp_valid, learn_rsp_error, learn_write_done;
+    reg  [3:0]  learn_open = 4'hf, learn_core_reset = 4'h0;
+    wire        learn_req_ready, learn_rsp_valid, learn_rsp_error, learn_write_done, learn_issue_valid;
     wire [35:0] learn_rsp_data;
-    wire [1:0]  learn_write_core;
+    wire [1:0]  learn_write_core, learn_issue_core;
 
     reg         rb_valid = 0, rb_write = 0;
     reg  [17:0] rb_addr = 0;
@@ -138,7 +139,8 @@ module tb_engines;
         .default_action(default_action),
         .learn_req_valid(learn_req_valid), .learn_req_ready(learn_req_ready), .learn_req_write(learn_req_write),
         .learn_req_addr(learn_req_addr), .learn_req_wdata(learn_req_wdata),
-        .learn_req_core(learn_req_core), .learn_req_drop(learn_req_drop),
+        .learn_req_core(learn_req_core), .learn_open(learn_open), .learn_core_reset(learn_core_reset),
+        .learn_issue_valid(learn_issue_valid), .learn_issue_core(learn_issue_core),
         .learn_rsp_valid(learn_rsp_valid), .learn_rsp_data(learn_rsp_data), .learn_rsp_error(learn_rsp_error),
         .learn_write_done(learn_write_done), .learn_write_core(learn_write_core),
         .sram_clk_out(sram_clk_out), .sram_addr(sram_addr), .sram_dq(sram_dq), .sram_ce_n(sram_ce_n),
@@ -216,6 +218,8 @@ module tb_engines;
             rewrite_done_ready <= 0;
             rb_valid <= 0;
             learn_req_valid <= 0;
+            learn_open <= 4'hf;
+            learn_core_reset <= 4'h0;
             @(posedge clk);
         end
     endtask
@@ -1493,10 +1497,13 @@ module tb_engines;
     integer     lq_answered_at [0:LEARN_LOG-1];
     integer     lq_sent = 0, lq_answered = 0;
 
-    // core and cycle of each learn_write_done
+    // core and cycle of each learn_write_done and learn_issue_valid
     reg  [1:0]  ld_core [0:LEARN_LOG-1];
     integer     ld_at   [0:LEARN_LOG-1];
     integer     ld_count = 0;
+    reg  [1:0]  li_core [0:LEARN_LOG-1];
+    integer     li_at   [0:LEARN_LOG-1];
+    integer     li_count = 0;
     integer     learn_stray = 0;
 
     always @(posedge clk) begin
@@ -1518,6 +1525,12 @@ module tb_engines;
             end else
                 learn_stray = learn_stray + 1;
         end
+        if (learn_issue_valid === 1'b1 && li_count < LEARN_LOG) begin
+            li_core[li_count] = learn_issue_core;
+            li_at[li_count] = cycles;
+            li_count = li_count + 1;
+        end else if (learn_issue_valid !== 1'b0)
+            learn_stray = learn_stray + 1;
         if (learn_write_done === 1'b1 && ld_count < LEARN_LOG) begin
             ld_core[ld_count] = learn_write_core;
             ld_at[ld_count] = cycles;
@@ -1531,13 +1544,32 @@ module tb_engines;
             lq_sent = 0;
             lq_answered = 0;
             ld_count = 0;
+            li_count = 0;
             learn_stray = 0;
         end
     endtask
 
+    // a request of the learn port's slice of this core
+    function automatic bit slice_holds(input integer core);
+        slice_holds = (dut.learn_slice.out_valid && dut.learn_slice.out_data[1:0] == core) ||
+                      (dut.learn_slice.spare_valid && dut.learn_slice.spare_data[1:0] == core);
+    endfunction
+
+    // a dropped write is refused by learn_open, a dropped read by the core's reset. The gate
+    // of a core changes only once no request of that core waits in the slice.
     task learn_offer(input integer core, input bit write, input [18:0] address, input [35:0] data, input bit drop);
         integer guard;
         begin
+            if (learn_open[core] != !(drop && write) || learn_core_reset[core] != (drop && !write)) begin
+                guard = 0;
+                while (slice_holds(core) && guard < 400) begin
+                    @(posedge clk);
+                    guard = guard + 1;
+                end
+                learn_open[core]       <= !(drop && write);
+                learn_core_reset[core] <= drop && !write;
+                @(posedge clk);
+            end
             learn_req_valid <= 1'b1;
             learn_req_write <= write;
             learn_req_addr  <= address;
@@ -1624,6 +1656,23 @@ module tb_engines;
             end
             report(wrong == 0 && k > 0, {"learn ", phase, ": learn_write_done once per accepted word-0 write, with its core, in order"},
                    detail);
+
+            // learn_issue_valid: the same writes, each before its completion
+            wrong = 0;
+            detail = "";
+            if (li_count != ld_count) begin
+                detail = $sformatf("%0d issues for %0d completions", li_count, ld_count);
+                wrong = wrong + 1;
+            end
+            for (i = 0; i < li_count && i < ld_count; i = i + 1)
+                if (li_core[i] != ld_core[i] || li_at[i] >= ld_at[i]) begin
+                    if (wrong == 0)
+                        detail = $sformatf("issue %0d of core %0d in cycle %0d, completion of core %0d in cycle %0d",
+                                           i, li_core[i], li_at[i], ld_core[i], ld_at[i]);
+                    wrong = wrong + 1;
+                end
+            report(wrong == 0 && li_count > 0,
+                   {"learn ", phase, ": learn_issue_valid once per written word 0, with its core, before its completion"}, detail);
         end
     endtask
 
@@ -1694,7 +1743,8 @@ module tb_engines;
                 begin
                     learn_offer(3, 0, {17'h0_43ff, 2'd0}, 36'h0, 0);
                     for (i = 0; i < 8; i = i + 1)
-                        learn_offer(i % 4, 1, {17'h0_4400 + i, 2'd0}, 36'h8_0000_4400 + i, i == 5);
+                        learn_offer(i == 5 ? 1 : i % 4 == 1 ? 0 : i % 4, 1, {17'h0_4400 + i, 2'd0},
+                                    36'h8_0000_4400 + i, i == 5);
                 end
                 begin
                     guard = 0;

@@ -48,7 +48,7 @@ module frame_smoke_tb;
     reg  [4*(`HDR_SLOT_W+3)-1:0] hw_rd_addr = 0;
     wire [4*64-1:0]         hw_rd_data;
     reg                     sp_alloc_valid = 0;
-    wire                    sp_alloc_ready;
+    wire                    sp_alloc_ready, sp_alloc_rvalid;
     wire [`CELL_W-1:0]      sp_alloc_cell;
     reg                     sp_link_valid = 0;
     reg  [`CELL_W-1:0]      sp_link_cell = 0, sp_link_next = 0;
@@ -87,7 +87,8 @@ module frame_smoke_tb;
         .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_event(eg_event), .eg_base(eg_base), .eg_edit(eg_edit),
         .eg_done_valid(eg_done_valid), .eg_done_event(eg_done_event), .tx_backlog(tx_backlog),
         .hw_rd_en(hw_rd_en), .hw_rd_addr(hw_rd_addr), .hw_rd_data(hw_rd_data),
-        .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_cell(sp_alloc_cell),
+        .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_rvalid(sp_alloc_rvalid),
+        .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(sp_link_valid), .sp_link_cell(sp_link_cell), .sp_link_next(sp_link_next),
         .sp_free_valid(sp_free_valid), .sp_free_ready(sp_free_ready), .sp_free_cell(sp_free_cell),
         .sp_buf_valid(sp_buf_valid), .sp_buf_ready(sp_buf_ready), .sp_buf_write(sp_buf_write),
@@ -118,6 +119,24 @@ module frame_smoke_tb;
     // frames, index 0 to 6 for frames A to G
     reg  [7:0] frame [0:6][0:2047];
     integer    frame_length [0:6];
+
+    // an ALLOC of the slow path: the request is taken, and the cell comes a cycle later
+    task slow_alloc;
+        output [`CELL_W-1:0] number;
+        begin
+            sp_alloc_valid <= 1'b1;
+            @(negedge clk);
+            while (!sp_alloc_ready)
+                @(negedge clk);
+            @(posedge clk);
+            sp_alloc_valid <= 1'b0;
+            @(negedge clk);
+            while (!sp_alloc_rvalid)
+                @(negedge clk);
+            number = sp_alloc_cell;
+            @(posedge clk);
+        end
+    endtask
 
     task build_frame;
         input integer which;
@@ -611,18 +630,8 @@ module frame_smoke_tb;
         hdr_release_valid <= 1'b0;
 
         // slow-path window: two cells, one word written and read back, linked and freed
-        sp_alloc_valid <= 1'b1;
-        @(negedge clk);
-        while (!sp_alloc_ready)
-            @(negedge clk);
-        slow_first = sp_alloc_cell;
-        @(posedge clk);
-        @(negedge clk);
-        while (!sp_alloc_ready)
-            @(negedge clk);
-        slow_second = sp_alloc_cell;
-        @(posedge clk);
-        sp_alloc_valid <= 1'b0;
+        slow_alloc(slow_first);
+        slow_alloc(slow_second);
         check(slow_first != slow_second, "two slow-path cells");
         register_read(12'h004, value);
         check(value == 32'd2, "slow-path cell count");
@@ -686,13 +695,7 @@ module frame_smoke_tb;
 
         // a third cell returned alone through the slow path's own free port
         register_read(12'h000, value);
-        sp_alloc_valid <= 1'b1;
-        @(negedge clk);
-        while (!sp_alloc_ready)
-            @(negedge clk);
-        slow_third = sp_alloc_cell;
-        @(posedge clk);
-        sp_alloc_valid <= 1'b0;
+        slow_alloc(slow_third);
         repeat (4) @(posedge clk);
         sp_free_valid  <= 1'b1;
         sp_free_cell   <= slow_third;

@@ -77,7 +77,7 @@ module frame_stress_tb;
         .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_event(eg_event), .eg_base(eg_base), .eg_edit(eg_edit),
         .eg_done_valid(eg_done_valid), .eg_done_event(eg_done_event), .tx_backlog(tx_backlog),
         .hw_rd_en(4'b0000), .hw_rd_addr(28'd0), .hw_rd_data(hw_rd_data),
-        .sp_alloc_valid(1'b0), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_cell(sp_alloc_cell),
+        .sp_alloc_valid(1'b0), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_rvalid(), .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(1'b0), .sp_link_cell(11'd0), .sp_link_next(11'd0), .sp_free_valid(1'b0), .sp_free_cell(11'd0),
         .sp_buf_valid(1'b0), .sp_buf_ready(sp_buf_ready), .sp_buf_write(1'b0),
         .sp_buf_addr(13'd0), .sp_buf_wdata(128'd0),

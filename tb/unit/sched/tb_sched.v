@@ -30,6 +30,7 @@ localparam RELEASE_LAG = 64;
 
 // learn_open may follow a change of its core's record this many cycles late
 localparam LEARN_OPEN_LAG = 2;
+integer rsp_waited = -100;
 
 // frame states
 localparam S_NEW = 0, S_OFFER = 1, S_REFUSED = 2, S_ADMIT = 3, S_PARSE = 4, S_PDONE = 5,
@@ -145,12 +146,18 @@ reg                       learn_write_done = 0;
 reg  [1:0]                learn_write_core = 0;
 wire [3:0]                learn_open;
 
-// the top level drops a learn write of a core whose learn_open bit is low, so only the
-// others reach the scheduler as learn_issue_valid
+// the SRAM controller drops a learn write of a core whose learn_open bit is low at its
+// grant and reports the others as learn_issue_valid in the next cycle
 reg                       learn_request = 0;
 reg  [1:0]                learn_request_core = 0;
-wire                      learn_issue_valid = learn_request && learn_open[learn_request_core] === 1'b1;
-wire [1:0]                learn_issue_core = learn_request_core;
+wire                      learn_judged = learn_request && learn_open[learn_request_core] === 1'b1;
+reg                       learn_issue_valid = 0;
+reg  [1:0]                learn_issue_core = 0;
+
+always @(posedge clk) begin
+    learn_issue_valid <= #1 learn_judged && rst_n === 1'b1;
+    learn_issue_core  <= #1 learn_request_core;
+end
 
 wire [3:0]                eg_valid;
 reg  [3:0]                eg_ready = 0;
@@ -1995,7 +2002,7 @@ task step_learn;
                 end
 
         if (learn_cur >= 0) begin
-            if (learn_issue_valid) begin
+            if (learn_judged) begin
                 learn_issued = learn_issued + 1;
                 k = (lq_rd + lq_n) % 64;
                 lq_core[k] = lp_core[learn_cur];
@@ -2062,9 +2069,13 @@ endtask
 task check_learn_open;
     integer c, expect_open, unsure;
     begin
+        if (dut.rsp_valid) rsp_waited = cycle;
         for (c = 0; c < 4; c = c + 1) begin
             expect_open = (rec_state[c] == 1) || (fz_state[c] == 2);
             unsure = (cycle - lo_change[c] <= LEARN_OPEN_LAG);
+
+            // a verdict waits in the scheduler's slice until hold takes it
+            if (cycle - rsp_waited <= LEARN_OPEN_LAG) unsure = 1;
 
             // the time-outs are judged inside the scheduler, a little later than the model knows
             if (rec_state[c] == 1 && cycle >= rec_began[c] + reg_detour_timeout - 16) unsure = 1;
@@ -2383,15 +2394,19 @@ task step_origin;
     integer fid, q;
     reg [`BASE_W-1:0] b;
     begin
+        // an origination waits in the scheduler's slice until the arbiter takes it with its
+        // event entry
+        if (dut.orig_valid && dut.orig_ready) begin
+            ev_slow_used = ev_slow_used + 1;
+            if (ev_slow_used > `SLOW_EVENT_KEEP)
+                fail($sformatf("slow path given %0d event entries", ev_slow_used));
+        end
         if (sp_orig_valid && sp_orig_ready) begin
             last_activity = cycle;
             fid = or_cur;
             fr_state[fid] = S_ORIG;
             fr_prev[fid] = S_ORIG;
             fr_t_req[fid] = cycle;
-            ev_slow_used = ev_slow_used + 1;
-            if (ev_slow_used > `SLOW_EVENT_KEEP)
-                fail($sformatf("slow path given %0d event entries", ev_slow_used));
             q = fr_oport[fid];
             eg_pend[q] = eg_pend[q] + 1;
             b_est[q] = b_est[q] + charge_of(fid);

@@ -412,6 +412,8 @@ module tb_sched_smoke;
     localparam SILENT_FLOW = 14;
     integer    silent_core = -1;
     integer core_event  [0:3];
+    integer core_closed [0:3];
+    integer rsp_waited = -100;
     integer core_time   [0:3];
     integer core_flow   [0:3];
     integer core_frame  [0:3];
@@ -448,9 +450,14 @@ module tb_sched_smoke;
     endtask
 
     always @(posedge clk) begin
-        // the gate opens only for a core that holds a detour or an acknowledged freeze
+        // the gate opens only for a core that holds a detour or an acknowledged freeze. A
+        // verdict waits in the scheduler's slice until hold takes it, and the gate closes
+        // a cycle after that.
+        if (dut.rsp_valid)
+            rsp_waited = cycle;
         for (lk = 0; lk < 4; lk = lk + 1)
-            if (learn_open[lk] && !(core_event[lk] >= 0 || (lk == freeze_core && freeze_held)))
+            if (learn_open[lk] && !(core_event[lk] >= 0 || (lk == freeze_core && freeze_held)) &&
+                cycle - core_closed[lk] > 2 && cycle - rsp_waited > 2)
                 check(1'b0, "learn port open for a core that holds nothing");
 
         learn_issue_valid <= 1'b0;
@@ -520,6 +527,7 @@ module tb_sched_smoke;
                 rsp_wrong = 1'b0;
             else begin
                 core_event[rsp_core] = -1;
+                core_closed[rsp_core] = cycle;
                 rsp_core = -1;
             end
         end else if (!sp_rsp_valid && rsp_core >= 0) begin
@@ -663,6 +671,7 @@ module tb_sched_smoke;
             look_event[p]  = -1;
             rw_event[p]    = -1;
             core_event[p]  = -1;
+            core_closed[p] = -100;
             core_issued[p] = 0;
             done_wait[p]   = 0;
             adm_wait[p]    = 0;

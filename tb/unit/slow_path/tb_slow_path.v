@@ -292,6 +292,7 @@ module tb_slow_path;
     reg          learn_rsp_error = 1'b0;
     wire         sp_alloc_valid;
     reg          sp_alloc_ready = 1'b0;
+    reg          sp_alloc_rvalid = 1'b0;
     reg  [10:0]  sp_alloc_cell = 11'd0;
     wire         sp_link_valid;
     wire [10:0]  sp_link_cell, sp_link_next;
@@ -354,6 +355,7 @@ module tb_slow_path;
         .learn_rsp_error(learn_rsp_error),
         .sp_alloc_valid(sp_alloc_valid),
         .sp_alloc_ready(sp_alloc_ready),
+        .sp_alloc_rvalid(sp_alloc_rvalid),
         .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(sp_link_valid),
         .sp_link_cell(sp_link_cell),
@@ -811,19 +813,29 @@ module tb_slow_path;
     integer     rq_due  [0:63];
     integer     rq_head = 0, rq_tail = 0, rq_last_due = 0;
     integer     alloc_ready_pct = 60;
+    integer     alloc_due = -1;
 
+    // a taken ALLOC is answered with its cell one to three cycles later
     always @(posedge event_clk) begin : buffer_model
         integer due;
-        if (event_rst_n && sp_alloc_valid && sp_alloc_ready) begin
-            al_cell[alloc_count % 1024] = sp_alloc_cell;
+        sp_alloc_rvalid <= 1'b0;
+        if (!event_rst_n)
+            alloc_due = -1;
+        else if (alloc_due >= 0 && alloc_due <= cycle) begin
+            sp_alloc_rvalid <= 1'b1;
+            sp_alloc_cell   <= pool[pool_head];
+            al_cell[alloc_count % 1024] = pool[pool_head];
             alloc_count = alloc_count + 1;
-            allocated[sp_alloc_cell] = 1'b1;
-            given[sp_alloc_cell]     = 1'b1;
-            given_at[sp_alloc_cell]  = cycle;
-            handed[sp_alloc_cell]    = 1'b0;
+            allocated[pool[pool_head]] = 1'b1;
+            given[pool[pool_head]]     = 1'b1;
+            given_at[pool[pool_head]]  = cycle + 1;
+            handed[pool[pool_head]]    = 1'b0;
             pool_head  = (pool_head + 1) % 32;
             pool_count = pool_count - 1;
+            alloc_due  = -1;
         end
+        if (event_rst_n && sp_alloc_valid && sp_alloc_ready)
+            alloc_due = cycle + 1 + rnd(3);
 
         // a cell returns to the pool unless the pool was refilled meanwhile
         if (event_rst_n && sp_free_valid && sp_free_ready) begin
@@ -844,8 +856,7 @@ module tb_slow_path;
             end
         end
         sp_free_ready <= event_rst_n && rnd(100) < 50;
-        sp_alloc_ready <= event_rst_n && pool_count > 0 && rnd(100) < alloc_ready_pct;
-        sp_alloc_cell  <= pool[pool_head];
+        sp_alloc_ready <= event_rst_n && pool_count > 0 && alloc_due < 0 && rnd(100) < alloc_ready_pct;
 
         if (event_rst_n && sp_link_valid) begin
             ln_cell[link_count % 1024] = sp_link_cell;

@@ -64,6 +64,7 @@ module tb_slow_path_smoke;
     reg                      learn_rsp_error = 1'b0;
     wire                     sp_alloc_valid;
     reg                      sp_alloc_ready = 1'b0;
+    reg                      sp_alloc_rvalid = 1'b0;
     reg  [`CELL_W-1:0]       sp_alloc_cell = 0;
     wire                     sp_link_valid;
     wire [`CELL_W-1:0]       sp_link_cell, sp_link_next;
@@ -95,7 +96,7 @@ module tb_slow_path_smoke;
         .learn_req_write(learn_req_write), .learn_req_addr(learn_req_addr), .learn_req_wdata(learn_req_wdata),
         .learn_req_core(learn_req_core), .learn_rsp_valid(learn_rsp_valid), .learn_rsp_data(learn_rsp_data),
         .learn_rsp_error(learn_rsp_error), .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready),
-        .sp_alloc_cell(sp_alloc_cell), .sp_link_valid(sp_link_valid), .sp_link_cell(sp_link_cell),
+        .sp_alloc_rvalid(sp_alloc_rvalid), .sp_alloc_cell(sp_alloc_cell), .sp_link_valid(sp_link_valid), .sp_link_cell(sp_link_cell),
         .sp_link_next(sp_link_next), .sp_buf_valid(sp_buf_valid), .sp_buf_ready(sp_buf_ready),
         .sp_buf_write(sp_buf_write), .sp_buf_addr(sp_buf_addr), .sp_buf_wdata(sp_buf_wdata),
         .sp_buf_rvalid(sp_buf_rvalid), .sp_buf_rdata(sp_buf_rdata), .sp_buf_rerror(1'b0), .rb_valid(rb_valid), .rb_write(rb_write),
@@ -162,14 +163,15 @@ module tb_slow_path_smoke;
     reg [12:0]  read_addr;
 
     always @(posedge clk) begin
-        sp_alloc_ready <= 1'b0;
-        sp_buf_ready   <= 1'b0;
-        sp_buf_rvalid  <= 1'b0;
-        if (sp_alloc_valid && !sp_alloc_ready && ($random & 1)) begin
-            sp_alloc_ready <= 1'b1;
-            sp_alloc_cell  <= next_cell;
+        sp_alloc_ready  <= 1'b0;
+        sp_alloc_rvalid <= sp_alloc_valid && sp_alloc_ready;
+        sp_buf_ready    <= 1'b0;
+        sp_buf_rvalid   <= 1'b0;
+        if (sp_alloc_valid && sp_alloc_ready) begin
+            sp_alloc_cell <= next_cell;
             next_cell = next_cell + 1;
-        end
+        end else if (sp_alloc_valid && ($random & 1))
+            sp_alloc_ready <= 1'b1;
         if (sp_buf_valid && !sp_buf_ready && ($random & 1)) begin
             sp_buf_ready <= 1'b1;
             if (sp_buf_write)

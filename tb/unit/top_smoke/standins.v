@@ -270,6 +270,7 @@ module loge_frame_path (
     output wire [4*64-1:0]        hw_rd_data,
     input  wire                   sp_alloc_valid,
     output wire                   sp_alloc_ready,
+    output wire                   sp_alloc_rvalid,
     output wire [`CELL_W-1:0]     sp_alloc_cell,
     input  wire                   sp_link_valid,
     input  wire [`CELL_W-1:0]     sp_link_cell,
@@ -333,6 +334,7 @@ module loge_frame_path (
     assign tx_backlog = {(4*16-1+1){1'b0}};
     assign hw_rd_data = {(4*64-1+1){1'b0}};
     assign sp_alloc_ready = 1'b0;
+    assign sp_alloc_rvalid = 1'b0;
     assign sp_alloc_cell = {(`CELL_W-1+1){1'b0}};
     assign sp_buf_ready = 1'b0;
     assign sp_buf_rvalid = 1'b0;
@@ -395,7 +397,10 @@ module loge_engines (
     input  wire [`SRAM_ADDR_W-1:0] learn_req_addr,
     input  wire [`SRAM_DATA_W-1:0] learn_req_wdata,
     input  wire [1:0]             learn_req_core,
-    input  wire                   learn_req_drop,
+    input  wire [3:0]             learn_open,
+    input  wire [3:0]             learn_core_reset,
+    output wire                   learn_issue_valid,
+    output wire [1:0]             learn_issue_core,
     output wire                   learn_rsp_valid,
     output wire [`SRAM_DATA_W-1:0] learn_rsp_data,
     output wire                   learn_rsp_error,
@@ -464,6 +469,8 @@ module loge_engines (
     assign learn_rsp_data = {(`SRAM_DATA_W-1+1){1'b0}};
     assign learn_rsp_error = 1'b0;
     assign learn_write_done = 1'b0;
+    assign learn_issue_valid = 1'b0;
+    assign learn_issue_core = 2'd0;
     assign learn_write_core = 2'd0;
     assign sram_clk_out = 1'b0;
     assign sram_addr = {(18+1){1'b0}};
