@@ -18,6 +18,12 @@ Every domain has an active-low reset (``*_rst_n``), asserted asynchronously and
 released synchronously to its own clock. While a unit's reset is asserted it holds
 every ready and valid low.
 
+A transfer between two floorplan regions is registered at both ends: valid is a
+register of the sender, and ready a register of the receiver, which takes the word
+into a slice of two places (``loge_slice``) beside its arbiter. No combinational path
+runs from one region to another and back in a cycle. The slices and the latency they
+add are listed in :doc:`spec_floorplan`.
+
 Flow key
 --------
 
@@ -393,16 +399,20 @@ Slow path ports
    * - learn requester
      - SRAM controller port 6
      - see below, with ``learn_req_core`` (2) naming the core of each request
-   * - ``sp_alloc_valid``, ``sp_alloc_ready``, ``sp_alloc_cell``
-     - out, in, in
-     - a cell from the slow-path pool, 11
+   * - ``sp_alloc_valid``, ``sp_alloc_ready``
+     - out, in
+     - request a cell from the slow-path pool
+   * - ``sp_alloc_rvalid``, ``sp_alloc_cell``
+     - in
+     - the cell of the oldest request taken, 11, a cycle after the cell manager grants
+       it
    * - ``sp_link_valid``, ``sp_link_cell``, ``sp_link_next``
      - out
      - link write of a slow-path cell, no ready, 11, 11
    * - ``sp_free_valid``, ``sp_free_ready``, ``sp_free_cell``
      - out, in, out
      - return one slow-path cell to the free list, 11, at least four cycles after the
-       ``sp_alloc`` grant that gave it out
+       ``sp_alloc_rvalid`` that gave it out
    * - ``sp_buf_valid``, ``sp_buf_ready``, ``sp_buf_write``, ``sp_buf_addr``,
        ``sp_buf_wdata``
      - out, in, out, out, out
@@ -426,13 +436,19 @@ the SRAM in the order the controller accepts them, so a read that follows a writ
 the same word returns the new value. A write also returns a response, when it has
 been driven on the SRAM pins.
 
-The learn port (6) has three more signals. ``learn_req_drop`` marks a write that the
-top level refuses because ``learn_open`` of the scheduler is low for
-``learn_req_core``: the controller accepts it, never issues it to the SRAM and
-answers it in order with ``rsp_error``. ``learn_write_done`` pulses with
-``learn_write_core`` for every accepted word-0 write that was not dropped, when it is
-answered, in the order of acceptance, and also when the answer is an error of an SRAM
-reset.
+The learn port (6) reaches the controller through a slice in ``loge_engines``, and
+``learn_req_core`` names the core of each request. The learn gate judges every
+request in the cycle the slice takes it: a write of a core whose ``learn_open`` bit is
+low is refused. Every word-0 write that is taken and not refused, of a core whose
+``sp_core_reset`` bit (``learn_core_reset`` at the engines) was low in the cycle
+before, is issued, and the engines pulse ``learn_issue_valid`` with
+``learn_issue_core`` for it in the next cycle. This is the only place that decides
+which write is a learn issue. The controller drops a refused request, and any
+request of a core seen in reset while it waited in the slice or in the cycle before
+its grant. A dropped request is accepted, never issued to the SRAM and answered in
+order with ``rsp_error``. ``learn_write_done`` pulses with ``learn_write_core`` for
+every issued write when it is answered, in the order of acceptance, also when the
+answer is an error of an SRAM reset or of a core reset.
 
 .. list-table:: Learn-port signals at the scheduler
    :header-rows: 1
@@ -442,7 +458,8 @@ reset.
      - Meaning
    * - ``learn_issue_valid``, ``learn_issue_core``
      - in
-     - a word-0 write of that core was accepted at the learn port and not dropped
+     - a word-0 write of that core passed the learn gate in the cycle before. The
+       scheduler matches it against the core's record of that cycle.
    * - ``learn_write_done``, ``learn_write_core``
      - in
      - that write has completed, in the order of ``learn_issue_valid``

@@ -59,3 +59,61 @@ which pack to about 14,500 LUT sites. The regions as placed are about 65% to 81%
 
 PLL A is fixed at EHXPLL_UR and PLL B at EHXPLL_LR, both beside the right-side
 logic that uses ``sram_clk``.
+
+Handshakes between regions
+--------------------------
+
+The band is 30 to 40 rows from the arbiters of the centre and the engines, and a
+route of that length costs about 2 to 2.5 ns. A handshake between regions therefore
+has a register at each end: the sender's valid and payload, and the receiver's
+ready. Where the receiver's arbiter answers in the cycle it sees a request, the
+request first enters a slice of two places (``loge_slice``) in the receiver's region,
+whose ready is a register and which still moves one word per cycle. A slice can mark
+the word it holds as stale, from the word's own fields, once the requesting core has
+been seen in reset.
+
+.. list-table:: Slow-path handshakes with a slice
+   :header-rows: 1
+
+   * - Handshake
+     - From, to
+     - Slice
+     - Added latency (``event_clk`` cycles)
+   * - learn port (``learn_req_*``)
+     - band, engines
+     - ``engines.learn_slice`` before SRAM requester 6
+     - 1 to the SRAM request, and ``learn_issue_valid`` a cycle after the slice takes
+       the write
+   * - verdict (``sp_rsp_*``)
+     - band, centre
+     - ``scheduler.rsp_slice`` before the hold table
+     - 1
+   * - cell request (``sp_alloc_*``)
+     - band, centre
+     - ``frame_path.alloc_slice`` before the cell arbiter
+     - 2 to the cell (``sp_alloc_rvalid``)
+   * - buffer window (``sp_buf_*``)
+     - band, centre
+     - ``frame_path.access_slice`` before the buffer arbiters
+     - 1 to the access, so 1 to the read data
+   * - cell return (``sp_free_*``)
+     - band, centre
+     - ``frame_path.free_slice`` before the single-cell free port
+     - 1, more while a window access waits
+   * - origination (``sp_orig_*``)
+     - band, centre
+     - ``scheduler.orig_slice`` before the arbitration point
+     - 1
+
+Handshakes whose ends are already registers keep their timing. The detour offer
+(``sp_req_*``) has the scheduler's valid register, held low while a verdict waits
+in the scheduler's slice, and the shell's offer register with the ``CORE_RESET`` bit.
+The freeze request and its acknowledgement are registers on both sides, and
+``sp_thaw``, ``sp_link``, ``sp_core_reset``, ``learn_open``, ``learn_write_done`` and
+``firmware_kick`` are registers without a ready. Between the centre and the engines
+the dispatch valids and the completion readies are registered grants of the
+scheduler, and the engines' dispatch readies and completion valids are decoded from
+their state registers. The egress hand-off from the centre to the editors in the mac
+region has the scheduler's ``eg_valid`` register and the editor's ``eg_ready`` from its
+state register. The register bus master's ``rb_valid`` and each block's ``rb_ack`` are
+registers, and the statistics ports carry registered valids without a ready.

@@ -307,8 +307,14 @@ cancelled. A core takes a new detour only with an empty record.
   does not hold that event is discarded. The learn port (SRAM requester 6) takes a
   write only from a core whose record holds a detour or that holds an acknowledged
   freeze (``learn_open``), so the late learn of a timed-out core is answered with an
-  error and never written. Any other message that a
-  record does not expect is an error.
+  error and never written. The learn port judges the write as it enters the
+  engines and reports it a cycle later, and the scheduler matches it against the
+  records of the cycle in which it was judged. The shell hands a verdict over only
+  after the core's writes have left it, so the verdict never closes the gate on them. Any other message that a record does not expect is an error.
+* Verdicts and originated frames enter the scheduler through slices of two places.
+  While a verdict waits in its slice the scheduler offers no detour, because the
+  shell counts the core's record as empty once the verdict has left it. A verdict of
+  a core that is seen in reset while it waits there is discarded.
 
 Bucket freeze
 -------------

@@ -524,8 +524,16 @@ detour and answer that the core side could still refer to. Its assertion reaches
 core side asynchronously, and after it ends the core side is released first and the
 event side follows, as for ``CORE_RESET``.
 
-A request that a core in reset has left on the learn port, the verdict port, the cell
-port or the buffer window is withdrawn. A ``FREEZE`` or ``ORIGINATE`` request stays up
+Every request of the shell is a register that is loaded only for a live core. A
+request that a core in reset has left on the learn port, the verdict port, the cell
+port or the buffer window is withdrawn in the first cycle in which the port's ready is
+low. A request that the port takes in the cycle the reset is seen goes on, and the
+receiving side deals with it. The SRAM controller drops a learn request of a core seen
+in reset and answers it with an error, which the shell discards. The scheduler's slice
+discards a verdict of a core seen in reset. A cell requested with ``ALLOC`` comes back
+and is returned with the core's other cells, and a buffer access is carried out
+before any of the core's cells can be freed (see Buffer window). A ``FREEZE`` or
+``ORIGINATE`` request stays up
 until the scheduler answers, because the scheduler may already have acted on it. A
 freeze acknowledged for a core that was reset meanwhile is thawed at once, and the
 core's next ``FREEZE`` is requested only after that thaw, so the two never meet at the
@@ -949,8 +957,11 @@ holds anything the fast path needs.
 Buffer window
 -------------
 
-A core takes a cell with ``sp_alloc`` from the 32 kept for the slow path, and the cell
-is marked as the end of a chain, so a chain built with ``sp_link`` ends at its last
+A core takes a cell with ``sp_alloc`` from the 32 kept for the slow path. The
+request passes a slice beside the cell manager, and the cell comes back with
+``sp_alloc_rvalid`` a cycle after the cell manager's grant, at the earliest two
+cycles after the first cycle of ``sp_alloc_valid``. The cell is marked as the end of a
+chain, so a chain built with ``sp_link`` ends at its last
 linked cell. ``sp_link`` has no ready. Links are queued and written within three
 cycles, with the slow path as the owner, so they may only name cells that ``sp_alloc``
 gave out. A read through ``sp_buf`` waits until the earlier writes through the window
@@ -962,6 +973,9 @@ each of its four ``BUF_READ`` responses, and of no other response.
 The shell keeps the cells it gave out until their ``ORIGINATE`` starts. When a core is
 reset, each of its cells that no started ``ORIGINATE`` took is freed alone through
 ``sp_free``, one request at a time and at the earliest four cycles after the last
-``sp_alloc`` grant, because the cell manager writes the end mark of a new cell two
+``sp_alloc_rvalid``, because the cell manager writes the end mark of a new cell two
 cycles after its grant and the free reads that entry for the owner. ``sp_free`` shares
-the single-cell free port of egress 0, which goes first.
+the single-cell free port of egress 0, which goes first. A freed cell waits in its
+slice while a buffer window access waits in the window's slice, so a write that a
+core handed over as it went into reset reaches the RAM before that core's cells can
+be given out again.

@@ -333,8 +333,11 @@ test.
        stray verdicts and originated frames at given cycles. A core reset releases
        the core's freeze, withdraws a freeze request not yet presented and turns one
        already presented into a request whose acknowledgement holds nothing. The learn
-       gate is the top level's expression, and ``learn_open`` is checked against the
-       records within 2 cycles, except during a core reset and just before a time-out
+       gate judges a write with ``learn_open`` as the learn port does, and the write
+       reaches the scheduler as ``learn_issue_valid`` a cycle later.
+       ``learn_open`` is checked against the records within 2 cycles, except during a
+       core reset, just before a time-out and while a verdict waits in the
+       scheduler's slice
    * - Egress
      - one per port, accepts with a set probability, returns ``eg_done`` after a random
        time and follows the case's ``link_up``

@@ -61,8 +61,8 @@ module loge_engines #(
     input  wire [1:0]             learn_req_core,
     input  wire [3:0]             learn_open,
     input  wire [3:0]             learn_core_reset,
-    output wire                   learn_issue_valid,
-    output wire [1:0]             learn_issue_core,
+    output reg                    learn_issue_valid,
+    output reg  [1:0]             learn_issue_core,
     output wire                   learn_rsp_valid,
     output wire [`SRAM_DATA_W-1:0] learn_rsp_data,
     output wire                   learn_rsp_error,
@@ -243,26 +243,37 @@ module loge_engines #(
         end
     endgenerate
 
-    // slow-path learn port, through a slice beside the controller. A request of a core
-    // seen in reset while it waits here is dropped at its grant, like a refused write.
+    // slow-path learn port, through a slice beside the controller. The learn gate judges
+    // a request as it enters the slice, because the shell hands a verdict over only after
+    // the core's writes, and the verdict empties the record that opens the gate. A
+    // request of a core seen in reset before its grant is dropped there.
     reg  [3:0]  learn_down;
+    wire        learn_taken = learn_req_valid && learn_req_ready;
+    wire        learn_refused = learn_req_write && !learn_open[learn_req_core];
+    wire        learn_word0 = learn_req_write && learn_req_addr[1:0] == 2'd0 && !learn_refused &&
+                              !learn_down[learn_req_core];
     wire        learn_valid, learn_stale;
-    wire [57:0] learn_entry, learn_spare;
+    wire [59:0] learn_entry, learn_spare;
     wire [1:0]  learn_core  = learn_entry[1:0];
     wire        learn_write = learn_entry[57];
-    wire        learn_drop  = learn_stale || learn_down[learn_core] || (learn_write && !learn_open[learn_core]);
-    wire        unused_learn_spare = ^learn_spare[57:2];
+    wire        learn_drop  = learn_entry[59] || learn_stale || learn_down[learn_core];
+    wire        unused_learn_spare = ^learn_spare[59:2];
 
     always @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            learn_down <= 4'd0;
-        else
-            learn_down <= learn_core_reset;
+        if (!rst_n) begin
+            learn_down        <= 4'd0;
+            learn_issue_valid <= 1'b0;
+            learn_issue_core  <= 2'd0;
+        end else begin
+            learn_down        <= learn_core_reset;
+            learn_issue_valid <= learn_taken && learn_word0;
+            learn_issue_core  <= learn_req_core;
+        end
 
-    loge_slice #(.WIDTH(58)) learn_slice (
+    loge_slice #(.WIDTH(60)) learn_slice (
         .clk(clk), .rst_n(rst_n), .accept(1'b1),
         .in_valid(learn_req_valid), .in_ready(learn_req_ready),
-        .in_data({learn_req_write, learn_req_addr, learn_req_wdata, learn_req_core}),
+        .in_data({learn_refused, learn_word0, learn_req_write, learn_req_addr, learn_req_wdata, learn_req_core}),
         .out_valid(learn_valid), .out_ready(sram_req_ready[`SRQ_LEARN]), .out_data(learn_entry),
         .out_stale(learn_stale), .spare_data(learn_spare),
         .stale_out(learn_down[learn_core]), .stale_spare(learn_down[learn_spare[1:0]])
@@ -272,6 +283,7 @@ module loge_engines #(
     assign sram_req_write[`SRQ_LEARN] = learn_write;
     assign sram_req_addr[`SRQ_LEARN*`SRAM_ADDR_W +: `SRAM_ADDR_W]  = learn_entry[56:38];
     assign sram_req_wdata[`SRQ_LEARN*`SRAM_DATA_W +: `SRAM_DATA_W] = learn_entry[37:2];
+
     assign learn_rsp_valid = sram_rsp_valid[`SRQ_LEARN];
     assign learn_rsp_data  = sram_rsp_data;
     assign learn_rsp_error = sram_rsp_error;
@@ -287,8 +299,7 @@ module loge_engines #(
         .req_valid(sram_req_valid), .req_ready(sram_req_ready), .req_write(sram_req_write),
         .req_addr(sram_req_addr), .req_wdata(sram_req_wdata),
         .rsp_valid(sram_rsp_valid), .rsp_data(sram_rsp_data), .rsp_error(sram_rsp_error),
-        .learn_core(learn_core), .learn_drop(learn_drop),
-        .learn_issue_valid(learn_issue_valid), .learn_issue_core(learn_issue_core),
+        .learn_core(learn_core), .learn_drop(learn_drop), .learn_issued(learn_entry[58]),
         .learn_write_done(learn_write_done), .learn_write_core(learn_write_core),
         .sram_up(sram_up), .sweep_visited(sweep_visited), .sweep_removed(sweep_removed),
         .sweep_enable(sweep_enable), .tick_shift(tick_shift), .age_limit(age_limit),

@@ -18,11 +18,11 @@ module loge_sram_ctrl #(
     output reg  [`SRQ_COUNT-1:0]             rsp_valid,
     output reg  [`SRAM_DATA_W-1:0]           rsp_data,
     output reg                               rsp_error,
-    // learn requester: the core of the request, and a request refused by the learn gate
+    // learn requester: the core of the request, a request that is not issued to the
+    // SRAM, and a word-0 write reported to the scheduler as issued
     input  wire [1:0]                        learn_core,
     input  wire                              learn_drop,
-    output reg                               learn_issue_valid,
-    output reg  [1:0]                        learn_issue_core,
+    input  wire                              learn_issued,
     output reg                               learn_write_done,
     output reg  [1:0]                        learn_write_core,
     output wire                              sram_up,
@@ -59,7 +59,7 @@ module loge_sram_ctrl #(
     wire       tag_full, tag_empty;
     wire       unused_tag_full = tag_full;
     wire       answered;
-    wire [7:0] tag_head;
+    wire [6:0] tag_head;
     reg        flushing;
 
     wire       unused_request_ready;
@@ -98,17 +98,6 @@ module loge_sram_ctrl #(
 
     assign req_ready = grant;
 
-    // a word-0 write that goes to the SRAM, for the scheduler's hold entries
-    always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            learn_issue_valid <= 1'b0;
-            learn_issue_core  <= 2'd0;
-        end else begin
-            learn_issue_valid <= grant[`SRQ_LEARN] && !learn_drop && req_write[`SRQ_LEARN] &&
-                                 req_addr[`SRQ_LEARN*`SRAM_ADDR_W +: 2] == 2'd0;
-            learn_issue_core  <= learn_core;
-        end
-
     reg                     grant_write;
     reg [`SRAM_ADDR_W-1:0]  grant_addr;
     reg [`SRAM_DATA_W-1:0]  grant_wdata;
@@ -128,10 +117,12 @@ module loge_sram_ctrl #(
             end
     end
 
-    loge_engine_fifo #(.WIDTH(8), .ADDR_WIDTH(4)) tags (
+    wire grant_issued = grant[`SRQ_LEARN] && learn_issued;
+
+    loge_engine_fifo #(.WIDTH(7), .ADDR_WIDTH(4)) tags (
         .clk(clk), .rst_n(rst_n),
         .push(issued),
-        .push_data({grant_id, grant_write, grant_addr[1:0] == 2'd0, grant_drop, learn_core}),
+        .push_data({grant_id, grant_issued, grant_drop, learn_core}),
         .full(tag_full),
         .pop(answered), .pop_data(tag_head), .empty(tag_empty)
     );
@@ -156,9 +147,9 @@ module loge_sram_ctrl #(
             rsp_valid        <= {`SRQ_COUNT{1'b0}};
             learn_write_done <= 1'b0;
             if (answered) begin
-                rsp_valid[tag_head[7:5]] <= 1'b1;
+                rsp_valid[tag_head[6:4]] <= 1'b1;
                 rsp_error                <= flushing || head_drop;
-                learn_write_done         <= tag_head[7:5] == `SRQ_LEARN && tag_head[4] && tag_head[3] && !tag_head[2];
+                learn_write_done         <= tag_head[6:4] == `SRQ_LEARN && tag_head[3];
                 learn_write_core         <= tag_head[1:0];
             end
         end

@@ -470,7 +470,11 @@ module loge_slow_path (
                      $realtime, core, achieved, gap_target[core], lead);
             if (achieved >= -32 && achieved <= 95)
                 gaps_reached[achieved + 32] = 1'b1;
-            lead = lead + (achieved - gap_target[core]) / 2;
+            // half the miss, and at least one cycle, so a miss of one cycle is corrected too
+            if (achieved > gap_target[core])
+                lead = lead + (achieved - gap_target[core] + 1) / 2;
+            else if (achieved < gap_target[core])
+                lead = lead - (gap_target[core] - achieved + 1) / 2;
             if (lead < 0)
                 lead = 0;
             if (lead > 16)
