@@ -88,7 +88,7 @@ module tb_engines;
     wire [4*52-1:0]  rewrite_done_data;
     wire [4*12-1:0]  default_action;
 
-    reg         learn_req_valid = 0, learn_req_write = 0, learn_req_drop = 0;
+    reg         learn_req_valid = 0, learn_req_write = 0, learn_planned_drop = 0;
     reg  [18:0] learn_req_addr = 0;
     reg  [35:0] learn_req_wdata = 0;
     reg  [1:0]  learn_req_core = 0;
@@ -1509,7 +1509,7 @@ module tb_engines;
     always @(posedge clk) begin
         if (learn_req_valid && learn_req_ready && lq_sent < LEARN_LOG) begin
             lq_write[lq_sent] = learn_req_write;
-            lq_drop[lq_sent]  = learn_req_drop;
+            lq_drop[lq_sent]  = learn_planned_drop;
             lq_core[lq_sent]  = learn_req_core;
             lq_addr[lq_sent]  = learn_req_addr;
             lq_data[lq_sent]  = learn_req_wdata;
@@ -1575,7 +1575,7 @@ module tb_engines;
             learn_req_addr  <= address;
             learn_req_wdata <= data;
             learn_req_core  <= core;
-            learn_req_drop  <= drop;
+            learn_planned_drop  <= drop;
             @(posedge clk);
             guard = 0;
             while (!learn_req_ready && guard < 400) begin
@@ -1583,7 +1583,7 @@ module tb_engines;
                 guard = guard + 1;
             end
             learn_req_valid <= 1'b0;
-            learn_req_drop  <= 1'b0;
+            learn_planned_drop  <= 1'b0;
         end
     endtask
 
