@@ -138,6 +138,61 @@ seed 3)::
     Info: Max frequency for clock 'core_clk': 73.84 MHz (PASS at 66.70 MHz)    (seed 2)
     Info: Max frequency for clock 'core_clk': 72.81 MHz (PASS at 66.70 MHz)    (seed 3)
 
+Registered handshakes
+---------------------
+
+Commit 2f6218c drives the shell's learn, verdict, ``ALLOC``, buffer window and
+origination requests from their registers, with the core-live gate in front of the
+register, and moves the answers a cycle later (``doc/spec_floorplan.rst``, Handshakes
+between regions). The slices that take the requests sit in the receiving units,
+outside this netlist. The shell grows by 20 LUT4 and 2 flip-flops (11,428 LUT4, 593
+CCU2C, 5,864 TRELLIS_FF, 24 DP16KD against 11,408, 590 and 5,862 for its parent
+commit cacd526). Both netlists were run with the same script and firmware:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Seed
+     - ``clk`` (83.4)
+     - ``core_clk`` (66.7)
+   * - commit cacd526
+     - 1
+     - 82.1 FAIL
+     - 67.5
+   * -
+     - 2
+     - 84.5
+     - 68.1
+   * -
+     - 3
+     - 74.6 FAIL
+     - 59.8 FAIL
+   * - commit 2f6218c
+     - 1
+     - 83.2 FAIL
+     - 62.1 FAIL
+   * -
+     - 2
+     - 78.9 FAIL
+     - 58.9 FAIL
+   * -
+     - 3
+     - 77.8 FAIL
+     - 59.1 FAIL
+
+Neither netlist meets the bars on every seed, and the spread between seeds is as
+large as the difference between the netlists. No worst path of either runs through
+the changed handshakes. The worst ``clk`` paths are the ``ALLOC`` cell bookkeeping
+(the priority chain of ``cell_slot`` into ``cell_core`` and ``sp_free_cell``, 12.2 ns
+on cacd526 seed 1 and 12.9 ns on 2f6218c seed 3) and the quick command's
+``FW_CONFIG`` read (``quick_word``, 12.0 and 12.7 ns on 2f6218c seeds 1 and 2), with 9
+to 9.6 ns of routing each. The worst ``core_clk`` paths run inside ``loge_rv_core``
+from the execute operands through the branch decision into the instruction RAM
+address, 14.8 ns on cacd526 seed 1 and 16.1 to 17.0 ns on 2f6218c, where the load of
+a mailbox or response word joins them, 11 to 12 ns of it routing. The shell and the
+cores have grown since commit 3377f29, whose three seeds all passed.
+
 Whole design
 ------------
 

@@ -87,6 +87,37 @@ The worst routed delay between each pair of clocks on seed 1 is 4.36 ns
 most 4.62 ns. Each is far below the stable time that its handshake gives (32 ns
 or more), as listed in Clocks, resets and crossings of the top level, Crossings.
 
+Rerun
+-----
+
+The run was repeated on commit 9747847, whose out-of-context netlist holds the same
+top-level blocks (the slow-path handshake changes of that commit lie outside it). The
+netlist has grown since the figures above to 3,518 ``TRELLIS_COMB`` and 1,844
+``TRELLIS_FF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Constraint MHz
+     - Seed 1 MHz
+     - Seed 2 MHz
+   * - ``event_clk``
+     - 83.3
+     - 132.8
+     - 131.9
+   * - ``qspi_sck``
+     - 33.3
+     - 140.5
+     - 140.4
+   * - ``osc_clk``
+     - 33.3
+     - 152.7
+     - 180.5
+
+The longest crossing is now 7.19 ns (``event_clk`` to ``osc_clk``, seed 1), still far
+below the 32 ns that its handshake gives.
+
 Not checked
 -----------
 
