@@ -143,7 +143,7 @@ Registered handshakes
 
 Commit 2f6218c drives the shell's learn, verdict, ``ALLOC``, buffer window and
 origination requests from their registers, with the core-live gate in front of the
-register, and moves the answers a cycle later (``doc/spec_floorplan.rst``, Handshakes
+register, and moves the answers a cycle later (Floorplan specification, Handshakes
 between regions). The slices that take the requests sit in the receiving units,
 outside this netlist. The shell grows by 20 LUT4 and 2 flip-flops (11,428 LUT4, 593
 CCU2C, 5,864 TRELLIS_FF, 24 DP16KD against 11,408, 590 and 5,862 for its parent
@@ -190,8 +190,9 @@ on cacd526 seed 1 and 12.9 ns on 2f6218c seed 3) and the quick command's
 to 9.6 ns of routing each. The worst ``core_clk`` paths run inside ``loge_rv_core``
 from the execute operands through the branch decision into the instruction RAM
 address, 14.8 ns on cacd526 seed 1 and 16.1 to 17.0 ns on 2f6218c, where the load of
-a mailbox or response word joins them, 11 to 12 ns of it routing. The shell and the
-cores have grown since commit 3377f29, whose three seeds all passed.
+a mailbox or response word joins them, 11 to 12 ns of it routing. The slow path has
+grown from 10,939 to 11,408 LUT4 between commit 3377f29, whose three seeds all passed,
+and commit cacd526.
 
 Whole design
 ------------
