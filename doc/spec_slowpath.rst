@@ -557,8 +557,16 @@ detour and answer that the core side could still refer to. Its assertion reaches
 core side asynchronously, and after it ends the core side is released first and the
 event side follows, as for ``CORE_RESET``.
 
-A request that a core in reset has left on the learn port, the verdict port, the cell
-port or the buffer window is withdrawn. A ``FREEZE`` or ``ORIGINATE`` request stays up
+Every request of the shell is a register that is loaded only for a live core. A
+request that a core in reset has left on the learn port, the verdict port, the cell
+port or the buffer window is withdrawn in the first cycle in which the port's ready is
+low. A request that the port takes in the cycle the reset is seen goes on, and the
+receiving side deals with it. The SRAM controller drops a learn request of a core seen
+in reset and answers it with an error, which the shell discards. The scheduler's slice
+discards a verdict of a core seen in reset. A cell requested with ``ALLOC`` comes back
+and is returned with the core's other cells, and a buffer access is carried out
+before any of the core's cells can be freed (see Buffer window). A ``FREEZE`` or
+``ORIGINATE`` request stays up
 until the scheduler answers, because the scheduler may already have acted on it. A
 freeze acknowledged for a core that was reset meanwhile is thawed at once, and the
 core's next ``FREEZE`` is requested only after that thaw, so the two never meet at the
@@ -985,8 +993,11 @@ holds anything the fast path needs.
 Buffer window
 -------------
 
-A core takes a cell with ``sp_alloc`` from the 32 kept for the slow path, and the cell
-is marked as the end of a chain, so a chain built with ``sp_link`` ends at its last
+A core takes a cell with ``sp_alloc`` from the 32 kept for the slow path. The
+request passes a slice beside the cell manager, and the cell comes back with
+``sp_alloc_rvalid`` a cycle after the cell manager's grant, at the earliest two
+cycles after the first cycle of ``sp_alloc_valid``. The cell is marked as the end of a
+chain, so a chain built with ``sp_link`` ends at its last
 linked cell. ``sp_link`` has no ready. Links are queued and written within three
 cycles, with the slow path as the owner, so they may only name cells that ``sp_alloc``
 gave out. A read through ``sp_buf`` waits until the earlier writes through the window
@@ -998,13 +1009,16 @@ each of its four ``BUF_READ`` responses, and of no other response.
 The shell keeps the cells it gave out until their core's next ``ORIGINATE`` hands them
 over or refuses them, and it frees those of a refused ``ORIGINATE`` and those that a reset
 core held and no presented ``ORIGINATE`` took. Each is freed alone through ``sp_free``,
-one request at a time and at the earliest four cycles after the last ``sp_alloc``
-grant, because the cell manager writes the end mark of a new cell two cycles after its
-grant and the free reads that entry for the owner.
+one request at a time and at the earliest four cycles after the last
+``sp_alloc_rvalid``, because the cell manager writes the end mark of a new cell two
+cycles after its grant and the free reads that entry for the owner. A freed cell waits
+in its slice while a buffer window access waits in the window's slice, so a write that
+a core handed over as it went into reset reaches the RAM before that core's cells can
+be given out again.
 
 ``sp_free`` is the fifth requester of the free engine's single-cell arbiter, after the
 four egress editors. That arbiter grants one request in every cycle while the frame
 path runs, and it is round robin, so the requesters after the last winner go first. A
-free therefore waits for at most one grant to each editor and is taken (``sp_free_ready``)
-at the latest in the fifth cycle in which it is presented, whatever the traffic on the
-egress ports.
+free therefore waits for at most one grant to each editor and is taken at the latest in
+the fifth cycle in which its slice presents it to the arbiter, whatever the traffic on
+the egress ports.

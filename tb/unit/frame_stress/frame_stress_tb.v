@@ -56,7 +56,7 @@ module frame_stress_tb;
     wire [4*64-1:0]         hw_rd_data;
     reg                     sp_alloc_valid = 0, sp_free_valid = 0;
     reg  [`CELL_W-1:0]      sp_free_cell = 0;
-    wire                    sp_alloc_ready, sp_free_ready, sp_buf_ready, sp_buf_rvalid;
+    wire                    sp_alloc_ready, sp_alloc_rvalid, sp_free_ready, sp_buf_ready, sp_buf_rvalid;
     wire [`CELL_W-1:0]      sp_alloc_cell;
     wire [`BUF_DATA_W-1:0]  sp_buf_rdata;
     wire                    rb_ack;
@@ -82,7 +82,8 @@ module frame_stress_tb;
         .eg_valid(eg_valid), .eg_ready(eg_ready), .eg_event(eg_event), .eg_base(eg_base), .eg_edit(eg_edit),
         .eg_done_valid(eg_done_valid), .eg_done_event(eg_done_event), .tx_backlog(tx_backlog),
         .hw_rd_en(4'b0000), .hw_rd_addr(28'd0), .hw_rd_data(hw_rd_data),
-        .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_cell(sp_alloc_cell),
+        .sp_alloc_valid(sp_alloc_valid), .sp_alloc_ready(sp_alloc_ready), .sp_alloc_rvalid(sp_alloc_rvalid),
+        .sp_alloc_cell(sp_alloc_cell),
         .sp_link_valid(1'b0), .sp_link_cell(11'd0), .sp_link_next(11'd0),
         .sp_free_valid(sp_free_valid), .sp_free_ready(sp_free_ready), .sp_free_cell(sp_free_cell),
         .sp_buf_valid(1'b0), .sp_buf_ready(sp_buf_ready), .sp_buf_write(1'b0),
@@ -501,19 +502,43 @@ module frame_stress_tb;
     reg     slow_stop = 1'b0, slow_idle = 1'b0;
     integer slow_frees = 0, free_wait = 0, free_wait_peak = 0, free_beside_egress = 0, k;
 
+    // cells come back on sp_alloc_rvalid, a cycle or more after their request was taken
+    reg [`CELL_W-1:0] taken_cell [0:15];
+    integer           taken_count = 0;
+
+    always @(posedge clk)
+        if (sp_alloc_rvalid) begin
+            taken_cell[taken_count % 16] <= sp_alloc_cell;
+            taken_count = taken_count + 1;
+        end
+
+    task take_cells;
+        input integer count;
+        integer asked;
+        begin
+            taken_count = 0;
+            asked = 0;
+            sp_alloc_valid <= 1'b1;
+            while (asked < count) begin
+                @(negedge clk);
+                if (sp_alloc_ready)
+                    asked = asked + 1;
+                @(posedge clk);
+                if (asked == count)
+                    sp_alloc_valid <= 1'b0;
+            end
+            wait (taken_count == count);
+            @(posedge clk);
+        end
+    endtask
+
     initial begin
         wait (rst_n);
         repeat (200) @(posedge clk);
         while (!slow_stop) begin
-            sp_alloc_valid <= 1'b1;
-            for (k = 0; k < 8; k = k + 1) begin
-                @(negedge clk);
-                while (!sp_alloc_ready)
-                    @(negedge clk);
-                slow_cell[k] = sp_alloc_cell;
-                @(posedge clk);
-            end
-            sp_alloc_valid <= 1'b0;
+            take_cells(8);
+            for (k = 0; k < 8; k = k + 1)
+                slow_cell[k] = taken_cell[k];
             repeat (4) @(posedge clk);
             for (k = 0; k < 8; k = k + 1) begin
                 sp_free_valid <= 1'b1;
@@ -529,17 +554,18 @@ module frame_stress_tb;
         slow_idle = 1'b1;
     end
 
+    // the bound counts the cycles a free is presented to the single-cell arbiter
     always @(posedge clk)
-        if (sp_free_valid) begin
+        if (dut.single_request[4]) begin
             free_wait = free_wait + 1;
             if (free_wait > free_wait_peak)
                 free_wait_peak = free_wait;
             if (dut.editor_single_request[0])
                 free_beside_egress = free_beside_egress + 1;
-            if (sp_free_ready) begin
+            if (dut.single_grant[4]) begin
                 if (free_wait > FREE_BOUND) begin
                     failed = failed + 1;
-                    $display("FAIL slow-path free of cell %0d taken in its cycle %0d", sp_free_cell, free_wait);
+                    $display("FAIL slow-path free of cell %0d taken in its cycle %0d", dut.free_cell, free_wait);
                 end
                 slow_frees = slow_frees + 1;
                 free_wait  = 0;
@@ -556,15 +582,9 @@ module frame_stress_tb;
 
     task forced_free_check;
         begin
-            sp_alloc_valid <= 1'b1;
-            for (k = 0; k < 13; k = k + 1) begin
-                @(negedge clk);
-                while (!sp_alloc_ready)
-                    @(negedge clk);
-                forced_cell[k] = sp_alloc_cell;
-                @(posedge clk);
-            end
-            sp_alloc_valid <= 1'b0;
+            take_cells(13);
+            for (k = 0; k < 13; k = k + 1)
+                forced_cell[k] = taken_cell[k];
             repeat (4) @(posedge clk);
             forced_frees  = 0;
             egress_forced = 1'b1;
@@ -575,8 +595,8 @@ module frame_stress_tb;
             sp_free_cell  <= forced_cell[12];
             forced_wait = 0;
             @(negedge clk);
-            while (egress_forced || sp_free_valid) begin
-                if (sp_free_valid)
+            while (egress_forced || sp_free_valid || dut.free_waiting) begin
+                if (dut.single_request[4])
                     forced_wait = forced_wait + 1;
                 slow_taken   = sp_free_valid && sp_free_ready;
                 egress_taken = egress_forced && dut.single_grant[0];
