@@ -437,24 +437,31 @@ module frame_smoke_tb;
         end
     endtask
 
-    // slow-path cells, an allocation gives up after 40 cycles without a grant
-    task slow_alloc;
+    // slow-path cells, an allocation gives up 40 cycles after its request was taken
+    // without a cell, which then stays in the slice until the next reset
+    task slow_alloc_try;
         output               ok;
         output [`CELL_W-1:0] number;
         integer wait_cycles;
         begin
             @(posedge clk);
             sp_alloc_valid <= 1'b1;
+            @(negedge clk);
+            while (!sp_alloc_ready)
+                @(negedge clk);
+            @(posedge clk);
+            sp_alloc_valid <= 1'b0;
             ok = 1'b0;
             wait_cycles = 0;
             while (!ok && wait_cycles < 40) begin
                 @(negedge clk);
-                ok   = sp_alloc_ready;
+                ok     = sp_alloc_rvalid;
                 number = sp_alloc_cell;
                 wait_cycles = wait_cycles + 1;
-                @(posedge clk);
+                if (!ok)
+                    @(posedge clk);
             end
-            sp_alloc_valid <= 1'b0;
+            @(posedge clk);
         end
     endtask
 
@@ -935,7 +942,7 @@ module frame_smoke_tb;
         slow_count = 0;
         twice      = 0;
         for (i = 0; i < 4; i = i + 1) begin
-            slow_alloc(granted, granted_cell);
+            slow_alloc_try(granted, granted_cell);
             slow_held[granted_cell] = 1'b1;
         end
         check(slow_held[3:0] == 4'b1111, "cells 0 to 3 to the slow path");
@@ -948,7 +955,7 @@ module frame_smoke_tb;
         check(value == 32'd0, "free-list injection taken");
         refused = 0;
         while (!refused) begin
-            slow_alloc(granted, granted_cell);
+            slow_alloc_try(granted, granted_cell);
             if (!granted)
                 refused = 1;
             else begin

@@ -532,10 +532,11 @@ module frame_stress_tb;
         end
     endtask
 
+    // not with a planted fault, whose admission stop also refuses the slow path's cells
     initial begin
         wait (rst_n);
         repeat (200) @(posedge clk);
-        while (!slow_stop) begin
+        while (!slow_stop && !FAULT) begin
             take_cells(8);
             for (k = 0; k < 8; k = k + 1)
                 slow_cell[k] = taken_cell[k];
@@ -679,7 +680,7 @@ module frame_stress_tb;
         end
         $display("slow-path frees: %0d, longest wait %0d cycles, %0d cycles beside a single free of egress 0",
                  slow_frees, free_wait_peak, free_beside_egress);
-        if (slow_frees < 100 || free_beside_egress == 0) begin
+        if (!FAULT && (slow_frees < 100 || free_beside_egress == 0)) begin
             failed = failed + 1;
             $display("FAIL slow-path frees did not meet the frees of egress 0");
         end else
