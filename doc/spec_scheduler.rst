@@ -270,6 +270,15 @@ A detour is never dropped before ``t0 + DETOUR_TIMEOUT``. Checking all 32 entrie
 every cycle would make the drop exact only for an idle engine, at the cost of 32
 comparators of 20 bits, so the tolerance is kept instead.
 
+The sweep treats a detour that is still queued for the slow path, or shown to it on
+``sp_req``, like one that a core holds. When it finds the shown detour timed out,
+``sp_req_valid`` falls at the end of that cycle without ``sp_req_ready``, before the
+engine takes the timeout, and the detour is not shown again. A core that takes the
+detour in that same cycle holds it as if it had timed out on that core: its record is
+cancelled and the event index stays allocated until the core's verdict or reset. The
+cells are freed within the same window, and a detour is never taken after its drop has
+started.
+
 Parse completion with status PUNT (ARP or management) and rewrite completion with
 status PUNT also detour to the slow path, with reasons ARP, MGMT and PUNT. Rewrite
 returns PUNT for a punt verdict and for TTL expiry, an IPv4 frame whose action

@@ -184,10 +184,13 @@ Mailbox record
 ~~~~~~~~~~~~~~
 
 The shell gives a core a detour only while that core is out of reset, has answered its
-previous detour and its mailbox is empty. It takes the detour from the scheduler,
-computes the four candidate indices and the order bucket of the key, issues the reads
-of word 0 of the four candidates on the learn port in candidate order and writes 21
-words into the core's mailbox, in this order:
+previous detour and its mailbox is empty. Because the scheduler withdraws a shown detour
+that times out (:doc:`spec_scheduler`, Detours and the hold table), ``sp_req_ready``
+does not depend on ``sp_req_valid`` and a detour is taken only in a cycle in which both
+are high. The shell takes the detour from the scheduler, computes the four candidate
+indices and the order bucket of the key, issues the reads of word 0 of the four
+candidates on the learn port in candidate order and writes 21 words into the core's
+mailbox, in this order:
 
 .. list-table::
    :header-rows: 1

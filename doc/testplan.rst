@@ -51,9 +51,8 @@ recorded pass here.
        ``reset_core_domain``, and ``reset_core_clk`` resets ``core_clk`` during a
        firmware learn.
    * - ``reset_core_reload_full``
-     - fails, a listed miss: the detour that the scheduler presents to the slow path
-       while every core is in ``CORE_RESET`` is answered 12.16 ms after its miss,
-       past ``DETOUR_TIMEOUT``
+     - passes: the detours queued and shown to the slow path while every core is in
+       ``CORE_RESET`` time out after ``DETOUR_TIMEOUT``
    * - ``learn``, ``freeze_relocate``, ``learn_duplicate``, ``hold_retire_learn``,
        ``ageing_sweep``, ``quarantine``
      - pass on the firmware (see the run record for their learn figures)
@@ -330,7 +329,9 @@ test.
        and completed with ``learn_write_done`` at a set gap from the re-injection, one
        or two writes, or an error), drop, consume, stay silent or answer after the
        detour time-out, plus core resets, freezes, relocation writes under a freeze,
-       stray verdicts and originated frames at given cycles. A core reset releases
+       stray verdicts and originated frames at given cycles. With ``sp_meet`` the
+       cores hold ``sp_req_ready`` low until the cycle in which the hold table's sweep
+       finds the shown detour timed out, or one cycle later. A core reset releases
        the core's freeze, withdraws a freeze request not yet presented and turns one
        already presented into a request whose acknowledgement holds nothing. The learn
        gate is the top level's expression, and ``learn_open`` is checked against the
@@ -382,7 +383,8 @@ test.
    * - Ports
      - dispatch, egress and admission handshakes have at most one valid or ready bit set,
        a payload holds while its valid waits, and no output valid or ready is high or
-       unknown in and after reset
+       unknown in and after reset. ``sp_req_valid`` falls without ``sp_req_ready`` only
+       for a detour at least ``DETOUR_TIMEOUT`` old, which is never taken afterwards
    * - Idle
      - after every test the occupancy registers (``EVENTS_USED``, ``EVENTS_SLOW``,
        ``HOLD_USED``, ``SLOW_SLOTS``, ``QUEUE_FILL_0``, ``QUEUE_FILL_1``,
@@ -441,6 +443,10 @@ nothing else.
    * - Count matching
      - 200 cycles
      - a freed frame and its count must meet within this time
+   * - Shown detour
+     - ``DETOUR_TIMEOUT`` plus 512 cycles
+     - a detour may stay shown on ``sp_req`` past its time-out while the hold engine
+       serves other jobs first, and one shown longer fails
 
 A case file holds tests, each from ``test <name>`` to ``end``. Cycles count from the start
 of the test, and register offsets, masks and values are hexadecimal.
@@ -467,7 +473,10 @@ of the test, and register offsets, masks and values are hexadecimal.
        (write), ``read <offset> <mask> <value>``, ``spready``, ``stageready``
    * - ``expect <what> ... <lo> <hi>``
      - ``stat``, ``detours``, ``tx``, ``followed``, ``drops``, ``reg`` (event counters as a
-       difference over the test), ``freezes``, ``window``
+       difference over the test), ``freezes``, ``window``, ``timeout`` (cycles from
+       ``t0 + DETOUR_TIMEOUT`` to the free of every unanswered detour), ``withdrawn``
+       (detours withdrawn from ``sp_req``), ``meets`` (detours taken in the cycle in which
+       the sweep found them timed out)
 
 ``tb/unit/sched/plant_faults.py`` copies the scheduler to ``build/tbsched/faults``,
 plants one fault at a time by a text substitution, and runs the test aimed at it and the

@@ -456,7 +456,7 @@ module sched_hold #(
         if (alloc_valid)
             sweep_start[alloc_slot] <= now;
     wire [`TIME_W-1:0] sweep_age  = now - sweep_start[sweep];
-    wire               sweep_open = open_bit[sweep] && !(sstate != 3'd0 && s_slot == sweep);
+    wire               sweep_open = open_bit[sweep];
 
     // the sweep result is registered and checked again when the engine takes it
     reg          expired;
@@ -532,7 +532,7 @@ module sched_hold #(
     wire reinject  = state == J_RSP && rsp_reinject;
     // a timeout is checked again on the slot itself, in case its detour ended since the sweep
     reg  [EW-1:0] job_event;
-    wire still_open = open_bit[cs] && !(sstate != 3'd0 && s_slot == cs) && cs_event == job_event;
+    wire still_open = open_bit[cs] && cs_event == job_event;
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -915,6 +915,23 @@ module sched_hold #(
         else
             s_still <= s_sendable;
     assign send_taken       = sstate == S_SHOW && sp_req_ready;
+
+    // A slot of the sender whose timeout is pending or being taken is certain to expire,
+    // because no slot retires while the sweep waits. Its offer is withdrawn before the
+    // engine takes the timeout, so a core can take it only while it is still open, and
+    // one taken in the last cycle is timed out on that core.
+    wire   s_expiring = sstate != S_IDLE &&
+                        ((expired && found == s_slot) ||
+                         ((state == J_TIMEOUT || state == J_EXPIRE) && cs == s_slot));
+    reg    s_dropped;
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            s_dropped <= 1'b0;
+        else if (sstate == S_IDLE)
+            s_dropped <= 1'b0;
+        else if (s_expiring)
+            s_dropped <= 1'b1;
+    wire   s_present = s_still && !s_dropped && !s_expiring;
     assign req_read_request = sstate == S_READ;
     assign req_read_event   = event_q[s_slot];
 
@@ -945,15 +962,15 @@ module sched_hold #(
                         sstate <= S_WAIT;
                 S_WAIT:
                     if (req_read_valid) begin
-                        sstate        <= s_still ? S_SHOW : S_IDLE;
-                        sp_req_valid  <= s_still;
+                        sstate        <= s_present ? S_SHOW : S_IDLE;
+                        sp_req_valid  <= s_present;
                         sp_req_event  <= event_q[s_slot];
                         sp_req_reason <= miss[s_slot] ? `SP_REASON_MISS : reason[s_slot];
                         sp_req_base   <= read_base;
                         sp_req_pr     <= read_pr;
                     end
                 default:
-                    if (send_taken) begin
+                    if (send_taken || s_expiring) begin
                         sstate       <= S_IDLE;
                         sp_req_valid <= 1'b0;
                     end

@@ -28,6 +28,10 @@ localparam LAZY_RETIRE = 256;
 // release from the tracker, where the hold table judges it
 localparam RELEASE_LAG = 64;
 
+// cycles past DETOUR_TIMEOUT that a detour may stay shown on sp_req while the hold engine
+// serves other jobs first
+localparam SHOWN_GRACE = 512;
+
 // learn_open may follow a change of its core's record this many cycles late
 localparam LEARN_OPEN_LAG = 2;
 
@@ -341,6 +345,7 @@ reg [`LR_W-1:0]   fr_lr      [0:MAXF-1];
 reg [`LR_W-1:0]   fr_own     [0:MAXF-1];
 integer           fr_kind    [0:MAXF-1];
 integer           fr_spend   [0:MAXF-1];
+integer           fr_withdrawn [0:MAXF-1];
 integer           fr_punts   [0:MAXF-1];
 integer           fr_t_pdone [0:MAXF-1];
 integer           fr_t_ldisp [0:MAXF-1];
@@ -540,6 +545,12 @@ reg [31:0]        mb_mask    [0:31];
 
 // knobs
 integer           k_sp_ready = 100;
+// sp_meet n: ready is held low while a detour is shown and raised n - 1 cycles after the
+// cycle in which the hold table's sweep finds the shown slot timed out
+integer           k_sp_meet = 0;
+integer           meet_at = -1;
+integer           shown_late = 0;
+integer           sp_meets = 0, sp_withdrawn = 0;
 integer           k_free_ready = 100;
 integer           k_miss_verdict = V_DROP, k_miss_lat = 60;
 integer           k_arp_verdict = V_CONSUME, k_mgmt_verdict = V_CONSUME, k_punt_verdict = V_DROP;
@@ -942,6 +953,18 @@ function integer egress_mask;
     end
 endfunction
 
+// a miss whose own detour was never taken by a core and has outlived DETOUR_TIMEOUT
+function integer untaken_timeout;
+    input integer fid;
+    integer h, e;
+    begin
+        h = find_hold(fid);
+        e = fr_event[fid];
+        untaken_timeout = h >= 0 && hd_state[h] == -1 && e >= 0 && detour_t0[e] >= fr_t_ldone[fid] &&
+                          cycle - detour_t0[e] >= reg_detour_timeout;
+    end
+endfunction
+
 // allowed drop causes of a frame freed from its previous state
 function integer allowed_mask;
     input integer fid;
@@ -976,11 +999,12 @@ function integer allowed_mask;
                 end
                 if ((c & 1) && fr_own[fid][`LR_STATUS] == `LOOKUP_MISS && slots_hi(fr_port[fid][1]) >= 16)
                     m = m | (1 << `ST_DROP_SLOW_FULL);
+                if (untaken_timeout(fid)) m = m | (1 << `ST_DROP_SLOW_PATH);
             end
             S_SLOW: begin
                 if (fr_spend[fid] == 1 || fr_spend[fid] == 3) m = m | (1 << `ST_DROP_SLOW_PATH);
                 if (fr_spend[fid] == 2) m = m | (1 << `ST_SLOW_CONSUMED);
-                if (fr_spend[fid] == 0 && cycle - fr_t_req[fid] >= reg_detour_timeout - 8)
+                if (fr_spend[fid] == 0 && cycle - detour_t0[fr_event[fid]] >= reg_detour_timeout - 8)
                     m = m | (1 << `ST_DROP_SLOW_PATH);
             end
             S_MDONE: begin
@@ -1129,6 +1153,7 @@ task new_frame;
         fr_own[fid] = 0;
         fr_kind[fid] = 0;
         fr_spend[fid] = 0;
+        fr_withdrawn[fid] = 0;
         fr_punts[fid] = 0;
         fr_t_pdone[fid] = -1;
         fr_t_ldisp[fid] = -1;
@@ -1650,7 +1675,7 @@ task release_event;
 endtask
 
 task step_release;
-    integer fid, slot, port, s, m, q, d;
+    integer fid, slot, port, s, m, q, d, untaken;
     begin
         if (hdr_release_valid) begin
             last_activity = cycle;
@@ -1679,9 +1704,10 @@ task step_release;
                     fail($sformatf("cell chain of frame %0d (event %0d) freed in state %0d", fid, fr_event[fid], s));
                 end
                 fr_prev[fid] = s;
+                untaken = (s == S_LDONE) && untaken_timeout(fid);
                 if (s == S_LDONE) begin
                     pair_ldone[pair_of(fid)] = pair_ldone[pair_of(fid)] - 1;
-                    void_hold(fid);
+                    if (!untaken) void_hold(fid);
                 end
                 if ((s == S_RDONE && rewrite_forwards(fid)) || s == S_ORIG) begin
                     q = egress_port(fid);
@@ -1697,6 +1723,16 @@ task step_release;
                 fr_t_free[fid] = cycle;
                 release_event(fid);
                 release_cell(fid);
+                if (untaken) begin
+                    d = cycle - detour_t0[fr_event[fid]];
+                    if (timeout_count == 0 || d < timeout_min) timeout_min = d;
+                    if (timeout_count == 0 || d > timeout_max) timeout_max = d;
+                    timeout_count = timeout_count + 1;
+                    if (verbose) $display("  untaken detour of frame %0d dropped %0d cycles after t0", fid, d);
+                    sp_req_port[fr_port[fid]] = sp_req_port[fr_port[fid]] + 1;
+                    hd_state[find_hold(fid)] = 0;
+                    detour_ended(fid, 2);
+                end
                 if (s == S_SLOW && fr_spend[fid] == 0) begin
                     d = cycle - detour_t0[fr_event[fid]];
                     if (timeout_count == 0 || d < timeout_min) timeout_min = d;
@@ -2176,6 +2212,8 @@ task step_slow;
             reason = sp_req_reason;
             if (fid < 0) fail($sformatf("detour of free event %0d", ev));
             else begin
+                if (fr_withdrawn[fid]) fail($sformatf("detour of frame %0d taken after it was withdrawn", fid));
+                if (dut.hold.expired === 1'b1 && dut.hold.found === dut.hold.s_slot) sp_meets = sp_meets + 1;
                 ok = 1;
                 exp_reason = -1;
                 if (fr_state[fid] == S_PDONE && fr_pstat[fid] == `ST_PUNT)
@@ -2323,7 +2361,26 @@ task step_slow;
         // next core to offer
         best = -1;
         for (c = 3; c >= 0; c = c - 1) if (!co_busy[c] && co_reset_until[c] <= cycle + 1) best = c;
-        if (best >= 0 && chance(k_sp_ready) && !in_reset) begin
+        if (k_sp_meet > 0) begin
+            // the sweep's result for the shown slot is registered at this edge when the sweep
+            // moves on from that slot and finds it timed out
+            if (meet_at < 0 && sp_req_valid && !sp_req_ready && dut.hold.sstate == 3'd4 &&
+                (!dut.hold.sweep_hold || dut.hold.take_timeout || dut.hold.take_retire) &&
+                dut.hold.sweep == dut.hold.s_slot && dut.hold.sweep_open &&
+                dut.hold.sweep_age >= dut.hold.detour_timeout) begin
+                meet_at = cycle + k_sp_meet;
+            end
+
+            // a detour that the sweep never finds is offered once its time-out window is over
+            if (meet_at < 0 && sp_req_valid && !sp_req_ready && cycle - detour_t0[sp_req_event] > reg_detour_timeout + 64) begin
+                meet_at = cycle + 1;
+            end
+            if (meet_at == cycle + 1 && best >= 0 && !in_reset) begin
+                sp_req_ready <= #1 1'b1;
+                sp_req_core <= #1 best;
+            end else sp_req_ready <= #1 1'b0;
+            if (meet_at >= 0 && meet_at <= cycle + 1) meet_at = -1;
+        end else if (best >= 0 && chance(k_sp_ready) && !in_reset) begin
             sp_req_ready <= #1 1'b1;
             sp_req_core <= #1 best;
         end else sp_req_ready <= #1 1'b0;
@@ -2536,6 +2593,26 @@ task check_protocol;
         if (pv_sp_v && !pv_sp_r && sp_req_valid)
             if (sp_req_event !== pv_sp_e || sp_req_reason !== pv_sp_reason)
                 fail("detour payload changed while waiting for ready");
+
+        // a shown detour times out like any other, a little late while the hold engine is busy
+        if (sp_req_valid && !shown_late && ev_fid[sp_req_event] >= 0 &&
+            cycle - detour_t0[sp_req_event] > reg_detour_timeout + SHOWN_GRACE) begin
+            fail($sformatf("detour of event %0d still shown on sp_req %0d cycles after t0, past DETOUR_TIMEOUT",
+                           sp_req_event, cycle - detour_t0[sp_req_event]));
+            shown_late = 1;
+        end
+
+        // only a detour that has outlived DETOUR_TIMEOUT is withdrawn, and it is never shown again
+        if (pv_sp_v && !pv_sp_r && !sp_req_valid) begin
+            sp_withdrawn = sp_withdrawn + 1;
+            if (ev_fid[pv_sp_e] < 0) fail($sformatf("detour of free event %0d withdrawn", pv_sp_e));
+            else begin
+                fr_withdrawn[ev_fid[pv_sp_e]] = 1;
+                if (cycle - detour_t0[pv_sp_e] < reg_detour_timeout)
+                    fail($sformatf("detour of event %0d withdrawn %0d cycles after t0, before DETOUR_TIMEOUT",
+                                   pv_sp_e, cycle - detour_t0[pv_sp_e]));
+            end
+        end
         if (pv_free_v && !pv_free_r && free_valid && free_head !== pv_free_h)
             fail("free_head changed while waiting for free_ready");
 
@@ -2646,6 +2723,7 @@ task flush_models;
         parse_done_valid <= #1 0; lookup_done_valid <= #1 0; police_done_valid <= #1 0; rewrite_done_valid <= #1 0;
         parse_disp_ready <= #1 0; lookup_disp_ready <= #1 0; police_disp_ready <= #1 0; rewrite_disp_ready <= #1 0;
         sp_req_ready <= #1 0; sp_rsp_valid <= #1 0; sp_core_reset_n = 0; sp_freeze_valid <= #1 0;
+        pv_sp_v = 0;
         sp_thaw_valid <= #1 0; sp_orig_valid <= #1 0; learn_write_done <= #1 0; learn_request <= #1 0; eg_ready_n = 0;
         eg_done_valid <= #1 0; free_ready <= #1 0; rb_valid <= #1 0;
         reg_b_slow = 475; reg_latency = 1812; reg_egress_limit = 64;
@@ -2934,7 +3012,7 @@ integer ex_b    [0:127];
 integer ex_lo   [0:127];
 integer ex_hi   [0:127];
 localparam X_STAT = 1, X_DETOURS = 2, X_TX = 3, X_REG = 4, X_FOLLOWED = 5, X_DROPS = 6, X_FREEZES = 8, X_WINDOW = 9,
-           X_REFUSED = 10, X_ISSUED = 11, X_DISCARDED = 12, X_TIMEOUT = 13;
+           X_REFUSED = 10, X_ISSUED = 11, X_DISCARDED = 12, X_TIMEOUT = 13, X_MEETS = 14, X_WITHDRAWN = 15;
 
 function integer first_char;
     input [8*64-1:0] s;
@@ -3015,6 +3093,7 @@ task default_knobs;
         link_up_n = 4'hf;
         eg_lat_min = 2; eg_lat_max = 20;
         k_sp_ready = 100; k_free_ready = 100;
+        k_sp_meet = 0; meet_at = -1; sp_meets = 0; sp_withdrawn = 0; shown_late = 0;
         k_miss_verdict = V_DROP; k_miss_lat = 60;
         k_arp_verdict = V_CONSUME; k_mgmt_verdict = V_CONSUME; k_punt_verdict = V_DROP;
         k_sp_lat_min = 20; k_sp_lat_max = 80;
@@ -3068,6 +3147,7 @@ task set_knob;
         else if (name == "eg_lat_min") eg_lat_min = v;
         else if (name == "eg_lat_max") eg_lat_max = v;
         else if (name == "sp_ready") k_sp_ready = v;
+        else if (name == "sp_meet") k_sp_meet = v;
         else if (name == "free_ready") k_free_ready = v;
         else if (name == "miss_verdict") k_miss_verdict = v;
         else if (name == "miss_lat") k_miss_lat = v;
@@ -3275,6 +3355,12 @@ task read_test;
                     // cycles after DETOUR_TIMEOUT, counted from t0
                     n = $sscanf(line, "%s %s %d %d", tok, s1, a3, a4);
                     ex_kind[ex_n] = X_TIMEOUT; ex_lo[ex_n] = a3; ex_hi[ex_n] = a4;
+                end else if (s1 == "meets" || s1 == "withdrawn") begin
+                    // expect meets <lo> <hi>: detours taken in the cycle in which the sweep found
+                    // them timed out; expect withdrawn <lo> <hi>: detours withdrawn from sp_req
+                    n = $sscanf(line, "%s %s %d %d", tok, s1, a3, a4);
+                    ex_kind[ex_n] = (s1 == "meets") ? X_MEETS : X_WITHDRAWN;
+                    ex_lo[ex_n] = a3; ex_hi[ex_n] = a4;
                 end else if (s1 == "learnrefused" || s1 == "learnissued" || s1 == "discarded") begin
                     n = $sscanf(line, "%s %s %d %d", tok, s1, a3, a4);
                     ex_kind[ex_n] = (s1 == "learnrefused") ? X_REFUSED : (s1 == "learnissued") ? X_ISSUED : X_DISCARDED;
@@ -3456,6 +3542,8 @@ task run_test;
                 X_REFUSED: v = learn_refused;
                 X_ISSUED: v = learn_issued;
                 X_DISCARDED: v = verdicts_discarded;
+                X_MEETS: v = sp_meets;
+                X_WITHDRAWN: v = sp_withdrawn;
                 X_TIMEOUT: begin
                     if (timeout_count == 0)
                         fail("no detour was dropped unanswered");
@@ -3482,6 +3570,8 @@ task run_test;
                     X_REFUSED: what = "learn writes dropped by the gate";
                     X_ISSUED: what = "learn writes issued";
                     X_DISCARDED: what = "verdicts discarded";
+                    X_MEETS: what = "detours taken as the sweep found them timed out";
+                    X_WITHDRAWN: what = "detours withdrawn from sp_req";
                     default: what = "window drops";
                 endcase
                 fail($sformatf("%0s is %0d, expected %0d to %0d", what, v, ex_lo[i], ex_hi[i]));
