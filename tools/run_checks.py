@@ -149,6 +149,9 @@ def check_firmware(args):
 
 
 def check_lint(args):
+    code, out = run([sys.executable, "tb/unit/sched/plant_faults.py", "--check"],
+                    os.path.join(args.build, "lint", "sched_faults.log"), 300)
+    record("planted faults of the scheduler testbench match the RTL", code == 0, last_line(out))
     if not need_tools("verilator"):
         return
     files = rtl_files()

@@ -6,8 +6,10 @@ file is given as engines/<file>). The copy goes to build/tbsched/faults/<fault>/
 RTL is run first with the same tests, and a fault counts as caught when its test passes on the
 original and fails on the copy. A test is a test of tb_sched, or "tracker_load: <check>" or
 "engines: <check>" for a check of those testbenches, named by the start of its result line.
-Prints one line per fault and "N caught, N missed"; exits 1 if any fault is missed, does not
-apply or does not build.
+Prints one line per fault and "N caught, N missed"; exits 1 if any fault is missed or does not
+build. A fault whose text no longer matches the RTL stops the run before anything is simulated:
+when its line is renamed, moved or rewritten the fault is moved with it, and it is removed only
+when its logic is gone.
 """
 
 import argparse
@@ -91,7 +93,8 @@ FAULTS = [
     ("free_wrong_chain", "cell chain freed", "sched_drop.v",
      "pick_adm ? adm_free_head : cells;", "pick_adm ? adm_free_head : cells ^ 11'd1;", "drop_causes"),
     ("entry_handed_twice", "event index reuse", "sched_entries.v",
-     ".pop(alloc_take), .not_empty(), .head(alloc_event)", ".pop(1'b0), .not_empty(), .head(alloc_event)",
+     ".pop(alloc_take), .not_empty(alloc_available), .head(alloc_event)",
+     ".pop(1'b0), .not_empty(alloc_available), .head(alloc_event)",
      "smoke"),
     ("handover_to_down_link", "link loss", "sched_egress.v",
      ["assign can_send[p] = queued[p] && link_up[p] &&",
@@ -136,6 +139,17 @@ FAULTS = [
     ("learn_open_in_reset", "learn_open low in reset", "loge_scheduler.v",
      "assign learn_open = detour_held | freeze_held;",
      "assign learn_open = detour_held | freeze_held | {4{!rst_n}};", "reset_mid_traffic"),
+    ("shown_detour_never_expires", "shown detour time-out", "sched_hold.v",
+     "wire               sweep_open = open_bit[sweep];",
+     "wire               sweep_open = open_bit[sweep] && !(sstate != 3'd0 && s_slot == sweep);",
+     "detour_timeout_shown"),
+    ("shown_detour_kept", "shown detour withdrawn", "sched_hold.v",
+     "if (send_taken || s_expiring) begin", "if (send_taken) begin", "detour_timeout_meet_after"),
+    ("shown_detour_kept_until_taken", "shown detour withdrawn before its time-out is taken", "sched_hold.v",
+     "((expired && found == s_slot) ||", "((1'b0) ||", "detour_timeout_meet_after"),
+    ("meet_taken_as_queued", "detour taken as its time-out is found", "sched_hold.v",
+     "expire_on_core <= phase[cs] == CORE;", "expire_on_core <= phase[cs] == CORE && cs != s_slot;",
+     "detour_timeout_meet"),
     ("retire_after_first_write", "retirement after every word-0 write", "sched_hold.v",
      "wire          done_last   = learn_head[SW+2] && learn_last[done_slot] == learn_take;",
      "wire          done_last   = learn_head[SW+2];", "learn_two_writes"),
@@ -267,17 +281,23 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     faults = [fault for fault in FAULTS if not args.only or fault[0] in args.only.split(",")]
+    if args.only and len(faults) != len(args.only.split(",")):
+        sys.exit(f"plant_faults: no such fault among {args.only}")
+
+    # every substitution must match exactly once before any fault is run
+    stale = 0
+    for name, _, filename, old, _, _ in faults:
+        with open(os.path.join(args.rtl, rtl_path(filename))) as handle:
+            text = handle.read()
+        counts = [text.count(piece) for piece in (old if isinstance(old, list) else [old])]
+        if counts != [1] * len(counts):
+            print(f"FAULT {name} NOT-APPLIED ({counts} matches in {filename})")
+            stale += 1
+    print(f"{len(faults) - stale} apply, {stale} do not")
+    if stale:
+        sys.exit(f"plant_faults: {stale} planted faults do not match the RTL; move each to its current line")
     if args.check:
-        stale = 0
-        for name, _, filename, old, _, _ in faults:
-            with open(os.path.join(args.rtl, rtl_path(filename))) as handle:
-                text = handle.read()
-            counts = [text.count(piece) for piece in (old if isinstance(old, list) else [old])]
-            if counts != [1] * len(counts):
-                print(f"FAULT {name} NOT-APPLIED ({counts} matches in {filename})")
-                stale += 1
-        print(f"{len(faults) - stale} apply, {stale} do not")
-        sys.exit(0 if stale == 0 else 1)
+        sys.exit(0)
     baseline = {}
     for test in sorted({fault[5] for fault in faults}):
         result, _ = run(args.rtl, "original_" + test, test, args.build)
@@ -294,11 +314,6 @@ def main():
             text = handle.read()
         olds = old if isinstance(old, list) else [old]
         news = new if isinstance(new, list) else [new]
-        bad = [piece for piece in olds if text.count(piece) != 1]
-        if bad:
-            print(f"FAULT {name} NOT-APPLIED ({text.count(bad[0])} matches in {filename})")
-            missed += 1
-            continue
         for piece, replacement in zip(olds, news):
             text = text.replace(piece, replacement)
         with open(path, "w") as handle:
