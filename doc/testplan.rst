@@ -481,8 +481,10 @@ of the test, and register offsets, masks and values are hexadecimal.
 ``tb/unit/sched/plant_faults.py`` copies the scheduler to ``build/tbsched/faults``,
 plants one fault at a time by a text substitution, and runs the test aimed at it and the
 same test on the unmodified scheduler. A fault is caught only when the test passes on the
-original and fails on the copy. ``--check`` only reports the substitutions that no longer
-match the RTL.
+original and fails on the copy. A fault whose text no longer matches the RTL stops the
+run before anything is simulated, and ``--check``, which the lint check of CI runs, only
+reports such faults. When a faulted line is renamed, moved or rewritten, the fault moves
+with it, and it is removed only when its logic is gone.
 
 Protocol model counterexamples
 ------------------------------
