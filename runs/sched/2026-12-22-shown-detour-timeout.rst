@@ -72,9 +72,14 @@ the sweep's result names the shown slot (``sp_meet 1``) or one cycle later
      - passes: 32 withdrawn, none taken, dropped 11 to 42 cycles after
 
 The old results came from the same testbench with ``sched_hold.v`` of cacd526 compiled
-in its place. With the fix the whole list passes (``python3 tools/run_checks.py unit
---only sched``: 61 passed, 0 failed, 204 s), and ``sched_smoke`` (2,112 checks) and
-``tracker_load`` (12) pass.
+in its place: 58 passed, 3 failed, and the result lines of the 58 older tests are the
+same as with the fix. With the fix the whole list passes (``python3 tools/run_checks.py
+unit --only sched``: 61 passed, 0 failed, 204 s), Verilator gives the same 61 result
+lines as Icarus Verilog, and ``sched_smoke`` (2,112 checks) and ``tracker_load`` (12)
+pass. A first version of the testbench read ``detour_t0`` of events that had never had
+a detour, which are unknown in Icarus Verilog and zero in Verilator, and the two
+simulators then counted one held follower differently in ``held_cap_burst``; the array
+is now cleared at the start of every test.
 
 Planted faults in ``tb/unit/sched/plant_faults.py``, each caught by its test:
 
@@ -107,6 +112,10 @@ d19a0e1 (``python3 tb/unit/sched/plant_faults.py``, 12 minutes)::
 
     FAULT entry_handed_twice CAUGHT by smoke (event index reuse): smoke (37 errors): event index 0 given to frame 23 while frame 0 still holds it (state 4)
     61 caught, 0 missed
+
+The faults on the time-out (the four above, ``entry_handed_twice``,
+``timeout_frees_index`` and ``stale_verdict_keeps_index``) were run again, 7 of 7 caught,
+after the testbench's ``detour_t0`` was cleared.
 
 Release case
 ------------

@@ -960,8 +960,10 @@ function integer untaken_timeout;
     begin
         h = find_hold(fid);
         e = fr_event[fid];
-        untaken_timeout = h >= 0 && hd_state[h] == -1 && e >= 0 && detour_t0[e] >= fr_t_ldone[fid] &&
-                          cycle - detour_t0[e] >= reg_detour_timeout;
+        untaken_timeout = 0;
+        if (h >= 0 && e >= 0)
+            untaken_timeout = hd_state[h] == -1 && detour_t0[e] >= 0 && detour_t0[e] >= fr_t_ldone[fid] &&
+                              cycle - detour_t0[e] >= reg_detour_timeout;
     end
 endfunction
 
@@ -1004,7 +1006,8 @@ function integer allowed_mask;
             S_SLOW: begin
                 if (fr_spend[fid] == 1 || fr_spend[fid] == 3) m = m | (1 << `ST_DROP_SLOW_PATH);
                 if (fr_spend[fid] == 2) m = m | (1 << `ST_SLOW_CONSUMED);
-                if (fr_spend[fid] == 0 && cycle - detour_t0[fr_event[fid]] >= reg_detour_timeout - 8)
+                if (fr_spend[fid] == 0 && detour_t0[fr_event[fid]] >= 0 &&
+                    cycle - detour_t0[fr_event[fid]] >= reg_detour_timeout - 8)
                     m = m | (1 << `ST_DROP_SLOW_PATH);
             end
             S_MDONE: begin
@@ -2372,7 +2375,8 @@ task step_slow;
             end
 
             // a detour that the sweep never finds is offered once its time-out window is over
-            if (meet_at < 0 && sp_req_valid && !sp_req_ready && cycle - detour_t0[sp_req_event] > reg_detour_timeout + 64) begin
+            if (meet_at < 0 && sp_req_valid && !sp_req_ready && detour_t0[sp_req_event] >= 0 &&
+                cycle - detour_t0[sp_req_event] > reg_detour_timeout + 64) begin
                 meet_at = cycle + 1;
             end
             if (meet_at == cycle + 1 && best >= 0 && !in_reset) begin
@@ -2595,7 +2599,7 @@ task check_protocol;
                 fail("detour payload changed while waiting for ready");
 
         // a shown detour times out like any other, a little late while the hold engine is busy
-        if (sp_req_valid && !shown_late && ev_fid[sp_req_event] >= 0 &&
+        if (sp_req_valid && !shown_late && ev_fid[sp_req_event] >= 0 && detour_t0[sp_req_event] >= 0 &&
             cycle - detour_t0[sp_req_event] > reg_detour_timeout + SHOWN_GRACE) begin
             fail($sformatf("detour of event %0d still shown on sp_req %0d cycles after t0, past DETOUR_TIMEOUT",
                            sp_req_event, cycle - detour_t0[sp_req_event]));
@@ -2608,7 +2612,7 @@ task check_protocol;
             if (ev_fid[pv_sp_e] < 0) fail($sformatf("detour of free event %0d withdrawn", pv_sp_e));
             else begin
                 fr_withdrawn[ev_fid[pv_sp_e]] = 1;
-                if (cycle - detour_t0[pv_sp_e] < reg_detour_timeout)
+                if (detour_t0[pv_sp_e] < 0 || cycle - detour_t0[pv_sp_e] < reg_detour_timeout)
                     fail($sformatf("detour of event %0d withdrawn %0d cycles after t0, before DETOUR_TIMEOUT",
                                    pv_sp_e, cycle - detour_t0[pv_sp_e]));
             end
@@ -2667,7 +2671,10 @@ task flush_models;
     begin
         for (f = 0; f < nframes; f = f + 1)
             if (fr_state[f] != S_NEW && !is_final(f)) fr_state[f] = S_LOST;
-        for (i = 0; i < `EVENTS; i = i + 1) ev_fid[i] = -1;
+        for (i = 0; i < `EVENTS; i = i + 1) begin
+            ev_fid[i] = -1;
+            detour_t0[i] = -1;
+        end
         for (i = 0; i < 64; i = i + 1) slot_owner[i] = -1;
         for (i = 0; i < `CELLS; i = i + 1) begin
             head_fid[i] = -1;
