@@ -131,6 +131,10 @@ Eight detours, two per port, timed out behind the reload (``DROP_SLOW_PATH`` 2 o
 port), and the longest miss-to-verdict time of the run is 4.98 us. The case is no longer
 a listed miss.
 
+The 36 CI cases (``python3 tools/run_checks.py --build build/ck --jobs 1 top``, among
+them ``reset_core_reload``, ``reset_core_clk``, ``reset_core_domain``, ``slow_stall_arp``
+and ``hold_retire_learn``) pass on the same RTL: 36 passed, 0 failed, 1,613 s.
+
 Timing
 ------
 
@@ -172,4 +176,6 @@ it is not modelled, and no test makes one. A sender still checking or reading th
 whose time-out is found (``s_dropped``) was seen in ``detour_timeout_shown`` with a probe
 added to a copy of ``sched_hold.v`` (10 cycles in the states ``S_CHECK`` to ``S_WAIT``,
 two of them while the engine held the timeout job), but no expectation counts it. Hold
-timing was not analysed, and only the worst path of each seed was read.
+timing was not analysed, and only the worst path of each seed was read. The planted
+faults of ``tests/mutants.tsv`` (``make mutants``) were not run, because none of them is
+on the changed lines and the check needs the baseline of a whole ``make test``.
