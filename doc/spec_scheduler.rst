@@ -322,7 +322,10 @@ cancelled. A core takes a new detour only with an empty record.
   after the core's writes have left it, so the verdict never closes the gate on them. Any other message that a record does not expect is an error.
 * Verdicts and originated frames enter the scheduler through slices of two places.
   While a verdict waits in its slice the scheduler offers no detour, because the
-  shell counts the core's record as empty once the verdict has left it. A verdict of
+  shell counts the core's record as empty once the verdict has left it. A detour
+  already shown is hidden then (``sp_req_valid`` low) and shown again with the same
+  payload when the slice empties, unless it has timed out meanwhile, so this is not
+  a withdrawal. A verdict of
   a core that is seen in reset while it waits there is discarded.
 
 Bucket freeze

@@ -179,3 +179,16 @@ two of them while the engine held the timeout job), but no expectation counts it
 timing was not analysed, and only the worst path of each seed was read. The planted
 faults of ``tests/mutants.tsv`` (``make mutants``) were not run, because none of them is
 on the changed lines and the check needs the baseline of a whole ``make test``.
+
+After the merge with the registered slow-path handshakes
+--------------------------------------------------------
+
+The registered handshakes (verdicts through a slice of two places) hide the shown
+detour while a verdict waits in that slice. The testbench's withdrawal check took that
+as a withdrawal before ``DETOUR_TIMEOUT`` and failed ``slow_full`` and
+``detour_timeout_meet``; it now ignores the cycles in which a verdict waits in the
+slice, and the scheduler specification says that the detour is hidden, not withdrawn,
+then. The learn port now answers a write that a core reset drops with an error and a
+``learn_write_done``, so the planted fault ``learn_drop_makes_done`` (a dropped write
+reported as done) has no logic left to break and leaves the list;
+``learn_done_not_on_flush`` follows its line to the new tag layout.

@@ -2621,8 +2621,9 @@ task check_protocol;
             shown_late = 1;
         end
 
-        // only a detour that has outlived DETOUR_TIMEOUT is withdrawn, and it is never shown again
-        if (pv_sp_v && !pv_sp_r && !sp_req_valid) begin
+        // only a detour that has outlived DETOUR_TIMEOUT is withdrawn, and it is never shown
+        // again. The offer is only hidden, not withdrawn, while a verdict waits in its slice.
+        if (pv_sp_v && !pv_sp_r && !sp_req_valid && !dut.rsp_valid) begin
             sp_withdrawn = sp_withdrawn + 1;
             if (ev_fid[pv_sp_e] < 0) fail($sformatf("detour of free event %0d withdrawn", pv_sp_e));
             else begin
