@@ -230,7 +230,7 @@ def end_time(folder):
     return None
 
 
-def run_case(name, binary, build_dir, timeout, coverage=False):
+def run_case(name, binary, build_dir, timeout, coverage=False, plusargs=()):
     folder = os.path.join(build_dir, "cases", name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -242,7 +242,7 @@ def run_case(name, binary, build_dir, timeout, coverage=False):
         result["reason"] = "casegen failed: %s" % " ".join(tail(os.path.join(folder, "casegen.log"), 1))
         return result
 
-    command = [binary, "+case=%s" % folder]
+    command = [binary, "+case=%s" % folder] + ["+" + arg for arg in plusargs]
     if coverage:
         command.append("+verilator+coverage+file+%s" % os.path.join(folder, "coverage.dat"))
     code = run_logged(command, os.path.join(folder, "sim.log"), timeout)
@@ -363,6 +363,8 @@ def main():
     parser.add_argument("--stub", action="append", default=[], metavar="CLUSTER=FILE",
                         help="replace a cluster that does not exist yet, e.g. rtl/sched=stub.v")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="build with a planted RTL fault")
+    parser.add_argument("--plusarg", action="append", default=[], metavar="ARG",
+                        help="pass +ARG to every simulation, e.g. sp_profile")
     args = parser.parse_args()
     build_dir = os.path.abspath(args.build)
     os.makedirs(build_dir, exist_ok=True)
@@ -391,7 +393,8 @@ def main():
 
     jobs = max(1, min(args.jobs, MAX_PARALLEL))
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = [pool.submit(run_case, name, binaries[variants[name]], build_dir, args.timeout, args.coverage)
+        futures = [pool.submit(run_case, name, binaries[variants[name]], build_dir, args.timeout, args.coverage,
+                               args.plusarg)
                    for name in simulated]
         for future in concurrent.futures.as_completed(futures):
             result = future.result()

@@ -178,6 +178,107 @@ module slow_path_monitor;
                      tb_top.dut.slow_path.shell.quick_word[3:0], tb_top.dut.slow_path.shell.quick_publish,
                      tb_top.dut.slow_path.shell.quick_owner);
 
+    // learn profile, with +sp_profile: the shell's side of every core's commands in
+    // profile.txt, each with the event_clk cycles it waited at the head of its fifo
+    integer     profile;
+    integer     c_profile;
+    reg [63:0]  cycle;
+    reg [63:0]  head_since [0:3];
+    reg [3:0]   head_seen;
+    reg [5:0]   profile_op;
+
+    initial begin
+        profile   = 0;
+        cycle     = 64'd0;
+        head_seen = 4'd0;
+        #1;
+        if ($test$plusargs("sp_profile")) begin
+            profile = $fopen($sformatf("%0s/profile.txt", tb_top.folder), "w");
+            if (profile == 0)
+                $display("slow_path_monitor: cannot write profile.txt");
+        end
+    end
+
+    always @(posedge clk)
+        if (profile != 0) begin
+            cycle = cycle + 1;
+            for (c_profile = 0; c_profile < 4; c_profile = c_profile + 1) begin
+                profile_op = tb_top.dut.slow_path.shell.cmd_data[c_profile * 38 + 32 +: 6];
+                if (tb_top.dut.slow_path.shell.cmd_valid[c_profile] && !head_seen[c_profile]) begin
+                    head_since[c_profile] = cycle;
+                    head_seen[c_profile]  = 1'b1;
+                end
+                if (tb_top.dut.slow_path.shell.cmd_valid[c_profile] && tb_top.dut.slow_path.shell.cmd_ready[c_profile]) begin
+                    if (profile_op != 6'h1a && profile_op != 6'h1b && profile_op != 6'h1c && profile_op != 6'h1d)
+                        $fwrite(profile, "k %0.3f %0d %02h %08h %0d\n", $realtime / 1000.0, c_profile,
+                                {profile_op, 2'b00}, tb_top.dut.slow_path.shell.cmd_data[c_profile * 38 +: 32],
+                                cycle - head_since[c_profile]);
+                    head_seen[c_profile] = 1'b0;
+                end
+            end
+            if (tb_top.dut.slow_path.sp_req_valid && tb_top.dut.slow_path.sp_req_ready)
+                $fwrite(profile, "t %0.3f %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.sp_req_core,
+                        tb_top.dut.slow_path.sp_req_reason);
+            if (tb_top.dut.slow_path.shell.freeze_start)
+                $fwrite(profile, "fs %0.3f %0d %03h\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.freeze_pick[1:0],
+                        tb_top.dut.slow_path.shell.freeze_command[9:0]);
+            if (tb_top.dut.slow_path.shell.freeze_acked)
+                $fwrite(profile, "fa %0.3f %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.sp_freeze_core);
+            if (tb_top.dut.slow_path.sp_thaw_valid)
+                $fwrite(profile, "th %0.3f %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.sp_thaw_core);
+            if (tb_top.dut.slow_path.shell.quick_claim)
+                $fwrite(profile, "cl %0.3f %0d %05h %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.quick_owner,
+                        tb_top.dut.slow_path.shell.quick_word[16:0], tb_top.dut.slow_path.shell.claim_ok);
+            if (tb_top.dut.slow_path.learn_req_valid && tb_top.dut.slow_path.learn_req_ready)
+                $fwrite(profile, "li %0.3f %0d %0d %0d %05h\n", $realtime / 1000.0, tb_top.dut.slow_path.learn_req_core,
+                        tb_top.dut.slow_path.shell.learn_fill, tb_top.dut.slow_path.learn_req_write,
+                        tb_top.dut.slow_path.learn_req_addr);
+            if (tb_top.dut.slow_path.shell.answer_valid)
+                $fwrite(profile, "la %0.3f %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.answer_core,
+                        tb_top.dut.slow_path.shell.answer_fill);
+            if (tb_top.dut.slow_path.sp_rsp_valid && tb_top.dut.slow_path.sp_rsp_ready)
+                $fwrite(profile, "v %0.3f %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.sp_rsp_core,
+                        tb_top.dut.slow_path.sp_rsp_verdict);
+            if (tb_top.dut.slow_path.shell.release_fire != 4'd0)
+                $fwrite(profile, "rf %0.3f %b\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.release_fire);
+        end
+
+    // core side of the profile: every retirement that came six (+sp_profile_gap) or more
+    // core_clk cycles after the previous one while the core holds a detour or a freeze
+    reg [31:0] core_cycle [0:3];
+    reg [31:0] retired_at [0:3];
+    integer    least_gap;
+
+    initial
+        if (!$value$plusargs("sp_profile_gap=%d", least_gap))
+            least_gap = 6;
+
+    generate
+        genvar g_profile;
+        for (g_profile = 0; g_profile < 4; g_profile = g_profile + 1) begin : stalls
+            wire        retired = tb_top.dut.slow_path.tile[g_profile].tile.core.retire_valid;
+            wire [31:0] pc      = tb_top.dut.slow_path.tile[g_profile].tile.core.retire_pc;
+
+            initial begin
+                core_cycle[g_profile] = 32'd0;
+                retired_at[g_profile] = 32'd0;
+            end
+
+            always @(posedge tb_top.dut.slow_path.tile[g_profile].tile.core_clk)
+                if (profile != 0) begin
+                    core_cycle[g_profile] = core_cycle[g_profile] + 1;
+                    if (retired) begin
+                        if (core_cycle[g_profile] - retired_at[g_profile] >= least_gap &&
+                                (tb_top.dut.slow_path.shell.record_valid[g_profile] ||
+                                 tb_top.dut.slow_path.shell.frozen[g_profile]))
+                            $fwrite(profile, "st %0.3f %0d %04h %0d\n", $realtime / 1000.0, g_profile, pc[15:0],
+                                    core_cycle[g_profile] - retired_at[g_profile]);
+                        retired_at[g_profile] = core_cycle[g_profile];
+                    end
+                end
+        end
+    endgenerate
+
     // end of run: no core halted
     task final_checks;
         integer c;
