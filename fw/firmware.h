@@ -123,7 +123,8 @@ void entry_write(uint32_t entry, const struct entry_words *words);
 void flow_words(const struct flow *flow, uint32_t function, uint32_t action,
                 struct entry_words *words);
 
-int relocate(const struct flow *flow, uint32_t limit, uint32_t *function);
+uint32_t relocate_start(const struct flow *flow, uint32_t limit);
+int relocate(uint32_t roots, uint32_t *function);
 
 /* a pending answer (1) leaves the response FIFO ahead of a detour's own (2) */
 static inline void config_pop(void)

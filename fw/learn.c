@@ -60,7 +60,20 @@ static int key_present(const struct flow *flow, uint32_t limit, const struct ent
     return 1;
 }
 
-/* signature match or no free candidate */
+static uint32_t learn_moved(const struct flow *flow, uint32_t roots, struct entry_words *words,
+                            uint32_t action, uint32_t *entry)
+{
+    uint32_t f;
+
+    if (!relocate(roots, &f))
+        return LEARN_FAILED;
+    *entry = flow->entry[f];
+    flow_words(flow, f, action, words);
+    entry_write(*entry, words);
+    return LEARN_WRITTEN;
+}
+
+/* signature match */
 static uint32_t learn_other(struct flow *flow, struct entry_words *words, uint32_t *action,
                             uint32_t *entry)
 {
@@ -88,14 +101,10 @@ static uint32_t learn_other(struct flow *flow, struct entry_words *words, uint32
         if (!claim_verify())
             return LEARN_FAILED;
         flow_words(flow, choice, *action, words);
-    } else {
-        if (!relocate(flow, limit, &f))
-            return LEARN_FAILED;
-        *entry = flow->entry[f];
-        flow_words(flow, f, *action, words);
+        entry_write(*entry, words);
+        return LEARN_WRITTEN;
     }
-    entry_write(*entry, words);
-    return LEARN_WRITTEN;
+    return learn_moved(flow, relocate_start(flow, limit), words, *action, entry);
 }
 
 void miss_serve(uint32_t start)
@@ -103,7 +112,8 @@ void miss_serve(uint32_t start)
     struct flow flow;
     struct entry_words words;
     uint32_t f, t0, t1, t2, action, cycles;
-    uint32_t choice = CANDIDATES, entry = 0, outcome = LEARN_WRITTEN;
+    uint32_t choice = CANDIDATES, entry = 0, outcome = LEARN_WRITTEN, roots = 0;
+    int unmatched = 0;
 
     /* rest of the record */
     (void)mailbox();
@@ -131,10 +141,12 @@ void miss_serve(uint32_t start)
     flow.sig_low = (t1 >> 24 | t2 << 8) ^ t0 ^ flow.b_high >> 1;
     flow.sig_high = (t2 >> 24 ^ t1) & 1;
 
-    /* common case: no signature match, claim the lowest free candidate and check it */
+    /* common case: no signature match, claim the lowest free candidate and check it, or
+       with none free start the relocation search */
     if (__builtin_expect(!config.learn_off && flow.word0_low[0] != flow.sig_low &&
                          flow.word0_low[1] != flow.sig_low && flow.word0_low[2] != flow.sig_low &&
                          flow.word0_low[3] != flow.sig_low, 1)) {
+        unmatched = 1;
 #pragma GCC unroll 4
         for (f = CANDIDATES; f-- > 0;)
             if (entry_free(flow.word0_low[f], flow.word0_high[f]))
@@ -143,6 +155,8 @@ void miss_serve(uint32_t start)
             entry = flow.entry[choice];
             command(CMD_CLAIM, entry);
             sram_read(entry << 2);
+        } else {
+            roots = relocate_start(&flow, CANDIDATES);
         }
     }
 
@@ -158,6 +172,8 @@ void miss_serve(uint32_t start)
         entry_write(entry, &words);
     else if (choice < CANDIDATES)
         outcome = LEARN_FAILED;
+    else if (unmatched)
+        outcome = learn_moved(&flow, roots, &words, action, &entry);
     else
         outcome = learn_other(&flow, &words, &action, &entry);
 

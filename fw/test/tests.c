@@ -305,10 +305,22 @@ static int test_relocation(void)
             CHECK(ref_lookup(sim.table, &chain[k], &destination, &action) && action == 0x5A);
             CHECK(sim.table[destination * 4 + 3] == meter[k]);
             CHECK(k + 1 == moves || destination == entry[k + 1]);
-            at = log_find((uint32_t)at, EVENT_FREEZE, 0);
-            CHECK(at >= 0 && sim.log[at].value == bucket);
-            for (uint32_t w = 0; w < 4; w++) {
-                static const uint32_t order[4] = {3, 1, 2, 0};
+            /* words 1 and 2 of the free entry at the end of the chain go ahead of its freeze,
+               those of every other destination behind it */
+            if (k + 1 != moves) {
+                at = log_find((uint32_t)at, EVENT_FREEZE, 0);
+                CHECK(at >= 0 && sim.log[at].value == bucket);
+            }
+            for (uint32_t w = 1; w <= 2; w++) {
+                at = log_find((uint32_t)at, EVENT_WRITE, destination * 4 + w);
+                CHECK(at >= 0 && sim.log[at].frozen == (k + 1 != moves));
+            }
+            if (k + 1 == moves) {
+                at = log_find((uint32_t)at, EVENT_FREEZE, 0);
+                CHECK(at >= 0 && sim.log[at].value == bucket);
+            }
+            for (uint32_t w = 0; w < 2; w++) {
+                static const uint32_t order[2] = {3, 0};
                 at = log_find((uint32_t)at, EVENT_WRITE, destination * 4 + order[w]);
                 CHECK(at >= 0 && sim.log[at].frozen && sim.log[at].bucket == bucket);
             }
@@ -604,8 +616,10 @@ static int profile_write(uint32_t fill)
 static int test_learn_time(void)
 {
     static const uint32_t fills[] = {71, 85, 90};
-    enum { SAMPLES = 2000 };
+    enum { SAMPLES = 2000, LENGTHS = 5 };
     static uint64_t latency[SAMPLES];
+    static uint64_t by_length[LENGTHS][SAMPLES];
+    uint32_t counts[LENGTHS];
     uint64_t cycles_total = 0, words_total, instructions = 0, most = 0, median = 0, mean = 0;
 
     for (uint32_t n = 0; n < 3; n++) {
@@ -627,9 +641,10 @@ static int test_learn_time(void)
         words_total = 0;
         instructions = iss_instructions;
         most = 0;
+        memset(counts, 0, sizeof counts);
         for (uint32_t k = 0; k < SAMPLES; k++) {
             struct key key = key_random();
-            uint32_t record[21];
+            uint32_t record[21], length;
             uint64_t start;
 
             sim_miss_record(key.word, record);
@@ -638,6 +653,8 @@ static int test_learn_time(void)
             CHECK(sim_run(iss_run) == 0);
             failures += lr_status() != LOOKUP_HIT;
             latency[k] = sim.verdict_time - start;
+            length = sim.hashes < LENGTHS - 1 ? sim.hashes : LENGTHS - 1;
+            by_length[length][counts[length]++] = latency[k];
             cycles_total += sim.now - start;
             words_total += 4 + sim.reads + sim.writes;
             if (sim.now - start > most)
@@ -653,6 +670,16 @@ static int test_learn_time(void)
                (double)cycles_total / SAMPLES, (unsigned long long)most,
                (double)cycles_total / (iss_instructions - instructions),
                (double)words_total / SAMPLES, failures);
+        /* by occupants searched */
+        for (uint32_t length = 0; length < LENGTHS; length++) {
+            if (!counts[length])
+                continue;
+            qsort(by_length[length], counts[length], sizeof latency[0], time_compare);
+            printf("    %u%s occupants searched: %u learns, record to verdict median %llu, worst %llu cycles\n",
+                   length, length == LENGTHS - 1 ? " or more" : "", counts[length],
+                   (unsigned long long)by_length[length][counts[length] / 2],
+                   (unsigned long long)by_length[length][counts[length] - 1]);
+        }
         if (n == 0) {
             median = latency[SAMPLES / 2];
             mean = cycles_total / SAMPLES;
