@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+from refmodel.defs import port_counter  # noqa: E402
 
 REASON_MISS = 0
 VERDICT_REINJECT = 0
@@ -54,6 +59,74 @@ def fw_words(folder, reads):
             if fields[0] == "1" and FW_WORDS <= address < FW_WORDS + 64 and index in reads:
                 words[(address - FW_WORDS) // 4] = reads[index]
     return words
+
+
+def forwarded_serials(folder):
+    serials = set()
+    with open(os.path.join(folder, "latency.txt")) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if fields and fields[0] == "frame":
+                if len(fields) != 8:
+                    raise FiguresError("latency.txt line %d: unparsed frame record" % number)
+                serials.add(int(fields[1]))
+    return serials
+
+
+def counter_frames(expected, reads):
+    # the frame half of each 64-bit counter, words 0 and 1
+    frames = {}
+    for read in expected["reads"]:
+        if read["counter"] is None or read["word"] not in (0, 1):
+            continue
+        if read["index"] not in reads:
+            raise FiguresError("counter %d not read back (regs.txt line %d)" % (read["counter"], read["index"]))
+        frames[read["counter"]] = frames.get(read["counter"], 0) | reads[read["index"]] << (32 * read["word"])
+    return frames
+
+
+def new_flow_frames(folder, records):
+    # the first frame of every flow that misses, and the frames that follow it
+    with open(os.path.join(folder, "expected.json")) as handle:
+        expected = json.load(handle)
+    flows = {item["flow"] for item in expected["detours"]["keys"] if item["flow"] is not None}
+    sent = {}
+    for frame in expected["frames"]:
+        if frame["flow"] in flows and frame["sent"]:
+            sent.setdefault(frame["flow"], []).append(frame)
+    forwarded = forwarded_serials(folder)
+    figures = {"new_flows": len(sent), "first_forwarded": 0, "first_action_drop": 0, "first_lost": 0,
+               "later": 0, "later_forwarded": 0}
+    for frames in sent.values():
+        frames.sort(key=lambda frame: frame["rx_first_ns"])
+        first = frames[0]
+        if first["serial"] in forwarded:
+            figures["first_forwarded"] += 1
+        elif "tx" not in first["outcomes"]:
+            figures["first_action_drop"] += 1
+        else:
+            figures["first_lost"] += 1
+        figures["later"] += len(frames) - 1
+        figures["later_forwarded"] += sum(1 for frame in frames[1:] if frame["serial"] in forwarded)
+
+    lines = ["new flows: %d, first frames forwarded %d, dropped by their action %d, otherwise not forwarded %d; "
+             "%d later frames of them, %d forwarded" % (figures["new_flows"], figures["first_forwarded"],
+                                                       figures["first_action_drop"], figures["first_lost"],
+                                                       figures["later"], figures["later_forwarded"])]
+
+    # a learn case must read the drop counters; another case may read none
+    counts = counter_frames(expected, records["rd"])
+    causes = (("DROP_EGRESS_LATE", "egress"), ("DROP_LATENCY", "egress"), ("DROP_HOLD_WINDOW", "ingress"))
+    missing = [cause for cause, _ in causes if any(port_counter(port, cause) not in counts for port in range(4))]
+    if missing and expected.get("learn_latency"):
+        raise FiguresError("a learn case without the counters %s" % ", ".join(missing))
+    if missing:
+        lines.append("drop counters: not read by the case")
+        return figures, lines
+    for cause, side in causes:
+        figures[cause] = [counts[port_counter(port, cause)] for port in range(4)]
+        lines.append("%s per %s port: %s" % (cause, side, " ".join(str(count) for count in figures[cause])))
+    return figures, lines
 
 
 def measure(folder):
@@ -119,6 +192,10 @@ def measure(folder):
         figures.update({"fw_learns": learned, "fw_failures": failed, "fw_moves": moved, "fw_most_cycles": most})
         lines.append("FW_WORDS: %d learns, %d failures, %d moves, most cycles of one learn %d%s" %
                      (learned, failed, moved, most, " (saturated)" if most == 0xFFFF else ""))
+
+    flow_figures, flow_lines = new_flow_frames(folder, records)
+    figures.update(flow_figures)
+    lines.extend(flow_lines)
     return figures, lines
 
 
@@ -128,7 +205,7 @@ def main():
     args = parser.parse_args()
     try:
         _, lines = measure(args.folder)
-    except (OSError, FiguresError) as error:
+    except (OSError, KeyError, ValueError, FiguresError) as error:
         print("learn_figures: %s" % error, file=sys.stderr)
         return 1
     print("\n".join(lines))

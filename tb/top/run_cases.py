@@ -286,9 +286,11 @@ def run_case(name, binary, build_dir, timeout, coverage=False, plusargs=()):
         try:
             figures, lines = learn_figures.measure(folder)
             result["learn"] = figures
+            if expected.get("learn_latency"):
+                result["learn_lines"] = lines
             with open(os.path.join(folder, "learn.txt"), "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))
-        except (OSError, learn_figures.FiguresError) as error:
+        except (OSError, KeyError, ValueError, learn_figures.FiguresError) as error:
             problems.append("learn figures: %s" % error)
 
     if problems:
@@ -401,6 +403,8 @@ def main():
             results.append(result)
             print("CASE %s %s %s (sim %s us, wall %s s)" % (result["case"], result["verdict"], result["reason"],
                                                              result["sim_us"], result["wall_s"]), flush=True)
+            for line in result.get("learn_lines", []):
+                print("  %s" % line, flush=True)
     if args.release or args.only == "smoke4state":
         result = smoke_4state(build_dir, args.stub, args.timeout, image)
         results.append(result)
