@@ -950,7 +950,10 @@ module loge_sp_shell #(
             wire fence_now  = quiet && op == OP_FENCE && outstanding == 5'd0 && room1;
 
             assign learn_next[c]  = free && (op == OP_LEARN_WRITE || (op == OP_LEARN_READ && space != 6'd0));
-            assign rsp_next[c]    = free && op == OP_VERDICT && record;
+            // a verdict goes out only after the core's last write has left the learn register,
+            // because the learn gate judges that write as it leaves and the verdict closes it
+            assign rsp_next[c]    = free && op == OP_VERDICT && record && !(learn_held && learn_req_write &&
+                                                                             !learn_fill && learn_req_core == ME);
             assign freeze_next[c] = quiet && op == OP_FREEZE && room1;
             assign alloc_next[c]  = quiet && op == OP_ALLOC && room1;
             assign buf_next[c]    = free && (op == OP_BUF_WRITE || (op == OP_BUF_READ && reads == 5'd0 && room4));

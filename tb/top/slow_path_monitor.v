@@ -234,8 +234,9 @@ module slow_path_monitor;
                         tb_top.dut.slow_path.shell.learn_fill, tb_top.dut.slow_path.learn_req_write,
                         tb_top.dut.slow_path.learn_req_addr);
             if (tb_top.dut.slow_path.shell.answer_valid)
-                $fwrite(profile, "la %0.3f %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.answer_core,
-                        tb_top.dut.slow_path.shell.answer_fill);
+                $fwrite(profile, "la %0.3f %0d %0d %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.shell.answer_core,
+                        tb_top.dut.slow_path.shell.answer_fill, tb_top.dut.slow_path.shell.answer_write,
+                        tb_top.dut.slow_path.shell.answer_error);
             if (tb_top.dut.slow_path.sp_rsp_valid && tb_top.dut.slow_path.sp_rsp_ready)
                 $fwrite(profile, "v %0.3f %0d %0d\n", $realtime / 1000.0, tb_top.dut.slow_path.sp_rsp_core,
                         tb_top.dut.slow_path.sp_rsp_verdict);

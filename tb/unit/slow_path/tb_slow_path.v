@@ -524,6 +524,9 @@ module tb_slow_path;
             rsp_log_event[rsp_count % 1024] = sp_rsp_event;
             rsp_log_core[rsp_count % 1024]  = sp_rsp_core;
             rsp_count = rsp_count + 1;
+            // the learn port refuses a write once the detour has ended
+            if (learn_req_valid && !learn_req_ready && learn_req_write && learn_req_core == c)
+                error(id_verdict, $sformatf("verdict of core %0d taken while its learn write waits at the learn port", c));
             if (!det_open[c])
                 error(id_verdict, $sformatf("verdict of core %0d event %0d without a detour", c, sp_rsp_event));
             else begin
@@ -1518,6 +1521,42 @@ module tb_slow_path;
             cmd(0, C_VERDICT, `SP_VERDICT_DROP);
             pause(0, 100);
             wait_done(4'h1, 500);
+            rb_write_reg(R_CORE_RESET, 32'h0);
+            wait_up(4'hF);
+        end
+    endtask
+
+    // a verdict waits until the learn port has taken its core's last write
+    task automatic test_verdict_after_write;
+        integer slot, taken, start;
+        begin
+            begin_test("verdict_after_write");
+            rb_write_reg(R_CORE_RESET, 32'hE);
+            wait_cycles(10);
+            taken = det_taken;
+            offer_random(`SP_REASON_MISS);
+            read_record(0, 21, slot);
+            wait_done(4'h1, 2000);
+            if (last_taker != 0 || det_taken != taken + 1)
+                error(current, "detour not given to core 0");
+
+            learn_block = 1'b1;
+            cmd(0, C_LEARN_HI, 4'h5);
+            cmd(0, C_LEARN_LO, 32'h0BAD_F00D);
+            cmd(0, C_LEARN_WRITE, 19'h2_4680);
+            expect_learn(0, 1'b1, 19'h2_4680, {4'h5, 32'h0BAD_F00D});
+            cmd(0, C_VERDICT_LR, 31'h2_4680);
+            cmd(0, C_VERDICT, `SP_VERDICT_REINJECT);
+            expect_verdict(0, `SP_VERDICT_REINJECT, 31'h2_4680);
+            start = cycle;
+            while (cycle - start < 200) begin
+                @(posedge event_clk);
+                if (sp_rsp_valid && sp_rsp_core == 0)
+                    error(current, "verdict presented while the core's write waits at the learn port");
+            end
+            learn_block = 1'b0;
+            wait_done(4'h1, 500);
+            wait_verdicts(500);
             rb_write_reg(R_CORE_RESET, 32'h0);
             wait_up(4'hF);
         end
@@ -2808,6 +2847,7 @@ module tb_slow_path;
         test_mailbox;
         test_mailbox_partial;
         test_detour_offer;
+        test_verdict_after_write;
         test_learn;
         test_fence;
         test_hash;
