@@ -374,7 +374,9 @@ command that waits for a shared port holds the core's later commands.
 Other offsets are ignored. A core may keep as many responses outstanding as its
 response FIFO (16 words) holds, and the shell holds a command that would exceed that.
 A ``VERDICT`` without a detour in the core's mailbox record is ignored, and so is a
-``THAW`` without a freeze.
+``THAW`` without a freeze. A ``VERDICT`` is handed to the scheduler only after the core's
+last ``LEARN_WRITE`` has left the learn port's request register, because the learn port
+refuses a write of a core whose detour has ended.
 
 Responses keep command order because a command with responses other than
 ``LEARN_READ`` waits until every earlier ``LEARN_READ`` of the core has been answered.
@@ -632,7 +634,9 @@ and ``RELEASE`` follow. The ``RELEASE`` is issued before the fence's answer is t
 because the shell holds it until the writes have been answered. The placement limit is
 the lowest candidate ``i`` whose word 0 is valid with function number ``i`` and the key's
 signature, or 4 when there is none. When no candidate below the limit is free, the
-learn relocates as described below.
+learn relocates as described below. A key without a signature match and without a free
+candidate starts the relocation search before it is classified, so the first occupant's
+words are read while the key is classified.
 
 The procedure fixes the following points that the sections above leave open.
 
@@ -678,10 +682,15 @@ software.
 A quarantined, invalid or unreadable entry is neither free nor movable. The placement
 rule is applied to every move, and an entry already on the chain is not used again.
 The firmware claims every entry of the chain and checks its word 0 before the first
-move, so a refused claim never leaves a chain half moved. Each move then issues
-``FREEZE`` and the meter read together, writes the destination and clears the source.
-Its ``FENCE`` is answered before the next move writes. An error there, or a meter read
-with the error flag, thaws the bucket and ends the learn as a failure.
+move, so a refused claim never leaves a chain half moved. The claims are issued ahead of
+the reads, because a ``CLAIM`` waits for every earlier read of the core. Each move then
+issues ``FREEZE`` and the meter read together, writes the destination's words 1 and 2,
+the meter word and word 0, and clears the source. The free entry at the end of the chain
+takes its words 1 and 2 before the first freeze, which leaves only three writes under
+that freeze. The entry stays free until its word 0 is written, and it is claimed, so no
+lookup or other core can see the early words. The move's ``FENCE`` is answered before
+the next move writes. An error there, or a meter read with the error flag, thaws the
+bucket and ends the learn as a failure.
 
 ARP replies
 ~~~~~~~~~~~
@@ -716,10 +725,10 @@ exceeds 8 KB or less than 512 bytes are left for the stack.
      - Used (bytes)
    * - instruction
      - 8,192
-     - 6,292
+     - 7,532
    * - data
      - 4,096
-     - 3,348 (relocation search 3,056, configuration copy 268, counters 20), 748 left
+     - 3,344 (relocation search 3,052, configuration copy 268, counters 20), 752 left
        for the stack
 
 ``make -C fw check BUILD=<dir>`` builds the image and runs the host tests in
@@ -746,7 +755,8 @@ indices, the signature and the bucket are computed again in the test, bit by bit
        its own match is answered from its entry
    * - ``relocation``
      - chains of 1, 2 and 4 moves are moved last hop first under the moved flow's
-       freeze, meter words kept, sources cleared after, a chain of 5 fails
+       freeze (words 1 and 2 of the chain's free entry ahead of it), meter words kept,
+       sources cleared after, a chain of 5 fails
    * - ``claim_refused``
      - a refused claim re-injects DEFAULT with the action and counts a failure, and so
        does a write refused behind the fence
@@ -763,9 +773,10 @@ indices, the signature and the bucket are computed again in the test, bit by bit
        must be between 93.5% and 95.5% fill, every learned flow still found
    * - ``learn_time``
      - the image itself, run by an instruction-level model of rv32i on the simulated
-       shell, learns 2,000 random keys at 71%, 85% and 90% fill. At 71% the median from
-       taking the record to the ``VERDICT`` must be at most the firmware's 300 cycles
-       (see Learn latency) and the mean learn at most 1,600 cycles
+       shell, learns 2,000 random keys at 71%, 85% and 90% fill, and prints the time
+       from taking the record to the ``VERDICT`` by the number of occupants searched. At
+       71% the median of that time must be at most the firmware's 300 cycles (see Learn
+       latency) and the mean learn at most 1,600 cycles
    * - ``config_copy``
      - on the model, a changed port default is used after 2,000 cycles of empty
        mailbox, and after ``CONFIG_PERIOD`` cycles without one
@@ -813,7 +824,7 @@ register, twelve for an SRAM read with one read every two cycles, and 40 for a b
 freeze to drain. The crossings match the shell's FIFOs, whose two-flop Gray-coded
 pointers take three to four cycles each way. Twelve cycles is the short end of the 12 to
 25 cycles that a read through the learn port takes. With 25 cycles the median below is
-unchanged and the mean at 71% fill rises by 24 cycles, because the claim check's answer
+unchanged and the mean at 71% fill rises by 21 cycles, because the claim check's answer
 arrives while the key is classified. The figures are estimates until the cores run the
 image. Setting ``FW_PROFILE`` to a file prefix makes ``learn_time`` write the count and
 cycles of every instruction at each fill, and ``fw/test/profile.py`` folds them per
@@ -828,25 +839,30 @@ source function.
      - Cycles per instruction
      - SRAM words per learn
    * - 71%
-     - 291, 3,951
-     - 843, 7,662
-     - 1.44
+     - 295, 3,091
+     - 749, 5,880
+     - 1.42
      - 14.5
    * - 85%
-     - 1,289, 12,258
-     - 2,257, 25,415
+     - 1,133, 9,333
+     - 1,823, 19,495
      - 1.41
      - 28.5
    * - 90%
-     - 2,453, 28,868
-     - 4,816, 38,548
+     - 1,976, 21,874
+     - 3,763, 29,103
      - 1.40
      - 51.3
 
 The firmware therefore meets both learn targets at 71% fill, and ``learn_time``
 passes. It misses the 99th percentile of Learn latency, because a quarter of the
 learns at 71% find all four candidates taken (0.71^4) and the slowest of them search
-several occupants and move up to four entries under a freeze each.
+several occupants and move up to four entries under a freeze each. On the model a learn
+that searches one occupant takes 1,133 cycles from the record to the ``VERDICT``, and
+every further occupant adds about 420, so no relocation fits the 900 cycles that the
+99th percentile leaves the firmware. An occupant costs about 200 instructions (its
+words, the key for ``HASH``, three probes and the new nodes), which bounds what the
+firmware alone can reach.
 
 Learn budget
 ------------
@@ -876,7 +892,7 @@ column is the mean per learn of the instruction-level model at 71% fill.
      - 38
    * - relocation search and moves, mean at 71% fill (4 extra words)
      - 200
-     - 448
+     - 354
    * - write the entry (four posted writes), re-inject, fence and release
      - 100
      - 85
@@ -885,14 +901,14 @@ column is the mean per learn of the instruction-level model at 71% fill.
      - 143
    * - Total
      - 800
-     - 843
+     - 749
 
 The relocation line is over its budget, and the total is within the 1,600 cycles.
 The remaining 800 cycles cover higher fill. The budget's estimate grows to about 30
 words and 1,050 cycles per learn at 85% fill and 79 words and 2,300 cycles at 90%. The
-model takes 2,257 cycles at 85% and 4,816 at 90%, so learning at 50,000/s fits the
-1,600-cycle budget up to about 78% fill and the whole slow path (4,000 cycles) up to
-about 88%, interpolated between the model's fills. Above that the sustained learn rate
+model takes 1,823 cycles at 85% and 3,763 at 90%, so learning at 50,000/s fits the
+1,600-cycle budget up to about 82% fill and the whole slow path (4,000 cycles) up to
+about 90%, interpolated between the model's fills. Above that the sustained learn rate
 falls below 50,000/s and detours are dropped as ``ST_DROP_SLOW_FULL``. The ageing limit
 keeps the table below that fill at the required learn rate.
 

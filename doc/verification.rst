@@ -633,7 +633,11 @@ range of acceptance and retirement times that the followers' categories below us
 A core held by ``CORE_RESET`` takes no detour until its start-up has ended, and a
 detour that a core surely holds across the reset is dropped as ``ST_DROP_SLOW_PATH``,
 one that it may hold is allowed either way. Cycles per learn and the learn rate are
-not predicted, they are measured (``learn.txt`` in the case folder).
+not predicted, they are measured (``learn.txt`` in the case folder). So are the first
+frames of the new flows that are forwarded, dropped by their action or lost, and the
+``DROP_EGRESS_LATE`` and ``DROP_LATENCY`` counts per egress port and
+``DROP_HOLD_WINDOW`` per ingress port, which ``run_cases.py`` also prints for every case
+with learn-latency targets.
 
 Receive. A frame shorter than 64 bytes or longer than 1,522 bytes with its FCS counts a
 length error, otherwise a bad FCS counts an FCS error, otherwise the frame counts RX
@@ -1005,7 +1009,15 @@ valid while its word 0 holds a quarantine count, which only the sweep counts dow
 (:doc:`spec_flow`, Quarantine). No verdict may be taken for a detour more than
 ``DETOUR_TIMEOUT`` plus 5 us after its miss, because the scheduler drops a detour that
 stays open that long (:doc:`spec_scheduler`, Detours). At the end no core may have
-halted. With ``+sp_trace`` it prints every command the shell takes from a core.
+halted. With ``+sp_trace`` it prints every command the shell takes from a core. With
+``+sp_profile`` (``run_cases.py --plusarg sp_profile``) it writes ``profile.txt``: each
+core's commands as the shell takes them, with the cycles each waited at the head of the
+command FIFO, the freeze requests, acknowledgements and thaws, claims, learn-port
+requests and answers, verdicts and releases, and every core retirement that comes six
+or more ``core_clk`` cycles after the previous one while the core holds a detour or a
+freeze (``+sp_profile_gap=<n>`` sets the gap, 1 logs every retirement).
+``tb/top/learn_profile.py <case folder>`` folds the file into the phases of each learn
+by latency bin and prints the command timeline of chosen learns.
 ``tb/top/run_cases.py --plant NAME`` builds the simulation from a copy of the RTL with
 one planted fault, to show that a check of the testbench fails:
 
