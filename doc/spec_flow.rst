@@ -75,8 +75,10 @@ is rebuilt from its words 1 and 2, and each of its three other candidates costs 
 signature read. The chain is then
 moved last hop first. Each move freezes the moved flow's order bucket (see
 :doc:`spec_scheduler`), reads the meter word, writes the four words of the new entry
-with word 0 last, clears word 0 of the old entry and releases the freeze. The new
-flow is written last, into the entry the chain has freed.
+with word 0 last, clears word 0 of the old entry and releases the freeze. Words 1 and 2
+of the free entry that ends the chain may be written before the first freeze, because
+that entry stays free until its word 0 is written. The new flow is written last, into
+the entry the chain has freed.
 
 The relocation depth was set with ``tools/flow_fill.py``, which inserts distinct keys
 into an empty 131,072-entry table with the index functions of :doc:`formats`, four
