@@ -1,6 +1,7 @@
 BUILD      ?= build
 PYTHON     ?= python3
 SEED       ?= 1
+ROUTER     ?=
 RTL_DIRS   := rtl/common rtl/mac rtl/frame rtl/engines rtl/sched rtl/slowpath rtl/top
 RTL_FILES   = $(shell cat $(wildcard $(addsuffix /files.f,$(RTL_DIRS))) 2>/dev/null)
 INCLUDE    := -Irtl/include
@@ -44,7 +45,7 @@ model:
 	$(MAKE) -C model
 
 pnr: firmware
-	$(PYTHON) flow/run_pnr.py --build $(BUILD) --seed $(SEED)
+	$(PYTHON) flow/run_pnr.py --build $(BUILD) --seed $(SEED) $(if $(ROUTER),--router $(ROUTER))
 
 # golden image from $(BUILD), upgrade image from $(BUILD)/upgrade, both on seed $(SEED)
 flash-image: firmware

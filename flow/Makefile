@@ -4,6 +4,7 @@ LPF     ?= $(ROOT)/constraints/loge.lpf
 SEED    ?= 1
 LISTS   ?= $(wildcard $(ROOT)/rtl/*/files.f)
 EXTRA   ?=
+ROUTER  ?=
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static
 export TMPDIR := /tmp
 
@@ -17,7 +18,7 @@ pack: $(BUILD)/pack.json
 pnr: $(BUILD)/report.json
 bit: $(BUILD)/loge.bit
 report: $(BUILD)/report.json
-	python3 $(ROOT)/flow/report.py --lpf $(LPF) $<
+	python3 $(ROOT)/flow/report.py --lpf $(LPF) --log $(BUILD)/pnr.log $<
 picture: $(BUILD)/placement.png
 
 $(BUILD)/sources.ys: $(LISTS) $(ROOT)/flow/Makefile
@@ -33,10 +34,11 @@ $(BUILD)/pack.json: $(BUILD)/loge.json $(LPF)
 	$(NEXTPNR) --lpf $(LPF) --json $< --pack-only --report $@ --log $(BUILD)/pack.log
 	python3 $(ROOT)/flow/report.py --pack-only --lpf $(LPF) $@
 
-$(BUILD)/report.json: $(BUILD)/loge.json $(LPF) $(ROOT)/flow/floorplan.py
-	$(NEXTPNR) --lpf $(LPF) --seed $(SEED) --json $< --pre-place $(ROOT)/flow/floorplan.py --write $(BUILD)/routed.json \
-		--textcfg $(BUILD)/loge.config --report $@ --log $(BUILD)/pnr.log
-	python3 $(ROOT)/flow/report.py --lpf $(LPF) $@
+$(BUILD)/report.json: $(BUILD)/loge.json $(LPF) $(ROOT)/flow/floorplan.py $(ROOT)/flow/crossings.py
+	$(NEXTPNR) $(if $(ROUTER),--router $(ROUTER)) --lpf $(LPF) --seed $(SEED) --json $< \
+		--pre-place $(ROOT)/flow/floorplan.py --write $(BUILD)/routed.json --textcfg $(BUILD)/loge.config \
+		--report $@ --detailed-timing-report --log $(BUILD)/pnr.log
+	python3 $(ROOT)/flow/report.py --lpf $(LPF) --log $(BUILD)/pnr.log $@
 	python3 $(ROOT)/flow/floorplan.py $(BUILD)/routed.json
 
 $(BUILD)/loge.bit: $(BUILD)/report.json

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import crossings  # noqa: E402
 
 FULL_CLOCKS = ("osc_clk", "qspi_sck", "event_clk", "core_clk", "sram_clk", "tx_clk",
                "rgmii_rxc[0]", "rgmii_rxc[1]", "rgmii_rxc[2]", "rgmii_rxc[3]")
@@ -62,19 +66,23 @@ def print_fmax(report, wanted):
     return failures
 
 
-def print_crossings(report):
-    paths = section(report, "critical_paths")
-    rows = []
-    for path in paths:
-        if path.get("from", "").split()[-1] == path.get("to", "").split()[-1]:
-            continue
-        delay = sum(step.get("delay", 0.0) for step in path.get("path", []))
-        rows.append((path.get("from", "?"), path.get("to", "?"), delay))
-    if rows:
+def check_timing_log(report, path, full):
+    """Hold and completeness of the post-route analysis from the log, and for a full-size
+    run every clock crossing against the table of flow/crossings.py."""
+    try:
+        log = crossings.read_log(path)
+        failures = crossings.check_log(log)
         print()
-        print(f"{'crossing from':<24} {'to':<24} {'max delay ns':>12}")
-        for source, sink, delay in sorted(rows):
-            print(f"{source:<24} {sink:<24} {delay:>12.2f}")
+        print(f"hold/min analysis: {'no violations' if not log['hold'] else 'VIOLATIONS'}, "
+              f"post-route section {'present' if log['post_route'] else 'MISSING'}")
+        if full:
+            result = crossings.evaluate(report, log)
+            print()
+            crossings.print_summary(result)
+            failures += result["failures"]
+    except crossings.CrossingError as error:
+        raise ReportError(str(error))
+    return failures
 
 
 def print_utilization(report):
@@ -97,6 +105,8 @@ def main():
     mode.add_argument("--pack-only", action="store_true", help="utilization only, from a --pack-only run")
     mode.add_argument("--ooc", action="store_true", help="out-of-context run: no pins, no plls")
     parser.add_argument("--lpf", help="check that every LOCATE COMP of this file became an I/O")
+    parser.add_argument("--log", help="nextpnr log of the run: hold, post-route analysis and, for a full-size "
+                                      "run, the clock crossings")
     parser.add_argument("--plls", type=int, default=2)
     args = parser.parse_args()
 
@@ -111,7 +121,10 @@ def main():
         failures = []
         if not args.pack_only:
             failures = print_fmax(report, OOC_CLOCKS if args.ooc else FULL_CLOCKS)
-            print_crossings(report)
+            if args.log:
+                failures += check_timing_log(report, args.log, not args.ooc)
+            elif not args.ooc:
+                raise ReportError("a full-size run needs --log for its hold and crossing checks")
         usage = print_utilization(report)
         if not args.ooc:
             if usage["EHXPLLL"]["used"] != args.plls:

@@ -110,24 +110,36 @@ def pack(build, netlist):
     print(open(os.path.join(folder, "report.txt")).read().strip())
 
 
-def place_and_route(build, netlist, seed):
+def place_and_route(build, netlist, seed, router):
     folder = os.path.join(build, "pnr", f"seed{seed}")
     with open(netlist, "rb") as handle:
         netlist_hash = hashlib.sha256(handle.read()).hexdigest()
-    key = digest(["constraints/loge.lpf", "flow/report.py", "flow/floorplan.py"], f"{netlist_hash} seed {seed}")
+    key = digest(["constraints/loge.lpf", "flow/report.py", "flow/crossings.py", "flow/floorplan.py"],
+                 f"{netlist_hash} seed {seed} router {router or 'default'}")
     if up_to_date(folder, key) and os.path.exists(os.path.join(folder, "report.txt")):
         print(f"seed {seed}: inputs unchanged")
         return 0
     os.makedirs(folder, exist_ok=True)
     report = os.path.join(folder, "report.json")
-    code = run(NEXTPNR + ["--lpf", LPF, "--seed", str(seed), "--json", netlist, "--pre-place", FLOORPLAN,
-                          "--write", os.path.join(folder, "routed.json"),
-                          "--textcfg", os.path.join(folder, "loge.config"), "--report", report],
-               os.path.join(folder, "pnr.log"))
-    if code != 0:
-        return code
-    code = run([sys.executable, "flow/report.py", "--lpf", LPF, report], os.path.join(folder, "report.txt"))
+    log = os.path.join(folder, "pnr.log")
+    for stale in (report, log, os.path.join(folder, "report.txt")):
+        if os.path.exists(stale):
+            os.remove(stale)
+
+    # a run that misses a clock still writes its report, which is summarized before the seed fails
+    routing = ["--router", router] if router else []
+    code = run(NEXTPNR + routing + ["--lpf", LPF, "--seed", str(seed), "--json", netlist, "--pre-place", FLOORPLAN,
+                                    "--write", os.path.join(folder, "routed.json"),
+                                    "--textcfg", os.path.join(folder, "loge.config"),
+                                    "--report", report, "--detailed-timing-report"], log)
+    if not os.path.exists(report):
+        return code or 1
+    checked = run([sys.executable, "flow/report.py", "--lpf", LPF, "--log", log, report],
+                  os.path.join(folder, "report.txt"))
     print(f"seed {seed}:\n" + open(os.path.join(folder, "report.txt")).read().strip())
+    code = code or checked
+    if not os.path.exists(os.path.join(folder, "routed.json")):
+        return code
     if run([sys.executable, FLOORPLAN, os.path.join(folder, "routed.json")], os.path.join(folder, "floorplan.txt")) != 0:
         code = code or 1
     if run(["ecppack", "--compress", os.path.join(folder, "loge.config"), os.path.join(folder, "loge.bit")],
@@ -150,6 +162,8 @@ def main():
                         help="build the upgrade image, whose watchdog pulses prog_n on expiry")
     parser.add_argument("--seed", type=int, action="append")
     parser.add_argument("--seeds", type=int, nargs="+")
+    parser.add_argument("--router", choices=("router1", "router2"),
+                        help="nextpnr router, passed through; nextpnr's default when not given")
     args = parser.parse_args()
     os.environ["TMPDIR"] = "/tmp"
     for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
@@ -170,7 +184,7 @@ def main():
     if not seeds:
         seeds = [1]
     with ThreadPoolExecutor(max_workers=len(seeds)) as pool:
-        codes = list(pool.map(lambda seed: place_and_route(build, netlist, seed), seeds))
+        codes = list(pool.map(lambda seed: place_and_route(build, netlist, seed, args.router), seeds))
     for seed, code in zip(seeds, codes):
         print(f"seed {seed}: {'met' if code == 0 else 'NOT MET or failed'}")
     sys.exit(0 if all(code == 0 for code in codes) else 1)

@@ -267,6 +267,11 @@ def check_synth(args):
 
 
 def check_pack(args):
+    code, out = run([sys.executable, "flow/crossings.py", "selftest"],
+                    os.path.join(args.build, "pack", "crossings_selftest.log"), 300)
+    summary = [line for line in out.splitlines() if " passed, " in line and " failed" in line]
+    record("hold and crossing checks on planted logs and reports", code == 0 and bool(summary),
+           summary[-1].strip() if summary else "no summary line")
     if not need_tools("nextpnr-ecp5"):
         return
     code, out = run([sys.executable, "tools/pinplan.py", "--check"],
