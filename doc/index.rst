@@ -22,6 +22,7 @@ Loge gateway
 
    formats
    interface
+   io_budgets
    testplan
    verification
    models

@@ -118,157 +118,29 @@ External ports
      - ``osc_clk``
      - low pulse of 1.28 us to PROGRAMN on watchdog expiry (upgrade image only)
 
-Timing budgets
---------------
+Timing
+------
 
-RGMII receive
-~~~~~~~~~~~~~
+The timing budget of every external interface, with the figures it assumes, is in
+:doc:`io_budgets`. The behaviour that the budgets rely on is specified here:
 
-The PHY is assumed to run in its RGMII-ID mode with the receive clock delay on, so
-data arrives centred on ``rgmii_rxc``. RGMII v2.0 gives at least 1.0 ns of setup and
-1.0 ns of hold at the receiver pins. The ECP5 captures in IDDRX1F with the clock
-entering on its PCLK pin (generic DDR x1, centred at the pin).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-   * - window at the pins, RGMII v2.0 integrated delay
-     - 1.0
-     - 1.0
-   * - board skew between clock and data (assumed, length matched)
-     - -0.1
-     - -0.1
-   * - ECP5 GDDRX1 centred input requirement, PCLK clock (assumed, data sheet)
-     - -0.5
-     - -0.5
-   * - Margin
-     - 0.4
-     - 0.4
-
-If the PHY cannot delay its receive clock, a DELAYG of about 2 ns on every receive
-data and control input gives the same centring.
-
-RGMII transmit
-~~~~~~~~~~~~~~
-
-Data and control leave through ODDRX1F on ``tx_clk``, and ``rgmii_txc`` leaves through
-an ODDRX1F on ``tx_clk_90``, so the clock edge sits 2 ns after each data transition.
-The PHY's transmit delay must be off (assumed), otherwise the clock is delayed twice.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Setup (ns)
-     - Hold (ns)
-   * - half period less the 90 degree offset
-     - 2.0
-     - 2.0
-   * - output skew between the DDR pins (assumed)
-     - -0.2
-     - -0.2
-   * - board skew (assumed)
-     - -0.1
-     - -0.1
-   * - PHY requirement, RGMII v2.0 at the receiver
-     - -1.0
-     - -1.0
-   * - Margin
-     - 0.7
-     - 0.7
-
-SRAM
-~~~~
-
-The SRAM is assumed to be a 512K x 36 pipelined no-turnaround (ZBT style) part at
-3.3 V with a speed bin of at least 133 MHz: clock to output 3.5 ns, output hold
-1.5 ns, input setup 1.5 ns, input hold 0.5 ns, read data two clocks after the
-address, write data two clocks after the address. ECP5 registered LVCMOS33 outputs
-are assumed to take 3.5 to 5.0 ns from clock to pin with at most 0.5 ns between pins,
-inputs to need 0.5 ns setup and 1.0 ns hold at the pin, and board flight to be 1.0 ns
-each way, matched to 0.1 ns. The SRAM clock pin is driven at 180 degrees (5 ns).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Setup (ns)
-     - Hold (ns)
-   * - address, control and write data at the SRAM: 5.0 ns offset less 0.5 ns skew
-     - 4.5
-     - 4.5
-   * - SRAM requirement
-     - -1.5
-     - -0.5
-   * - Margin
-     - 3.0
-     - 4.0
-   * - read data at the ECP5: valid from 15.5 to 22.0 ns after the launch edge of its
-       SRAM clock, captured at 20.0 ns
-     - 4.5
-     - 2.0
-   * - ECP5 input requirement
-     - -0.5
-     - -1.0
-   * - Margin
-     - 4.0
-     - 1.0
-
-Read data is therefore captured on the fourth ``sram_clk`` edge after its address is
-launched. Because the SRAM's output turns off up to 3.5 ns after its clock, which can
-overlap the start of a write data cycle that directly follows a read data cycle, the
-controller inserts one idle cycle at every read-to-write turnaround. This loss is part
-of the 70% efficiency.
-
-QSPI
-~~~~
-
-Both sides change data on the falling edge of ``qspi_sck`` and sample on the rising
-edge, 20 ns later at 25 MHz. The BMC is assumed to need 5 ns setup and no hold, and
-to drive within 8 ns of its falling edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Available (ns)
-     - Used (ns)
-     - Margin (ns)
-   * - BMC to ECP5: half period less BMC output 8 and flight 1
-     - 11
-     - ECP5 input setup 1 (assumed)
-     - 10
-   * - ECP5 to BMC: half period
-     - 20
-     - clock insertion 4, output 5, flight 1, BMC setup 5 (assumed)
-     - 5
-
-MDIO, relay, oscillator and configuration restart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``mdc`` is high for ``N`` = ``MDIO_DIVIDER`` ``event_clk`` cycles and low for ``N``
-cycles. After reset ``N`` is 13, which gives 62.5 MHz / 26 = 2.40 MHz, below the
-2.5 MHz of clause 22, with 208 ns high and 208 ns low. The gateway sends clause 22
-frames (32-bit preamble, start ``01``, read ``10`` or write ``01``) and changes
-``mdio`` with the falling edge of ``mdc``, so the PHY sees 16 x ``N`` ns (208 ns) of
-setup and of hold against the 10 ns it needs. It releases ``mdio`` for the turnaround
-and the data of a read and samples each read bit 16 x (2 ``N`` - 2) ns (384 ns) after
-the rising edge on which the PHY drove it, two cycles less than a period because of the
-input synchronizer. A PHY that needs at most 300 ns therefore allows ``N`` of 11 or
-more, and clause 22 asks for 13 or more. The host picks ``N`` for its PHY. The board
-pull-up holds ``mdio`` while nobody drives it.
-
-``relay_inline`` is a level. The relay opens within the board's release time (assumed
-5 ms) after the watchdog expires, the forward bit clears or a PLL loses lock.
-
-``osc_clk`` must meet the EHXPLLL input jitter requirement (assumed, board part).
-
-``prog_n`` pulls PROGRAMN low for 1.28 us, which exceeds the ECP5's minimum PROGRAMN low
-time (assumed about 25 ns, data sheet). The board keeps the pulse long enough after
-the device's I/O float (see :doc:`spec_recovery`).
+- ``rgmii_txc`` leaves 2 ns after the data it frames (``tx_clk_90``), so the PHY's
+  transmit delay must be off.
+- ``sram_clk_out`` runs ``SRAM_PIN_PHASE`` (180 degrees) after ``sram_clk``, read data
+  is taken three ``sram_clk`` edges after its address left, and one idle cycle is
+  inserted at every read-to-write turnaround.
+- ``qspi_io`` is sampled on rising and driven after falling edges of ``qspi_sck``.
+- ``mdc`` is high for ``N`` = ``MDIO_DIVIDER`` ``event_clk`` cycles and low for ``N``
+  cycles (13 after reset, 2.40 MHz, under the 2.5 MHz of clause 22). The gateway sends
+  clause 22 frames (32-bit preamble, start ``01``, read ``10`` or write ``01``),
+  changes ``mdio`` with the falling edge of ``mdc``, releases it for the turnaround
+  and the data of a read, and samples each read bit 16 x (2 ``N`` - 2) ns after the
+  rising edge on which the PHY drove it. The host picks ``N`` for its PHY. The board
+  pull-up holds ``mdio`` while nobody drives it.
+- ``relay_inline`` is a level. ``prog_n`` pulls PROGRAMN low for 1.28 us, and the
+  board keeps the pulse long enough after the device's I/O float (see
+  :doc:`spec_recovery`).
+- ``osc_clk`` must meet the EHXPLLL input jitter requirement (assumed, board part).
 
 QSPI command format
 -------------------

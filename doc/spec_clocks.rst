@@ -64,8 +64,9 @@ on a primary clock net to all three.
      - QSPI slave front end, runs only during a transaction
 
 ``tx_clk_90`` and ``sram_clk_pin`` leave the device through ODDRX1F cells with fixed
-data, so the pin clock has the same output path as the data it frames. The phases
-come from :doc:`interface`.
+data. ``rgmii_txc`` therefore has the same output path as the data it frames, and
+``sram_clk_out`` one 0.28 ns shorter than the SRAM's output flip-flops. The phases
+come from :doc:`io_budgets`.
 
 PLL A uses a reference divider of 1 and a feedback divider of 5 on CLKOP, and PLL B a
 reference divider of 2 and a feedback divider of 5 on CLKOP, so both VCOs run at
@@ -80,79 +81,495 @@ Crossings
 
 Every crossing is asynchronous and uses one of the primitives in ``rtl/common``: a
 gray-coded FIFO, a request/acknowledge handshake, a pulse synchronizer or a two-flop
-synchronizer.
+synchronizer. The table below lists each one with the bound that its routed delay must
+meet, the worst routed delay of each listed run and the smallest margin over those
+runs. A delay runs from the launching clock edge through nextpnr's maximum cell and
+routing delays to the capturing flip-flop, with that flip-flop's setup time where the
+figure is the worst path of its clock pair. A figure written with ≤ comes from a run
+without ``--detailed-timing-report``, where only the worst path of each clock pair is
+known, so it bounds every row of that pair. The bounds are:
+
+- a gray-coded pointer or count: one period of the faster clock, so that at most one
+  bit is in flight when the capturing flip-flop samples;
+- a two-flop or pulse synchronizer: one period of the capturing clock, so that the
+  latencies given on this page (two to three cycles) hold;
+- a bus that a handshake samples without a synchronizer: the time it is stable before
+  it is sampled, derived in ``rtl/top/crossings.rst``;
+- the asynchronous assertion of a reset: one period of the reset domain, which every
+  reset of the table outlasts;
+- a path to or from a pin: the figure of its budget in :doc:`io_budgets`.
+
+The rows and bounds are kept in ``flow/crossings.py``. For every full-size run
+``flow/report.py`` fails the seed when nextpnr reports a clock pair that no row covers,
+a crossing endpoint that no row of its pair takes, or a delay over its bound. The table
+is written by ``python3 flow/crossings.py table LABEL=FOLDER ...`` from the ``pnr.log``
+and ``report.json`` of each run.
+
+.. crossing figures: written by flow/crossings.py from 497894f seed 3, 497894f seed 4, do not edit by hand
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
-     - Primitive
      - Carries
+     - Primitive
+     - Bound (ns)
+     - 497894f seed 3
+     - 497894f seed 4
+     - Margin (ns)
    * - ``rx_clk[i]``
      - ``event_clk``
-     - FIFO
-     - receive stream ``rxf_*``
+     - receive FIFO write pointer (7 bits)
+     - gray code, two-flop
+     - 8.0
+     - ≤ 1.27
+     - ≤ 1.16
+     - 6.73
    * - ``rx_clk[i]``
      - ``event_clk``
-     - toggle, two-flop
-     - clock-presence detector
+     - clock-presence toggle, every 8 rx_clk cycles
+     - two-flop, edge detect
+     - 16.0
+     - ≤ 1.27
+     - ≤ 1.16
+     - 14.73
+   * - ``event_clk``
+     - ``rx_clk[i]``
+     - receive FIFO read pointer (7 bits)
+     - gray code, two-flop
+     - 8.0
+     - ≤ 6.14
+     - ≤ 5.94
+     - 1.86
+   * - ``event_clk``
+     - ``rx_clk[i]``
+     - link_up and receive enable into the receive reset
+     - reset synchronizer
+     - 8.0
+     - ≤ 6.14
+     - ≤ 5.94
+     - 1.86
    * - ``event_clk``
      - ``tx_clk``
-     - FIFO per port
-     - transmit stream ``txf_*``
+     - transmit FIFO write pointer and frame count (10 bits each)
+     - gray code, two-flop
+     - 8.0
+     - ≤ 4.70
+     - ≤ 4.53
+     - 3.30
+   * - ``event_clk``
+     - ``tx_clk``
+     - underrun acknowledge
+     - four-phase handshake, two-flop
+     - 8.0
+     - ≤ 4.70
+     - ≤ 4.53
+     - 3.30
+   * - ``event_clk``
+     - ``tx_clk``
+     - event_clk and configuration resets of the transmit side
+     - reset synchronizer
+     - 8.0
+     - ≤ 4.70
+     - ≤ 4.53
+     - 3.30
+   * - ``tx_clk``
+     - ``event_clk``
+     - transmit FIFO read pointer (10 bits)
+     - gray code, two-flop
+     - 8.0
+     - ≤ 1.62
+     - ≤ 1.43
+     - 6.38
+   * - ``tx_clk``
+     - ``event_clk``
+     - frames finished on the wire (10 bits)
+     - gray code, two-flop
+     - 8.0
+     - ≤ 1.62
+     - ≤ 1.43
+     - 6.38
+   * - ``tx_clk``
+     - ``event_clk``
+     - underrun request
+     - four-phase handshake, two-flop
+     - 16.0
+     - ≤ 1.62
+     - ≤ 1.43
+     - 14.38
+   * - ``tx_clk``
+     - ``event_clk``
+     - tx_clk reset into the FIFO and the loss count
+     - reset synchronizer
+     - 16.0
+     - ≤ 1.62
+     - ≤ 1.43
+     - 14.38
    * - ``event_clk``
      - ``sram_clk``
-     - FIFO
-     - SRAM requests, and back a FIFO of responses
+     - SRAM request FIFO write pointer, response FIFO read pointer (5 and 6 bits)
+     - gray code, two-flop
+     - 10.0
+     - ≤ 6.05
+     - ≤ 5.46
+     - 3.95
    * - ``event_clk``
      - ``sram_clk``
+     - sweep pacing tick
      - pulse synchronizer
-     - sweep pacing, tick shift and age limit (quasi-static)
+     - 10.0
+     - ≤ 6.05
+     - ≤ 5.46
+     - 3.95
+   * - ``event_clk``
+     - ``sram_clk``
+     - SWEEP_CONTROL and AGE_LIMIT (quasi-static)
+     - two-flop per bit
+     - 10.0
+     - ≤ 6.05
+     - ≤ 5.46
+     - 3.95
+   * - ``event_clk``
+     - ``sram_clk``
+     - event_clk reset of the SRAM side
+     - reset synchronizer
+     - 10.0
+     - ≤ 6.05
+     - ≤ 5.46
+     - 3.95
+   * - ``sram_clk``
+     - ``event_clk``
+     - SRAM request FIFO read pointer, response FIFO write pointer
+     - gray code, two-flop
+     - 10.0
+     - ≤ 1.47
+     - ≤ 1.58
+     - 8.42
+   * - ``sram_clk``
+     - ``event_clk``
+     - sweep visit and removal pulses
+     - pulse synchronizer
+     - 16.0
+     - ≤ 1.47
+     - ≤ 1.58
+     - 14.42
+   * - ``sram_clk``
+     - ``event_clk``
+     - sram_clk reset of the event side
+     - reset synchronizer
+     - 16.0
+     - ≤ 1.47
+     - ≤ 1.58
+     - 14.42
    * - ``event_clk``
      - ``core_clk``
-     - FIFO per core
-     - mailbox (32 x 32) and response FIFO (16 x 37)
-   * - ``core_clk``
-     - ``event_clk``
-     - FIFO per core
-     - command FIFO (16 x 38)
+     - mailbox and response FIFO write pointers, command FIFO read pointer
+     - gray code, two-flop
+     - 16.0
+     - ≤ 4.76
+     - ≤ 5.01
+     - 10.99
    * - ``event_clk``
      - ``core_clk``
+     - CORE_RESET request (kill)
      - two-flop
-     - ``CORE_RESET`` request of each core (held until the core is seen in reset)
+     - 20.0
+     - ≤ 4.76
+     - ≤ 5.01
+     - 14.99
+   * - ``event_clk``
+     - ``core_clk``
+     - event_clk reset of the core side
+     - reset synchronizer
+     - 20.0
+     - ≤ 4.76
+     - ≤ 5.01
+     - 14.99
    * - ``core_clk``
      - ``event_clk``
-     - reset synchronizer, two-flop
-     - core out of reset (assertion passes at once, release after two cycles)
+     - mailbox and response FIFO read pointers, command FIFO write pointer
+     - gray code, two-flop
+     - 16.0
+     - ≤ 1.65
+     - ≤ 1.84
+     - 14.16
    * - ``core_clk``
      - ``event_clk``
+     - core awake, halt flag, halt cause and address (quasi-static)
      - two-flop
-     - halt flag, and its cause and address (quasi-static, taken a cycle after the flag)
+     - 16.0
+     - ≤ 1.65
+     - ≤ 1.84
+     - 14.16
+   * - ``core_clk``
+     - ``event_clk``
+     - core out of reset
+     - reset synchronizer
+     - 16.0
+     - ≤ 1.65
+     - ≤ 1.84
+     - 14.16
    * - ``qspi_sck``
      - ``event_clk``
-     - handshake
-     - register request, and back read data
-   * - ``event_clk``
-     - ``osc_clk``
-     - toggle, two-flop
-     - heartbeat, kick, reset requests
-   * - ``event_clk``
-     - ``osc_clk``
-     - handshake
-     - watchdog register access, and back read data
+     - request, refused and overrun toggles
+     - two-flop, edge detect
+     - 16.0
+     - ≤ 1.16
+     - ≤ 1.31
+     - 14.69
    * - ``qspi_sck``
      - ``event_clk``
-     - toggle, two-flop
-     - refused command, QSPI overrun
+     - address (24), write data (32), write flag
+     - none, copied after the request
+     - 32.0, stable from the request toggle, copied two event_clk cycles after it
+     - ≤ 1.16
+     - ≤ 1.31
+     - 30.69
+   * - ``event_clk``
+     - ``qspi_sck``
+     - acknowledge toggle
+     - two-flop
+     - 40.0
+     - ≤ 5.61
+     - ≤ 5.50
+     - 34.39
+   * - ``event_clk``
+     - ``qspi_sck``
+     - read data (32), error flag
+     - none, loaded after the acknowledge
+     - 40.0, stable from the acknowledge, loaded one qspi_sck period after the synchronizer
+     - ≤ 5.61
+     - ≤ 5.50
+     - 34.39
+   * - ``event_clk``
+     - ``qspi_sck``
+     - event_clk reset of the request toggles and transaction state
+     - asynchronous reset, released outside a transaction
+     - 40.0
+     - ≤ 5.61
+     - ≤ 5.50
+     - 34.39
+   * - ``event_clk``
+     - ``osc_clk``
+     - keepalive toggle, heartbeat, forwarding enable, watchdog request
+     - two-flop
+     - 40.0
+     - ≤ 6.29
+     - ≤ 5.83
+     - 33.71
+   * - ``event_clk``
+     - ``osc_clk``
+     - soft reset requests (4), each held 16 cycles
+     - two-flop, rising edge
+     - 40.0
+     - ≤ 6.29
+     - ≤ 5.83
+     - 33.71
+   * - ``event_clk``
+     - ``osc_clk``
+     - watchdog write flag, register number (10), write data (16)
+     - none, held with the request
+     - 80.0, stable while the request is high, sampled two osc_clk cycles after it rose
+     - ≤ 6.29
+     - ≤ 5.83
+     - 73.71
    * - ``osc_clk``
      - ``event_clk``
-     - gray code, two-flop
-     - PLL lock-loss counts
-   * - PLL lock
-     - every domain
+     - watchdog acknowledge
      - two-flop
+     - 16.0
+     - ≤ 5.74
+     - ≤ 5.77
+     - 10.23
+   * - ``osc_clk``
+     - ``event_clk``
+     - PLL lock and lock-loss counts (8 bits each)
+     - two-flop, gray code
+     - 16.0
+     - ≤ 5.74
+     - ≤ 5.77
+     - 10.23
+   * - ``osc_clk``
+     - ``event_clk``
+     - watchdog read data (32)
+     - none, held with the acknowledge
+     - 32.0, stable while the acknowledge is high, sampled two event_clk cycles after it rose
+     - ≤ 5.74
+     - ≤ 5.77
+     - 26.23
+   * - ``osc_clk``
+     - ``event_clk``
+     - event_clk and configuration resets
+     - reset synchronizer
+     - 16.0
+     - ≤ 5.74
+     - ≤ 5.77
+     - 10.23
+   * - ``osc_clk``
+     - ``core_clk``
+     - core_clk reset
+     - reset synchronizer
+     - 20.0
+     - ≤ 2.25
+     - ≤ 2.11
+     - 17.75
+   * - ``osc_clk``
+     - ``sram_clk``
+     - sram_clk reset
+     - reset synchronizer
+     - 10.0
+     - ≤ 2.45
+     - ≤ 2.27
+     - 7.55
+   * - ``osc_clk``
+     - ``tx_clk``
+     - tx_clk reset
+     - reset synchronizer
+     - 8.0
+     - ≤ 4.99
+     - ≤ 4.80
+     - 3.01
+   * - pin
+     - ``event_clk``
+     - mdio read data
+     - two-flop
+     - 16.0, one event_clk period, as the MDIO budget in doc/io_budgets.rst assumes
+     - ≤ 4.08
+     - ≤ 3.95
+     - 11.92
+   * - pin
+     - ``qspi_sck``
+     - qspi_io command, address and write data
+     - none, sampled on rising qspi_sck
+     - 10.0, QSPI input setup budget in doc/io_budgets.rst
+     - ≤ 5.09
+     - ≤ 5.04
+     - 4.91
+   * - pin
+     - ``qspi_sck``
+     - qspi_cs_n into the transaction state
+     - asynchronous reset
+     - 17.7, chip-select setup in the QSPI budget of doc/io_budgets.rst
+     - ≤ 5.09
+     - ≤ 5.04
+     - 12.61
+   * - ``event_clk``
+     - pin
+     - mdc, mdio, phy_reset_n
+     - registered in event_clk
+     - 16.0, one event_clk period, as the MDIO budget assumes
+     - ≤ 7.21
+     - ≤ 7.51
+     - 8.49
+   * - ``osc_clk``
+     - pin
+     - relay_inline, prog_n
+     - registered in osc_clk, gated by the PLL locks
+     - 40.0, one osc_clk period, both are levels
+     - ≤ 2.39
+     - ≤ 2.37
+     - 37.61
+   * - ``qspi_sck``
+     - pin
+     - qspi_io read data and output enable, on falling qspi_sck
+     - registered
+     - 7.0, QSPI clock-to-out budget in doc/io_budgets.rst
+     - ≤ 3.02
+     - ≤ 3.15
+     - 3.85
+   * - writer's clock
+     - reader's clock
+     - FIFO storage (LUT RAM or block RAM)
+     - written before its pointer moves
+     - a word is read only after its write pointer has passed the two-flop synchronizer
+     - not timed
+     - not timed
+     -
+   * - tx_clk
+     - event_clk
+     - record of each finished frame (13 bits, LUT RAM)
+     - read after the finished count
+     - written with the count's change, read at least two event_clk cycles later, rewritten after 16 frames
+     - not timed
+     - not timed
+     -
+   * - core_clk
+     - event_clk
+     - second port of the core RAMs
+     - none
+     - the event_clk port is used only while the core is held in reset and seen there
+     - not timed
+     - not timed
+     -
+   * - PLL LOCK
+     - osc_clk, event_clk, relay_inline
      - lock status
+     - two-flop, and directly on the relay gate
+     - EHXPLLL outputs are not timed by nextpnr-ecp5
+     - not timed
+     - not timed
+     -
+
+.. end of crossing figures
+
+Quasi-static values
+~~~~~~~~~~~~~~~~~~~
+
+A few values cross as levels through a two-flop synchronizer per bit, so several bits
+of one value can be seen changing in different cycles. Each is used only where the
+receiving side cannot take a value that is still changing, or the exception is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - From, to
+     - When it changes
+     - Why it is not used while it changes
+     - Shown by
+   * - ``SWEEP_CONTROL``
+     - ``event_clk``, ``sram_clk``
+     - register write
+     - one bit, read when a sweep visit starts, so a change takes effect at one
+       visit or the next
+     - ``ageing_sweep``, ``tb/unit/engines`` register map
+   * - ``AGE_LIMIT`` (3 bits)
+     - ``event_clk``, ``sram_clk``
+     - register write
+     - not guaranteed. The sweep compares the idle age with ``AGE_LIMIT`` in the
+       decision cycle of each visit, one cycle in about 50 at ``TICK_SHIFT`` 12 and
+       one in about 200 at 14. A write that lands on that cycle can have one entry
+       judged against a mixture of the old and new bits (kept one period longer, or
+       invalidated early and learned again). A write made while ``SWEEP_CONTROL`` is
+       0 is safe, because a visit ends within 10 ``sram_clk`` cycles of its start.
+     - none, an open weakness
+   * - sweep pacing from ``TICK_SHIFT``
+     - ``event_clk``, ``sram_clk``
+     - ``TICK_SHIFT`` stays in ``event_clk`` and only sets the spacing of the tick
+     - the tick crosses as a pulse, at least 31 ``event_clk`` cycles apart
+       (``TICK_SHIFT`` is clamped to 12 or more), far above the three ``sram_clk``
+       cycles in which two pulses would merge
+     - ``tb/unit/engines`` register map (``TICK_SHIFT`` clamps), ``ageing_sweep`` at
+       ``TICK_SHIFT`` 12
+   * - halt flag, cause and address (19 bits) of each core
+     - ``core_clk``, ``event_clk``
+     - set with the flag in the cycle the core halts, cleared with it by a core reset
+     - ``CORE_HALT`` shows the cause and address only one ``event_clk`` cycle after
+       the synchronized flag, by when the bits have been stable for two cycles. At a
+       core reset the flag and the bits fall together, and a read in the one or two
+       cycles before the flag is seen low can return a mixture.
+     - ``core_halt`` in ``tb/unit/slow_path`` at three clock ratios
+   * - PLL lock-loss counts (8 bits each)
+     - ``osc_clk``, ``event_clk``
+     - once per lost lock, at most once in 17 ``osc_clk`` cycles
+     - gray-coded, so one bit changes at a time
+     - none in simulation (PLL lock losses are not simulated)
+   * - forwarding enable
+     - ``event_clk``, ``osc_clk``
+     - register write
+     - one bit, sampled every ``osc_clk`` cycle into the relay decision
+     - ``watchdog_fallback``, ``watchdog_golden``
 
 Resets
 ------
@@ -235,6 +652,52 @@ never active together.
 A lost lock of PLL A resets ``tx_clk`` and ``sram_clk`` and one of PLL B resets
 ``event_clk`` and ``core_clk``. Both lock outputs also gate the relay drive directly
 (see :doc:`spec_recovery`).
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset that ends at a crossing is taken by both sides. Each side has its own
+``loge_reset_sync`` fed from the combined asynchronous reset, so the assertion reaches
+both sides at once, without waiting for a clock, and each side leaves reset on the
+second edge of its own clock. The assertion paths are the reset rows of the crossing
+table. The ports below are held while the logic behind them is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Held while
+     - Held by
+   * - receive FIFO read side (``rxf_valid``)
+     - the link is down, receive is disabled or ``event_clk`` is in reset
+     - ``rd_valid`` gated by the event-side synchronizer of ``link_up`` and the
+       receive enable
+   * - transmit FIFO write side (``txf_ready``) and the transmit MAC
+     - ``event_clk`` or ``tx_clk`` is in reset
+     - ``wr_ready`` and the read side's output register, each cleared by its own
+       synchronizer of ``rst_n & tx_rst_n``
+   * - SRAM request and response FIFOs, requester ready
+     - ``event_clk`` or ``sram_clk`` is in reset
+     - both FIFO sides by synchronizers of ``rst_n && sram_rst_n``, the grant to
+       the requesters by the flush that follows ``sram_up``
+   * - slow-path mailbox, response and command FIFOs
+     - ``event_clk`` or ``core_clk`` is in reset, or the core is held by
+       ``CORE_RESET``
+     - the event side by ``run``, the core side by ``core_run``, with the
+       ``kill`` handshake between them
+   * - QSPI front end
+     - ``event_clk`` is in reset, or ``qspi_cs_n`` is high
+     - the request toggles and the transaction state, cleared asynchronously
+   * - watchdog register handshake
+     - ``event_clk`` is in reset
+     - the event-side request, cleared, after which the ``osc_clk`` side drops its
+       acknowledge
+   * - pulse synchronizers (sweep tick, visit and removal pulses)
+     - either side is in reset
+     - each side by its own reset. A reset of the source side alone can deliver one
+       extra pulse, because the cleared toggle differs from the destination's last
+       value. For the sweep tick this is one early visit. For the removal pulse an
+       ``sram_clk`` reset alone can add one to ``SWEEP_REMOVED``, an open weakness.
 
 Link loss
 ---------

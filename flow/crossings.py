@@ -23,7 +23,8 @@ class CrossingError(Exception):
 
 
 class Row:
-    def __init__(self, launch, capture, carries, primitive, bound, basis, sinks=None, reset=False):
+    def __init__(self, launch, capture, carries, primitive, bound, basis, sinks=None, reset=False, kind="bus"):
+        self.kind = kind
         self.launch = launch
         self.capture = capture
         self.carries = carries
@@ -63,7 +64,7 @@ def row(launch, capture, carries, primitive, kind, sinks=None, bound=None, basis
         bound, basis = sync(capture)
     elif kind == "reset":
         bound, basis = reset(capture)
-    return Row(launch, capture, carries, primitive, bound, basis, sinks, kind in ("reset", "pin reset"))
+    return Row(launch, capture, carries, primitive, bound, basis, sinks, kind in ("reset", "pin reset"), kind)
 
 
 # first row of a pair that takes an endpoint wins; reset rows take the LSR endpoints
@@ -135,17 +136,17 @@ ROWS = (
     row("osc_clk", "sram_clk", "sram_clk reset", "reset synchronizer", "reset"),
     row("osc_clk", "tx_clk", "tx_clk reset", "reset synchronizer", "reset"),
     row(PIN, "event_clk", "mdio read data", "two-flop", "bus", r"mdio\.sync_in\.", 16.0,
-        "one event_clk period, as the MDIO budget of doc/io_budgets.rst assumes"),
+        "one event_clk period, as the MDIO budget in doc/io_budgets.rst assumes"),
     row(PIN, "qspi_sck", "qspi_io command, address and write data", "none, sampled on rising qspi_sck", "bus",
-        r"qspi\.", 12.0, "QSPI input setup budget of doc/io_budgets.rst"),
-    row(PIN, "qspi_sck", "qspi_cs_n into the transaction state", "asynchronous reset", "pin reset", None, 15.0,
-        "chip-select setup of the QSPI budget, less the release recovery"),
+        r"qspi\.", 10.0, "QSPI input setup budget in doc/io_budgets.rst"),
+    row(PIN, "qspi_sck", "qspi_cs_n into the transaction state", "asynchronous reset", "pin reset", None, 17.7,
+        "chip-select setup in the QSPI budget of doc/io_budgets.rst"),
     row("event_clk", PIN, "mdc, mdio, phy_reset_n", "registered in event_clk", "bus", None, 16.0,
         "one event_clk period, as the MDIO budget assumes"),
     row("osc_clk", PIN, "relay_inline, prog_n", "registered in osc_clk, gated by the PLL locks", "bus", None,
         40.0, "one osc_clk period, both are levels"),
     row("qspi_sck", PIN, "qspi_io read data and output enable, on falling qspi_sck", "registered", "bus", None,
-        10.0, "QSPI clock-to-out budget of doc/io_budgets.rst"),
+        7.0, "QSPI clock-to-out budget in doc/io_budgets.rst"),
 )
 
 # crossings that nextpnr does not time, listed with the reason that bounds them
@@ -350,8 +351,10 @@ def table_lines(runs):
              "   * - From", "     - To", "     - Carries", "     - Primitive", "     - Bound (ns)"]
     lines += [f"     - {label}" for label, _ in runs]
     lines += ["     - Margin (ns)"]
+    shown = {"rgmii_rxc": "rx_clk[i]"}
     for index, r in enumerate(ROWS):
-        cells = [r.launch, r.capture, r.carries, r.primitive, f"{r.bound:.1f}, {r.basis}"]
+        bound = f"{r.bound:.1f}" if r.kind in ("gray", "sync", "reset") else f"{r.bound:.1f}, {r.basis}"
+        cells = [shown.get(r.launch, r.launch), shown.get(r.capture, r.capture), r.carries, r.primitive, bound]
         worst = None
         for _, result in runs:
             figure = result["figures"][index]
