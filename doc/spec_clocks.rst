@@ -123,7 +123,7 @@ and ``report.json`` of each run.
      - receive FIFO write pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - ≤ 1.27
+     - 1.27
      - ≤ 1.16
      - 6.73
    * - ``rx_clk[i]``
@@ -131,23 +131,23 @@ and ``report.json`` of each run.
      - clock-presence toggle, every 8 rx_clk cycles
      - two-flop, edge detect
      - 16.0
-     - ≤ 1.27
+     - 0.94
      - ≤ 1.16
-     - 14.73
+     - 14.84
    * - ``event_clk``
      - ``rx_clk[i]``
      - receive FIFO read pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - ≤ 6.14
+     - 1.57
      - ≤ 5.94
-     - 1.86
+     - 2.06
    * - ``event_clk``
      - ``rx_clk[i]``
      - link_up and receive enable into the receive reset
      - reset synchronizer
      - 8.0
-     - ≤ 6.14
+     - 6.14
      - ≤ 5.94
      - 1.86
    * - ``event_clk``
@@ -155,23 +155,23 @@ and ``report.json`` of each run.
      - transmit FIFO write pointer and frame count (10 bits each)
      - gray code, two-flop
      - 8.0
-     - ≤ 4.70
+     - 1.60
      - ≤ 4.53
-     - 3.30
+     - 3.47
    * - ``event_clk``
      - ``tx_clk``
      - underrun acknowledge
      - four-phase handshake, two-flop
      - 8.0
-     - ≤ 4.70
+     - 1.34
      - ≤ 4.53
-     - 3.30
+     - 3.47
    * - ``event_clk``
      - ``tx_clk``
      - event_clk and configuration resets of the transmit side
      - reset synchronizer
      - 8.0
-     - ≤ 4.70
+     - 4.70
      - ≤ 4.53
      - 3.30
    * - ``tx_clk``
@@ -179,63 +179,63 @@ and ``report.json`` of each run.
      - transmit FIFO read pointer (10 bits)
      - gray code, two-flop
      - 8.0
-     - ≤ 1.62
+     - 1.16
      - ≤ 1.43
-     - 6.38
+     - 6.57
    * - ``tx_clk``
      - ``event_clk``
      - frames finished on the wire (10 bits)
      - gray code, two-flop
      - 8.0
-     - ≤ 1.62
+     - 1.15
      - ≤ 1.43
-     - 6.38
+     - 6.57
    * - ``tx_clk``
      - ``event_clk``
      - underrun request
      - four-phase handshake, two-flop
      - 16.0
-     - ≤ 1.62
+     - 1.12
      - ≤ 1.43
-     - 14.38
+     - 14.57
    * - ``tx_clk``
      - ``event_clk``
      - tx_clk reset into the FIFO and the loss count
      - reset synchronizer
      - 16.0
-     - ≤ 1.62
+     - 5.26
      - ≤ 1.43
-     - 14.38
+     - 10.74
    * - ``event_clk``
      - ``sram_clk``
      - SRAM request FIFO write pointer, response FIFO read pointer (5 and 6 bits)
      - gray code, two-flop
      - 10.0
-     - ≤ 6.05
+     - 1.37
      - ≤ 5.46
-     - 3.95
+     - 4.54
    * - ``event_clk``
      - ``sram_clk``
      - sweep pacing tick
      - pulse synchronizer
      - 10.0
-     - ≤ 6.05
+     - 1.90
      - ≤ 5.46
-     - 3.95
+     - 4.54
    * - ``event_clk``
      - ``sram_clk``
      - SWEEP_CONTROL and AGE_LIMIT (quasi-static)
      - two-flop per bit
      - 10.0
-     - ≤ 6.05
+     - 2.06
      - ≤ 5.46
-     - 3.95
+     - 4.54
    * - ``event_clk``
      - ``sram_clk``
      - event_clk reset of the SRAM side
      - reset synchronizer
      - 10.0
-     - ≤ 6.05
+     - 6.05
      - ≤ 5.46
      - 3.95
    * - ``sram_clk``
@@ -243,7 +243,7 @@ and ``report.json`` of each run.
      - SRAM request FIFO read pointer, response FIFO write pointer
      - gray code, two-flop
      - 10.0
-     - ≤ 1.47
+     - 1.02
      - ≤ 1.58
      - 8.42
    * - ``sram_clk``
@@ -251,7 +251,7 @@ and ``report.json`` of each run.
      - sweep visit and removal pulses
      - pulse synchronizer
      - 16.0
-     - ≤ 1.47
+     - 0.97
      - ≤ 1.58
      - 14.42
    * - ``sram_clk``
@@ -259,7 +259,7 @@ and ``report.json`` of each run.
      - sram_clk reset of the event side
      - reset synchronizer
      - 16.0
-     - ≤ 1.47
+     - 1.47
      - ≤ 1.58
      - 14.42
    * - ``event_clk``
@@ -267,7 +267,7 @@ and ``report.json`` of each run.
      - mailbox and response FIFO write pointers, command FIFO read pointer
      - gray code, two-flop
      - 16.0
-     - ≤ 4.76
+     - 2.04
      - ≤ 5.01
      - 10.99
    * - ``event_clk``
@@ -275,7 +275,7 @@ and ``report.json`` of each run.
      - CORE_RESET request (kill)
      - two-flop
      - 20.0
-     - ≤ 4.76
+     - 1.39
      - ≤ 5.01
      - 14.99
    * - ``event_clk``
@@ -283,7 +283,7 @@ and ``report.json`` of each run.
      - event_clk reset of the core side
      - reset synchronizer
      - 20.0
-     - ≤ 4.76
+     - 4.76
      - ≤ 5.01
      - 14.99
    * - ``core_clk``
@@ -291,7 +291,7 @@ and ``report.json`` of each run.
      - mailbox and response FIFO read pointers, command FIFO write pointer
      - gray code, two-flop
      - 16.0
-     - ≤ 1.65
+     - 1.21
      - ≤ 1.84
      - 14.16
    * - ``core_clk``
@@ -299,7 +299,7 @@ and ``report.json`` of each run.
      - core awake, halt flag, halt cause and address (quasi-static)
      - two-flop
      - 16.0
-     - ≤ 1.65
+     - 1.37
      - ≤ 1.84
      - 14.16
    * - ``core_clk``
@@ -307,7 +307,7 @@ and ``report.json`` of each run.
      - core out of reset
      - reset synchronizer
      - 16.0
-     - ≤ 1.65
+     - 1.65
      - ≤ 1.84
      - 14.16
    * - ``qspi_sck``
@@ -315,7 +315,7 @@ and ``report.json`` of each run.
      - request, refused and overrun toggles
      - two-flop, edge detect
      - 16.0
-     - ≤ 1.16
+     - 0.98
      - ≤ 1.31
      - 14.69
    * - ``qspi_sck``
@@ -323,7 +323,7 @@ and ``report.json`` of each run.
      - address (24), write data (32), write flag
      - none, copied after the request
      - 32.0, stable from the request toggle, copied two event_clk cycles after it
-     - ≤ 1.16
+     - 1.16
      - ≤ 1.31
      - 30.69
    * - ``event_clk``
@@ -331,23 +331,23 @@ and ``report.json`` of each run.
      - acknowledge toggle
      - two-flop
      - 40.0
-     - ≤ 5.61
+     - 4.00
      - ≤ 5.50
-     - 34.39
+     - 34.50
    * - ``event_clk``
      - ``qspi_sck``
      - read data (32), error flag
      - none, loaded after the acknowledge
      - 40.0, stable from the acknowledge, loaded one qspi_sck period after the synchronizer
-     - ≤ 5.61
+     - 4.17
      - ≤ 5.50
-     - 34.39
+     - 34.50
    * - ``event_clk``
      - ``qspi_sck``
      - event_clk reset of the request toggles and transaction state
      - asynchronous reset, released outside a transaction
      - 40.0
-     - ≤ 5.61
+     - 5.61
      - ≤ 5.50
      - 34.39
    * - ``event_clk``
@@ -355,23 +355,23 @@ and ``report.json`` of each run.
      - keepalive toggle, heartbeat, forwarding enable, watchdog request
      - two-flop
      - 40.0
-     - ≤ 6.29
+     - 3.04
      - ≤ 5.83
-     - 33.71
+     - 34.17
    * - ``event_clk``
      - ``osc_clk``
      - soft reset requests (4), each held 16 cycles
      - two-flop, rising edge
      - 40.0
-     - ≤ 6.29
+     - 1.72
      - ≤ 5.83
-     - 33.71
+     - 34.17
    * - ``event_clk``
      - ``osc_clk``
      - watchdog write flag, register number (10), write data (16)
      - none, held with the request
      - 80.0, stable while the request is high, sampled two osc_clk cycles after it rose
-     - ≤ 6.29
+     - 6.29
      - ≤ 5.83
      - 73.71
    * - ``osc_clk``
@@ -379,7 +379,7 @@ and ``report.json`` of each run.
      - watchdog acknowledge
      - two-flop
      - 16.0
-     - ≤ 5.74
+     - 0.77
      - ≤ 5.77
      - 10.23
    * - ``osc_clk``
@@ -387,7 +387,7 @@ and ``report.json`` of each run.
      - PLL lock and lock-loss counts (8 bits each)
      - two-flop, gray code
      - 16.0
-     - ≤ 5.74
+     - 2.11
      - ≤ 5.77
      - 10.23
    * - ``osc_clk``
@@ -395,7 +395,7 @@ and ``report.json`` of each run.
      - watchdog read data (32)
      - none, held with the acknowledge
      - 32.0, stable while the acknowledge is high, sampled two event_clk cycles after it rose
-     - ≤ 5.74
+     - 1.43
      - ≤ 5.77
      - 26.23
    * - ``osc_clk``
@@ -403,7 +403,7 @@ and ``report.json`` of each run.
      - event_clk and configuration resets
      - reset synchronizer
      - 16.0
-     - ≤ 5.74
+     - 5.74
      - ≤ 5.77
      - 10.23
    * - ``osc_clk``
@@ -411,7 +411,7 @@ and ``report.json`` of each run.
      - core_clk reset
      - reset synchronizer
      - 20.0
-     - ≤ 2.25
+     - 2.25
      - ≤ 2.11
      - 17.75
    * - ``osc_clk``
@@ -419,7 +419,7 @@ and ``report.json`` of each run.
      - sram_clk reset
      - reset synchronizer
      - 10.0
-     - ≤ 2.45
+     - 2.45
      - ≤ 2.27
      - 7.55
    * - ``osc_clk``
@@ -427,7 +427,7 @@ and ``report.json`` of each run.
      - tx_clk reset
      - reset synchronizer
      - 8.0
-     - ≤ 4.99
+     - 4.99
      - ≤ 4.80
      - 3.01
    * - pin
@@ -435,7 +435,7 @@ and ``report.json`` of each run.
      - mdio read data
      - two-flop
      - 16.0, one event_clk period, as the MDIO budget in doc/io_budgets.rst assumes
-     - ≤ 4.08
+     - 4.08
      - ≤ 3.95
      - 11.92
    * - pin
@@ -443,15 +443,15 @@ and ``report.json`` of each run.
      - qspi_io command, address and write data
      - none, sampled on rising qspi_sck
      - 10.0, QSPI input setup budget in doc/io_budgets.rst
-     - ≤ 5.09
+     - 2.77
      - ≤ 5.04
-     - 4.91
+     - 4.96
    * - pin
      - ``qspi_sck``
      - qspi_cs_n into the transaction state
      - asynchronous reset
      - 17.7, chip-select setup in the QSPI budget of doc/io_budgets.rst
-     - ≤ 5.09
+     - 5.09
      - ≤ 5.04
      - 12.61
    * - ``event_clk``
@@ -459,7 +459,7 @@ and ``report.json`` of each run.
      - mdc, mdio, phy_reset_n
      - registered in event_clk
      - 16.0, one event_clk period, as the MDIO budget assumes
-     - ≤ 7.21
+     - 7.21
      - ≤ 7.51
      - 8.49
    * - ``osc_clk``
@@ -467,7 +467,7 @@ and ``report.json`` of each run.
      - relay_inline, prog_n
      - registered in osc_clk, gated by the PLL locks
      - 40.0, one osc_clk period, both are levels
-     - ≤ 2.39
+     - 2.39
      - ≤ 2.37
      - 37.61
    * - ``qspi_sck``
@@ -475,7 +475,7 @@ and ``report.json`` of each run.
      - qspi_io read data and output enable, on falling qspi_sck
      - registered
      - 7.0, QSPI clock-to-out budget in doc/io_budgets.rst
-     - ≤ 3.02
+     - 3.02
      - ≤ 3.15
      - 3.85
    * - writer's clock
@@ -570,6 +570,48 @@ receiving side cannot take a value that is still changing, or the exception is g
      - register write
      - one bit, sampled every ``osc_clk`` cycle into the relay decision
      - ``watchdog_fallback``, ``watchdog_golden``
+
+Hold
+----
+
+nextpnr-ecp5 0.11 checks hold (minimum delay) in its timing analysis after routing,
+together with setup. It prints ``N Hold/min time violations (showing 10 worst
+paths)`` and the paths only when N is above zero, so a clean log has no such line.
+``flow/report.py`` fails a seed on that line, and also when the post-route timing
+section of its log is missing or cut short, so an analysis that did not run to its
+end never counts as a hold pass. The check, as read from nextpnr's timing analyser and
+its ECP5 architecture and matching the messages of the installed tool, works as
+follows.
+
+- It covers every flip-flop, block RAM and I/O register input whose launching clock
+  is the capturing clock, or a clock related to it through one common driver. The
+  PLL outputs are separate drivers, so no crossing of the table above is hold
+  checked. Nor are paths between the two edges of one clock (``qspi_sck``), which
+  have half a period of hold margin, and paths from and to pins, which are left to
+  :doc:`io_budgets`.
+- The arrival takes the minimum clock-to-output and cell delays of the timing
+  database (0.33 ns for a slice flip-flop) but the routing at the maximum pip delays,
+  the same figures that the setup analysis uses, because the router reports one
+  delay per connection.
+- The requirement is the largest hold time of the database: 0.23 ns at a slice
+  flip-flop's data input, 0.30 ns at a block RAM's chip selects and 0 at a reset
+  input.
+- Every global clock net counts as zero delay at each of its loads, in hold and in
+  setup, so the skew and insertion of the clock trees are not modelled.
+
+The design therefore relies on the skew of one global clock between the two ends of
+its shortest flip-flop to flip-flop path staying below that path's arrival less the
+hold time. On 497894f seed 3, placed and routed again with
+``--detailed-timing-report``, the shortest same-clock arrival at a flip-flop input is
+0.64 ns (0.33 ns clock to output and 0.31 ns of routing into the ``M`` input of a
+neighbouring slice, in ``event_clk`` and in ``sram_clk`` alike), which leaves 0.41 ns
+over the 0.23 ns hold time. Block RAM address inputs leave the same 0.41 ns (0.41 ns
+arrival, 5 ps hold). With the database's minimum pip delays instead of the maximum
+ones (a median of 80% of them) the shortest routing would be about 0.06 ns shorter,
+so the design relies on a clock skew below about 0.35 ns between neighbouring
+flip-flops. That is above the 0.3 ns assumed for the whole primary network in
+:doc:`io_budgets`, and neighbours share a clock branch, but no data sheet figure for
+the ECP5 clock skew was read here.
 
 Resets
 ------
