@@ -23,6 +23,7 @@ Loge gateway
    formats
    interface
    operation
+   io_budgets
    testplan
    verification
    models
