@@ -79,6 +79,26 @@ Figures name the commit or run that made them; run records are in `runs/`.
 
 Everything not listed as met above, in particular the items of the known-issues list.
 
+## Limitations
+
+These follow from the specification and stay in the product; `doc/operation.rst`
+(Limitations) gives the arithmetic.
+
+At the reset value of `B_SLOW` (475 byte times, the 3.8 us that the 30 us bound leaves
+for frames from the slow path) the first frame of a new flow is forwarded only if it
+and the backlog ahead of it fit in 475 byte times. A first frame longer than 455 bytes
+(451 with a VLAN push, 459 with a pop) is never forwarded and is counted
+`ST_DROP_EGRESS_LATE`. A 1,200-byte QUIC Initial is such a frame, so a new QUIC
+connection waits for the client to resend it; the flow is learned all the same. Frames
+of the flow whose lookup completes more than 3 us after its miss are dropped
+(`ST_DROP_HOLD_WINDOW`) until the learn is written, which at line rate means every such
+frame of 354 bytes or more, and the frames held in those 3 us are dropped too
+(`ST_DROP_EGRESS_LATE`) when the learn takes more than about 26 us. The learn cases'
+counts are in known issue 2. `B_SLOW` is one register for all egress ports. Raising it
+to 1,546 forwards any first frame through an idle egress, but then fast-path frames can
+be dropped as `ST_DROP_LATENCY` on an egress that is not oversubscribed (worst case
+26.2 us + 8 ns x `B_SLOW`).
+
 ## Known issues
 
 Each entry is a missed target, a failing test, a part not yet built or a weakness
@@ -88,74 +108,63 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 1. **Learn latency misses its targets under load.** With the firmware on the cores,
    50,000 new flows a second under 64-byte line rate are all learned with their action,
    but the learn latency (miss to re-injection) misses its targets: at 71% fill the
-   median is 4.74 us (target 8 us, met) and the 99th percentile 50.3 us (target 20 us);
-   at 85% fill 20.4 and 123 us, at 90% fill 29.7 and 172 us, and with 65,000 new flows a
-   second offered at 71% the 99th percentile is 61.6 us (`runs/top/2026-12-22-learn-full.rst`,
-   commit 604dd9b, repeated on 683d10e). Two attempts were made: the first firmware gave
-   10.19 / 75.1 us at 71% fill, and the second, which keeps a copy of `FW_CONFIG`,
-   claims before classifying and searches one occupant at a time, gave the figures
-   above. The tail is the relocation search, which about a quarter of the learns need at
-   71% fill (0.71^4) and which moves up to four entries under a bucket freeze each. On
-   the instruction-level model of `make -C fw check` (commit 66f6d08) the mean learn
-   is 843 `core_clk` cycles at 71% fill, but 2,257 and 4,816 cycles at 85% and 90%, so
-   the 1,600-cycle budget of the slow path specification holds only up to about 78%
-   fill, not the 87% that the specification derives. `learn_100k`, `learn_100k_85`,
-   `learn_100k_90` and `learn_65k` are listed misses. The cores also take about 83 us
-   after a reset before their first detour, because the start-up code clears the
-   3.2 KB search area one word at a time.
-2. **Hierarchical-policing upgrade not built** (second policing pass, subscriber
+   median is 4.78 us (target 8 us, met) and the 99th percentile 40.6 us (target 20 us);
+   at 85% fill 17.9 and 95.8 us, at 90% 24.9 and 132.7 us, and with 65,000 new flows a
+   second offered at 71% the 99th percentile is 49.1 us (`runs/top/2026-12-22-learn-third.rst`,
+   commit 954bd97). Three attempts gave 75.1, 50.3 and 40.6 us at the 99th percentile at
+   71%. A learn profile on the cores found no fixed wait: relocation is bound by the
+   firmware's instruction count on the 50 MHz rv32i cores, 15 to 20 us for one occupant
+   searched and 6 to 7 us for each further one, and the 99th percentile searches four or
+   five. Meeting the target needs the occupant expansion in hardware. The mean learn on
+   the instruction-level model is 749 / 1,823 / 3,763 `core_clk` cycles at 71 / 85 / 90%
+   fill, so the 1,600-cycle budget holds up to about 82% fill, not the 87% that the slow
+   path specification derives. `learn_100k`, `learn_100k_85`, `learn_100k_90` and
+   `learn_65k` are listed misses. The cores take about 83 us after a reset before their
+   first detour.
+2. **First frames of new flows dropped as late.** A new flow's first frame that returns
+   from its learn after the hand-off's latency limit is dropped as `ST_DROP_EGRESS_LATE`:
+   105 of 1,000 at 71% fill, 333 of 1,000 at 85% and 122 of 250 at 90% (every later frame
+   of every new flow is forwarded, `runs/top/2026-12-22-learn-third.rst`). At the reset
+   value of `B_SLOW` a first frame longer than 455 bytes is never forwarded (see
+   Limitations below).
+3. **Hierarchical-policing upgrade not built** (second policing pass, subscriber
    meters); `upgrade_enable` is tied off. The top-level cases `upgrade_line_rate` and
    `rebind_subscriber` need it. The tracker part of `upgrade_line_rate` is covered by
    the unit test `tracker_load`, which passes with 9.53% of cycles per table port, a
    margin of 0.48% that is fixed by the line rate (one event every 10.5 cycles). Counted
    as any access to a table, an append's read and write make it about 19%.
-3. **Place and route of the landing RTL misses `event_clk`.** Run 7 (commit 497894f,
-   the RTL and firmware of the landing commit, `runs/pnr/run7.rst`) reached 55.43 and
-   58.28 MHz for `event_clk` (62.5) on seeds 3 and 4, every other clock met, and seeds 1
-   and 2 did not finish routing in about 57 minutes (about 87,000 and 27,000 arcs left,
-   the router circling on congested wires whose place nextpnr 0.11 does not print before
-   it gives up). Run 6 (commit bae55ce) failed seed 3 at 58.59 MHz. The first run with
-   the cores (commit 9845814) met every clock on its seeds 1 and 2 (68.90 and 65.38 MHz).
-   The limiting path on every failing seed is a handshake that the slow-path shell in
-   the band decides in the same cycle as a unit 30 to 40 rows away: the learn port's
-   request valid, gated by a core's live flag, runs through the top level's `learn_open`
-   gate and the SRAM controller's arbiter (about 17 to 18 ns), and on the slowest passing
-   seed the `ALLOC` handshake runs through the frame path's cell arbiter. The fix, both
-   valids from registers and the answers taken a cycle later, is not yet made. The
-   design packs to 59,379 LUT sites (71%) against the requirements' estimate of 53,700
-   LUTs (64%), and to 141 block RAMs against 152.
-4. **Hold timing not reported.** nextpnr-ecp5 0.11 prints no hold analysis, so the
-   release requirement "every clock met, hold too" is checked for setup only.
-5. **Top-level cases not built** from the test plan (`doc/testplan.rst`):
-   `upgrade_line_rate`, `rebind_subscriber` (upgrade), `link_ecc` (errors in the link
-   table and free list through `LINK_MASK` and `FREE_MASK`, checked only in the frame
-   path's unit testbench) and `watchdog_heartbeat` (expiry 15 to 16 ms after the
-   heartbeat stops, too long for CI and not yet a release case). Meters after idles of
-   0.5 to 2.5 sweep periods are not checked, and `quarantine` does not reach a learn
-   into the entry its late write-back landed on (that needs two more sweep periods,
-   130 ms). The 10 s watchdog start-up window is not waited for (the cases shorten it
-   through `WD_STARTUP` and `WD_CONTROL`), the QSPI overrun flag (`ERROR_FLAGS` bit 4)
-   needs a host faster than 25 MHz and is not reached, and PLL lock losses are not
-   simulated. `RX_RESET` and the port enables of `RB_MAC` are checked only in the top
-   smoke unit test, not with traffic.
-6. **`overtake_latency` bends one rule to reach the finding's figures.** A detour of
+4. **Place and route: PLACEHOLDER**
+5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
+   and prints violations only when there are some; `flow/report.py` fails a seed on a
+   violation line and on a missing or cut post-route analysis. The model counts clock
+   nets as zero delay, so clock skew is not modelled; the smallest hold slack is 0.41 ns
+   (497894f seed 3), and no clock crossing or pin path is hold checked (`doc/spec_clocks.rst`,
+   Hold; `runs/pnr/hold-crossings.rst`).
+6. **Top-level cases not built** from the test plan (`doc/testplan.rst`):
+   `upgrade_line_rate` and `rebind_subscriber` (upgrade). The expiry 15 to 16 ms after
+   the heartbeat stops is run only in the release cases `watchdog_heartbeat` and
+   `watchdog_heartbeat_golden` (15.90 ms in both, `prog_n` only in the upgrade image,
+   `runs/top/2026-12-22-watchdog-heartbeat.rst`), and a heartbeat that stops while
+   `forward` stays set is not run. Meters after idles of 0.5 to 2.5 sweep periods are
+   not checked, and `quarantine` does not reach a learn into the entry its late
+   write-back landed on (that needs two more sweep periods, 130 ms). The 10 s watchdog
+   start-up window is not waited for (the cases shorten it through `WD_STARTUP` and
+   `WD_CONTROL`), the QSPI overrun flag (`ERROR_FLAGS` bit 4) needs a host faster than
+   25 MHz and is not reached, and PLL lock losses are not simulated. `RX_RESET` and the
+   port enables of `RB_MAC` are checked only in the top smoke unit test, not with
+   traffic.
+7. **`overtake_latency` bends one rule to reach the finding's figures.** A detour of
    another flow does not hold B and the SRAM model cannot delay one bucket, so the
    stand-in holds B's bucket with a freeze. On port 0 to 1 that freeze lasts 13 us,
    past the 1 us release rule, and B is then dropped as `ST_DROP_LATENCY` (it cannot
    leave before 32.2 us); port 1 to 0 keeps the rule with a chain of freezes over 6 us.
    Eight cases keep the stand-in for such reasons, each given in `doc/verification.rst`.
-7. **`hold_retire_sweep` at the top level cannot reach a late learn write.** The
+8. **`hold_retire_sweep` at the top level cannot reach a late learn write.** The
    stand-in's re-injection comes at most 11 cycles before the word-0 write completes,
    and the firmware's (`hold_retire_learn`, `learn_100k`) at most 12 cycles before, so
    writes landing 40 to 900 cycles after the re-injection are tested only in the
    scheduler unit testbench (`hold_retire_late_write`, `hold_done_miss`,
    `hold_done_lookup`).
-8. **A detour offered to the slow path never times out.** The scheduler's timeout
-   sweep skips the slot it presents on `sp_req`, so while every core is held in
-   `CORE_RESET` that one detour, its event entry and its hold slot stay taken past
-   `DETOUR_TIMEOUT`. In the release case `reset_core_reload_full` (a whole-image reload
-   of 11.9 ms) one detour was answered 12.16 ms after its miss
-   (`runs/top/2026-12-22-release-top.rst`). The case is a listed miss.
 9. **Simulation-only consistency check.** The scheduler compares `learn_write_core`
    with the core of the queued write only in simulation; the hardware trusts the order.
    Its learn queue has 16 places because the SRAM controller allows 16 outstanding
@@ -170,19 +179,14 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     PROGRAMN loading the next boot address) is taken from the sysCONFIG usage guide and
     cannot be tested without a board, and the flash's block protection and 38.8 MHz
     fast read are assumed figures of an unchosen part.
-11. **Coverage and netlist smoke not repeated with the slow path.** Line coverage
-    (90.9% of the RTL lines of commit b9cecfe, target 90%) and the smoke case on the
-    synthesized netlist (133 checks, commit d544ef0, `runs/top/2026-12-21-netlist-smoke.rst`)
-    were measured before the cores, the shell and the new registers were built, and
-    were not repeated; the new RTL's line coverage is not known. The netlist run uses
-    models of DP16KD, EHXPLLL, IDDRX1F and ODDRX1F written here that carry the RTL's
-    own simulation assumptions, and reset cases cannot run on the netlist because
-    synthesis renames the reset nets that the testbench forces. Both runs are in
-    `make release`, not in `make test`.
-12. **Assumed interface figures.** The RGMII receive pairing of the IDDRX1F outputs (Q0
-    rising, Q1 falling), the ECP5 output delays, the SRAM part timings and the PHY delay
-    modes are assumed and marked so in `doc/interface.rst`; none is checked against a
-    data sheet figure here.
+11. **Coverage and netlist smoke: PLACEHOLDER**
+12. **I/O budgets open.** The RGMII receive budget depends on the clock insertion from
+   the PCLK pin to the IDDRX1F, which no figure here gives (a PHY delay mode or an input
+   delay on the data is to be decided, and the IDDRX1F output pairing is assumed). The
+   SRAM write-to-read turnaround is PLACEHOLDER. The ECP5 data sheet figures could not be
+   read here; the budgets use nextpnr's Project Trellis timing database, and clock
+   insertion, skew, the SRAM part, the QSPI host and the board are assumed figures
+   (`doc/io_budgets.rst`).
 13. **The learn and relocation protocol of the slow path is not model-checked.** The
     rule that a key with a live hold entry is never moved is enforced by claims: the
     firmware claims every entry it writes or moves, and a core's claims are released
@@ -203,25 +207,40 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     flow only from the word-0 values read for each detour and answers a key found at
     its signature match from that entry, so such an entry is not placed twice, but no
     case places an `sram_clk` reset inside a learn's writes.
-17. **Slow-path weaknesses.** The slow path is 11,408 LUT4 after synthesis, 12% over the
-    requirements' estimate of 10,200 (`runs/ooc/slow_path.rst` timed it at 10,939 LUT4,
-    before the table that returns a reset core's cells). A cell that a core takes with
-    `ALLOC` and leaves out of the frame it originates next is handed over with that
-    frame and never returns to the pool. The slow path's cell frees wait behind egress
-    port 0's, with no bound on the delay. The routed delays of the `event_clk` and
-    `core_clk` crossings are not bounded by any run. `doc/verification.rst` (Slow-path
-    unit testbench) lists the points the specification leaves open.
-18. **A link fault lets admitted frames leave until the relay opens.** After an
-    uncorrectable link-table or free-list entry admission stops and the heartbeat stops,
-    but frames already admitted keep leaving, and one whose chain passes the bad entry
-    can leave with wrong data and a good FCS for up to 16 ms, until the watchdog expires.
-    The free engine also follows the bad entry, so cells can be freed twice before the
-    `event_clk` reset that the specification asks for.
-19. **Clearing `CONTROL.forward` expires the watchdog.** Because the heartbeat runs only
+17. **Slow-path weaknesses.** The slow path is 11,817 LUT4 after synthesis (commit 4a61939,
+   `runs/slowpath/originate-cells.rst`), 15.9% over the requirements' estimate of
+   10,200; the chain check of originated frames added 409 of them. Out of context the
+   shell reaches 77.8 to 83.2 MHz against its 83.4 MHz aim and the cores 58.9 to 62.1 MHz
+   against 66.7 (commit 2f6218c, `runs/ooc/`), limited by the `ALLOC` cell bookkeeping,
+   the `FW_CONFIG` quick read and the core's execute-to-instruction-RAM path. A `LINK`
+   that names a cell its core does not hold still reaches the link table.
+   `doc/verification.rst` (Slow-path unit testbench) lists the points the specification
+   leaves open.
+18. **Relocation freeze longer than the scheduler's 1 us rule.** The firmware holds a
+   bucket freeze for 1.09 us median and 1.31 us worst while it moves an entry
+   (`freeze_relocate`, commit 954bd97), against the 1 us of the scheduler
+   specification (Bucket freeze).
+19. **A link fault holds cells until the reset.** After an uncorrectable link-table or
+   free-list entry, admission and the heartbeat stop until an `event_clk` reset, and
+   frames already admitted still leave. A frame read past the broken link leaves with
+   its length and a bad FCS (`ST_DROP_ECC`), and the cells behind a broken entry and the
+   cell of a broken free-list entry stay out of the pool until the reset
+   (`FREE_STOPPED`, `LINK_UNCORRECTABLE`); `link_ecc` checks this in CI. The relay
+   opening 15 to 16 ms later is not simulated, and three or more flipped bits that
+   SECDED takes for one are not detected.
+20. **Clearing `CONTROL.forward` expires the watchdog.** Because the heartbeat runs only
     while `forward` is set, forward off for more than 16 ms (or an `event_clk` reset whose
     host does not set `forward` again in time) loads the golden image in the upgrade
     image unless `WD_CONTROL` is cleared first, as `doc/interface.rst` says.
-20. **Weak checks.** `qspi_registers` checks the firmware-kick count of `HEARTBEAT` only
-    as a range (0 to 4), so a core that never kicks at start-up is not caught there. The
-    planted fault `entry_handed_twice` of `tb/unit/sched/plant_faults.py` no longer
-    matches `sched_entries.v`, so that script reports it as not applied.
+21. **Crossing weaknesses.** An `AGE_LIMIT` write that lands on a sweep decision can use
+   a mixture of old and new bits, an `sram_clk` reset alone can add one to
+   `SWEEP_REMOVED`, and a `CORE_HALT` read in the one or two cycles after a core reset
+   can return mixed bits; no test covers them (`doc/spec_clocks.rst`, Quasi-static
+   values).
+22. **Weak checks.** The scheduler's planted faults (`tb/unit/sched/plant_faults.py`, 60,
+   all caught on d19a0e1 and `learn_done_not_on_flush` again on ae2979b) are run by
+   hand; CI checks only that each still matches the RTL.
+23. **Units over their estimates.** Synthesized without flattening (commit 1bc5846,
+   `doc/unit_resources.rst`), the scheduler takes 13,533 LUTs against the requirements'
+   8,500, the cores 14,497 against 10,200 and the packet buffer 4,645 against 2,500;
+   the design is 56,997 LUTs against 53,700 and 142 block RAMs against 152.
