@@ -132,6 +132,8 @@ module sram_zbt #(
 
         // read data of the operation one edge back
         read_now = op_valid[0] && !op_write[0];
+        if (check_enable && read_now && write_edge)
+            report($sformatf("read data cycle of word %05x directly after a write data cycle", op_addr[0]));
         if (read_now) begin
             read_word = memory[op_addr[0]];
             reads = reads + 1;

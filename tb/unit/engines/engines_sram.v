@@ -25,6 +25,7 @@ module engines_sram #(
     reg [35:0] memory [0:524287];
 
     integer reads, writes, errors, turnarounds, turnaround_errors, oe_errors;
+    integer read_turnarounds, read_turnaround_errors;
 
     // write log, read back by the testbench
     localparam LOG_SIZE = 4096;
@@ -43,7 +44,7 @@ module engines_sram #(
     realtime   op_time;
 
     reg        out_on;
-    reg        last_read;
+    reg        last_read, write_ended;
     reg [35:0] out_word;
 
     task reload;
@@ -61,7 +62,10 @@ module engines_sram #(
         errors = 0;
         turnarounds = 0;
         last_read = 1'b0;
+        write_ended = 1'b0;
         turnaround_errors = 0;
+        read_turnarounds = 0;
+        read_turnaround_errors = 0;
         oe_errors = 0;
         log_count = 0;
         op_valid[0] = 1'b0;
@@ -83,6 +87,15 @@ module engines_sram #(
     endtask
 
     always @(posedge clk) begin
+        // a read data cycle that starts as a write data cycle ends meets the write data
+        // still driven by the ECP5
+        if (op_valid[0] && !op_write[0] && (write_ended || (op_valid[1] && op_write[1]))) begin
+            read_turnarounds = read_turnarounds + 1;
+            if (op_valid[1] && op_write[1])
+                read_turnaround_errors = read_turnaround_errors + 1;
+        end
+        write_ended = op_valid[1] && op_write[1];
+
         if (op_valid[1] && op_write[1]) begin
             if (^dq_in === 1'bx)
                 complain("unknown write data");

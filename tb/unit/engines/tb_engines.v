@@ -2015,6 +2015,9 @@ module tb_engines;
         report(sram.turnarounds > 0 && sram.turnaround_errors == 0,
                "SRAM pins: an idle cycle at every read-to-write turnaround",
                $sformatf("%0d of %0d turnarounds without one", sram.turnaround_errors, sram.turnarounds));
+        report(sram.read_turnarounds > 0 && sram.read_turnaround_errors == 0,
+               "SRAM pins: an idle cycle at every write-to-read turnaround",
+               $sformatf("%0d of %0d turnarounds without one", sram.read_turnaround_errors, sram.read_turnarounds));
         report(sram.writes > 0 && sram.oe_errors == 0, "SRAM pins: sram_oe_n high in write data cycles",
                $sformatf("low in %0d of %0d", sram.oe_errors, sram.writes));
         finish;

@@ -601,6 +601,7 @@ module tb_engines_smoke;
         end
         $display("turnarounds with an idle cycle: %0d", sram.turnarounds - i);
         check(sram.turnarounds > i && sram.errors == 0, "an idle cycle before every write that follows a read");
+        check(sram.read_contentions == 0, "an idle cycle before every read that follows a write");
 
         // a stream of lookups on one worker
         start_cycle = cycles;

@@ -21,7 +21,7 @@ module zbt_sram_model (
     reg        out_enable;
     reg        last_read, last_idle_after_read;
 
-    integer reads, writes, errors, turnarounds, i;
+    integer reads, writes, errors, turnarounds, read_contentions, i;
 
     // address of read n at read_addr[n % 64]
     reg [18:0] read_addr [0:63];
@@ -30,7 +30,7 @@ module zbt_sram_model (
     initial begin
         for (i = 0; i < 524288; i = i + 1)
             memory[i] = 36'd0;
-        reads = 0; writes = 0; errors = 0; turnarounds = 0;
+        reads = 0; writes = 0; errors = 0; turnarounds = 0; read_contentions = 0;
         p1_valid = 0; p2_valid = 0; out_enable = 0; last_read = 0; last_idle_after_read = 0;
     end
 
@@ -56,6 +56,12 @@ module zbt_sram_model (
             end
             memory[p2_addr] <= dq;
             writes = writes + 1;
+        end
+        // the write data is still driven when a read data cycle starts right behind it
+        if (p1_valid && !p1_write && p2_valid && p2_write) begin
+            errors = errors + 1;
+            read_contentions = read_contentions + 1;
+            $display("sram model: read data cycle directly after a write data cycle at %t", $time);
         end
         if (p1_valid && !p1_write) begin
             out_data   <= (p2_valid && p2_write && p2_addr == p1_addr) ? dq : memory[p1_addr];
