@@ -93,9 +93,11 @@ module loge_sram_phy #(
         end
     end
 
-    // one idle cycle at a read-to-write turnaround, so that the SRAM has released the
-    // bus before the write data is driven
-    wire turnaround = req_data[55] && issue_valid && !issue_write;
+    // One idle cycle wherever the direction changes. After a read the SRAM must release
+    // the bus before the write data is driven, and after a write the ECP5 must release it
+    // before the SRAM drives read data, because sram_oe_n alone falls too late for that.
+    wire turnaround  = issue_valid && (req_data[55] != issue_write);
+    wire sweep_issue = sweep_start && !(issue_valid && issue_write);
 
     assign req_ready = rst_n && (sweep_state == SWEEP_IDLE) && !sweep_start && !turnaround;
 
@@ -120,7 +122,7 @@ module loge_sram_phy #(
             issue_sweep <= 1'b0;
             case (sweep_state)
                 SWEEP_IDLE:
-                    if (sweep_start) begin
+                    if (sweep_issue) begin
                         sweep_pending <= 1'b0;
                         sweep_state   <= SWEEP_READ3;
                         issue_valid   <= 1'b1;
