@@ -128,7 +128,7 @@ The timing budget of every external interface, with the figures it assumes, is i
   transmit delay must be off.
 - ``sram_clk_out`` runs ``SRAM_PIN_PHASE`` (180 degrees) after ``sram_clk``, read data
   is taken three ``sram_clk`` edges after its address left, and one idle cycle is
-  inserted at every read-to-write turnaround.
+  inserted wherever a write follows a read or a read follows a write.
 - ``qspi_io`` is sampled on rising and driven after falling edges of ``qspi_sck``.
 - ``mdc`` is high for ``N`` = ``MDIO_DIVIDER`` ``event_clk`` cycles and low for ``N``
   cycles (13 after reset, 2.40 MHz, under the 2.5 MHz of clause 22). The gateway sends

@@ -222,7 +222,7 @@ on ``sram_clk``, the data's drive from output-enable flip-flops, and read data i
 by input flip-flops on ``sram_clk`` three edges after its address left (``READ_LAG``).
 ``sram_clk_out`` leaves through an ODDRX1F on ``sram_clk_pin``, ``SRAM_PIN_PHASE``
 (180 degrees, 5 ns) later. Times below count from the ``sram_clk`` edge at the I/O cells
-that launches the address. The insertion of the two clock nets cancels except for their
+that launches the address, at a turnaround the address of the first access. The insertion of the two clock nets cancels except for their
 skew, which is taken with the length matching as 0.4 ns off every margin.
 
 .. list-table::
@@ -253,31 +253,42 @@ skew, which is taken with the length matching as 0.4 ns off every margin.
    * - capture at 30.0: hold 1.98 - 0.4 - 0.26
      - margin 1.32
      - TDB
-   * - read, then write after the idle cycle: the SRAM lets go by 28.93 + 3.5, the ECP5
-       drives write data from 40 + 0.76 + 2.11 + 1.0
-     - margin 11.04
+   * - read, then write after the idle cycle: the SRAM lets go by 28.93 + 3.5 at its
+       pins, 33.43 at the ECP5 pins, and the ECP5 drives write data from
+       40 + 0.76 + 2.11 = 42.87, less 0.4
+     - margin 9.04
      - assumed part, TDB
-   * - write, then read: ``sram_oe_n`` falls at the SRAM from 30 + 1.02 + 1.82 + 1.0
-       = 33.84, the ECP5 stops driving by 30 + 0.76 + 2.54 + 1.0 = 34.30, less 0.4
-     - margin -0.86 plus the SRAM's output-on time after ``sram_oe_n``
+   * - write, then read after the idle cycle: the ECP5 stops driving by
+       30 + 0.76 + 2.54 = 33.30 at its pins, 34.30 at the SRAM pins, and the SRAM drives
+       read data from 38.56 + 1.5 = 40.06, less 0.4
+     - margin 5.36
      - assumed part, TDB
 
-The controller inserts one idle cycle at every read-to-write turnaround. Without it
-the write data would start to drive 10 ns earlier and the margin would be 1.04 ns.
-This loss is part of the 70% efficiency.
+The controller inserts one idle cycle wherever a write follows a read or a read
+follows a write, so a turnaround is counted from the edge after the idle slot. Each
+margin is taken at the pins of the driver that turns on, where the other driver's last
+drive arrives one flight after it was let go. At the far pins the flight is gained
+instead, which gives 11.04 ns for read to write and 7.36 ns for write to read.
 
-The write-to-read turnaround is open. ``sram_oe_n`` and the end of the write data's
-drive change at the same ``sram_clk`` edge, but the database gives the output-enable
-path of a pad (0.76 + 2.11 to 2.54 ns) up to 0.46 ns more than the output path of
-``sram_oe_n`` (1.02 + 1.82 to 2.19 ns). With the clock net skew, the SRAM can drive
-its read data up to 0.86 ns before the ECP5 has let go, unless the chosen part takes
-that long to turn its output on after ``sram_oe_n``. The simulation shows no overlap
-because its pins switch without these delays. Driving ``sram_oe_n`` low one
-``sram_clk_pin`` half cycle later, or choosing a part with an output-on time after
-``sram_oe_n`` of at least 0.9 ns, closes it.
+Without the idle cycles both turnarounds would be open. A write right behind a read
+would start to drive 10 ns earlier, a margin of -0.96 ns at the ECP5 pins. For a read
+right behind a write only ``sram_oe_n`` would hold the SRAM off. It leaves its output
+flip-flop at the same edge as the end of the write data's drive, but the database gives
+the output-enable path of a pad (0.76 + 2.11 to 2.54 ns) up to 0.46 ns more than the
+output path of ``sram_oe_n`` (1.02 + 1.82 to 2.19 ns). ``sram_oe_n`` would reach the
+SRAM from 30 + 1.02 + 1.82 + 1.0 = 33.84 ns, and with the clock net skew the margin
+would be -0.86 ns plus the SRAM's output-on time after ``sram_oe_n``. With the idle
+cycle ``sram_oe_n`` is low by 34.21 ns, 4.35 ns before the SRAM edge that starts the
+read's data cycle, so its output-on time is off the path. Its output-valid time after
+``sram_oe_n`` matters only above 8.2 ns, since the read data is valid from the clock by
+38.93 + 3.5 = 42.43 ns. The simulation
+pins switch without these delays, so the SRAM models check the slots instead: no read
+data cycle may begin at the edge that ends a write data cycle, and no write command may
+directly follow a read command.
 
-Moving ``SRAM_PIN_PHASE`` shifts the SRAM clock against everything above except the
-turnarounds, trading setup at the SRAM against read hold at the ECP5.
+Moving ``SRAM_PIN_PHASE`` shifts the SRAM clock against everything above. A later
+clock gains setup at the SRAM and the write-to-read turnaround, and loses read hold at
+the ECP5 and the read-to-write turnaround.
 
 QSPI at 25 MHz
 --------------
@@ -379,8 +390,8 @@ Summary
      - 0.57
      - clock net skew and PHY mode assumed
    * - SRAM
-     - -0.86 at the write-to-read turnaround, else 1.32 (read hold)
-     - write-to-read turnaround open, part, flight and clock net skew assumed
+     - 1.32 (read hold), turnarounds 5.36 (write to read) and 9.04 (read to write)
+     - part, flight and clock net skew assumed
    * - QSPI
      - routed bounds 10.0, 17.7 and 7.0 against the routed delays
      - host figures and clock insertion assumed

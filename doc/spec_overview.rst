@@ -149,6 +149,12 @@ visit, so that its read-modify-write is atomic.
      -
      - 72.41 M
 
+The controller inserts an idle cycle wherever the SRAM bus changes between reads and
+writes, at most two per write (see the Budget section of the SRAM controller). A
+metered frame then takes at most ten cycles for its eight words, 59.5 M cycles/s at
+line rate, and a sweep visit eight, so the counted load of 65.5 M cycles/s at the reset
+tick stays inside the allowance above.
+
 ``sram_clk`` runs at 100 MHz, which leaves 27.6% of its cycles (19.3 M words/s at
 70%) for relocation at high fill, register access and margin. The shortest sweep
 period allowed (tick shift 12, 65.0 ms) raises the sweep to 12.1 M cycles/s and the
