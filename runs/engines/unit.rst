@@ -17,7 +17,7 @@ pins, with 4.0 ns from the FPGA clock to its pins and 1.0 ns of flight each way.
 
    python3 tb/unit/engines/gen_vectors.py          # rewrites tests/cases/engines
    python3 tools/run_checks.py unit --only engines --build build/tbengines
-   python3 tb/unit/engines/plant_faults.py         # 51 planted faults, about 7 minutes
+   python3 tb/unit/engines/plant_faults.py         # 52 planted faults, about 7 minutes
 
 Every register access uses the register map of Interfaces (Register map). The bench
 programs the management MAC at 0x04010 and 0x04014, turns the ageing sweep off through

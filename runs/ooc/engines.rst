@@ -149,6 +149,25 @@ The static placer did not converge on seeds 5, 7 and 8. Each held 40% DP16KD ove
 for more than 2,500 iterations (seed 6 settled in about 500), and those runs were
 stopped after 12 to 14 minutes and left out of the table.
 
+Idle cycle at the write-to-read turnaround
+------------------------------------------
+
+With one idle slot also between a write and a following read (commit 421dc9c, see
+``runs/engines/2026-12-22-sram-write-read-turnaround.rst``) the turnaround term of the
+issue stage compares the request's direction with the issue stage's, and the sweep's
+start waits on a write there. Seed 1 was run with ``flow/ooc/engines_ooc.sh``, which
+holds the commands above. The netlist also carries every engines change made since the
+table above, so the figures are not a measure of the turnaround alone::
+
+   Info: Max frequency for clock 'sram_clk': 177.30 MHz (PASS at 133.01 MHz)
+   Info: Max frequency for clock      'clk': 93.35 MHz (PASS at 83.00 MHz)
+   Info: 	          TRELLIS_FF:    6267/  83640     7%
+   Info: 	        TRELLIS_COMB:   12956/  83640    15%
+
+The worst ``sram_clk`` path (5.64 ns, 1.74 ns of logic) runs from the response FIFO's
+write pointer to the write enable of its LUT RAM. The I/O cells in context were not
+placed again, because the pins and their drive pipe are unchanged.
+
 SRAM pins in context
 --------------------
 
@@ -175,6 +194,6 @@ Not checked
 -----------
 
 The interface timing between the I/O cells and the SRAM (clock-pin phase, board delay,
-setup and hold at the SRAM, and the output-enable time of a read behind a write, see
-``rtl/engines/sram.rst``) is not covered here and belongs to the interface budget.
+setup and hold at the SRAM, and the bus turnarounds, see ``rtl/engines/sram.rst``) is
+not covered here and belongs to the interface budget.
 Hold was not reported separately by these runs.

@@ -1,0 +1,27 @@
+#!/bin/sh
+# out-of-context place and route of loge_engines with event_clk (clk) at 83 MHz and
+# sram_clk at 133 MHz, a third above 62.5 and 100 MHz; the seeds run one after another
+# usage: flow/ooc/engines_ooc.sh <build folder> <seed>...
+set -e
+build=$1
+shift
+mkdir -p "$build"
+
+files="$(cat rtl/engines/files.f rtl/common/files.f | grep -v '^#' | tr "\n" " ")"
+yosys -q -l "$build/synth.log" -p "verilog_defaults -add -DLOGE_OOC -Irtl/include; \
+    read_verilog $files; \
+    synth_ecp5 -nowidelut -top loge_engines -json $build/engines.json; \
+    tee -q -o $build/synth_stat.txt stat"
+
+cat > "$build/clocks.py" <<CLOCKS
+ctx.addClock("clk", 83)
+ctx.addClock("sram_clk", 133)
+CLOCKS
+
+for seed in "$@"; do
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+        --json "$build/engines.json" --pre-pack "$build/clocks.py" --freq 83 --seed "$seed" \
+        --report "$build/report_s$seed.json" -l "$build/nextpnr_s$seed.log" > /dev/null 2>&1
+    echo "seed $seed:"
+    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -2
+done
