@@ -7,7 +7,7 @@ RTL_FILES   = $(shell cat $(wildcard $(addsuffix /files.f,$(RTL_DIRS))) 2>/dev/n
 INCLUDE    := -Irtl/include
 export TMPDIR := /tmp
 
-.PHONY: test firmware lint unit refmodel top-tests synth pack mutants flash model pnr flash-image release coverage netlist-smoke ooc clean
+.PHONY: test firmware lint unit refmodel top-tests synth pack mutants flash model pnr flash-image release release-runs coverage netlist-smoke four-state ooc clean
 
 # continuous integration: every check below, summed into one closing line
 test:
@@ -54,17 +54,42 @@ flash-image: firmware
 	$(PYTHON) tools/flash_image.py build --golden-config $(BUILD)/pnr/seed$(SEED)/loge.config \
 		--upgrade-config $(BUILD)/upgrade/pnr/seed$(SEED)/loge.config --out-dir $(BUILD)/flash
 
+# release runs, with the arguments that make release uses
+COVERAGE_RUN   = $(PYTHON) tools/coverage.py --build $(BUILD)/coverage --jobs 3
+NETLIST_RUN    = $(PYTHON) tools/netlist_smoke.py --build $(BUILD)/netlist --jobs 3
+FOUR_STATE_RUN = $(PYTHON) tb/top/run_cases.py --build $(BUILD)/four-state --only smoke4state
+
 coverage:
-	$(PYTHON) tools/coverage.py --build $(BUILD)/coverage --jobs 2
+	$(COVERAGE_RUN)
 
 netlist-smoke:
-	$(PYTHON) tools/netlist_smoke.py --build $(BUILD)/netlist
+	$(NETLIST_RUN)
+
+four-state:
+	$(FOUR_STATE_RUN)
+
+# every release run goes on after a failed one; each writes its log and its exit status and
+# wall time to $(BUILD)/release/wall.txt, and the last line fails if any of them failed
+RELEASE := $(BUILD)/release
+timed = start=$$(date +%s); $(2) > $(RELEASE)/$(1).log 2>&1; code=$$?; tail -n 4 $(RELEASE)/$(1).log; \
+	echo "$(1): exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE)/wall.txt
 
 release:
-	$(PYTHON) tools/run_checks.py --build $(BUILD) --release firmware lint unit refmodel top synth pack flash mutants
-	$(PYTHON) flow/run_pnr.py --build $(BUILD) --seeds 1 2 3 4
-	$(PYTHON) tools/coverage.py --build $(BUILD)/coverage --release --jobs 2
-	$(PYTHON) tools/netlist_smoke.py --build $(BUILD)/netlist
+	mkdir -p $(RELEASE) && rm -f $(RELEASE)/wall.txt
+	$(call timed,checks,$(PYTHON) tools/run_checks.py --build $(BUILD) --release firmware lint unit refmodel top synth pack flash mutants)
+	$(call timed,pnr,$(PYTHON) flow/run_pnr.py --build $(BUILD) --seeds 1 2 3 4)
+	$(call timed,coverage,$(COVERAGE_RUN))
+	$(call timed,netlist-smoke,$(NETLIST_RUN))
+	$(call timed,four-state,$(FOUR_STATE_RUN))
+	! grep -v ": exit 0," $(RELEASE)/wall.txt
+
+# the last three of them alone
+release-runs:
+	mkdir -p $(RELEASE) && rm -f $(RELEASE)/wall.txt
+	$(call timed,coverage,$(COVERAGE_RUN))
+	$(call timed,netlist-smoke,$(NETLIST_RUN))
+	$(call timed,four-state,$(FOUR_STATE_RUN))
+	! grep -v ": exit 0," $(RELEASE)/wall.txt
 
 clean:
 	rm -rf $(BUILD)/*

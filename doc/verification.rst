@@ -1603,3 +1603,76 @@ what the RTL does:
 * :doc:`interface` lists ``FW_WORDS`` as RW and omits the halt and reset bits of
   ``CORE_STATUS``, and writes the RAM windows as ``0x8000c``, read here as
   ``0x8000 * c``.
+
+Release runs
+------------
+
+Three runs outside CI check the release requirements on the testbench: line coverage,
+the smoke case on the synthesized netlist and a four-state run after reset. ``make
+release`` runs them after the CI checks and place and route, with the arguments of the
+targets below, and writes each exit status and wall time to ``build/release/wall.txt``.
+``make release-runs`` runs the three alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Run
+     - Fails when
+   * - ``make coverage``
+     - ``tools/coverage.py``: every CI case of the top-level testbench and the unit
+       testbenches that pass in Verilator, built with ``--coverage-line``
+     - a tool, build, case or coverage file fails, the top-level figure is under 90%,
+       or an uncovered block has no reason
+   * - ``make netlist-smoke``
+     - ``tools/netlist_smoke.py``: ``smoke`` on the synthesized netlist in Verilator
+     - a tool, synthesis or build fails, the simulation times out, or a comparator
+       check or the latency limit fails
+   * - ``make four-state``
+     - ``run_cases.py --only smoke4state``: the RTL with the cores in Icarus Verilog,
+       130 us of ``smoke``
+     - ``relay_inline``, ``prog_n``, ``mdc``, ``phy_reset_n``, the RGMII transmit
+       clocks and controls or an SRAM control output is X or Z from 1 us after the
+       event, SRAM and transmit domains have left reset
+
+Coverage
+~~~~~~~~
+
+A line counts when it carries a Verilator coverage point in a file of
+``rtl/*/files.f``, and it is covered when any case reached a point on it. Lines in
+``SYNTHESIS`` branches are never compiled and do not count. Verilator instruments no
+continuous assignment, so a file of assignments only (``loge_secded_syndrome.v``,
+``loge_slow_path.v``) has no line, and the tool lists such files. The RTL is built
+with the firmware image of ``build/fw``, as in every top-level run.
+
+``tools/uncovered.py`` lists every uncovered block of the top-level cases by unit
+(``build/coverage/uncovered.txt``) and gives it a reason from
+``tests/coverage_reasons.txt``. A rule there names a file, a reason group and a piece of
+source text, and takes the uncovered block that holds that text, so a rule follows its
+lines when they move. A block that no rule takes is listed as unexplained, and the
+coverage run fails. A rule that takes no block is listed, because its lines are covered
+now or its text has changed. Blocks that the unit testbenches reach are marked.
+
+Netlist smoke
+~~~~~~~~~~~~~
+
+``tools/netlist_smoke.py`` synthesizes the RTL with the flow's script
+(``flow/synth.ys``) and the firmware image, with a keep attribute on the ports of
+``loge_slow_path``, its halt flags and the reset and MDIO enable nets of ``loge_top``,
+so that these keep their names in the flattened netlist. ``tb/netlist/lower.ys`` then
+replaces every LUT4, TRELLIS_FF, CCU2C, PFUMX, L6MUX21 and TRELLIS_DPR16X4 by the logic
+of its model in the yosys share folder, gives the other nets short names and writes
+one module. DP16KD, EHXPLLL, IDDRX1F, ODDRX1F and the pads stay cells and are
+simulated by ``tb/netlist/ecp5_models.v``, whose models follow the simulation
+branches of the RTL and are not checked against the device. The netlist is simulated
+without delays in Verilator, two-state.
+
+A generated ``loge_top`` wraps the netlist and gives the testbench the nets that it
+reads by name. The slow-path monitor of the RTL runs reads state inside the shell and
+the scheduler, so the netlist run uses ``tb/netlist/slow_path_monitor.v``, which writes
+the same records from the slow-path ports and takes a detour's miss time at its
+acceptance. Its claim-release and detour time-out checks are left out. Cases with a
+reset, a bus silence, the stand-in or the upgrade image are refused, because the nets
+that they force are not kept or the netlist does not hold that design.
+``--flip-lut NAME`` inverts the ``INIT`` of the LUT before the first flop whose output
+name contains ``NAME``, to see the run fail.

@@ -12,6 +12,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UNITS = ["rtl/mac", "rtl/frame", "rtl/engines", "rtl/sched", "rtl/top", "rtl/common", "rtl/slowpath"]
+FIRMWARE = os.path.join(ROOT, "build", "fw")
+IMAGE = ("iram.hex", "dram.hex")
 TARGET = 90.0
 
 # unit testbenches that pass in Verilator; the others pass in Icarus only
@@ -21,7 +23,7 @@ VERILATOR_UNIT_TESTS = ["common_fifo", "mac_smoke", "sched_smoke", "sched", "tra
 # misses is run one test at a time, the listed ones left out
 TEST_CASES = {"sched": "tests/cases/sched"}
 UNIT_FLAGS = ["--binary", "--timing", "--coverage-line", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-              "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "--timescale", "1ns/1ps", "-Irtl/include", "-j", "4"]
+              "-Wno-TIMESCALEMOD", "-Wno-INITIALDLY", "--timescale", "1ns/1ps", "-Irtl/include", "-j", "2"]
 UNIT_TIMEOUT = 1800
 TOP_TIMEOUT = 4 * 3600
 
@@ -33,9 +35,24 @@ class CoverageError(Exception):
 
 
 def need_tools():
-    missing = [tool for tool in ("verilator", "verilator_coverage") if shutil.which(tool) is None]
+    missing = [tool for tool in ("verilator", "verilator_coverage", "make", "riscv64-unknown-elf-gcc")
+               if shutil.which(tool) is None]
     if missing:
         raise CoverageError("not on PATH: %s" % ", ".join(missing))
+
+
+def build_firmware(build):
+    # the image goes to build/fw of this checkout, where the RTL's default LOGE_FW_IRAM and
+    # LOGE_FW_DRAM point, as run_checks.py builds it; run_cases.py passes the same paths
+    os.makedirs(build, exist_ok=True)
+    log = os.path.join(build, "fw.log")
+    with open(log, "w") as handle:
+        code = subprocess.run(["make", "-C", "fw", "BUILD=%s" % FIRMWARE], cwd=ROOT, stdout=handle,
+                              stderr=subprocess.STDOUT).returncode
+    image = [os.path.join(FIRMWARE, name) for name in IMAGE]
+    if code != 0 or not all(os.path.exists(path) for path in image):
+        raise CoverageError("firmware build failed, log %s" % log)
+    return image
 
 
 def rtl_listing():
@@ -100,14 +117,14 @@ def run_top_cases(build, release, jobs, reuse):
     return data, verdicts
 
 
-def unit_sources(spec):
+def unit_sources(spec, folder):
     files = []
     for entry in spec["files"]:
         if entry.endswith(".f"):
             with open(os.path.join(ROOT, entry)) as handle:
                 files += [line.strip() for line in handle if line.strip() and not line.startswith("#")]
         else:
-            files.append(entry)
+            files.append(entry.replace("{build}", folder))
     return files
 
 
@@ -154,8 +171,16 @@ def run_unit_test(build, name, reuse):
     os.makedirs(folder)
 
     start = time.time()
-    command = ["verilator"] + UNIT_FLAGS + ["--top-module", spec["top"], "-Mdir", os.path.join(folder, "obj"),
-                                            "-o", "../sim"] + unit_sources(spec)
+    for step, command in enumerate(spec.get("prepare", [])):
+        command = [word.replace("{build}", folder) for word in command]
+        log = os.path.join(folder, "prepare%d.log" % step)
+        with open(log, "w") as handle:
+            if subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode != 0:
+                raise CoverageError("unit %s: prepare step %d failed, log %s" % (name, step, log))
+    defines = [entry.replace("{build}", folder) for entry in spec.get("defines", [])]
+    command = ["verilator"] + UNIT_FLAGS + defines + ["--top-module", spec["top"], "-Mdir",
+                                                      os.path.join(folder, "obj"), "-o", "../sim"]
+    command += unit_sources(spec, folder)
     with open(os.path.join(folder, "build.log"), "w") as handle:
         code = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
                               env=dict(os.environ, TMPDIR="/tmp")).returncode
@@ -167,7 +192,8 @@ def run_unit_test(build, name, reuse):
     passed = 0
     for test, path in runs:
         log = os.path.join(folder, "sim.log" if test is None else "sim_%s.log" % test)
-        command = [binary, "+verilator+coverage+file+" + path] + spec.get("plusargs", [])
+        command = [binary, "+verilator+coverage+file+" + path] + [
+            entry.replace("{build}", folder) for entry in spec.get("plusargs", [])]
         if test is not None:
             command.append("+only=" + test)
         with open(log, "w") as handle:
@@ -293,7 +319,7 @@ def percent(covered, total):
     return 100.0 * covered / total if total else 0.0
 
 
-def report(top, combined, listing, unit_names, verdicts, blocks_per_unit, out):
+def report(top, combined, listing, unit_names, verdicts, seen):
     rows = []
     rows.append("line coverage of the RTL (testbench, models and stand-ins excluded)")
     rows.append("top-level cases: %d (%s)" % (len(verdicts), ", ".join(
@@ -301,13 +327,11 @@ def report(top, combined, listing, unit_names, verdicts, blocks_per_unit, out):
     rows.append("unit testbenches in Verilator: %s" % (", ".join(unit_names) or "none"))
     rows.append("")
     rows.append("%-14s %7s %17s %17s" % ("unit", "lines", "top level", "with unit tests"))
-    seen = set(top) | set(combined)
     for unit in UNITS:
         lines, covered = top[unit]
         all_lines, all_covered = combined[unit]
         if all_lines == 0:
-            missing = [name for name, owner in listing.items() if owner == unit and name not in seen]
-            rows.append("%-14s %7s %17s %17s  not simulated: %s" % (unit, "-", "-", "-", ", ".join(missing)))
+            rows.append("%-14s %7s %17s %17s" % (unit, "-", "-", "-"))
             continue
         rows.append("%-14s %7d %8d %7.1f%% %8d %7.1f%%" % (unit, all_lines, covered, percent(covered, lines),
                                                          all_covered, percent(all_covered, all_lines)))
@@ -325,15 +349,10 @@ def report(top, combined, listing, unit_names, verdicts, blocks_per_unit, out):
     rows.append("with unit testbenches %.1f%% of %d lines, target %.0f%%: %s" % (
         percent(all_covered, all_lines), all_lines, TARGET,
         "met" if percent(all_covered, all_lines) >= TARGET else "NOT MET"))
-    rows.append("")
-    rows.append("largest uncovered blocks, top-level testbench (file:lines, uncovered lines, first line)")
-    for unit in UNITS:
-        blocks = sorted(blocks_per_unit.get(unit, []), key=lambda block: (-block[4], block[1], block[2]))
-        if not blocks:
-            continue
-        rows.append(unit)
-        for _, name, first, last, size in blocks[:out]:
-            rows.append("  %s:%d-%d %d  %s" % (name, first, last, size, source_line(name, first)[:60]))
+
+    # Verilator instruments no continuous assignment, so a file of assignments only has no lines
+    silent = sorted(name for name in listing if name not in seen)
+    rows.append("files without a coverage point, not counted: %s" % (", ".join(silent) or "none"))
     return rows
 
 
@@ -342,7 +361,6 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "coverage"))
     parser.add_argument("--release", action="store_true", help="the release-only cases too")
     parser.add_argument("--jobs", type=int, default=2)
-    parser.add_argument("--blocks", type=int, default=6, help="uncovered blocks listed per unit")
     parser.add_argument("--no-unit", action="store_true", help="top-level cases only")
     parser.add_argument("--reuse", action="store_true", help="report from the coverage files of the last run")
     args = parser.parse_args()
@@ -352,6 +370,8 @@ def main():
     try:
         need_tools()
         listing = rtl_listing()
+        if not args.reuse:
+            build_firmware(build)
         top_data, verdicts = run_top_cases(build, args.release, args.jobs, args.reuse)
         unit_names = [] if args.no_unit else VERILATOR_UNIT_TESTS
         unit_data = []
@@ -366,22 +386,37 @@ def main():
 
     top = tally(top_lines, listing)
     combined = tally(combined_lines, listing)
-    blocks_per_unit = {}
-    for block in uncovered_blocks(top_lines, listing):
-        blocks_per_unit.setdefault(block[0], []).append(block)
-
     others = sorted(os.path.basename(os.path.dirname(path)) for path in glob.glob(os.path.join(ROOT, "tb/unit/*/test.json")))
     others = [name for name in others if name not in unit_names]
-    rows = report(top, combined, listing, unit_names, verdicts, blocks_per_unit, args.blocks)
-    rows.append("")
+    rows = report(top, combined, listing, unit_names, verdicts, set(top_lines) | set(combined_lines))
     rows.append("unit testbenches run in Icarus only, no coverage: %s" % (", ".join(others) or "none"))
+
+    # every uncovered block of the top-level cases, by unit, with its reason
+    import uncovered
+    try:
+        listed, unexplained = uncovered.write(os.path.join(build, "top.info"), uncovered.REASONS,
+                                              os.path.join(build, "uncovered.txt"), os.path.join(build, "all.info"))
+    except (uncovered.ReasonError, CoverageError, OSError) as error:
+        print("\n".join(rows))
+        print("coverage: FAIL: uncovered list: %s" % error)
+        return 1
+    rows.append("")
+    rows.append("uncovered lines of the top-level cases by unit and reason (every block in %s)" %
+                os.path.join(build, "uncovered.txt"))
+    rows += [row for row in listed if not row.startswith("      ")]
     rows.append("wall time %.0f s" % (time.time() - start))
     with open(os.path.join(build, "coverage.txt"), "w") as handle:
         handle.write("\n".join(rows) + "\n")
-        handle.write("\nevery uncovered block, top-level testbench\n")
-        for block in sorted(uncovered_blocks(top_lines, listing), key=lambda block: (block[1], block[2])):
-            handle.write("%s:%d-%d %d\n" % block[1:])
     print("\n".join(rows))
+
+    top_lines_total = sum(value[0] for value in top.values())
+    figure = percent(sum(value[1] for value in top.values()), top_lines_total)
+    if figure < TARGET:
+        print("coverage: FAIL: top-level testbench %.1f%% of %d lines, target %.0f%%" % (figure, top_lines_total, TARGET))
+        return 1
+    if unexplained:
+        print("coverage: FAIL: %d uncovered lines without a reason in tests/coverage_reasons.txt" % unexplained)
+        return 1
     return 0
 
 

@@ -15,21 +15,42 @@ sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
 import latency  # noqa: E402
 
 UNITS = ["rtl/common", "rtl/mac", "rtl/frame", "rtl/engines", "rtl/sched", "rtl/slowpath", "rtl/top"]
-SLOW_PATH = "rtl/slowpath/loge_slow_path.v"
-MODELS = ["tb/top/models/board_delay.v", "tb/top/models/rgmii_phy.v", "tb/top/models/sram_zbt.v",
-          "tb/top/qspi_host.v"]
-STANDIN = "tb/top/slow_path_standin.v"
+MODELS = ["tb/top/models/board_delay.v", "tb/top/models/mdio_phy.v", "tb/top/models/rgmii_phy.v",
+          "tb/top/models/sram_zbt.v", "tb/top/qspi_host.v"]
+MONITOR = "tb/netlist/slow_path_monitor.v"
 PRIMITIVES = "tb/netlist/ecp5_models.v"
+LOWER = "tb/netlist/lower.ys"
 TESTBENCH = "tb/top/tb_top.v"
-RESET_NETS = ["event_rst_n", "sram_rst_n", "tx_rst_n"]
+FIRMWARE = os.path.join(ROOT, "build", "fw")
+IMAGE = ("iram.hex", "dram.hex")
+
+# nets that the testbench reads by name, kept through synthesis
+TOP_NETS = ["event_rst_n", "sram_rst_n", "tx_rst_n", "mdio_oe"]
+SLOW_PATH_NETS = ["clk", "sp_req_valid", "sp_req_ready", "sp_req_core", "sp_req_event", "sp_req_reason", "sp_req_pr",
+                  "sp_rsp_valid", "sp_rsp_ready", "sp_rsp_core", "sp_rsp_event", "sp_rsp_verdict", "sp_rsp_lr",
+                  "learn_req_valid", "learn_req_ready", "learn_req_write", "learn_req_addr", "learn_req_wdata",
+                  "learn_req_core", "sp_orig_valid", "sp_orig_ready", "sp_orig_port", "core_halted", "halt_info"]
+
+DEFINES = ["-DSIMULATION",
+           "-DTB_EVENT_RST_N=dut.event_rst_n", "-DTB_SRAM_RST_N=dut.sram_rst_n", "-DTB_TX_RST_N=dut.tx_rst_n",
+           "-DTB_SRAM_DQ_DRIVE=dut.sram_dq_drive", "-DTB_SRAM_DQ_OUT=dut.sram_dq_out",
+           "-DTB_MDIO_DRIVE=dut.mdio_oe", "-DTB_RB_ACK=dut.unused_rb_ack",
+           "-DTB_EVENT_ARST=dut.unused_event_arst", "-DTB_CORE_ARST=dut.unused_core_arst",
+           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst",
+           "-DTB_WATCHDOG_BEAT=dut.unused_watchdog_beat", "-DTB_WATCHDOG_STATE=dut.unused_watchdog_state",
+           "-DTB_NO_BUFFER_MONITOR"]
+# the netlist's C++ is about 150 MB, so the slow parts are compiled without optimization
+VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Irtl/include", "--top-module", "tb_top", "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
+                   "-MAKEFLAGS", "OPT_GLOBAL=-O1"]
 
 
 class SmokeError(Exception):
     pass
 
 
-def need_tools(simulator):
-    tools = ["yosys", "yosys-config"] + (["iverilog", "vvp"] if simulator == "icarus" else ["verilator"])
+def need_tools():
+    tools = ["yosys", "make", "riscv64-unknown-elf-gcc", "verilator"]
     missing = [tool for tool in tools if shutil.which(tool) is None]
     if missing:
         raise SmokeError("not on PATH: %s" % ", ".join(missing))
@@ -49,6 +70,35 @@ def tail(path, count=3):
         return " | ".join(line.strip() for line in handle.read().splitlines()[-count:])
 
 
+def digest(paths, extra=""):
+    hasher = hashlib.sha256(extra.encode())
+    for path in paths:
+        hasher.update(path.encode())
+        with open(os.path.join(ROOT, path), "rb") as handle:
+            hasher.update(handle.read())
+    return hasher.hexdigest()
+
+
+def stamped(folder, key, output):
+    stamp = os.path.join(folder, "inputs.sha256")
+    return os.path.exists(stamp) and os.path.exists(output) and open(stamp).read().strip() == key
+
+
+def stamp(folder, key):
+    with open(os.path.join(folder, "inputs.sha256"), "w") as handle:
+        handle.write(key + "\n")
+
+
+def build_firmware(build):
+    # the image goes to build/fw of this checkout, as in run_checks.py and run_cases.py
+    log = os.path.join(build, "fw.log")
+    code = run(["make", "-C", "fw", "BUILD=%s" % FIRMWARE], log, timeout=600)
+    image = [os.path.join(FIRMWARE, name) for name in IMAGE]
+    if code != 0 or not all(os.path.exists(path) for path in image):
+        raise SmokeError("firmware build failed: %s" % tail(log))
+    return image
+
+
 def rtl_files():
     files = []
     for unit in UNITS:
@@ -63,46 +113,49 @@ def rtl_files():
     return files
 
 
-def synthesize(build):
+def synthesize(build, image):
     folder = os.path.join(build, "synth")
     os.makedirs(folder, exist_ok=True)
     files = rtl_files()
-    digest = hashlib.sha256()
-    for path in files + ["rtl/include/loge_defs.vh", "flow/synth.ys"]:
-        digest.update(path.encode())
-        with open(os.path.join(ROOT, path), "rb") as handle:
-            digest.update(handle.read())
-    key = digest.hexdigest()
-    stamp = os.path.join(folder, "inputs.sha256")
+    includes = sorted(os.path.join("rtl", "include", name) for name in os.listdir(os.path.join(ROOT, "rtl", "include")))
+    key = digest(files + includes + ["flow/synth.ys"] + [os.path.relpath(path, ROOT) for path in image],
+                 " ".join(TOP_NETS + SLOW_PATH_NETS))
     netlist = os.path.join(folder, "loge.json")
-    if os.path.exists(stamp) and os.path.exists(netlist) and open(stamp).read().strip() == key:
+    if stamped(folder, key, netlist):
         print("synthesis: inputs unchanged, %s" % netlist, flush=True)
         return netlist
 
-    # the slow path stays a black box, so the testbench's stand-in takes its place as in the RTL runs
+    # the flow's sources and script; keep attributes hold the names that the testbench reads
     with open(os.path.join(folder, "sources.ys"), "w") as handle:
         handle.write("verilog_defaults -add -DSYNTHESIS -I%s/rtl/include\n" % ROOT)
+        handle.write("verilog_defaults -add -DLOGE_FW_IRAM=\"%s\"\n" % image[0])
+        handle.write("verilog_defaults -add -DLOGE_FW_DRAM=\"%s\"\n" % image[1])
         for path in files:
-            handle.write("read_verilog %s%s\n" % ("-lib " if path == SLOW_PATH else "", os.path.join(ROOT, path)))
+            handle.write("read_verilog %s\n" % os.path.join(ROOT, path))
+        handle.write("setattr -set keep 1 %s\n" % " ".join("loge_top/w:%s" % net for net in TOP_NETS))
+        handle.write("setattr -set keep 1 %s\n" % " ".join("loge_slow_path/w:%s" % net for net in SLOW_PATH_NETS))
     start = time.time()
     print("synthesis: yosys -s flow/synth.ys in %s" % folder, flush=True)
     code = run(["yosys", "-q", "-l", "synth.log", "-s", os.path.join(ROOT, "flow", "synth.ys")],
                os.path.join(folder, "yosys.out"), cwd=folder)
     if code != 0 or not os.path.exists(netlist):
         raise SmokeError("synthesis failed: %s" % tail(os.path.join(folder, "yosys.out")))
-    with open(stamp, "w") as handle:
-        handle.write(key + "\n")
+    stamp(folder, key)
     print("synthesis: %.0f s" % (time.time() - start), flush=True)
     return netlist
 
 
-def flip_lut(design, pattern):
-    # the LUT feeding the first flop, by name, whose output net name contains the pattern
-    module = design["modules"]["loge_top"]
+def net_names(module):
     names = {}
     for name, net in module["netnames"].items():
         for bit in net["bits"]:
             names.setdefault(bit, name)
+    return names
+
+
+def flip_lut(module, pattern):
+    # the LUT feeding the first flop, by name, whose output net name contains the pattern
+    names = net_names(module)
     drivers = {}
     for name, cell in module["cells"].items():
         if cell["type"] == "LUT4":
@@ -118,14 +171,12 @@ def flip_lut(design, pattern):
         flipped = "".join("1" if bit == "0" else "0" for bit in init)
         module["cells"][lut]["parameters"]["INIT"] = flipped
         return "LUT %s before flop %s: INIT %04x inverted to %04x" % (lut, name, int(init, 2), int(flipped, 2))
-    raise SmokeError("no LUT4 drives a flop whose output name contains %s" % pattern)
+    raise SmokeError("no LUT4 drives a flop whose output net name contains %s" % pattern)
 
 
-def escaped(name):
-    return name if name.replace("_", "a").isalnum() and not name[0].isdigit() else "\\" + name + " "
-
-
-def write_netlist(build, netlist, flip, simulator):
+def lower(build, netlist, flip):
+    # the cells become the logic of their yosys models; DP16KD, EHXPLLL, the DDR cells and
+    # the pads stay cells, simulated by tb/netlist/ecp5_models.v
     folder = os.path.join(build, "sim")
     os.makedirs(folder, exist_ok=True)
     with open(netlist) as handle:
@@ -133,23 +184,34 @@ def write_netlist(build, netlist, flip, simulator):
     if "loge_top" not in design.get("modules", {}):
         raise SmokeError("%s has no module loge_top" % netlist)
     module = design["modules"]["loge_top"]
-    note = flip_lut(design, flip) if flip else ""
-    source = os.path.join(folder, "netlist_in.json")
-    with open(source, "w") as handle:
-        json.dump(design, handle)
+    note = flip_lut(module, flip) if flip else ""
+    top = wrapper(module, folder)
 
-    # verilator refuses the comparison with z in the yosys pad model, so it gets a two-state pad
+    # the library modules in the file are black boxes, which would stop flatten
+    key = hashlib.sha256(json.dumps(module, sort_keys=True).encode()).hexdigest()
+    key = digest([LOWER], key)
     verilog = os.path.join(folder, "netlist.v")
-    pads = "chtype -map TRELLIS_IO TRELLIS_IO_TWO_STATE; " if simulator == "verilator" else ""
-    code = run(["yosys", "-q", "-p", "read_json %s; %srename loge_top loge_netlist; write_verilog -noattr %s" % (
-        source, pads, verilog)], os.path.join(folder, "write_verilog.log"))
-    if code != 0 or not os.path.exists(verilog):
-        raise SmokeError("write_verilog failed: %s" % tail(os.path.join(folder, "write_verilog.log")))
+    if stamped(folder, key, verilog):
+        print("lowering: netlist unchanged, %s" % verilog, flush=True)
+    else:
+        with open(os.path.join(folder, "netlist_in.json"), "w") as handle:
+            json.dump({"creator": design.get("creator", ""), "modules": {"loge_top": module}}, handle)
+        start = time.time()
+        code = run(["yosys", "-q", "-l", "lower.log", "-s", os.path.join(ROOT, LOWER)],
+                   os.path.join(folder, "lower.out"), cwd=folder)
+        if code != 0 or not os.path.exists(verilog):
+            raise SmokeError("lowering failed: %s" % tail(os.path.join(folder, "lower.out")))
+        stamp(folder, key)
+        print("lowering: %.0f s" % (time.time() - start), flush=True)
 
     cell_types = {}
     for cell in module["cells"].values():
         cell_types[cell["type"]] = cell_types.get(cell["type"], 0) + 1
-    return design, module, verilog, cell_types, note
+    return verilog, top, cell_types, note
+
+
+def escaped(name):
+    return name if name.replace("_", "a").isalnum() and not name[0].isdigit() else "\\" + name + " "
 
 
 def wrapper(module, folder):
@@ -158,6 +220,9 @@ def wrapper(module, folder):
     ports = list(module["ports"].items())
     lines.append(",\n".join("    %s" % name for name, _ in ports))
     lines.append(");")
+    lines.append("")
+    lines.append("    parameter UPGRADE_IMAGE = 0;")
+    lines.append("")
     for name, port in ports:
         width = len(port["bits"])
         kind = {"input": "input", "output": "output", "inout": "inout"}[port["direction"]]
@@ -166,10 +231,26 @@ def wrapper(module, folder):
     lines.append("    loge_netlist netlist (%s);" % ", ".join(".%s(%s)" % (name, name) for name, _ in ports))
     lines.append("")
 
-    for net in RESET_NETS:
-        if net not in module["netnames"]:
+    netnames = module["netnames"]
+    for net in TOP_NETS:
+        if net not in netnames:
             raise SmokeError("the netlist has no net %s, which the testbench reads" % net)
         lines.append("    wire %s = netlist.%s;" % (net, net))
+
+    # the ports of the slow path, for the netlist's slow-path monitor
+    lines.append("")
+    lines.append("    generate")
+    lines.append("        if (1) begin : slow_path")
+    for net in SLOW_PATH_NETS:
+        name = "slow_path." + net
+        if name not in netnames:
+            raise SmokeError("the netlist has no net %s, which the slow-path monitor reads" % name)
+        width = len(netnames[name]["bits"])
+        lines.append("            wire %s%s = netlist.%s;" % ("[%d:0] " % (width - 1) if width > 1 else "", net,
+                                                            escaped(name)))
+    lines.append("        end")
+    lines.append("    endgenerate")
+    lines.append("")
 
     # the pad cells of sram_dq give the gateway's drive and data
     dq_bits = module["ports"]["sram_dq"]["bits"]
@@ -184,78 +265,44 @@ def wrapper(module, folder):
         "netlist.%s.I" % escaped(pads[index]) for index in reversed(range(len(dq_bits))))))
 
     # a reset case forces nets inside the design, which the netlist does not keep
-    lines.append("    wire unused_event_arst, unused_core_arst, unused_sram_arst, unused_tx_arst;")
+    lines.append("    wire unused_event_arst, unused_core_arst, unused_sram_arst, unused_tx_arst, unused_rb_ack;")
     lines.append("    wire unused_watchdog_beat;")
     lines.append("    wire [1:0] unused_watchdog_state;")
     lines.append("")
-    has_slow_path = any(cell["type"] == "loge_slow_path" for cell in module["cells"].values())
     lines.append("endmodule")
     path = os.path.join(folder, "loge_top_wrapper.v")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    return path, has_slow_path
+    return path
 
 
-DEFINES = ["-DSIMULATION",
-           "-DTB_EVENT_RST_N=dut.event_rst_n", "-DTB_SRAM_RST_N=dut.sram_rst_n", "-DTB_TX_RST_N=dut.tx_rst_n",
-           "-DTB_SRAM_DQ_DRIVE=dut.sram_dq_drive", "-DTB_SRAM_DQ_OUT=dut.sram_dq_out",
-           "-DTB_EVENT_ARST=dut.unused_event_arst", "-DTB_CORE_ARST=dut.unused_core_arst",
-           "-DTB_SRAM_ARST=dut.unused_sram_arst", "-DTB_TX_ARST=dut.unused_tx_arst",
-           "-DTB_WATCHDOG_BEAT=dut.unused_watchdog_beat", "-DTB_WATCHDOG_STATE=dut.unused_watchdog_state",
-           "-DTB_NO_BUFFER_MONITOR"]
-
-
-def cell_models():
-    # cells_sim.v would bring a second copy of the flop and pad wrappers and an empty DP16KD
-    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
-    cells = [os.path.join(datdir, "ecp5", "common_sim.vh"), os.path.join(datdir, "ecp5", "ccu2c_sim.vh"),
-             os.path.join(datdir, "simcells.v")]
-    for path in cells:
-        if not os.path.exists(path):
-            raise SmokeError("%s missing" % path)
-    return cells
-
-
-def compile_icarus(folder, sources):
-    cells = cell_models()
-    digest = hashlib.sha256(" ".join(DEFINES).encode())
-    for path in cells + sources:
-        with open(os.path.join(ROOT, path), "rb") as handle:
-            digest.update(handle.read())
-    stamp = os.path.join(folder, "sim.sha256")
-    binary = os.path.join(folder, "sim.vvp")
-    if os.path.exists(stamp) and os.path.exists(binary) and open(stamp).read().strip() == digest.hexdigest():
-        print("compile: sources unchanged, %s" % binary, flush=True)
-        return ["vvp", "-n", binary]
-    if os.path.exists(stamp):
-        os.remove(stamp)
-
+def compile_verilator(folder, sources, jobs):
     start = time.time()
-    command_file = os.path.join(folder, "iverilog.cmd")
-    with open(command_file, "w") as handle:
-        handle.write("+timescale+1ps/1ps\n")
-    code = run(["iverilog", "-g2012", "-DNO_INCLUDES", "-Irtl/include", "-c", command_file, "-s", "tb_top",
-                "-o", binary] + DEFINES + cells + sources, os.path.join(folder, "compile.log"))
-    if code != 0 or not os.path.exists(binary):
-        raise SmokeError("iverilog failed: %s" % tail(os.path.join(folder, "compile.log")))
-    with open(stamp, "w") as handle:
-        handle.write(digest.hexdigest() + "\n")
-    print("compile: %.0f s" % (time.time() - start), flush=True)
-    return ["vvp", "-n", binary]
-
-
-def compile_verilator(folder, sources):
-    cells = cell_models()
-    start = time.time()
-    code = run(["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal", "-Wno-lint",
-                "-Wno-style", "-Wno-SPECIFYIGN", "-DNO_INCLUDES", "-Irtl/include", "--top-module", "tb_top",
-                "-j", "2", "-Mdir", os.path.join(folder, "obj"), "-o", "../Vtb_top"] + DEFINES + cells + sources,
-               os.path.join(folder, "compile.log"))
     binary = os.path.join(folder, "Vtb_top")
+    if os.path.exists(binary):
+        os.remove(binary)
+    code = run(["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "-Mdir", os.path.join(folder, "obj"),
+                                                  "-o", "../Vtb_top"] + DEFINES + sources,
+               os.path.join(folder, "compile.log"))
     if code != 0 or not os.path.exists(binary):
         raise SmokeError("verilator failed: %s" % tail(os.path.join(folder, "compile.log")))
+    shutil.rmtree(os.path.join(folder, "obj"), ignore_errors=True)
     print("compile: %.0f s" % (time.time() - start), flush=True)
     return [binary]
+
+
+def simulation(build, sources, jobs):
+    folder = os.path.join(build, "sim", "verilator")
+    os.makedirs(folder, exist_ok=True)
+    key = digest([os.path.relpath(path, ROOT) if os.path.isabs(path) else path for path in sources],
+                 " ".join(DEFINES + VERILATOR_FLAGS))
+    target = os.path.join(folder, "Vtb_top")
+    if stamped(folder, key, target):
+        print("compile: sources unchanged, %s" % target, flush=True)
+        return [target]
+    command = compile_verilator(folder, sources, jobs)
+    stamp(folder, key)
+    return command
 
 
 def end_time(folder):
@@ -268,23 +315,27 @@ def end_time(folder):
     return None
 
 
-def simulate(build, case, simulator, timeout, sources):
-    folder = os.path.join(build, "sim")
+def simulate(build, case, command, timeout):
     case_folder = os.path.join(build, "case", case)
     shutil.rmtree(case_folder, ignore_errors=True)
     os.makedirs(case_folder)
     if run([sys.executable, "tools/casegen.py", case, case_folder], os.path.join(case_folder, "casegen.log")) != 0:
         raise SmokeError("casegen failed: %s" % tail(os.path.join(case_folder, "casegen.log"), 1))
+    with open(os.path.join(case_folder, "expected.json")) as handle:
+        expected = json.load(handle)
+    if expected.get("slow_path") != "firmware":
+        raise SmokeError("case %s uses the slow-path stand-in, which replaces RTL that the netlist holds" % case)
+    with open(os.path.join(ROOT, "tests", "cases", "top", case + ".json")) as handle:
+        if json.load(handle).get("image", "golden") != "golden":
+            raise SmokeError("case %s needs the upgrade image, and the netlist is the golden one" % case)
     with open(os.path.join(case_folder, "events.txt")) as handle:
-        resets = [line.strip() for line in handle if line.startswith("reset ")]
+        resets = [line.strip() for line in handle if line.startswith(("reset ", "silence "))]
     if resets:
-        raise SmokeError("case %s resets a domain (%s), and the reset nets it forces are not kept in the netlist"
+        raise SmokeError("case %s forces nets inside the design (%s), which the netlist does not keep"
                          % (case, resets[0]))
 
-    simulation = compile_icarus(folder, sources) if simulator == "icarus" else compile_verilator(folder, sources)
-
     start = time.time()
-    code = run(simulation + ["+case=%s" % case_folder], os.path.join(case_folder, "sim.log"), timeout=timeout)
+    code = run(command + ["+case=%s" % case_folder], os.path.join(case_folder, "sim.log"), timeout=timeout)
     wall = time.time() - start
     finished = end_time(case_folder)
     print("simulation: %.0f s wall, %s" % (
@@ -323,34 +374,32 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "netlist"))
     parser.add_argument("--case", default="smoke")
     parser.add_argument("--json", help="simulate this yosys netlist instead of synthesizing one")
-    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--jobs", type=int, default=3, help="compile jobs of the Verilator build")
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="wall-clock limit of the simulation, in s")
     parser.add_argument("--flip-lut", metavar="NAME", help="plant a fault: invert the INIT of the LUT before the "
                         "first flop whose output net name contains NAME")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
+    os.makedirs(build, exist_ok=True)
     start = time.time()
 
     try:
-        need_tools(args.simulator)
-        for path in MODELS + [STANDIN, PRIMITIVES, TESTBENCH]:
+        need_tools()
+        for path in MODELS + [MONITOR, PRIMITIVES, LOWER, TESTBENCH]:
             if not os.path.exists(os.path.join(ROOT, path)):
                 raise SmokeError("%s missing" % path)
         if args.json and not os.path.exists(args.json):
             raise SmokeError("no netlist %s" % args.json)
-        netlist = os.path.abspath(args.json) if args.json else synthesize(build)
-        design, module, verilog, cell_types, note = write_netlist(build, netlist, args.flip_lut, args.simulator)
+        image = build_firmware(build)
+        netlist = os.path.abspath(args.json) if args.json else synthesize(build, image)
+        verilog, top, cell_types, note = lower(build, netlist, args.flip_lut)
         if note:
             print("planted: " + note, flush=True)
         print("netlist: %s" % ", ".join("%d %s" % (count, kind) for kind, count in sorted(
-            cell_types.items(), key=lambda item: -item[1])), flush=True)
-        folder = os.path.join(build, "sim")
-        top, has_slow_path = wrapper(module, folder)
-        sources = [verilog, top, os.path.join(ROOT, PRIMITIVES)] + MODELS + ([STANDIN] if has_slow_path else [])
-        sources.append(TESTBENCH)
-        if not has_slow_path:
-            print("note: the netlist holds the placeholder slow path, so no detour reaches the stand-in", flush=True)
-        case_folder, wall, finished = simulate(build, args.case, args.simulator, args.timeout, sources)
+            cell_types.items(), key=lambda item: -item[1]) if kind != "$scopeinfo"), flush=True)
+        sources = [verilog, top, os.path.join(ROOT, PRIMITIVES)] + MODELS + [MONITOR, TESTBENCH]
+        command = simulation(build, sources, args.jobs)
+        case_folder, wall, finished = simulate(build, args.case, command, args.timeout)
         summary, problems = compare(case_folder)
     except (SmokeError, OSError, ValueError, KeyError) as error:
         print("netlist smoke: FAIL: %s" % error)
@@ -358,8 +407,7 @@ def main():
 
     verdict = "FAIL" if problems else "PASS"
     print("netlist smoke %s %s: %s (sim %.1f us, simulation %.0f s, total %.0f s)" % (
-        args.case, verdict, "; ".join(problems) if problems else summary, finished / 1000, wall,
-        time.time() - start))
+        args.case, verdict, "; ".join(problems) if problems else summary, finished / 1000, wall, time.time() - start))
     return 1 if problems else 0
 
 

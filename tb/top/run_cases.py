@@ -31,7 +31,7 @@ VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ps/1ps", "-Wno-fatal
                    "-DSIMULATION", "-Irtl/include", "--top-module", "tb_top"]
 BUILD_THREADS = 4
 MAX_PARALLEL = 6
-SMOKE_4STATE_NS = 60000
+SMOKE_4STATE_NS = 130000
 IMAGES = ("golden", "upgrade")
 
 
