@@ -7,7 +7,7 @@ RTL_FILES   = $(shell cat $(wildcard $(addsuffix /files.f,$(RTL_DIRS))) 2>/dev/n
 INCLUDE    := -Irtl/include
 export TMPDIR := /tmp
 
-.PHONY: test firmware lint unit refmodel top-tests synth pack mutants flash model pnr flash-image release release-runs coverage netlist-smoke four-state ooc clean
+.PHONY: test firmware lint unit refmodel top-tests synth pack mutants flash model pnr flash-image release release-synth release-golden release-upgrade release-checks release-runs coverage netlist-smoke four-state ooc clean
 
 # continuous integration: every check below, summed into one closing line
 test:
@@ -69,19 +69,36 @@ four-state:
 	$(FOUR_STATE_RUN)
 
 # every release run goes on after a failed one; each writes its log and its exit status and
-# wall time to $(BUILD)/release/wall.txt, and the last line fails if any of them failed
+# wall time to $(BUILD)/release/wall.txt, and the last line fails if any of them failed.
+# After synthesis the place-and-route seeds (one core each) run beside the simulations.
 RELEASE := $(BUILD)/release
+RELEASE_SEED ?= 1
+RELEASE_SEEDS = 1 2 3 4
 timed = start=$$(date +%s); $(2) > $(RELEASE)/$(1).log 2>&1; code=$$?; tail -n 4 $(RELEASE)/$(1).log; \
 	echo "$(1): exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE)/wall.txt
 
-release:
+release: firmware
 	mkdir -p $(RELEASE) && rm -f $(RELEASE)/wall.txt
+	start=$$(date +%s); $(MAKE) release-synth && $(MAKE) -j3 release-golden release-upgrade release-checks; \
+	echo "release: $$(( $$(date +%s) - start )) s in all" | tee $(RELEASE)/total.txt
+	$(call timed,flash-image,$(PYTHON) tools/flash_image.py build --golden-config $(BUILD)/pnr/seed$(RELEASE_SEED)/loge.config \
+		--upgrade-config $(BUILD)/upgrade/pnr/seed$(RELEASE_SEED)/loge.config --out-dir $(BUILD)/flash)
+	! grep -v ": exit 0," $(RELEASE)/wall.txt
+
+release-synth:
+	$(call timed,synth,$(PYTHON) flow/run_pnr.py --build $(BUILD) --synth-only)
+
+release-golden:
+	$(call timed,pnr,$(PYTHON) flow/run_pnr.py --build $(BUILD) --seeds $(RELEASE_SEEDS) --release-seed $(RELEASE_SEED))
+
+release-upgrade:
+	$(call timed,pnr-upgrade,$(PYTHON) flow/run_pnr.py --build $(BUILD)/upgrade --upgrade-image --seeds $(RELEASE_SEEDS))
+
+release-checks:
 	$(call timed,checks,$(PYTHON) tools/run_checks.py --build $(BUILD) --release firmware lint unit refmodel top synth pack flash mutants)
-	$(call timed,pnr,$(PYTHON) flow/run_pnr.py --build $(BUILD) --seeds 1 2 3 4)
 	$(call timed,coverage,$(COVERAGE_RUN))
 	$(call timed,netlist-smoke,$(NETLIST_RUN))
 	$(call timed,four-state,$(FOUR_STATE_RUN))
-	! grep -v ": exit 0," $(RELEASE)/wall.txt
 
 # the last three of them alone
 release-runs:

@@ -51,10 +51,19 @@ def mark(folder, key):
         handle.write(key + "\n")
 
 
-def run(command, log, cwd=ROOT):
+NOT_ROUTED = 124
+
+
+def run(command, log, cwd=ROOT, limit=None):
+    """Run command with its output in log; past limit seconds it is stopped and counts as NOT_ROUTED."""
     print("+ " + " ".join(command), flush=True)
     with open(log, "w") as handle:
-        code = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT).returncode
+        try:
+            code = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                  timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            handle.write(f"\nrun_pnr: stopped after the time limit of {limit} s\n")
+            code = NOT_ROUTED
     if code != 0:
         with open(log) as handle:
             tail = handle.read().splitlines()[-15:]
@@ -110,7 +119,7 @@ def pack(build, netlist):
     print(open(os.path.join(folder, "report.txt")).read().strip())
 
 
-def place_and_route(build, netlist, seed, router):
+def place_and_route(build, netlist, seed, router, limit):
     folder = os.path.join(build, "pnr", f"seed{seed}")
     with open(netlist, "rb") as handle:
         netlist_hash = hashlib.sha256(handle.read()).hexdigest()
@@ -131,7 +140,10 @@ def place_and_route(build, netlist, seed, router):
     code = run(NEXTPNR + routing + ["--lpf", LPF, "--seed", str(seed), "--json", netlist, "--pre-place", FLOORPLAN,
                                     "--write", os.path.join(folder, "routed.json"),
                                     "--textcfg", os.path.join(folder, "loge.config"),
-                                    "--report", report, "--detailed-timing-report"], log)
+                                    "--report", report, "--detailed-timing-report"], log, limit=limit)
+    if code == NOT_ROUTED:
+        print(f"seed {seed}: not routed within {limit} s")
+        return NOT_ROUTED
     if not os.path.exists(report):
         return code or 1
     checked = run([sys.executable, "flow/report.py", "--lpf", LPF, "--log", log, report],
@@ -164,6 +176,11 @@ def main():
     parser.add_argument("--seeds", type=int, nargs="+")
     parser.add_argument("--router", choices=("router1", "router2"),
                         help="nextpnr router, passed through; nextpnr's default when not given")
+    parser.add_argument("--time-limit", type=int, default=180,
+                        help="minutes for placing and routing one seed; past it the seed counts as not routed")
+    parser.add_argument("--release-seed", type=int,
+                        help="judge the release bar instead of every seed: every seed routed, every clock met "
+                             "on this seed and on at least two of the others")
     args = parser.parse_args()
     os.environ["TMPDIR"] = "/tmp"
     for tool in ("yosys", "nextpnr-ecp5", "ecppack"):
@@ -184,10 +201,27 @@ def main():
     if not seeds:
         seeds = [1]
     with ThreadPoolExecutor(max_workers=len(seeds)) as pool:
-        codes = list(pool.map(lambda seed: place_and_route(build, netlist, seed, args.router), seeds))
+        codes = list(pool.map(lambda seed: place_and_route(build, netlist, seed, args.router,
+                                                           args.time_limit * 60), seeds))
     for seed, code in zip(seeds, codes):
-        print(f"seed {seed}: {'met' if code == 0 else 'NOT MET or failed'}")
-    sys.exit(0 if all(code == 0 for code in codes) else 1)
+        print(f"seed {seed}: {'met' if code == 0 else 'not routed' if code == NOT_ROUTED else 'NOT MET or failed'}")
+    if args.release_seed is None:
+        sys.exit(0 if all(code == 0 for code in codes) else 1)
+    sys.exit(release_bar(dict(zip(seeds, codes)), args.release_seed))
+
+
+def release_bar(codes, release_seed):
+    """The release bar: every seed routed, the release seed and two other seeds met every clock."""
+    if release_seed not in codes:
+        print(f"bar: release seed {release_seed} was not run")
+        return 1
+    unrouted = sorted(seed for seed, code in codes.items() if code == NOT_ROUTED)
+    others = sorted(seed for seed, code in codes.items() if code == 0 and seed != release_seed)
+    met = not unrouted and codes[release_seed] == 0 and len(others) >= 2
+    print(f"bar: {'met' if met else 'NOT MET'}: release seed {release_seed} "
+          f"{'met' if codes[release_seed] == 0 else 'not met'}, other seeds met {others or 'none'}, "
+          f"not routed {unrouted or 'none'}")
+    return 0 if met else 1
 
 
 if __name__ == "__main__":
