@@ -108,5 +108,25 @@ release-runs:
 	$(call timed,four-state,$(FOUR_STATE_RUN))
 	! grep -v ": exit 0," $(RELEASE)/wall.txt
 
+# every unit out of context, each clock a third above its target (one nextpnr per seed)
+OOC_SEEDS ?= 1 2 3
+OOC_UNITS = ooc-mac ooc-frame ooc-engines ooc-sched ooc-slow-path ooc-rv-core ooc-top
+.PHONY: $(OOC_UNITS)
+ooc: $(OOC_UNITS)
+ooc-mac:
+	sh flow/ooc/mac_ooc.sh $(BUILD)/ooc/mac $(OOC_SEEDS)
+ooc-frame:
+	sh flow/ooc/frame_ooc.sh $(BUILD)/ooc/frame $(OOC_SEEDS)
+ooc-engines:
+	sh flow/ooc/engines_ooc.sh $(BUILD)/ooc/engines $(OOC_SEEDS)
+ooc-sched:
+	sh flow/ooc/sched_ooc.sh $(BUILD)/ooc/sched $(OOC_SEEDS)
+ooc-slow-path: firmware
+	sh flow/ooc/slow_path_ooc.sh $(BUILD)/ooc/slow_path $(OOC_SEEDS)
+ooc-rv-core:
+	sh flow/ooc/rv_core_ooc.sh $(BUILD)/ooc/rv_core $(OOC_SEEDS)
+ooc-top:
+	$(MAKE) -C flow ooc BUILD=$(abspath $(BUILD))/flow SEED=1
+
 clean:
 	rm -rf $(BUILD)/*
