@@ -127,7 +127,7 @@ module loge_sram_phy #(
                         sweep_state   <= SWEEP_READ3;
                         issue_valid   <= 1'b1;
                         issue_sweep   <= 1'b1;
-                    end else if (req_valid && !turnaround) begin
+                    end else if (req_valid && req_ready) begin
                         issue_valid <= 1'b1;
                         issue_write <= req_data[55];
                     end
