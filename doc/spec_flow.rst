@@ -187,7 +187,7 @@ SRAM in between, writes back at most one word:
      - below ``AGE_LIMIT``
      - word 3 with the age plus one
    * - valid
-     - equal to ``AGE_LIMIT``
+     - ``AGE_LIMIT`` or above (above only after ``AGE_LIMIT`` was lowered)
      - word 0 = ``{0, 2'b00, 33'd2}`` (invalid, quarantine count 2)
    * - invalid, count ``n`` > 0
      - any
