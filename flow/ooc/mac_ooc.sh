@@ -27,6 +27,6 @@ for pid in $pids; do
 done
 for seed in "$@"; do
     echo "seed $seed:"
-    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -4 || status=1
+    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -3 || status=1
 done
 exit $status

@@ -34,12 +34,14 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n` | golden and upgrade images placed and routed on seed n, packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | every CI check with the release-only cases, place and route on seeds 1 to 4, coverage and the netlist smoke run |
+| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image on the release seed. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`) |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
 | `make model` | the Murphi models of the ordering protocol (Debian package rumur, about 15 minutes) |
-| `make coverage` | line coverage of the RTL from the top-level cases and the unit testbenches that run in Verilator (about 20 minutes) |
-| `make netlist-smoke` | the smoke case on the synthesized netlist in Icarus Verilog (about 2.5 hours) |
+| `make coverage` | line coverage of the RTL from the top-level cases and the unit testbenches that run in Verilator, with the reason of every uncovered block from `tests/coverage_reasons.txt` |
+| `make netlist-smoke` | the smoke case on the synthesized netlist of the whole design, cores and firmware included, in Verilator |
+| `make four-state` | the smoke case in Icarus Verilog with every unknown control output after reset reported |
 
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
 the content of its inputs changes.
