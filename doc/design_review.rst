@@ -9,32 +9,43 @@ model or the tracker model are counterexamples of the protocol models
 (:doc:`models`), each kept as a case in ``tests/cases/ordering`` and as a planted
 fault of the model run.
 
+The release result of each test is taken from the release run of commit 29a858f,
+``runs/pnr/release.rst`` and the README's Release 1.0 section, except the model
+passes and model faults, which come from the model run of commit 5517eab (the models
+are unchanged at 29a858f).
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 30 20
+   :widths: 30 8 22 20 20
 
    * - Failing case
      - Severity
      - Fix
      - Covered by
+     - Release result
    * - Sequence tracker with one update per cycle: the upgrade needs
        5 x 2 x 5.952 + 0.4 = 59.9 M updates/s, 96% of 62.5 MHz, and a 20-event release
        burst takes about 7.7 us to clear.
      - critical
      - separate head and tail tables per ordered stage, under 10% load each
      - ``upgrade_line_rate`` (not built), ``tracker_load``
+     - ``upgrade_line_rate`` not built, ``tracker_load`` pass (12 of 12 unit checks,
+       busiest table port 9.53%)
    * - A 1,522-byte frame waits 10 us for an order wait while a 1,230-byte frame of
        another bucket overtakes it to the same egress, so its first bit leaves at
        33.2 us.
      - critical
      - ``P`` at most 5 us and the bound counts overtaking: 12.2 + 2 x 5 + 3 + 1 = 26.2 us
      - ``overtake_latency``, latency monitor in every run
+     - pass (top level), latency monitor: no fast-path frame past 30 us in any top-level
+       case (largest 29.81 us, ``learn_100k_85``)
    * - A new line-rate flow whose first frame detours for 32 us gets about 48 frames
        held, a backlog that never drains at equal rates.
      - critical
      - followers held for at most 3 us after the detour began, later ones dropped and
        counted
      - ``hold_window``
+     - pass (top level and scheduler unit)
    * - Egress slots reserved at rewrite: VLAN push on 64-byte frames oversubscribes
        port 1 (104.8%), fills the shared rewrite queue, and pair 2/3 events in the same
        bucket wait about 21 us.
@@ -42,6 +53,7 @@ fault of the model run.
      - egress queues not reserved, drop at the hand-off when full, pair bit in the
        order key
      - ``pair_isolation``
+     - pass (top level and scheduler unit)
    * - A firmware reload resets the cores while one holds a detour, and its hold entry
        never clears. An ``event_clk`` reset lets a core re-inject a stale event index,
        so two events share an entry and cells are freed twice.
@@ -52,6 +64,8 @@ fault of the model run.
      - ``reset_core_reload`` (firmware image rewritten under ``CORE_RESET`` with live
        detours), ``reset_core_reload_full``, ``reset_core_clk``, ``reset_core_domain``,
        ``learn_duplicate``, ``event_reset``, ``reset_event_tx``, ``model_messages``
+     - pass, all seven top-level cases, ``model_messages`` pass as ``ordering_messages``
+       (1,389,701 states)
    * - A slow path paused 400 us with two new line-rate flows holds 2.98 events/us
        until the event store is full, and a core waiting for a cell to send an ARP
        reply can deadlock when 4 x 384 cells are the whole buffer.
@@ -60,6 +74,7 @@ fault of the model run.
        for the slow path, which reserves entry, cells and slot before it originates
      - ``slow_stall`` (stand-in), ``slow_stall_arp`` (cores held in ``CORE_RESET`` for
        150 us, replies originated by the firmware)
+     - pass, both (top level)
    * - Direct-mapped flow table: 50,000 active flows leave 8,431 unplaced and 128K
        offered flows store only 82,853, and unplaced flows detour on every frame.
      - major
@@ -67,29 +82,40 @@ fault of the model run.
        SRAM at 100 MHz for eight words a frame
      - ``learn_100k`` and ``learn_100k_85`` (full), ``learn_65k`` and ``learn_100k_90``
        (release), ``learn``, ``equal_first_hash``, ``flow_fill``
+     - listed miss: ``learn_100k`` learn latency 99th percentile 39.95 us (target 20
+       us), ``learn_100k_85`` median 17.94 us (target 8 us) and 99th percentile 95.70
+       us, ``learn_65k`` 99th percentile 49.09 us, ``learn_100k_90`` median 24.83 us and
+       99th percentile 132.77 us, every flow learned in all four; ``learn`` and
+       ``equal_first_hash`` pass (top level); ``flow_fill`` not found in the release run
    * - Ports 0 and 2 at +100 ppm build 149 frames/s of backlog on ports 1 and 3, fill
        the shared 512-entry store after about 1.5 s, and then traffic 1 to 0 and 3 to
        2 loses about 75 frames/s.
      - major
      - 120 event entries per ingress port, egress limits with drop
      - ``drift``, ``drift_full``
+     - pass, both (top level)
    * - Removing a flow's subscriber meter in traffic lets a later frame skip the second
        policing queue and leave before an earlier one (upgrade).
      - major
      - every policed event passes the second policing queue, released in bucket order
        and dispatched atomically per subscriber
      - ``rebind_subscriber``
+     - not found in the release run (not built)
    * - 144 bits less a 36-bit meter word and a 106-bit key leave 2 bits for valid,
        action and profile.
      - major
      - invertible index mixes, so an entry stores only what its index does not imply,
        profile moved to the action word
      - ``field_widths``, ``entry_widths``
+     - ``field_widths`` pass (117 of 117 checks), ``entry_widths`` pass (top level)
    * - tx_clk, its 90 degree copy, event_clk, the SRAM pin clock and core_clk do not fit
        the four outputs of one PLL.
      - major
      - two EHXPLLL: tx and SRAM clocks on one, event and core clocks on the other
      - ``pack_pll``, ``rgmii_tx_timing``
+     - ``pack_pll`` pass as the clock plan checks of the PLL parameters (29 of 29) and
+       of the packed PLL outputs (10 of 10); ``rgmii_tx_timing`` not found in the
+       release run by name, 0 PHY errors in every top-level case
    * - A policer using the lookup's copy of the meter word loses updates for a flow
        whose frames are 42 cycles apart, and a re-read was missing from the SRAM
        budget.
@@ -97,16 +123,20 @@ fault of the model run.
      - lookup reads key and action words only, the policer reads and writes the meter
        word, budget of eight words a frame
      - ``meter_colors``
+     - pass (top level)
    * - A lookup that read the slot just before the learn write misses after the hold
        entry was freed and starts a second detour, in about 29% of such learns.
      - minor
      - a hold entry retires only after the learn write completes and every older
        lookup has left the lookup stage
      - ``hold_retire_sweep`` (top level and scheduler unit), ``hold_retire_learn``
-       (firmware, re-injection 12 cycles before to 13 cycles after the write completes),
+       (firmware, re-injection 8 cycles before to 14 cycles after the write completes in the release run),
        ``hold_retire_late_write``,
        ``hold_done_miss``, ``hold_done_lookup``, ``learn_two_writes``,
        ``learn_error_retire``
+     - pass, every named test: ``hold_retire_sweep`` top level and scheduler unit,
+       ``hold_retire_learn`` top level (re-injection 8 cycles before to 14 cycles after
+       the write), the other five scheduler unit (61 of 61 scheduler unit tests)
    * - Re-injected frames at full load: port 0 at 1,522-byte line rate to port 1, two
        consecutive new flows with 32 us learns leave 24.7 us of backlog that never
        drains.
@@ -115,6 +145,7 @@ fault of the model run.
        exceeds ``B_SLOW`` (3.8 us, 475 byte times), and every frame predicted to leave
        after its 30 us is dropped and counted
      - ``egress_late``, ``slow_stall_arp`` (originated replies), latency monitor
+     - pass, both cases (top level), latency monitor: no fast-path frame past 30 us
    * - Moving a flow entry while its frames are in lookup or policing writes a meter
        word back to the old place and loses known flows in flight.
      - critical
@@ -123,6 +154,9 @@ fault of the model run.
        invalidated, then the freeze is released, one freeze per core
      - ``freeze_relocate`` (firmware moves under a metered line-rate flow),
        ``learn_100k_85``
+     - ``freeze_relocate`` pass (top level), ``learn_100k_85`` listed miss: learn
+       latency median 17.94 us (target 8 us) and 99th percentile 95.70 us (target 20
+       us), every flow learned
    * - Nothing removes old flows, so at 50,000 learns/s the table is full in 2.6 s.
      - critical
      - ageing sweep in the SRAM controller with an idle age cleared by every policer
@@ -130,6 +164,7 @@ fault of the model run.
        before reuse
      - ``ageing_sweep``, ``quarantine`` (a late write-back lands on a quarantined entry),
        the testbench's quarantine rule in every firmware case
+     - pass, both (top level), quarantine rule: no error in any top-level case
    * - A reset of ``sram_clk`` alone leaves requests outstanding forever, so the lookup
        engines and policers hang.
      - major
@@ -137,12 +172,15 @@ fault of the model run.
        with an error, the event dropped and counted, the slow path told its learn
        failed, word 0 of a learn written last
      - ``sram_reset``
+     - pass (top level)
    * - An upgrade that loads but never forwards cannot bring back the golden image,
        because the watchdog only drives the relay.
      - major
      - open-drain ``prog_n`` to PROGRAMN pulsed by the upgrade image's watchdog, upgrade
        built with its next boot address at the golden image
      - ``watchdog_fallback``, ``flash_image``
+     - ``watchdog_fallback`` pass (top level), ``flash_image`` pass as the flash image
+       selftest (8 of 8)
    * - Two keys share candidate index ``i`` and the 33-bit signature under function
        ``i``. A lookup reads words 1 and 2 only at the first signature match, so the
        key in the higher candidate is never found and detours on every frame.
@@ -151,6 +189,9 @@ fault of the model run.
        signature, such a learn goes lower, relocates or fails and is counted, a
        shadowed key is learned again (about 2^-33 per occupied lower candidate)
      - ``signature_collision``, model tests
+     - pass (top level), reference model tests 34 of 34,
+       ``lookup_stops_at_first_signature_match`` and
+       ``learn_stays_below_signature_match`` among them
    * - A UDP header whose ports lie past the IPv4 total length (padding of a short
        datagram) or past the 64-byte header window gives a key from padding or from
        bytes the parser never read.
@@ -158,6 +199,7 @@ fault of the model run.
      - ports only when all four bytes lie within the total length and the window,
        otherwise zero
      - ``smoke``
+     - pass (top level)
    * - Message model: a detour times out while a follower is held, and the dropped
        follower keeps its policing reservation, so one policing slot leaks at every such
        timeout until the stage stalls.
@@ -165,11 +207,13 @@ fault of the model run.
      - every drop frees exactly the slot that the event holds, a slow-path slot and its
        hold entry are freed together at retirement
      - ``timeout_held_follower``, model fault ``slot_leak``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: held followers enter policing with their own lookup result (a
        miss), so the policer gets an event without an action or entry.
      - critical
      - held events take the detoured event's returned result and entry address
      - ``held_result``, model fault ``held_own_result``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: the learn write lands while the detour is open, and a follower
        whose lookup now hits goes straight to policing and leaves before the detoured
        frame.
@@ -177,12 +221,14 @@ fault of the model run.
      - while an entry is open or releasing, every event of the key released from
        lookup joins the held list, hit or miss
      - ``hold_hit_follower``, model fault ``hit_passes_hold``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: two frames of one flow reach policing back to back, the first
        through a detour, and both are in the policers at once.
      - critical
      - an entry is locked from policing dispatch until its meter write-back has been
        issued, for re-injected and held events too
      - ``police_same_flow``, model fault ``police_not_atomic``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: the learn write lands and the core is reset before it
        re-injects. A follower that read the table before the write leaves lookup after
        the entry was freed and starts a second detour.
@@ -190,6 +236,7 @@ fault of the model run.
      - an entry retires only when the detour has ended, the write has completed and
        every lookup dispatched before the completion has been released
      - ``retire_after_reset``, model fault ``early_retire``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: a relocation is requested while the re-injected frame waits in
        the policing queue, and the move lands before its meter write-back, which then
        goes to the old entry.
@@ -197,6 +244,7 @@ fault of the model run.
      - the freeze is acknowledged only when no event of the bucket is dispatched to
        lookup, queued for policing or in a policer
      - ``relocate_queued_policing``, model fault ``no_drain``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: another core moves a flow between its learn and the
        re-injection, so the re-injected frame carries the old entry address, even when
        it waits for the thaw.
@@ -204,11 +252,14 @@ fault of the model run.
      - no move of an entry whose key has a live hold entry in any state
      - ``relocate_before_reinject``, model fault ``move_held_flow``, the claim-release
        assertion of the top-level testbench in every firmware case, ``freeze_relocate``
+     - pass (scheduler unit), caught (model fault), claim-release assertion: no error in
+       any top-level case, ``freeze_relocate`` pass (top level)
    * - Message model: a freeze waits for the bucket's events queued for lookup, which
        cannot be dispatched while the bucket is frozen, so the freeze never completes.
      - critical
      - the drain counts only lookups already dispatched
      - ``freeze_queued_lookup``, model fault ``drain_counts_queued``
+     - pass (scheduler unit), caught (model fault)
    * - Message model: after a detour timeout the core's record is emptied, so the
        core's late learn and verdict arrive as unexpected messages, and the learn
        writes an entry for a detour that no longer exists.
@@ -218,37 +269,44 @@ fault of the model run.
        event index stays allocated until the verdict or a core reset
      - ``timeout_late_learn``, model faults ``timeout_clears_record`` and
        ``learn_port_ungated``
+     - pass (scheduler unit), both caught (model faults)
    * - Tracker model: two appends of one key in consecutive cycles. The second reads
        the tail word in the cycle the first writes it, so it takes the number and the
        link of the tail before the first append and the list loses an event.
      - critical
      - write-to-read bypass on the tail table
      - ``tracker_back_to_back``, model fault ``tail_bypass_off``
+     - pass (scheduler unit), caught (model fault)
    * - Tracker model: a completion reads its key's head in the cycle the release side
        writes it, sees the old head, is parked as done and is never released.
      - critical
      - write-to-read bypass on the head table of the release side
      - ``tracker_head_bypass``, model fault ``head_bypass_off``
+     - pass (scheduler unit), caught (model fault)
    * - Tracker model: an event index released by the chain comes back in the next
        cycle under another key with its done flag still set and leaves before its own
        completion.
      - critical
      - the chain clears the done flag of every event it releases
      - ``tracker_index_reuse``, model fault ``done_flag_kept``
+     - pass (scheduler unit), caught (model fault)
    * - Tracker model: the chain follows the next pointer of the last event it read,
        which an append has not yet written.
      - critical
      - the chain stops at the tail that the completion read
      - ``tracker_chain_snapshot``, model fault ``chain_to_snapshot_end``
+     - pass (scheduler unit), caught (model fault)
    * - Tracker model: the first append of a key after reset writes a next pointer
        through the reset tail word.
      - major
      - an append links only when the previous tail is still waiting, never from the
        reset tail word
      - ``tracker_first_append``, model fault ``link_always``
+     - pass (scheduler unit), caught (model fault)
    * - Tracker model: a completion is released without the head check and leaves
        ahead of an earlier event of its key.
      - critical
      - a completion is released only when its number equals the head, otherwise it is
        parked as done
      - ``tracker_out_of_order``, model fault ``release_on_completion``
+     - pass (scheduler unit), caught (model fault)
