@@ -75,9 +75,12 @@ time zero in simulation.
        ``N passed, N failed``
      - README status table
    * - ``make release``
-     - the CI set with the release-only cases (``--release``), place and route on
-       seeds 1 to 4, coverage, netlist smoke run
-     - ``runs/top/``, ``runs/pnr/``
+     - one synthesis, then place and route of the golden and the upgrade image on
+       seeds 1 to 4 beside the CI set with the release-only cases (``--release``),
+       coverage, the netlist smoke run and the four-state run; then the flash image of
+       the release seed (``RELEASE_SEED``, 1). Exit status and wall time of each step in
+       ``build/release/wall.txt``
+     - ``runs/pnr/release.rst``, README (Release 1.0)
    * - ``make pnr SEED=n``
      - one full-size place and route in ``build/pnr/seed<n>/`` (report, region check,
        bitstream, placement picture)
@@ -89,12 +92,14 @@ time zero in simulation.
    * - ``make model``
      - the two Murphi models
      - ``runs/model/``
-   * - ``make coverage``, ``make netlist-smoke``
-     - line coverage, the smoke case on the synthesized netlist
-     - ``runs/top/``
-   * - ``make -C flow ooc`` and ``flow/ooc/*.sh``
-     - units out of context
-     - ``runs/ooc/``
+   * - ``make coverage``, ``make netlist-smoke``, ``make four-state``
+     - line coverage with the reason of every uncovered block, the smoke case on the
+       synthesized netlist, the smoke case in four-state simulation
+     - ``runs/top/``, README (Release 1.0)
+   * - ``make ooc``
+     - every unit out of context on three seeds (``flow/ooc/*.sh``) and the top
+       level's own logic (``make -C flow ooc``)
+     - ``runs/ooc/release.rst``
    * - ``python3 flow/unit_resources.py``
      - resources per unit, :doc:`unit_resources`
      - the page itself

@@ -46,40 +46,57 @@ Outside CI:
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
 the content of its inputs changes.
 
-## Status
+## Release 1.0
 
-Figures name the commit or run that made them; run records are in `runs/`.
+Release 1.0 is the RTL, firmware, constraints and flow of commit 29a858f. The commits
+after it add tests (`tb/unit/sram_phy`, planted fault M007), coverage reasons, run
+records, `flow/release_record.py`, documents and this README; none of them changes
+`rtl/`, `fw/`, `constraints/` or the flow scripts that `make release` runs. Every figure
+below comes from one `make release` run of that commit from a clean checkout (build
+folder `run13-build`, started 16:27 UTC on 2026-12-22), except where a row names
+another run. Older figures are in the run records listed under History.
+
+@@PNR_SUMMARY@@
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase | `make test` (pack and clock-plan checks), commit a0e29f5 |
-| Full-size place and route with the cores in, every clock met | first run with the cores (commit 9845814): event_clk 68.90 / 65.38 MHz on seeds 1 / 2 (62.5), core_clk 69.20 / 69.89 (50), tx_clk 135.1 / 150.0 (125), sram_clk 185.3 / 168.7 (100), rx clocks from 150.9 (125), qspi_sck and osc_clk above 148 (25); 58,068 of 83,640 LUT sites, 140 of 208 DP16KD; the RTL of the landing commit does not meet every clock (known issue 3) | `runs/pnr/run7.rst`, `runs/pnr/run7-placement.png` |
-| Line rate with 64-byte frames on all ports, order kept, no deadlock | 5.952 Mframe/s for 10 ms, 14,880 frames per egress port, maximum latency 4.00 us | `runs/top/2026-12-21-full-length.rst`, commit a0e29f5 |
-| Opposite clock drift (+100 / -100 ppm) | no loss, maximum latency 5.02 us | same |
-| Top-level CI cases against the reference model, with the real cores and firmware | 36 of 36 pass, 28 on the firmware (learning, relocation under a freeze, duplicate learns, ARP replies, `CORE_RESET` with image rewrite, `core_clk` reset, ageing sweep, quarantine, and the management cases `mdio`, `qspi_registers`, `ecc_inject`, `watchdog_fallback` and `watchdog_golden`) and 8 with the stand-in, each for a reason given in `doc/verification.rst`; every design-review finding has its test in `doc/design_review.rst` | `make test`, commit ea38f0b; `runs/top/2026-12-22-firmware-cases.rst`, `runs/top/2026-12-22-management-on-firmware.rst` |
-| Learning at 50,000 new flows a second under 64-byte line rate on all ports | every new flow learned with its action and forwarded, every preloaded flow kept, no fast-path frame past 30 us (maximum 6.4 us), 50,050 learns/s sustained at 71% and 85% fill, 64,915/s with 65,000 offered; cycles per learn on the cores 553 / 1,292 / 2,006 mean and 3,656 / 9,443 / 9,414 worst at 71 / 85 / 90% fill (the latency targets are known issue 1) | `runs/top/2026-12-22-learn-full.rst`, commits 604dd9b and 683d10e |
-| Latency with 1,522-byte frames and with the 64/594/1,518 mix in 7:4:1, learning under way | maximum 17.21 us and 17.35 us over all egress ports (per port in the record) | `runs/top/2026-12-22-learn-full.rst`, commit 604dd9b |
-| RV32I core against an instruction-set model written here | 690 programs (90 directed, 600 random), 109,470 retirements compared instruction by instruction in CI, 816,842 more on three other seeds; 1.15 cycles per instruction on compiled C; 21 planted faults caught | `tb/unit/rv_core`, `make test`, commit ea38f0b; `runs/ooc/rv_core.rst` |
-| Slow-path shell against its specification | 69 tests at three clock ratios, 18 planted faults caught; smoke test 19 | `tb/unit/slow_path*`, `make test`, commit ea38f0b |
-| Firmware | 6,292 bytes of text, 3,348 of data; host tests 11 of 11 (placement rule, relocation, claims, quarantine, ARP, classification, fill to 94.18%, learn time on an instruction-level model) | `make -C fw check`, `make test`, commit ea38f0b |
-| Scheduler unit testbench, every model counterexample a test | 58 of 58, with the five learn-port tests, `detour_timeout_bound` and `freeze_reset_drain`; 56 planted faults caught (run before the last two were added) | `make test`, commit ea38f0b; `runs/sched/2026-12-21-learn-port.rst` |
-| Tracker load under the upgrade's visit count | 9.53% of cycles per table port (under 10%), order kept | `tracker_load`, `make test` |
-| Other unit testbenches | MAC 4,093, frame path 69 and 441, entry code 73,800, engines 286 and 148, scheduler smoke 2,112, top level 89 (golden and upgrade image) checks pass | `make test`, commit ea38f0b |
-| Field widths and clock plan | 117 and 29 + 10 checks | `tools/field_widths.py`, `tools/clock_plan.py` in `make test` |
-| Line coverage of the RTL by the top-level testbench | 90.9% of 3,970 lines (target 90%), 93.9% with the unit testbenches that run in Verilator | `runs/top/2026-12-21-coverage.rst`, commit b9cecfe, before the cores and the new registers (known issue 11) |
-| Smoke case on the synthesized netlist | 133 of 133 checks, Icarus, 1,038 us simulated | `runs/top/2026-12-21-netlist-smoke.rst`, commit d544ef0, before the cores (known issue 11) |
-| Four-state run shows no unknown control output after reset | Icarus, 60 us | `runs/top/2026-12-21-full-length.rst`, commit a0e29f5 |
-| Ordering protocol model-checked before the scheduler RTL | messages: 1,389,701 states, tracker with its load stage: 328,723 states, no error; 19 planted faults caught | `runs/model/` |
-| Every unit out of context, a third above its clock | scheduler 88.9 / 90.4 / 93.0 MHz (83), MAC rx 187.3, tx 193.6, event 170.1 MHz, frame path 110.0 and 113.3, engines event 93.4 to 94.6 and sram 167.5 to 184.4, top level 128.8 to 130.0, RV32I core 79.5 / 82.1 / 82.7 (67), slow-path shell 86.0 to 89.7 (83) and its cores 72.8 to 75.7 (67) | `runs/ooc/` |
-| Flash image of the golden and upgrade builds | both met every clock on seed 1 (event_clk 73.68 and 81.37 MHz), 2,198,935-byte bitstreams at 0x000000 and 0x400000 with next boot 0x400000 and the jump table, read back by `tools/flash_image.py check` | `runs/pnr/flash-image.rst`, commit b02cfe2 |
-| Planted faults caught by CI | 6 of 6 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core) | `tests/mutants.tsv`, `make test`, commit ea38f0b |
-| CI time | 22 min 33 s on this machine, empty HOME, 81 passed, 0 failed (aim 20 min) | `.ci/run`, commit ea38f0b (later commits change only the README and run records) |
+| Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase (clock plan 29 and 10 checks); 41,175 LUT4, 3,596 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs and 141 DP16KD after synthesis | release run, checks and netlist steps |
+@@PNR_ROWS@@
+| Line rate with 64-byte frames on all ports, order kept, no deadlock | `line_rate_full`: 59,520 frames, 14,880 per egress port in 10 ms (5.952 Mframe/s), every frame seen once and in flow order, maximum latency 4.00 us | release run, `build/top/results.json` |
+| Opposite clock drift (+100 / -100 ppm) | `drift_full`: no loss, maximum latency 5.11 us | same |
+| Top-level cases against the reference model, real cores and firmware | 45 of 49 pass (the 37 CI cases, the release cases and the four-state smoke case); the 4 others are the listed learn-latency misses of known issue 1; no fast-path frame of any case past 30 us (largest 29.81 us, `learn_100k_85`); every design-review finding with its result in `doc/design_review.rst` | release run |
+| Learning at 50,000 new flows a second under 64-byte line rate on all ports | `learn_100k` (71% fill): 1,000 of 1,000 flows learned with their action, no firmware failure, 274 relocations, 50,049 learns/s, all 1,000 second frames forwarded, median learn latency 4.80 us; `learn_100k_85`: 1,000 of 1,000, 50,048 learns/s; `learn_65k`: 1,300 of 1,300 at 64,933 learns/s; no fast-path frame past 30 us (the latency targets and first frames are known issues 1 and 2) | release run |
+| Latency with 1,522-byte frames and with the 64/594/1,518 mix in 7:4:1, learning under way | maximum 17.21 us and 17.35 us over all egress ports | release run, `latency_1522`, `latency_mix` |
+| Watchdog and golden-image fallback in simulation | `watchdog_heartbeat`: expiry 15.90 ms after the last heartbeat change (15 to 16 ms required), `prog_n` pulsed once, 1,280 ns wide, and no other pulse; `watchdog_heartbeat_golden` (relay only), `watchdog_fallback` and `watchdog_golden` pass | release run |
+| RV32I core against an instruction-set model written here | 690 programs (90 directed, 600 random) compared instruction by instruction, smoke test 39 | release run, `rv_core`, `rv_core_smoke` |
+| Slow-path shell | 73 tests at each of three clock ratios, smoke test 19 | release run |
+| Firmware | 7,532 bytes of text, 3,344 of data and bss; host tests 11 of 11 | release run |
+| Scheduler unit testbench, every model counterexample a test | 61 of 61; its 60 planted faults all still match the RTL (caught when last run by hand, known issue 22) | release run |
+| Other unit testbenches | MAC 4,093, frame path 93, 444, 277 and 49, entry code 73,800, engines 289 and 149, scheduler smoke 2,105, tracker load 12 (9.53% of cycles per table port), top level 89 and 89 (golden and upgrade image), FIFO 4; reference model 34 | release run |
+| SRAM PHY against its specification | 24 of 24 checks; 6 fail on the PHY before commit 29a858f | `tb/unit/sram_phy`, commit 64bd2f1 (added after the release run), `runs/engines/2026-12-22-sweep-issue.rst` |
+| Field widths and clock plan | 117 and 29 + 10 checks | release run |
+| Planted faults caught by CI | 6 of 6 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core); M007 (the SRAM PHY lock-up) added after the release run | release run |
+| Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run; the step failed there because 20 of the lines added since the last coverage run had no reason yet, which commit b207666 gives (known issue 11) |
+@@NETLIST_ROWS@@
+| Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
+@@OOC_ROWS@@
+@@FLASH_ROWS@@
+@@CI_ROWS@@
 
 ### Open
 
-Everything not listed as met above, in particular the items of the known-issues list.
+Everything in the known-issues list below, in particular the learn latency targets
+(known issue 1), the hierarchical-policing upgrade (known issue 3) and the items of
+known issue 4.
+
+### History
+
+Figures of earlier RTL are kept in their run records and are not counted above:
+place and route runs 1 to 10 (`runs/pnr/`), the full-length and coverage runs of
+2026-12-21 (`runs/top/`), the learn attempts (`runs/top/2026-12-22-learn-full.rst`,
+`runs/top/2026-12-22-learn-third.rst`) and the out-of-context records in `runs/ooc/`.
 
 ## Limitations
 
@@ -110,11 +127,11 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 1. **Learn latency misses its targets under load.** With the firmware on the cores,
    50,000 new flows a second under 64-byte line rate are all learned with their action,
    but the learn latency (miss to re-injection) misses its targets: at 71% fill the
-   median is 4.78 us (target 8 us, met) and the 99th percentile 40.6 us (target 20 us);
-   at 85% fill 17.9 and 95.8 us, at 90% 24.9 and 132.7 us, and with 65,000 new flows a
-   second offered at 71% the 99th percentile is 49.1 us (`runs/top/2026-12-22-learn-third.rst`,
-   commit 954bd97). Three attempts gave 75.1, 50.3 and 40.6 us at the 99th percentile at
-   71%. A learn profile on the cores found no fixed wait: relocation is bound by the
+   median is 4.80 us (target 8 us, met) and the 99th percentile 39.95 us (target 20 us);
+   at 85% fill 17.94 and 95.70 us, at 90% 24.83 and 132.77 us, and with 65,000 new flows
+   a second offered at 71% the 99th percentile is 49.09 us (release run of 29a858f).
+   Three attempts gave 75.1, 50.3 and 40.6 us at the 99th percentile at 71%
+   (`runs/top/2026-12-22-learn-third.rst`). A learn profile on the cores found no fixed wait: relocation is bound by the
    firmware's instruction count on the 50 MHz rv32i cores, 15 to 20 us for one occupant
    searched and 6 to 7 us for each further one, and the 99th percentile searches four or
    five. Meeting the target needs the occupant expansion in hardware. The mean learn on
@@ -125,8 +142,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    first detour.
 2. **First frames of new flows dropped as late.** A new flow's first frame that returns
    from its learn after the hand-off's latency limit is dropped as `ST_DROP_EGRESS_LATE`:
-   105 of 1,000 at 71% fill, 333 of 1,000 at 85% and 122 of 250 at 90% (every later frame
-   of every new flow is forwarded, `runs/top/2026-12-22-learn-third.rst`). At the reset
+   103 of 1,000 at 71% fill, 336 of 1,000 at 85%, 124 of 250 at 90% and 128 of 1,300
+   with 65,000 new flows a second; every later frame of every new flow is forwarded and
+   no frame is dropped as `ST_DROP_LATENCY` or `ST_DROP_HOLD_WINDOW` in these cases
+   (release run of 29a858f). At the reset
    value of `B_SLOW` a first frame longer than 455 bytes is never forwarded (see
    Limitations below).
 3. **Hierarchical-policing upgrade not built** (second policing pass, subscriber
@@ -185,8 +204,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 12. **I/O budgets open.** The RGMII receive budget depends on the clock insertion from
    the PCLK pin to the IDDRX1F, which no figure here gives (a PHY delay mode or an input
    delay on the data is to be decided, and the IDDRX1F output pairing is assumed). The
-   SRAM write-to-read turnaround is PLACEHOLDER. The ECP5 data sheet figures could not be
-   read here; the budgets use nextpnr's Project Trellis timing database, and clock
+   SRAM turnarounds are closed by an idle cycle in both directions, with 5.36 ns (write to
+   read) and 9.04 ns (read to write) of margin on assumed SRAM figures. The ECP5 data
+   sheet figures could not be read here; the budgets use nextpnr's Project Trellis timing database, and clock
    insertion, skew, the SRAM part, the QSPI host and the board are assumed figures
    (`doc/io_budgets.rst`).
 13. **The learn and relocation protocol of the slow path is not model-checked.** The
@@ -212,9 +232,12 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 17. **Slow-path weaknesses.** The slow path is 11,817 LUT4 after synthesis (commit 4a61939,
    `runs/slowpath/originate-cells.rst`), 15.9% over the requirements' estimate of
    10,200; the chain check of originated frames added 409 of them. Out of context the
-   shell reaches 77.8 to 83.2 MHz against its 83.4 MHz aim and the cores 58.9 to 62.1 MHz
-   against 66.7 (commit 2f6218c, `runs/ooc/`), limited by the `ALLOC` cell bookkeeping,
-   the `FW_CONFIG` quick read and the core's execute-to-instruction-RAM path. A `LINK`
+   shell reaches 82.10, 71.58 and 79.88 MHz on seeds 1 to 3 against its 83.4 MHz aim and
+   the cores 64.50, 68.49 and 69.49 MHz against 66.7 (`make ooc`, slow path unchanged
+   from commit 5517eab to 29a858f, `runs/ooc/release.rst`). The shell's worst path runs
+   from a tile's synchronized live flag through the originate pick (`orig_pick`,
+   `orig_start`, `pick_next`), and the cores' from execute into the instruction RAM. In
+   the whole design both clocks meet with margin (event_clk 62.5 MHz, core_clk 50 MHz). A `LINK`
    that names a cell its core does not hold still reaches the link table.
    `doc/verification.rst` (Slow-path unit testbench) lists the points the specification
    leaves open.
@@ -241,7 +264,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    values).
 22. **Weak checks.** The scheduler's planted faults (`tb/unit/sched/plant_faults.py`, 60,
    all caught on d19a0e1 and `learn_done_not_on_flush` again on ae2979b) are run by
-   hand; CI checks only that each still matches the RTL.
+   hand; CI checks only that each still matches the RTL. The release cases with learning
+   run about five minutes each and are not in CI, so the SRAM PHY lock-up behind a sweep
+   start (fixed in 29a858f, `runs/engines/2026-12-22-sweep-issue.rst`) was found only by
+   `make release`; CI now runs the PHY's own testbench and planted fault M007.
 23. **Units over their estimates.** Synthesized without flattening (commit 1bc5846,
    `doc/unit_resources.rst`), the scheduler takes 13,533 LUTs against the requirements'
    8,500, the cores 14,497 against 10,200 and the packet buffer 4,645 against 2,500;
