@@ -73,6 +73,8 @@ four-state:
 # After synthesis the place-and-route seeds (one core each) run beside the simulations.
 RELEASE := $(BUILD)/release
 RELEASE_SEED ?= 1
+# the upgrade image is a build of its own, and its seed is chosen apart from the golden one
+RELEASE_UPGRADE_SEED ?= $(RELEASE_SEED)
 RELEASE_SEEDS = 1 2 3 4
 timed = start=$$(date +%s); $(2) > $(RELEASE)/$(1).log 2>&1; code=$$?; tail -n 4 $(RELEASE)/$(1).log; \
 	echo "$(1): exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE)/wall.txt
@@ -82,7 +84,9 @@ release: firmware
 	start=$$(date +%s); $(MAKE) release-synth && $(MAKE) -j3 release-golden release-upgrade release-checks; \
 	echo "release: $$(( $$(date +%s) - start )) s in all" | tee $(RELEASE)/total.txt
 	$(call timed,flash-image,$(PYTHON) tools/flash_image.py build --golden-config $(BUILD)/pnr/seed$(RELEASE_SEED)/loge.config \
-		--upgrade-config $(BUILD)/upgrade/pnr/seed$(RELEASE_SEED)/loge.config --out-dir $(BUILD)/flash)
+		--upgrade-config $(BUILD)/upgrade/pnr/seed$(RELEASE_UPGRADE_SEED)/loge.config --out-dir $(BUILD)/flash)
+	$(PYTHON) flow/release_record.py --build $(BUILD) --release-seed $(RELEASE_SEED) \
+		--commit $$(git rev-parse --short HEAD) --out $(RELEASE)/release-figures.rst
 	! grep -v ": exit 0," $(RELEASE)/wall.txt
 
 release-synth:
