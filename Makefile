@@ -47,12 +47,13 @@ model:
 pnr: firmware
 	$(PYTHON) flow/run_pnr.py --build $(BUILD) --seed $(SEED) $(if $(ROUTER),--router $(ROUTER))
 
-# golden image from $(BUILD), upgrade image from $(BUILD)/upgrade, both on seed $(SEED)
+# golden image from $(BUILD) on seed $(SEED), upgrade image from $(BUILD)/upgrade on seed $(UPGRADE_SEED)
+UPGRADE_SEED ?= $(SEED)
 flash-image: firmware
 	$(PYTHON) flow/run_pnr.py --build $(BUILD) --seed $(SEED)
-	$(PYTHON) flow/run_pnr.py --build $(BUILD)/upgrade --seed $(SEED) --upgrade-image
+	$(PYTHON) flow/run_pnr.py --build $(BUILD)/upgrade --seed $(UPGRADE_SEED) --upgrade-image
 	$(PYTHON) tools/flash_image.py build --golden-config $(BUILD)/pnr/seed$(SEED)/loge.config \
-		--upgrade-config $(BUILD)/upgrade/pnr/seed$(SEED)/loge.config --out-dir $(BUILD)/flash
+		--upgrade-config $(BUILD)/upgrade/pnr/seed$(UPGRADE_SEED)/loge.config --out-dir $(BUILD)/flash
 
 # release runs, with the arguments that make release uses
 COVERAGE_RUN   = $(PYTHON) tools/coverage.py --build $(BUILD)/coverage --jobs 3

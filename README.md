@@ -79,7 +79,8 @@ another run. Older figures are in the run records listed under History.
 | Field widths and clock plan | 117 and 29 + 10 checks | release run |
 | Planted faults caught by CI | 6 of 6 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core); M007 (the SRAM PHY lock-up) added after the release run | release run |
 | Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run; the step failed there because 20 of the lines added since the last coverage run had no reason yet, which commit b207666 gives (known issue 11) |
-@@NETLIST_ROWS@@
+| Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells | release run, `make netlist-smoke` step |
+| Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
 @@OOC_ROWS@@
 @@FLASH_ROWS@@
@@ -200,7 +201,16 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     PROGRAMN loading the next boot address) is taken from the sysCONFIG usage guide and
     cannot be tested without a board, and the flash's block protection and 38.8 MHz
     fast read are assumed figures of an unchosen part.
-11. **Coverage and netlist smoke: PLACEHOLDER**
+11. **Coverage and netlist smoke limits.** Line coverage is measured on the 37 CI cases
+    only (the release cases run without coverage) and counts lines, not branches or
+    toggles. In the release run the coverage step exited 1: the 94.5% was met, but 20
+    uncovered lines that later RTL had added (the ORIGINATE chain walk, an `ALLOC`
+    withdrawn at a core reset, a shown detour expiring, a tracker bypass) had no reason.
+    Commit b207666 gives them one, and `tools/uncovered.py` on the same coverage data
+    then finds none without a reason; the coverage run itself was not repeated. The
+    netlist smoke case runs the yosys netlist lowered to generic logic with zero delays
+    and two-state pads (`runs/top/2026-12-22-netlist-smoke.rst`), so it finds synthesis
+    and simulation mismatches, not timing faults, and runs only the `smoke` case.
 12. **I/O budgets open.** The RGMII receive budget depends on the clock insertion from
    the PCLK pin to the IDDRX1F, which no figure here gives (a PHY delay mode or an input
    delay on the data is to be decided, and the IDDRX1F output pairing is assumed). The
