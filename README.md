@@ -78,7 +78,7 @@ another run. Older figures are in the run records listed under History.
 | SRAM PHY against its specification | 24 of 24 checks; 6 fail on the PHY before commit 29a858f | `tb/unit/sram_phy`, commit 64bd2f1 (added after the release run), `runs/engines/2026-12-22-sweep-issue.rst` |
 | Field widths and clock plan | 117 and 29 + 10 checks | release run |
 | Planted faults caught by CI | 6 of 6 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core); M007 (the SRAM PHY lock-up) added after the release run | release run |
-| Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run; the step failed there because 20 of the lines added since the last coverage run had no reason yet, which commit b207666 gives (known issue 11) |
+| Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run; the step failed there because 20 of the lines added since the last coverage run had no reason yet; `make coverage` again on commit 887df9f (RTL of 29a858f, reasons of b207666): same figures, exit 0 in 525 s |
 | Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells | release run, `make netlist-smoke` step |
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
@@ -206,8 +206,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     toggles. In the release run the coverage step exited 1: the 94.5% was met, but 20
     uncovered lines that later RTL had added (the ORIGINATE chain walk, an `ALLOC`
     withdrawn at a core reset, a shown detour expiring, a tracker bypass) had no reason.
-    Commit b207666 gives them one, and `tools/uncovered.py` on the same coverage data
-    then finds none without a reason; the coverage run itself was not repeated. The
+    Commit b207666 gives them one, and `make coverage` on commit 887df9f (the same RTL)
+    gave the same figures and passed. The
     netlist smoke case runs the yosys netlist lowered to generic logic with zero delays
     and two-state pads (`runs/top/2026-12-22-netlist-smoke.rst`), so it finds synthesis
     and simulation mismatches, not timing faults, and runs only the `smoke` case.
