@@ -75,7 +75,7 @@ four-state:
 RELEASE := $(BUILD)/release
 RELEASE_SEED ?= 1
 # the upgrade image is a build of its own, and its seed is chosen apart from the golden one
-RELEASE_UPGRADE_SEED ?= $(RELEASE_SEED)
+RELEASE_UPGRADE_SEED ?= 3
 RELEASE_SEEDS = 1 2 3 4
 timed = start=$$(date +%s); $(2) > $(RELEASE)/$(1).log 2>&1; code=$$?; tail -n 4 $(RELEASE)/$(1).log; \
 	echo "$(1): exit $$code, $$(( $$(date +%s) - start )) s" | tee -a $(RELEASE)/wall.txt
