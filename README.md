@@ -56,14 +56,17 @@ below comes from one `make release` run of that commit from a clean checkout (bu
 folder `run13-build`, started 16:27 UTC on 2026-12-22), except where a row names
 another run. Older figures are in the run records listed under History.
 
-@@PNR_SUMMARY@@
+Place and route of the release RTL met every clock on the release seed of each image
+(golden seed 1, upgrade seed 3), but the release bar of every seed routed is not met:
+golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase (clock plan 29 and 10 checks); 41,175 LUT4, 3,596 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs and 141 DP16KD after synthesis | release run, checks and netlist steps |
-@@PNR_ROWS@@
+| Full-size place and route, golden image, release seed 1 | every clock met: event_clk 72.44 MHz (62.5), core_clk 66.30 (50), tx_clk 129.25 (125), sram_clk 184.54 (100), rx clocks from 158.60 (125), qspi_sck 146.89 and osc_clk 153.82 (25); hold clean, every crossing within its bound, every cell in its region; 60,654 of 83,640 LUT sites (72.5%) and 141 of 208 DP16KD, against the requirements' 53,700 LUTs and 152 block RAMs | `runs/pnr/release.rst`, `runs/pnr/release-figures.rst`, `runs/pnr/release-placement.png` |
+| Full-size place and route, upgrade image, seed 3 | every clock met: event_clk 72.41 MHz, core_clk 71.76, tx_clk 134.17, sram_clk 156.52, rx clocks from 157.60, qspi_sck 134.44, osc_clk 146.16; hold clean | same |
 | Line rate with 64-byte frames on all ports, order kept, no deadlock | `line_rate_full`: 59,520 frames, 14,880 per egress port in 10 ms (5.952 Mframe/s), every frame seen once and in flow order, maximum latency 4.00 us | release run, `build/top/results.json` |
 | Opposite clock drift (+100 / -100 ppm) | `drift_full`: no loss, maximum latency 5.11 us | same |
 | Top-level cases against the reference model, real cores and firmware | 45 of 49 pass (the 37 CI cases, the release cases and the four-state smoke case); the 4 others are the listed learn-latency misses of known issue 1; no fast-path frame of any case past 30 us (largest 29.81 us, `learn_100k_85`); every design-review finding with its result in `doc/design_review.rst` | release run |
@@ -83,7 +86,7 @@ another run. Older figures are in the run records listed under History.
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
 @@OOC_ROWS@@
-@@FLASH_ROWS@@
+| Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release.rst` |
 @@CI_ROWS@@
 
 ### Open
@@ -155,7 +158,24 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    the unit test `tracker_load`, which passes with 9.53% of cycles per table port, a
    margin of 0.48% that is fixed by the line rate (one event every 10.5 cycles). Counted
    as any access to a table, an append's read and write make it about 19%.
-4. **Place and route: PLACEHOLDER**
+4. **Place and route: release bar not met, routing congestion.** On the release RTL
+   (29a858f) the golden image routed and met every clock on seed 1 only, and the
+   upgrade image on seed 3 only; golden seeds 2, 3 and 4 and upgrade seeds @@UNROUTED_UP@@
+   did not route within 180 minutes (router1 circling with @@ARCS@@ arcs left,
+   `runs/pnr/release.rst`). The bar asks every seed routed and three of four meeting
+   every clock. The overuse sits on the boundary between the centre and the engines,
+   which every worker dispatch and done port crosses, and around the slow-path shell
+   (router2 heatmap of run 9). Four attempts did not remove it: router2 (run 8, stuck at
+   about 2,300 overused wires), registered shell handshakes with a wider band (run 9,
+   worse), the centre and engines merged or no regions at all (run 10, both circled
+   while the committed regions routed seeds 1, 3 and 4 of commit 12f6f0c), and the heap
+   placer on the release netlist (@@HEAPSHORT@@). What remains is fewer wires across that
+   boundary (narrower dispatch and done buses, or the workers' stage ports registered on
+   both sides of it), an RTL change not made for this release. The smallest setup
+   margin of the release seed is 0.26 ns on `tx_clk`, a transmit MAC path whose
+   `wire_bytes` counter was placed 58 rows from the rest of its MAC. With 11,147 free
+   LUT sites in the centre and engines regions there is room for the upgrade's tenth of
+   the image in sites, but not in routing as it stands.
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
    violation line and on a missing or cut post-route analysis. The model counts clock
