@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/run7.rst`` has the fill of each region and ``runs/pnr/run7-placement.png``
-the placement of run 7.
+``runs/pnr/release-figures.rst`` has the fill of each region on the release seed and
+``runs/pnr/release-placement.png`` its placement.
 
 Crossings and interface budgets
 -------------------------------
@@ -186,10 +186,10 @@ Resources
 
 :doc:`unit_resources` compares every unit with the requirements' table. It is generated
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
-commit. The design as a whole packs to 59,379 LUT sites (71% of 83,640) and 141
-DP16KD (``runs/pnr/run7.rst``, commit 497894f), against the requirements' 53,700 LUTs
-and 152 block RAMs. The scheduler (13,533 LUTs against 8,500, and 39 block RAMs
-against 20) and the cores (14,497 against 10,200) exceed their estimates by the most
+commit. The design as a whole places in 60,654 LUT sites (72.5% of 83,640) and 141
+DP16KD on the release seed (``runs/pnr/release-figures.rst``, commit 29a858f), against
+the requirements' 53,700 LUTs and 152 block RAMs. The scheduler (13,674 LUTs against 8,500, and 39 block RAMs
+against 20) and the cores (15,051 against 10,200) exceed their estimates by the most
 LUTs, followed by the packet buffer and the register bus. The MACs, parsers, lookup
 engines, policers and rewrite engines stay under theirs.
 
@@ -211,48 +211,55 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release runs of ``make release`` fill this table. Until then it holds no figure.
+The release runs of ``make release`` on commit 29a858f (``runs/pnr/release.rst``) give
+the figures below. The golden image's release seed is 1 and the upgrade image's is 3.
+Each clock was met on the seeds that routed; the seeds marked "not routed" were
+stopped by the flow's 180-minute limit, so the release bar of every seed routed is not
+met (README, known issue 4).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Seed 1 (committed)
+     - Seed 1 (golden release seed)
      - Seed 2
      - Seed 3
      - Seed 4
    * - ``event_clk`` (62.5 MHz)
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 72.44
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
    * - ``core_clk`` (50 MHz)
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 66.30
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
    * - ``sram_clk`` (100 MHz)
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-   * - ``tx_clk`` and ``rx_clk`` (125 MHz)
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 184.54
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
+   * - ``tx_clk`` and lowest ``rx_clk`` (125 MHz)
+     - 129.25, 158.60
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
    * - ``qspi_sck`` and ``osc_clk`` (25 MHz)
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 146.89, 153.82
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
    * - LUT sites, DP16KD
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
-   * - commit and run record
-     - to be filled
-     - to be filled
-     - to be filled
-     - to be filled
+     - 60,654, 141
+     - @@G2@@
+     - @@G3@@
+     - @@G4@@
+   * - upgrade image
+     - @@U1@@
+     - @@U2@@
+     - every clock met (``event_clk`` 72.41 MHz, ``tx_clk`` 134.17), the release seed
+     - @@U4@@
+
+The flash image of golden seed 1 and upgrade seed 3 was assembled and read back
+(``runs/pnr/flash-image-release.rst``).

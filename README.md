@@ -85,9 +85,10 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells | release run, `make netlist-smoke` step |
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
-@@OOC_ROWS@@
+| Units out of context, a third above their clocks | port MAC 163.2 to 175.7 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), @@ENGINES_OOC@@, RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issue 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
 | Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release.rst` |
-@@CI_ROWS@@
+| CI time | 11 min 10 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 2851645 with an empty HOME, beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only documents and run records |
+| `make release` wall time | @@WALL@@ | `build/release/wall.txt` of the release run |
 
 ### Open
 
@@ -298,7 +299,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    run about five minutes each and are not in CI, so the SRAM PHY lock-up behind a sweep
    start (fixed in 29a858f, `runs/engines/2026-12-22-sweep-issue.rst`) was found only by
    `make release`; CI now runs the PHY's own testbench and planted fault M007.
-23. **Units over their estimates.** Synthesized without flattening (commit 1bc5846,
-   `doc/unit_resources.rst`), the scheduler takes 13,533 LUTs against the requirements'
-   8,500, the cores 14,497 against 10,200 and the packet buffer 4,645 against 2,500;
-   the design is 56,997 LUTs against 53,700 and 142 block RAMs against 152.
+23. **Units over their estimates.** Synthesized without flattening (commit 2851645, the
+   RTL of 29a858f, `doc/unit_resources.rst`), the scheduler takes 13,674 LUTs against
+   the requirements' 8,500 and 39 block RAMs against 20, the cores 15,051 against 10,200
+   and the packet buffer 4,883 against 2,500; the design is 58,154 LUTs against 53,700
+   and 142 block RAMs against 152. The MACs, parsers, lookup engines and policers stay
+   under theirs.
