@@ -227,39 +227,39 @@ met (README, known issue 4).
      - Seed 4
    * - ``event_clk`` (62.5 MHz)
      - 72.44
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - ``core_clk`` (50 MHz)
      - 66.30
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - ``sram_clk`` (100 MHz)
      - 184.54
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - ``tx_clk`` and lowest ``rx_clk`` (125 MHz)
      - 129.25, 158.60
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - ``qspi_sck`` and ``osc_clk`` (25 MHz)
      - 146.89, 153.82
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - LUT sites, DP16KD
      - 60,654, 141
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed
+     - not routed
+     - not routed
    * - upgrade image
-     - @@U1@@
-     - @@U2@@
+     - not routed
+     - not routed
      - every clock met (``event_clk`` 72.41 MHz, ``tx_clk`` 134.17), the release seed
-     - @@U4@@
+     - not routed
 
 The flash image of golden seed 1 and upgrade seed 3 was assembled and read back
 (``runs/pnr/flash-image-release.rst``).

@@ -18,8 +18,10 @@ ctx.addClock("clk", 83)
 ctx.addClock("sram_clk", 133)
 CLOCKS
 
+# The static placer did not settle on this netlist at 29a858f (still iterating after
+# 40 minutes on two seeds), so the engines are placed with the heap placer.
 for seed in "$@"; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap \
         --json "$build/engines.json" --pre-pack "$build/clocks.py" --freq 83 --seed "$seed" \
         --report "$build/report_s$seed.json" -l "$build/nextpnr_s$seed.log" > /dev/null 2>&1
     echo "seed $seed:"

@@ -24,14 +24,14 @@ Result
      - Seed 4
    * - golden
      - routed in 60 min, every clock met, hold clean, crossings and regions checked
-     - @@G2@@
-     - @@G3@@
-     - @@G4@@
+     - not routed in 180 min, 169,049 arcs left
+     - not routed in 180 min, 133,834 arcs left
+     - not routed in 180 min, 124,235 arcs left
    * - upgrade
-     - @@U1@@
-     - @@U2@@
+     - not routed in 180 min, 82,011 arcs left
+     - not routed in 180 min, 43,519 arcs left
      - routed in 94 min, every clock met, hold clean, crossings and regions checked
-     - @@U4@@
+     - not routed in 180 min, 104,161 arcs left
 
 Seed 1 is the release seed of the golden image and seed 3 that of the upgrade image.
 The two images are separate builds, so their seeds are chosen apart
@@ -69,7 +69,9 @@ in runs 7, 9 and 10 and were stopped at the limit:
 .. code-block:: text
 
    seed 1   637158 |  162509  469587 |    7  140 |       0 | 3579.91 s, routed
-@@CIRCLING@@
+   seed 2   271000 |   68160  202735 |  520  480 |  169049 | 10118.48 s, stopped
+   seed 3   302000 |   74379  227248 |  684  316 |  133834 |  9910.21 s, stopped
+   seed 4   344000 |   83290  260190 |  468  532 |  124235 | 10085.39 s, stopped
 
 The design packs to the same fill as run 10 (band 76%, centre 74%, engines 74%), and
 the overuse sits where run 9's heatmap put it, on the boundary between the centre and
@@ -80,7 +82,12 @@ overused wires), registered handshakes and a wider band (run 9, worse), merged a
 removed regions (run 10, both circled while the committed regions routed three seeds),
 and the heap placer on the release netlist (below).
 
-@@HEAP@@
+The heap placer (``--placer heap``, nextpnr's default) was tried beside the release
+run on the same golden netlist, seeds 1 to 4, and on the upgrade netlist, seed 1, with
+the same regions and router1. Its iterations ran faster, but after 100 to 125 minutes
+of routing the arcs left were 42,569, 92,607, 108,177 and 101,723 on golden seeds 1 to
+4 and 191,866 on the upgrade seed, where the static placer had finished golden seed 1
+in 60 minutes. The runs were stopped; the static placer stays.
 
 Room for the upgrade
 --------------------

@@ -33,8 +33,8 @@ Outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
-| `make flash-image SEED=n` | golden and upgrade images placed and routed on seed n, packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image on the release seed. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
+| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-figures.rst` (`flow/release_record.py`). Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
 | `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`) |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
@@ -50,11 +50,12 @@ the content of its inputs changes.
 
 Release 1.0 is the RTL, firmware, constraints and flow of commit 29a858f. The commits
 after it add tests (`tb/unit/sram_phy`, planted fault M007), coverage reasons, run
-records, `flow/release_record.py`, documents and this README; none of them changes
-`rtl/`, `fw/`, `constraints/` or the flow scripts that `make release` runs. Every figure
-below comes from one `make release` run of that commit from a clean checkout (build
-folder `run13-build`, started 16:27 UTC on 2026-12-22), except where a row names
-another run. Older figures are in the run records listed under History.
+records, documents and this README, and in the flow only `flow/release_record.py`, the
+upgrade image's own seed for the flash image (`RELEASE_UPGRADE_SEED`, `UPGRADE_SEED`) and
+the out-of-context scripts (the engines' placer, the MAC's printout); none of them changes `rtl/`, `fw/` or
+`constraints/`. Every figure below comes from one `make release` run of 29a858f from a
+clean checkout (started 16:27 UTC on 2026-12-22), except where a row names another
+run. Older figures are in the run records listed under History.
 
 Place and route of the release RTL met every clock on the release seed of each image
 (golden seed 1, upgrade seed 3), but the release bar of every seed routed is not met:
@@ -85,10 +86,10 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells | release run, `make netlist-smoke` step |
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
-| Units out of context, a third above their clocks | port MAC 163.2 to 175.7 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), @@ENGINES_OOC@@, RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issue 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
+| Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
 | Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release.rst` |
 | CI time | 11 min 10 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 2851645 with an empty HOME, beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only documents and run records |
-| `make release` wall time | @@WALL@@ | `build/release/wall.txt` of the release run |
+| `make release` wall time | 3 h 11 min (11,447 s), bounded by the place-and-route limit of 180 min per seed; the run exited 1: release bar not met, upgrade seeds 1, 2 and 4 not routed, its flash step took upgrade seed 1 (the Makefile now takes seed 3), and the coverage step failed on 20 lines without a reason (since given) | `build/release/wall.txt` of the release run |
 
 ### Open
 
@@ -161,8 +162,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    as any access to a table, an append's read and write make it about 19%.
 4. **Place and route: release bar not met, routing congestion.** On the release RTL
    (29a858f) the golden image routed and met every clock on seed 1 only, and the
-   upgrade image on seed 3 only; golden seeds 2, 3 and 4 and upgrade seeds @@UNROUTED_UP@@
-   did not route within 180 minutes (router1 circling with @@ARCS@@ arcs left,
+   upgrade image on seed 3 only; golden seeds 2, 3 and 4 and upgrade seeds 1, 2 and 4
+   did not route within 180 minutes (router1 circling with 43,519 to 169,049 arcs left,
    `runs/pnr/release.rst`). The bar asks every seed routed and three of four meeting
    every clock. The overuse sits on the boundary between the centre and the engines,
    which every worker dispatch and done port crosses, and around the slow-path shell
@@ -170,7 +171,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    about 2,300 overused wires), registered shell handshakes with a wider band (run 9,
    worse), the centre and engines merged or no regions at all (run 10, both circled
    while the committed regions routed seeds 1, 3 and 4 of commit 12f6f0c), and the heap
-   placer on the release netlist (@@HEAPSHORT@@). What remains is fewer wires across that
+   placer on the release netlist (42,569 to 108,177 arcs left on the golden seeds after 100 to 125 minutes of routing). What remains is fewer wires across that
    boundary (narrower dispatch and done buses, or the workers' stage ports registered on
    both sides of it), an RTL change not made for this release. The smallest setup
    margin of the release seed is 0.26 ns on `tx_clk`, a transmit MAC path whose
@@ -305,3 +306,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    and the packet buffer 4,883 against 2,500; the design is 58,154 LUTs against 53,700
    and 142 block RAMs against 152. The MACs, parsers, lookup engines and policers stay
    under theirs.
+24. **Scheduler out of context below its aim on one seed.** On seed 3 the scheduler
+   reaches 78.83 MHz against the 83 MHz aim (91.16 and 86.15 on seeds 1 and 2,
+   `runs/ooc/release.rst`); its worst path runs from the lookup tracker's done RAM
+   through the carry chain of the head-copy write data, 12.69 ns with 7.53 ns of
+   routing. In the whole design the release seed meets `event_clk` with 2.20 ns of slack.
