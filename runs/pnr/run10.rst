@@ -1,5 +1,5 @@
 Run 10: committed regions, router1, three seeds met
-=================================================
+===================================================
 
 Run 10 placed and routed the RTL of commit 12f6f0c (registered handshakes of the
 slow-path shell, the originated-chain check, the link-table ECC handling and the

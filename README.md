@@ -216,8 +216,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 10. **Golden-image fallback not tried on a device.** `make flash-image` builds the
     golden and the upgrade image (`UPGRADE_IMAGE` 1, whose watchdog pulses `prog_n`),
     packs both uncompressed with the boot address 0x400000 and assembles and checks the
-    8 MiB image of `doc/spec_recovery.rst`; it ran once, on seed 1 of commit b02cfe2
-    (`runs/pnr/flash-image.rst`), before the cores were in the design, and CI runs the
+    8 MiB image of `doc/spec_recovery.rst`; for the release it was assembled from golden
+    seed 1 and upgrade seed 3 of commit 29a858f and read back
+    (`runs/pnr/flash-image-release.rst`), and CI runs the
     same assembler and check on two small designs and seven planted faults
     (`tools/flash_image.py selftest`). The fallback itself (a failed primary load,
     PROGRAMN loading the next boot address) is taken from the sysCONFIG usage guide and
