@@ -301,6 +301,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    run about five minutes each and are not in CI, so the SRAM PHY lock-up behind a sweep
    start (fixed in 29a858f, `runs/engines/2026-12-22-sweep-issue.rst`) was found only by
    `make release`; CI now runs the PHY's own testbench and planted fault M007.
+   Synthesis warns of conflicting drivers on the loop integer `m` of `loge_sp_shell.v`,
+   which several always blocks share, and on 32-bit registers of the scheduler that
+   look the same but were not traced; no check fails on such a warning.
 23. **Units over their estimates.** Synthesized without flattening (commit 2851645, the
    RTL of 29a858f, `doc/unit_resources.rst`), the scheduler takes 13,674 LUTs against
    the requirements' 8,500 and 39 block RAMs against 20, the cores 15,051 against 10,200
