@@ -86,8 +86,8 @@ release: firmware
 	echo "release: $$(( $$(date +%s) - start )) s in all" | tee $(RELEASE)/total.txt
 	$(call timed,flash-image,$(PYTHON) tools/flash_image.py build --golden-config $(BUILD)/pnr/seed$(RELEASE_SEED)/loge.config \
 		--upgrade-config $(BUILD)/upgrade/pnr/seed$(RELEASE_UPGRADE_SEED)/loge.config --out-dir $(BUILD)/flash)
-	$(PYTHON) flow/release_record.py --build $(BUILD) --release-seed $(RELEASE_SEED) \
-		--commit $$(git rev-parse --short HEAD) --out $(RELEASE)/release-figures.rst
+	$(call timed,release-record,$(PYTHON) flow/release_record.py --build $(BUILD) --release-seed $(RELEASE_SEED) \
+		--commit $$(git rev-parse --short HEAD) --out $(RELEASE)/release-figures.rst)
 	! grep -v ": exit 0," $(RELEASE)/wall.txt
 
 release-synth:

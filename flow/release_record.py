@@ -8,6 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan  # noqa: E402
 import report as nextpnr_report  # noqa: E402
 
 # the requirements' estimate of the whole design (Resource estimate table), typed in
@@ -100,7 +101,7 @@ def regions(log):
         match = re.match(r".*floorplan: (\w+)\s+((?:\s*\d+/\d+\s*){4})$", line)
         if taken and match:
             pairs = [tuple(int(value) for value in pair.split("/")) for pair in match.group(2).split()]
-            table[match.group(1)] = dict(zip(nextpnr_report.RESOURCES[:3] + ("DP16KD",), pairs))
+            table[match.group(1)] = dict(zip(floorplan.PLACEABLE, pairs))
         elif taken and table:
             break
     if not table:

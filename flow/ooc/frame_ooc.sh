@@ -25,7 +25,9 @@ for pid in $pids; do
     wait "$pid" || status=1
 done
 for seed in "$@"; do
+    lines=$(grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -1)
     echo "seed $seed:"
-    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -1 || status=1
+    echo "${lines:-no routed figure}"
+    [ -n "$lines" ] || status=1
 done
 exit $status
