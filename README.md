@@ -88,7 +88,7 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
 | Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
 | Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release.rst` |
-| CI time | 8 min 9 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 5952827 with an empty HOME, machine otherwise idle; 11 min 10 s on 2851645 beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only the README |
+| CI time | 8 min 9 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 5952827 with an empty HOME, machine otherwise idle; 11 min 10 s on 2851645 beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only the README and flow scripts outside CI |
 | `make release` wall time | 3 h 11 min (11,447 s), bounded by the place-and-route limit of 180 min per seed; the run exited 1: release bar not met, upgrade seeds 1, 2 and 4 not routed, its flash step took upgrade seed 1 (the Makefile now takes seed 3), and the coverage step failed on 20 lines without a reason (since given) | `build/release/wall.txt` of the release run |
 
 ### Open
