@@ -15,19 +15,23 @@ REGIONS = (
     ("watchdog",  (116, 2, 124, 13), None),
     ("band",      (26, 2, 124, 33), None),
     ("band",      (70, 35, 124, 37), None),
-    ("centre",    (26, 35, 83, 93), None),
+    ("centre",    (26, 35, 81, 93), None),
     ("centre",    (90, 46, 93, 82), "DP16KD"),
-    ("engines",   (84, 35, 124, 93), None),
+    ("engines",   (82, 35, 124, 93), None),
 )
 
-# first match wins. Each reset synchronizer sits with the domain that its output
-# resets, but yosys names the osc_clk logic that drives a synchronizer's reset after
-# that net (_LSR_), so those cells stay with the watchdog. The packet buffer's logic
-# sits in the centre beside its RAMs.
+# first match wins. The scheduler's completion collectors, which merge the workers'
+# done ports into one registered word, sit with the workers, so that one result bus
+# crosses to the centre instead of one per worker (runs/pnr/run14.rst). Each reset
+# synchronizer sits with the domain that its output resets, but yosys names the
+# osc_clk logic that drives a synchronizer's reset after that net (_LSR_), so those
+# cells stay with the watchdog. The packet buffer's logic sits in the centre beside
+# its RAMs.
 UNITS = (
     ("mac",       r"port\[\d\]\.mac\.|frame_path\.port\[\d\]\.|global_regs\.mdio\.|resets\.sync_tx\.(?!.*_LSR_)"),
     ("buffer",    r"frame_path\."),
-    ("engines",   r"engines\.|resets\.sync_sram\.(?!.*_LSR_)"),
+    ("engines",   r"engines\.|scheduler\.(parse\.collect|lookup_collect|police_collect|rewrite_collect)\."
+                  r"|resets\.sync_sram\.(?!.*_LSR_)"),
     ("centre",    r"scheduler\.|resets\.sync_event\.(?!.*_LSR_)"),
     ("band",      r"(slow_path|qspi|regbus|global_regs|stats)\.|resets\.sync_core\.(?!.*_LSR_)"),
     ("watchdog",  r"(watchdog|resets)\.|relay_inline"),
@@ -119,9 +123,16 @@ def constrain(ctx):
             if cells[name][2] is None:
                 neighbours.setdefault(name, []).extend(other for other in ends if other != name)
 
+    # a flip-flop is named after the register it holds, while abc names a LUT after
+    # whichever net it found beside it, often one of the unit that drives the register,
+    # so a flip-flop's unit outweighs its LUT's and a LUT and flip-flop pair goes where
+    # the register belongs
     used = Counter()
     for members in groups.values():
-        votes = Counter(cells[name][2] for name in members if cells[name][2])
+        votes = Counter()
+        for name in members:
+            if cells[name][2]:
+                votes[cells[name][2]] += 3 if cells[name][1] == "TRELLIS_FF" else 1
         if not votes:
             for name in members:
                 for other in neighbours.get(name, []):
