@@ -53,20 +53,34 @@ def slack(achieved, constraint):
     return 1000.0 / constraint - 1000.0 / achieved
 
 
+def seed_cells(seeds, runs, figure):
+    """One table cell per seed: figure(seed, run), or "not routed" where the seed left no report."""
+    return [f"     - {'not routed' if runs[seed] is None else figure(seed, runs[seed])}" for seed in seeds]
+
+
 def clock_table(seeds, runs, caption):
     lines = [f".. list-table:: {caption}", "   :header-rows: 1", "", "   * - Clock (target MHz)"]
     lines += [f"     - Seed {seed}" for seed in seeds]
-    for clock, label, target in CLOCKS:
-        lines.append(f"   * - {label} ({target:g})")
-        for seed in seeds:
-            run = runs[seed]
-            if run is None:
-                lines.append("     - not routed")
-                continue
+
+    def figure(clock):
+        def text(seed, run):
             achieved, constraint = fmax_of(run["report"], clock)
             mark = "" if achieved >= constraint else " (missed)"
-            lines.append(f"     - {achieved:.2f} MHz, slack {slack(achieved, constraint):+.2f} ns{mark}")
+            return f"{achieved:.2f} MHz, slack {slack(achieved, constraint):+.2f} ns{mark}"
+        return text
+
+    for clock, label, target in CLOCKS:
+        lines.append(f"   * - {label} ({target:g})")
+        lines += seed_cells(seeds, runs, figure(clock))
     return lines
+
+
+def usage_text(seed, run, kind):
+    usage = nextpnr_report.section(run["report"], "utilization")
+    if kind not in usage:
+        raise RecordError(f"seed {seed}: utilization lacks {kind}")
+    used, available = usage[kind]["used"], usage[kind]["available"]
+    return f"{used:,} of {available:,} ({100.0 * used / available:.1f}%)"
 
 
 def utilization_table(seeds, runs, caption):
@@ -75,16 +89,7 @@ def utilization_table(seeds, runs, caption):
     lines.append("     - Estimate")
     for kind, label, estimate in (("TRELLIS_COMB", "LUT sites", ESTIMATE_LUTS), ("DP16KD", "DP16KD", ESTIMATE_DP16KD)):
         lines.append(f"   * - {label}")
-        for seed in seeds:
-            run = runs[seed]
-            if run is None:
-                lines.append("     - not routed")
-                continue
-            usage = nextpnr_report.section(run["report"], "utilization")
-            if kind not in usage:
-                raise RecordError(f"seed {seed}: utilization lacks {kind}")
-            used, available = usage[kind]["used"], usage[kind]["available"]
-            lines.append(f"     - {used:,} of {available:,} ({100.0 * used / available:.1f}%)")
+        lines += seed_cells(seeds, runs, lambda seed, run, kind=kind: usage_text(seed, run, kind))
         lines.append(f"     - {estimate:,}")
     return lines
 

@@ -13,6 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
 
 import latency  # noqa: E402
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+from run_pnr import digest  # noqa: E402  the stage hash of the place-and-route flow
 
 UNITS = ["rtl/common", "rtl/mac", "rtl/frame", "rtl/engines", "rtl/sched", "rtl/slowpath", "rtl/top"]
 MODELS = ["tb/top/models/board_delay.v", "tb/top/models/mdio_phy.v", "tb/top/models/rgmii_phy.v",
@@ -68,15 +70,6 @@ def run(command, log, cwd=ROOT, timeout=None):
 def tail(path, count=3):
     with open(path, errors="replace") as handle:
         return " | ".join(line.strip() for line in handle.read().splitlines()[-count:])
-
-
-def digest(paths, extra=""):
-    hasher = hashlib.sha256(extra.encode())
-    for path in paths:
-        hasher.update(path.encode())
-        with open(os.path.join(ROOT, path), "rb") as handle:
-            hasher.update(handle.read())
-    return hasher.hexdigest()
 
 
 def stamped(folder, key, output):

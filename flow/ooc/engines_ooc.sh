@@ -1,6 +1,6 @@
 #!/bin/sh
 # out-of-context place and route of loge_engines with event_clk (clk) at 83 MHz and
-# sram_clk at 133 MHz, a third above 62.5 and 100 MHz; the seeds run one after another
+# sram_clk at 133 MHz, a third above 62.5 and 100 MHz; the seeds run side by side
 # usage: flow/ooc/engines_ooc.sh <build folder> <seed>...
 set -e
 build=$1
@@ -20,10 +20,5 @@ CLOCKS
 
 # The static placer did not settle on this netlist at 29a858f (still iterating after
 # 40 minutes on two seeds), so the engines are placed with the heap placer.
-for seed in "$@"; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer heap \
-        --json "$build/engines.json" --pre-pack "$build/clocks.py" --freq 83 --seed "$seed" \
-        --report "$build/report_s$seed.json" -l "$build/nextpnr_s$seed.log" > /dev/null 2>&1
-    echo "seed $seed:"
-    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -2
-done
+exec sh flow/ooc/run_seeds.sh "$build" "$build/engines.json" 2 "$*" --placer heap \
+    --pre-pack "$build/clocks.py" --freq 83

@@ -14,21 +14,5 @@ yosys -q -l "$build/synth.log" -p "verilog_defaults -add -DLOGE_FABRIC_DDR -DSYN
     synth_ecp5 -nowidelut -top loge_port_mac -json $build/mac.json; \
     tee -q -o $build/synth_stat.txt stat"
 
-pids=""
-for seed in "$@"; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-        --json "$build/mac.json" --pre-pack rtl/mac/ooc_clocks.py --seed "$seed" \
-        --report "$build/report_s$seed.json" -l "$build/nextpnr_s$seed.log" > /dev/null 2>&1 &
-    pids="$pids $!"
-done
-status=0
-for pid in $pids; do
-    wait "$pid" || status=1
-done
-for seed in "$@"; do
-    lines=$(grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -3)
-    echo "seed $seed:"
-    echo "${lines:-no routed figure}"
-    [ -n "$lines" ] || status=1
-done
-exit $status
+exec sh flow/ooc/run_seeds.sh "$build" "$build/mac.json" 3 "$*" --placer static \
+    --pre-pack rtl/mac/ooc_clocks.py

@@ -16,13 +16,5 @@ yosys -q -l "$build/synth.log" -p "verilog_defaults -add -DSYNTHESIS -Irtl/inclu
     tee -q -o $build/synth_stat.txt stat"
 
 printf 'ctx.addClock("clk", 83.4)\nctx.addClock("core_clk", 66.7)\n' > "$build/clocks.py"
-for seed in "$@"; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-        --json "$build/slow_path.json" --pre-pack "$build/clocks.py" --seed "$seed" \
-        --report "$build/report_s$seed.json" -l "$build/nextpnr_s$seed.log" > /dev/null 2>&1 &
-done
-wait
-for seed in "$@"; do
-    echo "seed $seed:"
-    grep "Max frequency for clock" "$build/nextpnr_s$seed.log" | tail -2
-done
+exec sh flow/ooc/run_seeds.sh "$build" "$build/slow_path.json" 2 "$*" --placer static \
+    --pre-pack "$build/clocks.py"
