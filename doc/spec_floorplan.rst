@@ -29,15 +29,16 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
      - between the MACs and the egress editors on one side and the scheduler on the
        other, and the scheduler keeps the right part of both rows and row 82
    * - centre
-     - 26 to 83, 35 to 93, less the band, and the block RAMs of columns 90 to 93 in rows
+     - 26 to 81, 35 to 93, less the band, and the block RAMs of columns 90 to 93 in rows
        46, 70 and 82
-     - scheduler, sequence trackers, event store, packet buffer logic, ``event_clk``
-       reset synchronizer
+     - scheduler (less its completion collectors), sequence trackers, event store,
+       packet buffer logic, ``event_clk`` reset synchronizer
      - the reservation and arbitration loop spans every queue, so it is kept compact
    * - engines
-     - 84 to 124, 35 to 93, less the band and the centre's block RAMs
+     - 82 to 124, 35 to 93, less the band and the centre's block RAMs
      - header parsers, lookup engines, SRAM controller and sweep, policers, rewrite
-       engines, action and profile tables, ``sram_clk`` reset synchronizer
+       engines, action and profile tables, the scheduler's completion collectors of
+       the parse, lookup, police and rewrite stages, ``sram_clk`` reset synchronizer
      - SRAM I/O registers and the 100 MHz domain stay next to their pins, with room
        for the upgrade's subscriber meters
    * - band
@@ -61,6 +62,23 @@ The watchdog region was cut to what its 345 LUTs need, which gives the band abou
 1,200 more sites. The regions as placed are about 65% to 81% full
 (``runs/pnr/run7.rst``), and the attempts behind them are recorded in
 ``runs/pnr/floorplan.rst``.
+
+The scheduler's completion collectors (``sched_collect``), which merge the done ports
+of a stage's workers into one registered word, sit in the engines region with the
+workers. Each worker's done port (186 bits for a parser) then stays inside the engines
+region and only the collector's registered word crosses to the centre. On the
+placement of the release seed of commit 29a858f, 1,525 nets ran from the engines to
+the centre, 536 of them the parsers' done data (``flow/boundary.py``,
+``runs/pnr/run14.rst``). The boundary between the two regions moved two columns to the
+left with them, so that both keep about the fill they had.
+
+Cells are held to a region by instance path. yosys names a flip-flop after the
+register it holds, but abc names a LUT after a net it found beside it, often one of
+the unit that drives the register. A LUT and flip-flop pair, which nextpnr keeps
+together, therefore goes to the region of the flip-flop's unit. Where the two votes
+tied, 463 flip-flops were held outside their unit's region, among them the output
+half of the buffer-window slice, which then sat in the band, so that its data crossed
+the band's boundary three times instead of once.
 
 PLL A is fixed at EHXPLL_UR and PLL B at EHXPLL_LR, both beside the right-side
 logic that uses ``sram_clk``.

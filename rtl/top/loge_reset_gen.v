@@ -128,7 +128,19 @@ module loge_reset_gen #(
             tx_arst_n    <= event_ok && a_locked && !soft_active[3];
         end
 
+`ifdef SYNTHESIS
+    // The event_clk reset reaches about 8,600 flip-flops in every region. It is carried
+    // on a primary clock net (DCCA), which reaches the LSR input of every slice, instead
+    // of the general routing that it took through the congested regions. The buffer
+    // carries the active-high reset that the flip-flops' LSR inputs take, so that no
+    // LUT inverter sits between the buffer and them (yosys folds the two inversions).
+    wire event_sync_n, event_reset_global;
+    loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_sync_n));
+    DCCA event_reset_buffer (.CLKI(~event_sync_n), .CE(1'b1), .CLKO(event_reset_global));
+    assign event_rst_n = ~event_reset_global;
+`else
     loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_rst_n));
+`endif
     loge_reset_sync sync_core  (.clk(core_clk),  .arst_n(core_arst_n),  .rst_n(core_rst_n));
     loge_reset_sync sync_sram  (.clk(sram_clk),  .arst_n(sram_arst_n),  .rst_n(sram_rst_n));
     loge_reset_sync sync_tx    (.clk(tx_clk),    .arst_n(tx_arst_n),    .rst_n(tx_rst_n));

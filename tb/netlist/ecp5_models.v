@@ -402,6 +402,16 @@ module DP16KD (
 
 endmodule
 
+module DCCA (
+    input  CLKI, CE,
+    output CLKO
+);
+
+    // primary clock buffer with its enable; the design ties CE high
+    assign CLKO = CLKI & CE;
+
+endmodule
+
 module TRELLIS_IO_TWO_STATE (
     inout  B,
     input  I, T,
