@@ -619,7 +619,16 @@ Resets
 Every domain has its own active-low reset, asserted asynchronously and released
 synchronously to its clock. A reset controller in ``osc_clk`` stretches each
 register-requested reset (``CONTROL`` bits 8 to 11) to 16 ``osc_clk`` cycles (640 ns),
-so a domain can reset the register bus that requested its own reset. Every crossing
+so a domain can reset the register bus that requested its own reset. The
+``event_clk`` reset, which reaches about 8,600 flip-flops in every region, leaves its
+synchronizer on a primary clock buffer (DCCA, at the top edge) and reaches the
+flip-flops' LSR inputs on the clock network rather than on general routing
+(``rtl/top/loge_reset_gen.v``; in synthesis the synchronizer gives the active-high
+reset, so that its flip-flop drives the buffer directly, while simulation takes the
+synchronizer of the other domains). Its release is a path within ``event_clk`` from
+the synchronizer through the buffer, timed by nextpnr like any other; nextpnr counts
+the clock network as zero delay for this net as for the clocks, so the reset and the
+clock that samples its release are both taken at the buffers' outputs. Every crossing
 primitive holds valid and ready low on both sides, and clears its contents, while the
 reset of either side is asserted. So no port accepts a transfer while the logic behind
 it is in reset, and a transfer offered in the first cycle after a reset ends is taken

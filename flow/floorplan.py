@@ -25,15 +25,16 @@ REGIONS = (
 # crosses to the centre instead of one per worker (runs/pnr/run14.rst). Each reset
 # synchronizer sits with the domain that its output resets, but yosys names the
 # osc_clk logic that drives a synchronizer's reset after that net (_LSR_), so those
-# cells stay with the watchdog. The packet buffer's logic sits in the centre beside
-# its RAMs.
+# cells stay with the watchdog. The event_clk synchronizer sits in the band, below the
+# clock buffer at the top edge (TDCC0) that carries its output to every region. The
+# packet buffer's logic sits in the centre beside its RAMs.
 UNITS = (
     ("mac",       r"port\[\d\]\.mac\.|frame_path\.port\[\d\]\.|global_regs\.mdio\.|resets\.sync_tx\.(?!.*_LSR_)"),
     ("buffer",    r"frame_path\."),
     ("engines",   r"engines\.|scheduler\.(parse\.collect|lookup_collect|police_collect|rewrite_collect)\."
                   r"|resets\.sync_sram\.(?!.*_LSR_)"),
-    ("centre",    r"scheduler\.|resets\.sync_event\.(?!.*_LSR_)"),
-    ("band",      r"(slow_path|qspi|regbus|global_regs|stats)\.|resets\.sync_core\.(?!.*_LSR_)"),
+    ("centre",    r"scheduler\."),
+    ("band",      r"(slow_path|qspi|regbus|global_regs|stats)\.|resets\.(sync_core|sync_event)\.(?!.*_LSR_)"),
     ("watchdog",  r"(watchdog|resets)\.|relay_inline"),
 )
 

@@ -131,12 +131,22 @@ module loge_reset_gen #(
 `ifdef SYNTHESIS
     // The event_clk reset reaches about 8,600 flip-flops in every region. It is carried
     // on a primary clock net (DCCA), which reaches the LSR input of every slice, instead
-    // of the general routing that it took through the congested regions. The buffer
-    // carries the active-high reset that the flip-flops' LSR inputs take, so that no
-    // LUT inverter sits between the buffer and them (yosys folds the two inversions).
-    wire event_sync_n, event_reset_global;
-    loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_sync_n));
-    DCCA event_reset_buffer (.CLKI(~event_sync_n), .CE(1'b1), .CLKO(event_reset_global));
+    // of the general routing that it took through the congested regions. The
+    // synchronizer here gives the active-high reset that the LSR inputs take, so that
+    // its last flip-flop drives the buffer with no LUT between them and yosys folds the
+    // inversion of event_rst_n at the flip-flops into the buffer's output.
+    wire event_reset_global;
+    generate
+        if (1) begin : sync_event
+            (* async_reg = "true" *) reg [1:0] stages;
+            always @(posedge event_clk or negedge event_arst_n)
+                if (!event_arst_n)
+                    stages <= 2'b11;
+                else
+                    stages <= {stages[0], 1'b0};
+        end
+    endgenerate
+    DCCA event_reset_buffer (.CLKI(sync_event.stages[1]), .CE(1'b1), .CLKO(event_reset_global));
     assign event_rst_n = ~event_reset_global;
 `else
     loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_rst_n));
