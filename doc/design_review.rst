@@ -10,7 +10,7 @@ model or the tracker model are counterexamples of the protocol models
 fault of the model run.
 
 The release result of each test is taken from the release run of commit 29a858f,
-``runs/pnr/release.rst`` and the README's Release 1.0 section, except the model
+``runs/pnr/release-1.0.rst`` and the README's Release 1.0 section, except the model
 passes and model faults, which come from the model run of commit 5517eab (the models
 are unchanged at 29a858f).
 

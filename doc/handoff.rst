@@ -80,7 +80,7 @@ time zero in simulation.
        coverage, the netlist smoke run and the four-state run; then the flash image of
        the release seed (``RELEASE_SEED``, 1). Exit status and wall time of each step in
        ``build/release/wall.txt``
-     - ``runs/pnr/release.rst``, README (Release 1.0)
+     - ``runs/pnr/release-1.0.rst``, README (Release 1.0)
    * - ``make pnr SEED=n``
      - one full-size place and route in ``build/pnr/seed<n>/`` (report, region check,
        bitstream, placement picture)
@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-figures.rst`` has the fill of each region on the release seed and
-``runs/pnr/release-placement.png`` its placement.
+``runs/pnr/release-1.0-figures.rst`` has the fill of each region on the release seed and
+``runs/pnr/release-1.0-placement.png`` its placement.
 
 Crossings and interface budgets
 -------------------------------
@@ -187,7 +187,7 @@ Resources
 :doc:`unit_resources` compares every unit with the requirements' table. It is generated
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
 commit. The design as a whole places in 60,654 LUT sites (72.5% of 83,640) and 141
-DP16KD on the release seed (``runs/pnr/release-figures.rst``, commit 29a858f), against
+DP16KD on the release seed (``runs/pnr/release-1.0-figures.rst``, commit 29a858f), against
 the requirements' 53,700 LUTs and 152 block RAMs. The scheduler (13,674 LUTs against 8,500, and 39 block RAMs
 against 20) and the cores (15,051 against 10,200) exceed their estimates by the most
 LUTs, followed by the packet buffer and the register bus. The MACs, parsers, lookup
@@ -211,7 +211,7 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release runs of ``make release`` on commit 29a858f (``runs/pnr/release.rst``) give
+The release runs of ``make release`` on commit 29a858f (``runs/pnr/release-1.0.rst``) give
 the figures below. The golden image's release seed is 1 and the upgrade image's is 3.
 Each clock was met on the seeds that routed; the seeds marked "not routed" were
 stopped by the flow's 180-minute limit, so the release bar of every seed routed is not
@@ -262,4 +262,4 @@ met (README, known issue 4).
      - not routed
 
 The flash image of golden seed 1 and upgrade seed 3 was assembled and read back
-(``runs/pnr/flash-image-release.rst``).
+(``runs/pnr/flash-image-release-1.0.rst``).

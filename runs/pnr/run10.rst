@@ -61,4 +61,4 @@ seeds' ``report.txt`` and ``floorplan.txt`` while the run's build folder still e
 
 What followed: the SRAM controller's idle cycle at both turnarounds (commit 421dc9c)
 changed the engines after this run, so the release bar was run again on the released
-RTL with ``make release`` (``runs/pnr/release.rst``).
+RTL with ``make release`` (``runs/pnr/release-1.0.rst``).

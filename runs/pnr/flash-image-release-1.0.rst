@@ -1,8 +1,8 @@
-Flash image of the release
+Flash image of Release 1.0
 ==========================
 
 The flash image was assembled from the release run of commit 29a858f
-(``release.rst``): the golden image of seed 1 and the upgrade image of seed 3, both of
+(``release-1.0.rst``): the golden image of seed 1 and the upgrade image of seed 3, both of
 which met every clock. ``make release`` assembles it with ``RELEASE_SEED`` 1 and
 ``RELEASE_UPGRADE_SEED`` 3; in the release run itself the step still took the upgrade
 image of seed 1, which had not routed, so the same command was run by hand on the two

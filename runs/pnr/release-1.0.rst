@@ -1,5 +1,5 @@
-Release place and route
-=======================
+Release 1.0 place and route
+===========================
 
 ``make release`` ran on commit 29a858f in a clean clone with an empty build folder,
 from 16:27 UTC on 2026-12-22. After one synthesis (315 s) it placed and routed the
@@ -7,9 +7,9 @@ golden image and the upgrade image (``UPGRADE_IMAGE`` 1) on seeds 1 to 4, eight
 nextpnr-ecp5 0.11 processes side by side with ``--placer static``, router1, the
 committed ``constraints/loge.lpf`` and floorplan, no allow-fail option and a limit of
 180 minutes per seed, while the simulations of the release ran beside them. The
-figures of every seed are in ``release-figures.rst``, written by
+figures of every seed are in ``release-1.0-figures.rst``, written by
 ``flow/release_record.py`` from the run's reports, and the placement of the release
-seed is ``release-placement.png``.
+seed is ``release-1.0-placement.png``.
 
 Result
 ------
@@ -37,7 +37,7 @@ Seed 1 is the release seed of the golden image and seed 3 that of the upgrade im
 The two images are separate builds, so their seeds are chosen apart
 (``RELEASE_SEED`` and ``RELEASE_UPGRADE_SEED`` of the Makefile). The flash image of
 the two, assembled and read back by ``tools/flash_image.py``, is recorded in
-``flash-image-release.rst``.
+``flash-image-release-1.0.rst``.
 
 .. code-block:: text
 

@@ -34,7 +34,7 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-figures.rst` (`flow/release_record.py`). Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-1.0-figures.rst` (`flow/release_record.py`). Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
 | `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`) |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
@@ -66,7 +66,7 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Item | Figure | Source |
 |---|---|---|
 | Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase (clock plan 29 and 10 checks); 41,175 LUT4, 3,596 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs and 141 DP16KD after synthesis | release run, checks and netlist steps |
-| Full-size place and route, golden image, release seed 1 | every clock met: event_clk 72.44 MHz (62.5), core_clk 66.30 (50), tx_clk 129.25 (125), sram_clk 184.54 (100), rx clocks from 158.60 (125), qspi_sck 146.89 and osc_clk 153.82 (25); hold clean, every crossing within its bound, every cell in its region; 60,654 of 83,640 LUT sites (72.5%) and 141 of 208 DP16KD, against the requirements' 53,700 LUTs and 152 block RAMs | `runs/pnr/release.rst`, `runs/pnr/release-figures.rst`, `runs/pnr/release-placement.png` |
+| Full-size place and route, golden image, release seed 1 | every clock met: event_clk 72.44 MHz (62.5), core_clk 66.30 (50), tx_clk 129.25 (125), sram_clk 184.54 (100), rx clocks from 158.60 (125), qspi_sck 146.89 and osc_clk 153.82 (25); hold clean, every crossing within its bound, every cell in its region; 60,654 of 83,640 LUT sites (72.5%) and 141 of 208 DP16KD, against the requirements' 53,700 LUTs and 152 block RAMs | `runs/pnr/release-1.0.rst`, `runs/pnr/release-1.0-figures.rst`, `runs/pnr/release-1.0-placement.png` |
 | Full-size place and route, upgrade image, seed 3 | every clock met: event_clk 72.41 MHz, core_clk 71.76, tx_clk 134.17, sram_clk 156.52, rx clocks from 157.60, qspi_sck 134.44, osc_clk 146.16; hold clean | same |
 | Line rate with 64-byte frames on all ports, order kept, no deadlock | `line_rate_full`: 59,520 frames, 14,880 per egress port in 10 ms (5.952 Mframe/s), every frame seen once and in flow order, maximum latency 4.00 us | release run, `build/top/results.json` |
 | Opposite clock drift (+100 / -100 ppm) | `drift_full`: no loss, maximum latency 5.11 us | same |
@@ -87,7 +87,7 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
 | Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
-| Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release.rst` |
+| Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release-1.0.rst` |
 | CI time | 8 min 9 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 5952827 with an empty HOME, machine otherwise idle; 11 min 10 s on 2851645 beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only the README and flow scripts outside CI |
 | `make release` wall time | 3 h 11 min (11,447 s), bounded by the place-and-route limit of 180 min per seed; the run exited 1: release bar not met, upgrade seeds 1, 2 and 4 not routed, its flash step took upgrade seed 1 (the Makefile now takes seed 3), and the coverage step failed on 20 lines without a reason (since given) | `build/release/wall.txt` of the release run |
 
@@ -164,7 +164,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    (29a858f) the golden image routed and met every clock on seed 1 only, and the
    upgrade image on seed 3 only; golden seeds 2, 3 and 4 and upgrade seeds 1, 2 and 4
    did not route within 180 minutes (router1 circling with 43,519 to 169,049 arcs left,
-   `runs/pnr/release.rst`). The bar asks every seed routed and three of four meeting
+   `runs/pnr/release-1.0.rst`). The bar asks every seed routed and three of four meeting
    every clock. The overuse sits on the boundary between the centre and the engines,
    which every worker dispatch and done port crosses, and around the slow-path shell
    (router2 heatmap of run 9). Four attempts did not remove it: router2 (run 8, stuck at
@@ -218,7 +218,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     packs both uncompressed with the boot address 0x400000 and assembles and checks the
     8 MiB image of `doc/spec_recovery.rst`; for the release it was assembled from golden
     seed 1 and upgrade seed 3 of commit 29a858f and read back
-    (`runs/pnr/flash-image-release.rst`), and CI runs the
+    (`runs/pnr/flash-image-release-1.0.rst`), and CI runs the
     same assembler and check on two small designs and seven planted faults
     (`tools/flash_image.py selftest`). The fallback itself (a failed primary load,
     PROGRAMN loading the next boot address) is taken from the sysCONFIG usage guide and
