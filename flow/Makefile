@@ -53,7 +53,7 @@ OOC_SOURCES := $(filter-out %/loge_top.v %/loge_clocks.v,$(addprefix $(ROOT)/,$(
 ooc: $(BUILD)/ooc/report.json
 $(BUILD)/ooc/report.json: $(OOC_SOURCES) $(ROOT)/flow/loge_top_ooc.py
 	mkdir -p $(BUILD)/ooc
-	cd $(BUILD)/ooc && yosys -q -l synth.log -p "verilog_defaults -add -DSYNTHESIS -I$(ROOT)/rtl/include; \
+	cd $(BUILD)/ooc && yosys -q -l synth.log -p "verilog_defaults -add -DSYNTHESIS -DLOGE_OOC -I$(ROOT)/rtl/include; \
 		read_verilog $(OOC_SOURCES); synth_ecp5 -nowidelut -top loge_top_ooc -json top_ooc.json; tee -q -o synth_stat.txt stat"
 	$(NEXTPNR) --out-of-context --seed $(SEED) --json $(BUILD)/ooc/top_ooc.json --pre-pack $(ROOT)/flow/loge_top_ooc.py \
 		--write $(BUILD)/ooc/routed.json --report $@ --log $(BUILD)/ooc/pnr.log

@@ -146,7 +146,12 @@ module loge_reset_gen #(
                     stages <= {stages[0], 1'b0};
         end
     endgenerate
+`ifdef LOGE_OOC
+    // out of context nextpnr builds no clock network to carry it
+    assign event_reset_global = sync_event.stages[1];
+`else
     DCCA event_reset_buffer (.CLKI(sync_event.stages[1]), .CE(1'b1), .CLKO(event_reset_global));
+`endif
     assign event_rst_n = ~event_reset_global;
 `else
     loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_rst_n));
