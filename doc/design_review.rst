@@ -9,10 +9,11 @@ model or the tracker model are counterexamples of the protocol models
 (:doc:`models`), each kept as a case in ``tests/cases/ordering`` and as a planted
 fault of the model run.
 
-The release result of each test is taken from the release run of commit 29a858f,
-``runs/pnr/release-1.0.rst`` and the README's Release 1.0 section, except the model
-passes and model faults, which come from the model run of commit 5517eab (the models
-are unchanged at 29a858f).
+The release result of each test is taken from the release run of commit ec727c2
+(Release 1.1, ``runs/pnr/release.rst`` and the README's Release 1.1 section), whose
+49 top-level case results equal those of the Release 1.0 run of commit 29a858f apart
+from wall times, except the model passes and model faults, which come from the model
+run of commit 5517eab (the models are unchanged at ec727c2).
 
 .. list-table::
    :header-rows: 1

@@ -78,9 +78,9 @@ time zero in simulation.
      - one synthesis, then place and route of the golden and the upgrade image on
        seeds 1 to 4 beside the CI set with the release-only cases (``--release``),
        coverage, the netlist smoke run and the four-state run; then the flash image of
-       the release seed (``RELEASE_SEED``, 1). Exit status and wall time of each step in
-       ``build/release/wall.txt``
-     - ``runs/pnr/release-1.0.rst``, README (Release 1.0)
+       the release seeds (``RELEASE_SEED`` 1, ``RELEASE_UPGRADE_SEED`` 3). Exit status and
+       wall time of each step in ``build/release/wall.txt``
+     - ``runs/pnr/release.rst``, README (Release 1.1)
    * - ``make pnr SEED=n``
      - one full-size place and route in ``build/pnr/seed<n>/`` (report, region check,
        bitstream, placement picture)
@@ -95,7 +95,7 @@ time zero in simulation.
    * - ``make coverage``, ``make netlist-smoke``, ``make four-state``
      - line coverage with the reason of every uncovered block, the smoke case on the
        synthesized netlist, the smoke case in four-state simulation
-     - ``runs/top/``, README (Release 1.0)
+     - ``runs/top/``, README (Release 1.1)
    * - ``make ooc``
      - every unit out of context on three seeds (``flow/ooc/*.sh``) and the top
        level's own logic (``make -C flow ooc``)
@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-1.0-figures.rst`` has the fill of each region on the release seed and
-``runs/pnr/release-1.0-placement.png`` its placement.
+``runs/pnr/release-figures.rst`` has the fill of each region on the release seed and
+``runs/pnr/release-placement.png`` its placement.
 
 Crossings and interface budgets
 -------------------------------
@@ -186,8 +186,8 @@ Resources
 
 :doc:`unit_resources` compares every unit with the requirements' table. It is generated
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
-commit. The design as a whole places in 60,654 LUT sites (72.5% of 83,640) and 141
-DP16KD on the release seed (``runs/pnr/release-1.0-figures.rst``, commit 29a858f), against
+commit. The design as a whole places in 60,683 LUT sites (72.6% of 83,640) and 141
+DP16KD on the release seed (``runs/pnr/release-figures.rst``, commit ec727c2), against
 the requirements' 53,700 LUTs and 152 block RAMs. The scheduler (13,674 LUTs against 8,500, and 39 block RAMs
 against 20) and the cores (15,051 against 10,200) exceed their estimates by the most
 LUTs, followed by the packet buffer and the register bus. The MACs, parsers, lookup
@@ -211,11 +211,11 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release runs of ``make release`` on commit 29a858f (``runs/pnr/release-1.0.rst``) give
-the figures below. The golden image's release seed is 1 and the upgrade image's is 3.
-Each clock was met on the seeds that routed; the seeds marked "not routed" were
-stopped by the flow's 180-minute limit, so the release bar of every seed routed is not
-met (README, known issue 4).
+The release run of ``make release`` on commit ec727c2 (Release 1.1,
+``runs/pnr/release.rst``) gives the figures below. Every seed of both images routed and
+met every clock with hold clean, every crossing within its bound and every cell in its
+region, so the release bar is met. The golden image's release seed is 1 and the
+upgrade image's is 3. Figures in MHz against the target in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -225,41 +225,42 @@ met (README, known issue 4).
      - Seed 2
      - Seed 3
      - Seed 4
-   * - ``event_clk`` (62.5 MHz)
-     - 72.44
-     - not routed
-     - not routed
-     - not routed
-   * - ``core_clk`` (50 MHz)
-     - 66.30
-     - not routed
-     - not routed
-     - not routed
-   * - ``sram_clk`` (100 MHz)
-     - 184.54
-     - not routed
-     - not routed
-     - not routed
-   * - ``tx_clk`` and lowest ``rx_clk`` (125 MHz)
-     - 129.25, 158.60
-     - not routed
-     - not routed
-     - not routed
-   * - ``qspi_sck`` and ``osc_clk`` (25 MHz)
-     - 146.89, 153.82
-     - not routed
-     - not routed
-     - not routed
+   * - ``event_clk`` (62.5)
+     - 71.75
+     - 70.40
+     - 67.06
+     - 67.87
+   * - ``core_clk`` (50)
+     - 69.20
+     - 67.42
+     - 63.01
+     - 67.29
+   * - ``sram_clk`` (100)
+     - 148.74
+     - 180.25
+     - 175.07
+     - 180.80
+   * - ``tx_clk`` and lowest ``rx_clk`` (125)
+     - 154.44, 127.73
+     - 151.13, 157.75
+     - 150.85, 132.68
+     - 151.54, 145.65
+   * - ``qspi_sck`` and ``osc_clk`` (25)
+     - 174.40, 172.24
+     - 130.79, 163.16
+     - 146.71, 157.65
+     - 149.25, 146.93
    * - LUT sites, DP16KD
-     - 60,654, 141
-     - not routed
-     - not routed
-     - not routed
-   * - upgrade image
-     - not routed
-     - not routed
-     - every clock met (``event_clk`` 72.41 MHz, ``tx_clk`` 134.17), the release seed
-     - not routed
+     - 60,683, 141
+     - 60,683, 141
+     - 60,683, 141
+     - 60,683, 141
+   * - upgrade image, ``event_clk`` and ``tx_clk``
+     - 71.16, 151.35
+     - 68.76, 163.72
+     - 67.99, 144.72 (the upgrade release seed)
+     - 67.78, 150.74
 
 The flash image of golden seed 1 and upgrade seed 3 was assembled and read back
-(``runs/pnr/flash-image-release-1.0.rst``).
+(``runs/pnr/flash-image-release.rst``). Release 1.0 (commit 29a858f) routed golden seed
+1 and upgrade seed 3 only (``runs/pnr/release-1.0.rst``).

@@ -32,7 +32,7 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
      - 26 to 81, 35 to 93, less the band, and the block RAMs of columns 90 to 93 in rows
        46, 70 and 82
      - scheduler (less its completion collectors), sequence trackers, event store,
-       packet buffer logic, ``event_clk`` reset synchronizer
+       packet buffer logic
      - the reservation and arbitration loop spans every queue, so it is kept compact
    * - engines
      - 82 to 124, 35 to 93, less the band and the centre's block RAMs
@@ -44,7 +44,8 @@ rows 2 to 93, and the block RAM rows are 22, 46, 70 and 82.
    * - band
      - 26 to 124, 2 to 33, less the watchdog, and 70 to 124, 35 to 37
      - RISC-V cores and the slow-path shell, register bus, QSPI front end, global
-       registers, statistics, ``core_clk`` reset synchronizer
+       registers, statistics, ``core_clk`` and ``event_clk`` reset synchronizers (the
+       latter below the clock buffer at the top edge that carries its output)
      - above the centre and towards the QSPI pins at the middle of bank 2, with the
        block RAMs of row 22 for the cores
    * - watchdog

@@ -34,7 +34,7 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release 1.0 table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-1.0-figures.rst` (`flow/release_record.py`). Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, line coverage, the netlist smoke run and the four-state run; then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-figures.rst` (`flow/release_record.py`). Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
 | `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`) |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
@@ -46,28 +46,31 @@ Outside CI:
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
 the content of its inputs changes.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the RTL, firmware, constraints and flow of commit 29a858f. The commits
-after it add tests (`tb/unit/sram_phy`, planted fault M007), coverage reasons, run
-records, documents and this README, and in the flow only `flow/release_record.py`, the
-upgrade image's own seed for the flash image (`RELEASE_UPGRADE_SEED`, `UPGRADE_SEED`) and
-the out-of-context scripts (the engines' placer, the MAC's printout); none of them changes `rtl/`, `fw/` or
-`constraints/`. Every figure below comes from one `make release` run of 29a858f from a
-clean checkout (started 16:27 UTC on 2026-12-22), except where a row names another
-run. Older figures are in the run records listed under History.
+Release 1.1 is the RTL, firmware, constraints and flow of commit ec727c2. Against
+Release 1.0 (commit 29a858f) it changes the floorplan (the scheduler's completion
+collectors sit with the workers, a flip-flop's unit decides a cluster's region, the
+`event_clk` reset synchronizer sits in the band) and, in synthesis only, carries the
+`event_clk` reset on a primary clock buffer (`rtl/top/loge_reset_gen.v`). The
+simulated RTL is the same as in Release 1.0, and all 49 top-level case results of the
+two release runs are identical apart from wall times. The commits after ec727c2 add
+run records, documents and this README, and in `rtl/` only the out-of-context guard
+of e8485be (`LOGE_OOC`, which the full-design build does not define; the synthesized
+design has the same cell counts). Every figure below comes from one `make release`
+run of ec727c2 from a clean checkout (started 23:22 UTC on 2026-12-22), except where a
+row names another run. Older figures are in the run records listed under History.
 
-Place and route of the release RTL met every clock on the release seed of each image
-(golden seed 1, upgrade seed 3), but the release bar of every seed routed is not met:
-golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4).
+Place and route of the release meets the release bar: the golden and the upgrade
+image routed on all four seeds and met every clock on each (`runs/pnr/release.rst`).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase (clock plan 29 and 10 checks); 41,175 LUT4, 3,596 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs and 141 DP16KD after synthesis | release run, checks and netlist steps |
-| Full-size place and route, golden image, release seed 1 | every clock met: event_clk 72.44 MHz (62.5), core_clk 66.30 (50), tx_clk 129.25 (125), sram_clk 184.54 (100), rx clocks from 158.60 (125), qspi_sck 146.89 and osc_clk 153.82 (25); hold clean, every crossing within its bound, every cell in its region; 60,654 of 83,640 LUT sites (72.5%) and 141 of 208 DP16KD, against the requirements' 53,700 LUTs and 152 block RAMs | `runs/pnr/release-1.0.rst`, `runs/pnr/release-1.0-figures.rst`, `runs/pnr/release-1.0-placement.png` |
-| Full-size place and route, upgrade image, seed 3 | every clock met: event_clk 72.41 MHz, core_clk 71.76, tx_clk 134.17, sram_clk 156.52, rx clocks from 157.60, qspi_sck 134.44, osc_clk 146.16; hold clean | same |
+| Whole design builds and packs for the LFE5U-85F-8BG554 | 128 I/O on their balls and standards, 2 EHXPLLL at their fixed sites, every PLL output at its planned frequency and phase (clock plan 29 and 10 checks); 41,079 LUT4, 3,598 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs, 141 DP16KD and the reset's DCCA after synthesis | release run, synthesis and checks steps |
+| Full-size place and route, golden image, seeds 1 to 4 (release bar) | every seed routed and met every clock, hold clean, every crossing within its bound, every cell in its region; release seed 1: event_clk 71.75 MHz (62.5), core_clk 69.20 (50), tx_clk 154.44 (125), sram_clk 148.74 (100), rx clocks from 127.73 (125), qspi_sck 174.40 and osc_clk 172.24 (25); seeds 2 to 4 event_clk 70.40, 67.06 and 67.87; 60,683 of 83,640 LUT sites (72.6%) and 141 of 208 DP16KD, against the requirements' 53,700 LUTs and 152 block RAMs; each seed routed in 14 to 16 minutes | `runs/pnr/release.rst`, `runs/pnr/release-figures.rst`, `runs/pnr/release-placement.png` |
+| Full-size place and route, upgrade image, seeds 1 to 4 | every seed routed and met every clock, hold clean; release seed 3: event_clk 67.99 MHz, core_clk 72.72, tx_clk 144.72, sram_clk 179.99, rx clocks from 163.32, qspi_sck 144.55, osc_clk 134.32 | same |
 | Line rate with 64-byte frames on all ports, order kept, no deadlock | `line_rate_full`: 59,520 frames, 14,880 per egress port in 10 ms (5.952 Mframe/s), every frame seen once and in flow order, maximum latency 4.00 us | release run, `build/top/results.json` |
 | Opposite clock drift (+100 / -100 ppm) | `drift_full`: no loss, maximum latency 5.11 us | same |
 | Top-level cases against the reference model, real cores and firmware | 45 of 49 pass (the 37 CI cases, the release cases and the four-state smoke case); the 4 others are the listed learn-latency misses of known issue 1; no fast-path frame of any case past 30 us (largest 29.81 us, `learn_100k_85`); every design-review finding with its result in `doc/design_review.rst` | release run |
@@ -79,28 +82,31 @@ golden seeds 2, 3 and 4 did not route within the 180-minute limit (known issue 4
 | Firmware | 7,532 bytes of text, 3,344 of data and bss; host tests 11 of 11 | release run |
 | Scheduler unit testbench, every model counterexample a test | 61 of 61; its 60 planted faults all still match the RTL (caught when last run by hand, known issue 22) | release run |
 | Other unit testbenches | MAC 4,093, frame path 93, 444, 277 and 49, entry code 73,800, engines 289 and 149, scheduler smoke 2,105, tracker load 12 (9.53% of cycles per table port), top level 89 and 89 (golden and upgrade image), FIFO 4; reference model 34 | release run |
-| SRAM PHY against its specification | 24 of 24 checks; 6 fail on the PHY before commit 29a858f | `tb/unit/sram_phy`, commit 64bd2f1 (added after the release run), `runs/engines/2026-12-22-sweep-issue.rst` |
+| SRAM PHY against its specification | 24 of 24 checks; 6 fail on the PHY before commit 29a858f | release run, `tb/unit/sram_phy`, `runs/engines/2026-12-22-sweep-issue.rst` |
 | Field widths and clock plan | 117 and 29 + 10 checks | release run |
-| Planted faults caught by CI | 6 of 6 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core); M007 (the SRAM PHY lock-up) added after the release run | release run |
-| Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run; the step failed there because 20 of the lines added since the last coverage run had no reason yet; `make coverage` again on commit 887df9f (RTL of 29a858f, reasons of b207666): same figures, exit 0 in 525 s |
-| Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells | release run, `make netlist-smoke` step |
+| Planted faults caught by CI | 7 of 7 (parser, constraints, scheduler arbiter, transmit clock phase in simulation, PLL phase, RV32I core, the SRAM PHY lock-up) | release run |
+| Line coverage of the RTL by the top-level cases | 94.5% of 5,003 lines (target 90%), 96.5% with the unit testbenches that run in Verilator; every one of the 277 uncovered lines with its reason by unit (`tests/coverage_reasons.txt`) | release run, coverage step (exit 0, 594 s) |
+| Smoke case on the synthesized netlist of the whole design, cores and firmware included | 142 of 142 checks, 1,114.6 us simulated in Verilator on the yosys netlist lowered to generic cells (the reset's DCCA simulated by `tb/netlist/ecp5_models.v`) | release run, `make netlist-smoke` step (exit 0, 911 s) |
 | Four-state run shows no unknown control output after reset | Icarus Verilog, 130 us after reset release | release run, `make four-state` step and `smoke4state` |
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
-| Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), top level's own logic 132.8 (83.3), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24) | `make ooc`, `runs/ooc/release.rst` |
-| Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | `runs/pnr/flash-image-release-1.0.rst` |
+| Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24); top level's own logic 123.9 (83.3) on commit e8485be, which takes the reset's clock buffer out of the out-of-context build | `make ooc` on the units' RTL of 29a858f (unchanged in Release 1.1), `runs/ooc/release.rst`; `make ooc-top` on e8485be |
+| Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | release run, flash step; `runs/pnr/flash-image-release.rst` |
 | CI time | 8 min 9 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 5952827 with an empty HOME, machine otherwise idle; 11 min 10 s on 2851645 beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only the README and flow scripts outside CI |
-| `make release` wall time | 3 h 11 min (11,447 s), bounded by the place-and-route limit of 180 min per seed; the run exited 1: release bar not met, upgrade seeds 1, 2 and 4 not routed, its flash step took upgrade seed 1 (the Makefile now takes seed 3), and the coverage step failed on 20 lines without a reason (since given) | `build/release/wall.txt` of the release run |
+| `make release` wall time | 52 min 7 s (3,127 s): synthesis 294 s, then beside each other the golden place and route 1,585 s, the upgrade's 2,184 s and the checks 1,284 s followed by coverage 594 s, netlist smoke 911 s and four-state 18 s; flash image 19 s and release record 6 s; every step exit 0 | `build/release/wall.txt` of the release run |
 
 ### Open
 
 Everything in the known-issues list below, in particular the learn latency targets
-(known issue 1), the hierarchical-policing upgrade (known issue 3) and the items of
-known issue 4.
+(known issue 1) and the hierarchical-policing upgrade (known issue 3), which must
+still close in the same pins, clocks and floorplan.
 
 ### History
 
 Figures of earlier RTL are kept in their run records and are not counted above:
-place and route runs 1 to 10 (`runs/pnr/`), the full-length and coverage runs of
+Release 1.0 (commit 29a858f: `runs/pnr/release-1.0.rst`, `runs/pnr/release-1.0-figures.rst`,
+`runs/pnr/flash-image-release-1.0.rst`; golden seed 1 and upgrade seed 3 routed, the
+release bar not met), place and route runs 1 to 15 (`runs/pnr/`; 14 and 15 are the
+attempts that led to Release 1.1), the full-length and coverage runs of
 2026-12-21 (`runs/top/`), the learn attempts (`runs/top/2026-12-22-learn-full.rst`,
 `runs/top/2026-12-22-learn-third.rst`) and the out-of-context records in `runs/ooc/`.
 
@@ -135,7 +141,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    but the learn latency (miss to re-injection) misses its targets: at 71% fill the
    median is 4.80 us (target 8 us, met) and the 99th percentile 39.95 us (target 20 us);
    at 85% fill 17.94 and 95.70 us, at 90% 24.83 and 132.77 us, and with 65,000 new flows
-   a second offered at 71% the 99th percentile is 49.09 us (release run of 29a858f).
+   a second offered at 71% the 99th percentile is 49.09 us (release runs of 29a858f and
+   ec727c2, the same figures).
    Three attempts gave 75.1, 50.3 and 40.6 us at the 99th percentile at 71%
    (`runs/top/2026-12-22-learn-third.rst`). A learn profile on the cores found no fixed wait: relocation is bound by the
    firmware's instruction count on the 50 MHz rv32i cores, 15 to 20 us for one occupant
@@ -151,7 +158,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    103 of 1,000 at 71% fill, 336 of 1,000 at 85%, 124 of 250 at 90% and 128 of 1,300
    with 65,000 new flows a second; every later frame of every new flow is forwarded and
    no frame is dropped as `ST_DROP_LATENCY` or `ST_DROP_HOLD_WINDOW` in these cases
-   (release run of 29a858f). At the reset
+   (release runs of 29a858f and ec727c2). At the reset
    value of `B_SLOW` a first frame longer than 455 bytes is never forwarded (see
    Limitations below).
 3. **Hierarchical-policing upgrade not built** (second policing pass, subscriber
@@ -160,30 +167,28 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    the unit test `tracker_load`, which passes with 9.53% of cycles per table port, a
    margin of 0.48% that is fixed by the line rate (one event every 10.5 cycles). Counted
    as any access to a table, an append's read and write make it about 19%.
-4. **Place and route: release bar not met, routing congestion.** On the release RTL
-   (29a858f) the golden image routed and met every clock on seed 1 only, and the
-   upgrade image on seed 3 only; golden seeds 2, 3 and 4 and upgrade seeds 1, 2 and 4
-   did not route within 180 minutes (router1 circling with 43,519 to 169,049 arcs left,
-   `runs/pnr/release-1.0.rst`). The bar asks every seed routed and three of four meeting
-   every clock. The overuse sits on the boundary between the centre and the engines,
-   which every worker dispatch and done port crosses, and around the slow-path shell
-   (router2 heatmap of run 9). Four attempts did not remove it: router2 (run 8, stuck at
-   about 2,300 overused wires), registered shell handshakes with a wider band (run 9,
-   worse), the centre and engines merged or no regions at all (run 10, both circled
-   while the committed regions routed seeds 1, 3 and 4 of commit 12f6f0c), and the heap
-   placer on the release netlist (42,569 to 108,177 arcs left on the golden seeds after 100 to 125 minutes of routing). What remains is fewer wires across that
-   boundary (narrower dispatch and done buses, or the workers' stage ports registered on
-   both sides of it), an RTL change not made for this release. The smallest setup
-   margin of the release seed is 0.26 ns on `tx_clk`, a transmit MAC path whose
-   `wire_bytes` counter was placed 58 rows from the rest of its MAC. With 11,147 free
-   LUT sites in the centre and engines regions there is room for the upgrade's tenth of
-   the image in sites, but not in routing as it stands.
+4. **Place and route: release bar met, with thin margins.** On Release 1.1 (ec727c2)
+   every seed of the golden and the upgrade image routed and met every clock
+   (`runs/pnr/release.rst`); Release 1.0 had routed golden seed 1 and upgrade seed 3
+   only. Router2 (run 8), registered shell handshakes with a wider band (run 9), merged
+   or no regions (run 10) and the heap placer did not route the rest; the completion
+   collectors moved to the engines region routed six of eight seeds (run 14), and
+   carrying the `event_clk` reset, 8,611 LSR pins, on a primary clock net instead of
+   general routing routed all eight in 10 to 21 minutes (run 15, the release run).
+   What remains: the smallest setup margin of the release seed is 0.17 ns, on the
+   `rx_clk` of port 3 (a receive MAC path with 6.17 of its 7.83 ns in routing); the
+   router2 heatmap of run 14 still shows the slow-path shell as the most congested
+   area; the upgrade's policing logic (known issue 3) will add up to a tenth of the
+   image to the centre and engines regions, which have 10,783 free LUT sites, and has
+   not been routed; and the reset's release is timed with the clock network counted as
+   zero delay (known issue 5).
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
    violation line and on a missing or cut post-route analysis. The model counts clock
-   nets as zero delay, so clock skew is not modelled; the smallest hold slack is 0.41 ns
-   (497894f seed 3), and no clock crossing or pin path is hold checked (`doc/spec_clocks.rst`,
-   Hold; `runs/pnr/hold-crossings.rst`).
+   nets as zero delay, so clock skew is not modelled, and since Release 1.1 that holds
+   for the `event_clk` reset too, which rides the clock network; the shortest
+   same-clock arrival is 0.413 ns (release run of ec727c2), and no clock crossing or pin
+   path is hold checked (`doc/spec_clocks.rst`, Hold; `runs/pnr/hold-crossings.rst`).
 6. **Top-level cases not built** from the test plan (`doc/testplan.rst`):
    `upgrade_line_rate` and `rebind_subscriber` (upgrade). The expiry 15 to 16 ms after
    the heartbeat stops is run only in the release cases `watchdog_heartbeat` and
@@ -217,8 +222,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
     golden and the upgrade image (`UPGRADE_IMAGE` 1, whose watchdog pulses `prog_n`),
     packs both uncompressed with the boot address 0x400000 and assembles and checks the
     8 MiB image of `doc/spec_recovery.rst`; for the release it was assembled from golden
-    seed 1 and upgrade seed 3 of commit 29a858f and read back
-    (`runs/pnr/flash-image-release-1.0.rst`), and CI runs the
+    seed 1 and upgrade seed 3 of commit ec727c2 and read back by the release run's flash
+    step (`runs/pnr/flash-image-release.rst`), and CI runs the
     same assembler and check on two small designs and seven planted faults
     (`tools/flash_image.py selftest`). The fallback itself (a failed primary load,
     PROGRAMN loading the next boot address) is taken from the sysCONFIG usage guide and
@@ -314,4 +319,5 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    reaches 78.83 MHz against the 83 MHz aim (91.16 and 86.15 on seeds 1 and 2,
    `runs/ooc/release.rst`); its worst path runs from the lookup tracker's done RAM
    through the carry chain of the head-copy write data, 12.69 ns with 7.53 ns of
-   routing. In the whole design the release seed meets `event_clk` with 2.20 ns of slack.
+   routing. In the whole design the release seed meets `event_clk` with 2.06 ns of slack
+   (release run of ec727c2).
