@@ -105,7 +105,7 @@ a crossing endpoint that no row of its pair takes, or a delay over its bound. Th
 is written by ``python3 flow/crossings.py table LABEL=FOLDER ...`` from the ``pnr.log``
 and ``report.json`` of each run.
 
-.. crossing figures: written by flow/crossings.py from 497894f seed 3, 497894f seed 4, do not edit by hand
+.. crossing figures: written by flow/crossings.py from ec727c2 seed 1, ec727c2 upgrade seed 3, do not edit by hand
 
 .. list-table::
    :header-rows: 1
@@ -115,369 +115,369 @@ and ``report.json`` of each run.
      - Carries
      - Primitive
      - Bound (ns)
-     - 497894f seed 3
-     - 497894f seed 4
+     - ec727c2 seed 1
+     - ec727c2 upgrade seed 3
      - Margin (ns)
    * - ``rx_clk[i]``
      - ``event_clk``
      - receive FIFO write pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - 1.27
-     - ≤ 1.16
-     - 6.73
+     - 1.13
+     - 1.13
+     - 6.87
    * - ``rx_clk[i]``
      - ``event_clk``
      - clock-presence toggle, every 8 rx_clk cycles
      - two-flop, edge detect
      - 16.0
-     - 0.94
-     - ≤ 1.16
+     - 0.97
+     - 1.16
      - 14.84
    * - ``event_clk``
      - ``rx_clk[i]``
      - receive FIFO read pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - 1.57
-     - ≤ 5.94
-     - 2.06
+     - 1.43
+     - 1.64
+     - 6.36
    * - ``event_clk``
      - ``rx_clk[i]``
      - link_up and receive enable into the receive reset
      - reset synchronizer
      - 8.0
-     - 6.14
-     - ≤ 5.94
-     - 1.86
+     - 6.28
+     - 5.06
+     - 1.72
    * - ``event_clk``
      - ``tx_clk``
      - transmit FIFO write pointer and frame count (10 bits each)
      - gray code, two-flop
      - 8.0
-     - 1.60
-     - ≤ 4.53
-     - 3.47
+     - 1.63
+     - 2.05
+     - 5.95
    * - ``event_clk``
      - ``tx_clk``
      - underrun acknowledge
      - four-phase handshake, two-flop
      - 8.0
      - 1.34
-     - ≤ 4.53
-     - 3.47
+     - 1.14
+     - 6.66
    * - ``event_clk``
      - ``tx_clk``
      - event_clk and configuration resets of the transmit side
      - reset synchronizer
      - 8.0
-     - 4.70
-     - ≤ 4.53
-     - 3.30
+     - 4.87
+     - 4.74
+     - 3.13
    * - ``tx_clk``
      - ``event_clk``
      - transmit FIFO read pointer (10 bits)
      - gray code, two-flop
      - 8.0
-     - 1.16
-     - ≤ 1.43
-     - 6.57
+     - 1.39
+     - 1.14
+     - 6.61
    * - ``tx_clk``
      - ``event_clk``
      - frames finished on the wire (10 bits)
      - gray code, two-flop
      - 8.0
-     - 1.15
-     - ≤ 1.43
-     - 6.57
+     - 1.38
+     - 1.36
+     - 6.62
    * - ``tx_clk``
      - ``event_clk``
      - underrun request
      - four-phase handshake, two-flop
      - 16.0
-     - 1.12
-     - ≤ 1.43
-     - 14.57
+     - 1.13
+     - 1.00
+     - 14.87
    * - ``tx_clk``
      - ``event_clk``
      - tx_clk reset into the FIFO and the loss count
      - reset synchronizer
      - 16.0
-     - 5.26
-     - ≤ 1.43
-     - 10.74
+     - 1.87
+     - 2.15
+     - 13.85
    * - ``event_clk``
      - ``sram_clk``
      - SRAM request FIFO write pointer, response FIFO read pointer (5 and 6 bits)
      - gray code, two-flop
      - 10.0
      - 1.37
-     - ≤ 5.46
-     - 4.54
+     - 1.40
+     - 8.60
    * - ``event_clk``
      - ``sram_clk``
      - sweep pacing tick
      - pulse synchronizer
      - 10.0
-     - 1.90
-     - ≤ 5.46
-     - 4.54
+     - 1.16
+     - 1.13
+     - 8.84
    * - ``event_clk``
      - ``sram_clk``
      - SWEEP_CONTROL and AGE_LIMIT (quasi-static)
      - two-flop per bit
      - 10.0
-     - 2.06
-     - ≤ 5.46
-     - 4.54
+     - 1.65
+     - 1.61
+     - 8.35
    * - ``event_clk``
      - ``sram_clk``
      - event_clk reset of the SRAM side
      - reset synchronizer
      - 10.0
-     - 6.05
-     - ≤ 5.46
-     - 3.95
+     - 2.55
+     - 2.59
+     - 7.41
    * - ``sram_clk``
      - ``event_clk``
      - SRAM request FIFO read pointer, response FIFO write pointer
      - gray code, two-flop
      - 10.0
-     - 1.02
-     - ≤ 1.58
-     - 8.42
+     - 1.14
+     - 1.27
+     - 8.73
    * - ``sram_clk``
      - ``event_clk``
      - sweep visit and removal pulses
      - pulse synchronizer
      - 16.0
-     - 0.97
-     - ≤ 1.58
-     - 14.42
+     - 0.94
+     - 0.96
+     - 15.04
    * - ``sram_clk``
      - ``event_clk``
      - sram_clk reset of the event side
      - reset synchronizer
      - 16.0
-     - 1.47
-     - ≤ 1.58
-     - 14.42
+     - 1.69
+     - 2.23
+     - 13.77
    * - ``event_clk``
      - ``core_clk``
      - mailbox and response FIFO write pointers, command FIFO read pointer
      - gray code, two-flop
      - 16.0
-     - 2.04
-     - ≤ 5.01
-     - 10.99
+     - 1.34
+     - 1.38
+     - 14.62
    * - ``event_clk``
      - ``core_clk``
      - CORE_RESET request (kill)
      - two-flop
      - 20.0
-     - 1.39
-     - ≤ 5.01
-     - 14.99
+     - 1.42
+     - 1.41
+     - 18.58
    * - ``event_clk``
      - ``core_clk``
      - event_clk reset of the core side
      - reset synchronizer
      - 20.0
-     - 4.76
-     - ≤ 5.01
-     - 14.99
+     - 2.57
+     - 2.11
+     - 17.43
    * - ``core_clk``
      - ``event_clk``
      - mailbox and response FIFO read pointers, command FIFO write pointer
      - gray code, two-flop
      - 16.0
-     - 1.21
-     - ≤ 1.84
-     - 14.16
+     - 1.32
+     - 1.40
+     - 14.60
    * - ``core_clk``
      - ``event_clk``
      - core awake, halt flag, halt cause and address (quasi-static)
      - two-flop
      - 16.0
-     - 1.37
-     - ≤ 1.84
-     - 14.16
+     - 1.61
+     - 1.47
+     - 14.39
    * - ``core_clk``
      - ``event_clk``
      - core out of reset
      - reset synchronizer
      - 16.0
-     - 1.65
-     - ≤ 1.84
-     - 14.16
+     - 1.88
+     - 1.81
+     - 14.12
    * - ``qspi_sck``
      - ``event_clk``
      - request, refused and overrun toggles
      - two-flop, edge detect
      - 16.0
-     - 0.98
-     - ≤ 1.31
-     - 14.69
+     - 0.92
+     - 1.18
+     - 14.82
    * - ``qspi_sck``
      - ``event_clk``
      - address (24), write data (32), write flag
      - none, copied after the request
      - 32.0, stable from the request toggle, copied two event_clk cycles after it
-     - 1.16
-     - ≤ 1.31
-     - 30.69
+     - 1.12
+     - 1.44
+     - 30.56
    * - ``event_clk``
      - ``qspi_sck``
      - acknowledge toggle
      - two-flop
      - 40.0
-     - 4.00
-     - ≤ 5.50
-     - 34.50
+     - 3.89
+     - 5.83
+     - 34.17
    * - ``event_clk``
      - ``qspi_sck``
      - read data (32), error flag
      - none, loaded after the acknowledge
      - 40.0, stable from the acknowledge, loaded one qspi_sck period after the synchronizer
-     - 4.17
-     - ≤ 5.50
-     - 34.50
+     - 4.14
+     - 6.45
+     - 33.55
    * - ``event_clk``
      - ``qspi_sck``
      - event_clk reset of the request toggles and transaction state
      - asynchronous reset, released outside a transaction
      - 40.0
-     - 5.61
-     - ≤ 5.50
-     - 34.39
+     - 4.43
+     - 3.98
+     - 35.57
    * - ``event_clk``
      - ``osc_clk``
      - keepalive toggle, heartbeat, forwarding enable, watchdog request
      - two-flop
      - 40.0
-     - 3.04
-     - ≤ 5.83
-     - 34.17
+     - 3.39
+     - 3.55
+     - 36.45
    * - ``event_clk``
      - ``osc_clk``
      - soft reset requests (4), each held 16 cycles
      - two-flop, rising edge
      - 40.0
-     - 1.72
-     - ≤ 5.83
-     - 34.17
+     - 2.58
+     - 3.68
+     - 36.32
    * - ``event_clk``
      - ``osc_clk``
      - watchdog write flag, register number (10), write data (16)
      - none, held with the request
      - 80.0, stable while the request is high, sampled two osc_clk cycles after it rose
-     - 6.29
-     - ≤ 5.83
-     - 73.71
+     - 5.94
+     - 7.45
+     - 72.55
    * - ``osc_clk``
      - ``event_clk``
      - watchdog acknowledge
      - two-flop
      - 16.0
+     - 1.11
      - 0.77
-     - ≤ 5.77
-     - 10.23
+     - 14.89
    * - ``osc_clk``
      - ``event_clk``
      - PLL lock and lock-loss counts (8 bits each)
      - two-flop, gray code
      - 16.0
-     - 2.11
-     - ≤ 5.77
-     - 10.23
+     - 1.50
+     - 1.67
+     - 14.33
    * - ``osc_clk``
      - ``event_clk``
      - watchdog read data (32)
      - none, held with the acknowledge
      - 32.0, stable while the acknowledge is high, sampled two event_clk cycles after it rose
+     - 1.39
      - 1.43
-     - ≤ 5.77
-     - 26.23
+     - 30.57
    * - ``osc_clk``
      - ``event_clk``
      - event_clk and configuration resets
      - reset synchronizer
      - 16.0
-     - 5.74
-     - ≤ 5.77
-     - 10.23
+     - 5.05
+     - 4.87
+     - 10.95
    * - ``osc_clk``
      - ``core_clk``
      - core_clk reset
      - reset synchronizer
      - 20.0
-     - 2.25
-     - ≤ 2.11
-     - 17.75
+     - 1.48
+     - 1.51
+     - 18.49
    * - ``osc_clk``
      - ``sram_clk``
      - sram_clk reset
      - reset synchronizer
      - 10.0
-     - 2.45
-     - ≤ 2.27
-     - 7.55
+     - 2.75
+     - 2.39
+     - 7.25
    * - ``osc_clk``
      - ``tx_clk``
      - tx_clk reset
      - reset synchronizer
      - 8.0
-     - 4.99
-     - ≤ 4.80
-     - 3.01
+     - 5.20
+     - 4.79
+     - 2.80
    * - pin
      - ``event_clk``
      - mdio read data
      - two-flop
      - 16.0, one event_clk period, as the MDIO budget in doc/io_budgets.rst assumes
-     - 4.08
-     - ≤ 3.95
-     - 11.92
+     - 3.90
+     - 3.27
+     - 12.10
    * - pin
      - ``qspi_sck``
      - qspi_io command, address and write data
      - none, sampled on rising qspi_sck
      - 10.0, QSPI input setup budget in doc/io_budgets.rst
-     - 2.77
-     - ≤ 5.04
-     - 4.96
+     - 2.65
+     - 5.00
+     - 5.00
    * - pin
      - ``qspi_sck``
      - qspi_cs_n into the transaction state
      - asynchronous reset
      - 17.7, chip-select setup in the QSPI budget of doc/io_budgets.rst
-     - 5.09
-     - ≤ 5.04
-     - 12.61
+     - 4.72
+     - -
+     - 12.98
    * - ``event_clk``
      - pin
      - mdc, mdio, phy_reset_n
      - registered in event_clk
      - 16.0, one event_clk period, as the MDIO budget assumes
-     - 7.21
-     - ≤ 7.51
-     - 8.49
+     - 8.14
+     - 7.34
+     - 7.86
    * - ``osc_clk``
      - pin
      - relay_inline, prog_n
      - registered in osc_clk, gated by the PLL locks
      - 40.0, one osc_clk period, both are levels
-     - 2.39
-     - ≤ 2.37
-     - 37.61
+     - 2.28
+     - 2.40
+     - 37.60
    * - ``qspi_sck``
      - pin
      - qspi_io read data and output enable, on falling qspi_sck
      - registered
      - 7.0, QSPI clock-to-out budget in doc/io_budgets.rst
-     - 3.02
-     - ≤ 3.15
-     - 3.85
+     - 2.53
+     - 2.79
+     - 4.21
    * - writer's clock
      - reader's clock
      - FIFO storage (LUT RAM or block RAM)
