@@ -91,7 +91,7 @@ image routed on all four seeds and met every clock on each (`runs/pnr/release.rs
 | Ordering protocol model-checked | messages 1,389,701 states, tracker with its load stage 328,723 states, no error, 19 planted faults caught | `make model` on commit 5517eab (`model/` unchanged at 29a858f) |
 | Units out of context, a third above their clocks | port MAC 163.2 to 168.2 MHz event_clk and 181.1 to 197.2 rx / tx (83, 166), frame path 85.6 to 89.9 (83), engines 91.1 to 93.7 event_clk and 183.3 to 197.2 sram_clk (83, 133; heap placer), RV32I core 79.5 to 82.7 (67), scheduler 91.2 and 86.2 on seeds 1 and 2 (83); the scheduler's seed 3 and the slow path miss (known issues 17 and 24); top level's own logic 123.9 (83.3) on commit e8485be, which takes the reset's clock buffer out of the out-of-context build | `make ooc` on the units' RTL of 29a858f (unchanged in Release 1.1), `runs/ooc/release.rst`; `make ooc-top` on e8485be |
 | Flash image of the golden and upgrade builds | golden seed 1 at 0x400000 and upgrade seed 3 at 0x000000, 2,254,563-byte bitstreams, next boot 0x400000, read back by `tools/flash_image.py check` | release run, flash step; `runs/pnr/flash-image-release.rst` |
-| CI time | 8 min 9 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit 5952827 with an empty HOME, machine otherwise idle; 11 min 10 s on 2851645 beside nine place-and-route processes; target under 30 min) | `.ci/run`; later commits change only the README and flow scripts outside CI |
+| CI time | 9 min 46 s, 88 passed, 0 failed (`.ci/run` on a clean clone of commit e58cc0e with an empty HOME, machine otherwise idle; 11 min 12 s, 88 passed, on d0d61a5 beside eleven place-and-route processes; target under 30 min) | `.ci/run`; the later commits change only documents |
 | `make release` wall time | 52 min 7 s (3,127 s): synthesis 294 s, then beside each other the golden place and route 1,585 s, the upgrade's 2,184 s and the checks 1,284 s followed by coverage 594 s, netlist smoke 911 s and four-state 18 s; flash image 19 s and release record 6 s; every step exit 0 | `build/release/wall.txt` of the release run |
 
 ### Open
