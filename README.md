@@ -55,9 +55,10 @@ collectors sit with the workers, a flip-flop's unit decides a cluster's region, 
 `event_clk` reset on a primary clock buffer (`rtl/top/loge_reset_gen.v`). The
 simulated RTL is the same as in Release 1.0, and all 49 top-level case results of the
 two release runs are identical apart from wall times. The commits after ec727c2 add
-run records, documents and this README, and in `rtl/` only the out-of-context guard
-of e8485be (`LOGE_OOC`, which the full-design build does not define; the synthesized
-design has the same cell counts). Every figure below comes from one `make release`
+run records, documents and this README, and in `rtl/` and the flow only the
+out-of-context guard of e8485be (`LOGE_OOC`, which `make ooc-top` defines and the
+full-design build does not; synthesized again, the full design has the same cell
+counts). Every figure below comes from one `make release`
 run of ec727c2 from a clean checkout (started 23:22 UTC on 2026-12-22), except where a
 row names another run. Older figures are in the run records listed under History.
 
