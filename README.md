@@ -52,8 +52,9 @@ Release 1.1 is the RTL, firmware, constraints and flow of commit ec727c2. Agains
 Release 1.0 (commit 29a858f) it changes the floorplan (the scheduler's completion
 collectors sit with the workers, a flip-flop's unit decides a cluster's region, the
 `event_clk` reset synchronizer sits in the band) and, in synthesis only, carries the
-`event_clk` reset on a primary clock buffer (`rtl/top/loge_reset_gen.v`). The
-simulated RTL is the same as in Release 1.0, and all 49 top-level case results of the
+`event_clk` reset on a primary clock buffer (`rtl/top/loge_reset_gen.v`, inside
+`ifdef SYNTHESIS`). The RTL that simulation compiles is the same as in Release 1.0,
+and all 49 top-level case results of the
 two release runs are identical apart from wall times. The commits after ec727c2 add
 run records, documents and this README, and in `rtl/` and the flow only the
 out-of-context guard of e8485be (`LOGE_OOC`, which `make ooc-top` defines and the
