@@ -23,8 +23,7 @@ BEL = re.compile(r"X(\d+)/Y(\d+)/")
 
 def group_of(name, depth):
     name = re.sub(r"\[\d+\]$", "", name)
-    parts = name.split(".")
-    return ".".join(parts[:depth]) if len(parts) > depth else ".".join(parts[:-1] + [parts[-1]])
+    return ".".join(name.split(".")[:depth])
 
 
 def main():

@@ -58,20 +58,18 @@ def seed_cells(seeds, runs, figure):
     return [f"     - {'not routed' if runs[seed] is None else figure(seed, runs[seed])}" for seed in seeds]
 
 
+def clock_text(run, clock):
+    achieved, constraint = fmax_of(run["report"], clock)
+    mark = "" if achieved >= constraint else " (missed)"
+    return f"{achieved:.2f} MHz, slack {slack(achieved, constraint):+.2f} ns{mark}"
+
+
 def clock_table(seeds, runs, caption):
     lines = [f".. list-table:: {caption}", "   :header-rows: 1", "", "   * - Clock (target MHz)"]
     lines += [f"     - Seed {seed}" for seed in seeds]
-
-    def figure(clock):
-        def text(seed, run):
-            achieved, constraint = fmax_of(run["report"], clock)
-            mark = "" if achieved >= constraint else " (missed)"
-            return f"{achieved:.2f} MHz, slack {slack(achieved, constraint):+.2f} ns{mark}"
-        return text
-
     for clock, label, target in CLOCKS:
         lines.append(f"   * - {label} ({target:g})")
-        lines += seed_cells(seeds, runs, figure(clock))
+        lines += seed_cells(seeds, runs, lambda seed, run, clock=clock: clock_text(run, clock))
     return lines
 
 
