@@ -322,6 +322,10 @@ def check_faults(args):
                          os.path.join(args.build, "faults", unit), "--jobs", "3"],
                         os.path.join(args.build, "faults", f"{unit}.log"), 1800)
         record(f"planted faults of the {unit} testbench caught", code == 0, last_line(out))
+    # the MAC's planted faults, each named by the smoke check that must fail
+    code, out = run([sys.executable, "tb/unit/mac_smoke/mutants.py"],
+                    os.path.join(args.build, "faults", "mac_smoke.log"), 1800)
+    record("planted faults of the mac_smoke testbench caught", code == 0, last_line(out))
 
 
 def check_mutants(args):

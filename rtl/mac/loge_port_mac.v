@@ -239,6 +239,30 @@ module loge_port_mac #(
     reg                wire_bad;
     wire               word_taken = tx_rd_valid && tx_rd_ready;
 
+    // the taken word's handshake and tail bits, one cycle late: the byte count follows
+    // the frame records, which the event_clk reader draws away from the transmit MAC, and
+    // a register here keeps the FIFO's read handshake off that wire. The count is read at
+    // the end of the frame, at least five cycles after its last word is taken (four FCS
+    // bytes and the last word's bytes), and cleared at the start, seven cycles before the
+    // first word is taken, so the late count is the same at every read.
+    reg                taken_late;
+    reg  [3:0]         tail_late;
+
+    always @(posedge tx_clk or negedge txe_rst_n)
+        if (!txe_rst_n) begin
+            taken_late <= 1'b0;
+            tail_late  <= 4'd0;
+        end else begin
+            taken_late <= word_taken;
+            tail_late  <= tx_rd_data[35:32];
+        end
+
+`ifdef SIMULATION
+    always @(posedge tx_clk)
+        if (txe_rst_n && taken_late && (mac_start || (on_wire && (mac_end || mac_abort))))
+            $error("loge_port_mac: byte count read or cleared with a taken word still to add");
+`endif
+
     always @(posedge tx_clk or negedge txe_rst_n)
         if (!txe_rst_n) begin
             on_wire       <= 1'b0;
@@ -256,10 +280,10 @@ module loge_port_mac #(
             end
             if (mac_start)
                 wire_bytes <= 11'd0;
-            else if (word_taken)
-                wire_bytes <= wire_bytes + (tx_rd_data[32] ? {9'd0, tx_rd_data[34:33]} + 11'd1 : 11'd4);
-            if (word_taken && tx_rd_data[32])
-                wire_bad <= tx_rd_data[35];
+            else if (taken_late)
+                wire_bytes <= wire_bytes + (tail_late[0] ? {9'd0, tail_late[2:1]} + 11'd1 : 11'd4);
+            if (taken_late && tail_late[0])
+                wire_bad <= tail_late[3];
         end
 
     // Records are read in event_clk without a synchronizer, at least two cycles after the
