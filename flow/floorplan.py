@@ -59,6 +59,34 @@ UPGRADE_UNITS = (
 )
 UPGRADE_MARK = "engines.second_pass."
 
+# In the upgrade image every block RAM site of the band and of the engines region is
+# taken, and the placer left each table's RAMs spread over the whole row: the
+# subscriber's dropped counters over 88 columns of the band, between the slow-path
+# cores' RAMs, and its forwarded counters, profiles and states over the engines region
+# (runs/pnr/run18.rst). The upgrade image therefore holds each of these RAMs on a site
+# of its own: each core's six RAMs side by side, the dropped counters in the band
+# below the engines region, and the subscriber tables in the engines region's columns
+# 96 and up, which leaves its columns 82 to 89 to the Release 1.1 tables beside the
+# workers. A RAM of a table goes to the site of the same place in the list, the RAMs
+# taken in the order of their names with numbers compared as numbers.
+BAND_ROW = 22
+ENGINE_ROWS = (46, 70, 82)
+BAND_SITES = (26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84,
+              87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120)
+ENGINE_SITES = (96, 98, 100, 102, 105, 107, 109, 111, 114, 116, 118, 120)
+UPGRADE_SITES = (
+    (r"slow_path\.tile\[0\]\.tile\.[id]ram\.", [(x, BAND_ROW) for x in BAND_SITES[0:6]]),
+    (r"slow_path\.tile\[1\]\.tile\.[id]ram\.", [(x, BAND_ROW) for x in BAND_SITES[6:12]]),
+    (r"slow_path\.tile\[2\]\.tile\.[id]ram\.", [(x, BAND_ROW) for x in BAND_SITES[12:18]]),
+    (r"slow_path\.tile\[3\]\.tile\.[id]ram\.", [(x, BAND_ROW) for x in BAND_SITES[18:24]]),
+    (r"engines\.second_pass\.subscriber\.dropped\.", [(x, BAND_ROW) for x in BAND_SITES[24:38]]),
+    (r"stats\.counters\.", [(x, BAND_ROW) for x in BAND_SITES[38:42]]),
+    (r"engines\.second_pass\.subscriber\.forwarded\.", [(87, 46), (89, 46)] + [(x, 46) for x in ENGINE_SITES]),
+    (r"engines\.second_pass\.subscriber\.profiles\.", [(x, 70) for x in ENGINE_SITES]),
+    (r"engines\.second_pass\.subscriber\.bindings\.", [(x, 82) for x in ENGINE_SITES[0:4]]),
+    (r"engines\.second_pass\.subscriber\.states\.", [(x, 82) for x in ENGINE_SITES[4:12]]),
+)
+
 PLACEABLE = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 # ports that tie cells into one placement cluster: carry chains, lut-ff pairs, dpram
@@ -93,6 +121,33 @@ def window_of(members, region):
     return None
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def pin_sites(ctx, cells, site_bels):
+    """Holds each RAM of UPGRADE_SITES on its own site; returns the bels so held and
+    the names of the RAMs."""
+    held = set()
+    names_held = set()
+    for pattern, sites in UPGRADE_SITES:
+        names = sorted((name for name, (_, kind, _) in cells.items() if kind == "DP16KD" and re.match(pattern, name)),
+                       key=natural)
+        if len(names) != len(sites):
+            raise ValueError(f"floorplan: {len(names)} block RAMs match {pattern}, {len(sites)} sites listed")
+        for name, site in zip(names, sites):
+            if site not in site_bels or site_bels[site] in held:
+                raise ValueError(f"floorplan: no free block RAM site at X{site[0]}/Y{site[1]} for {name}")
+            region = "site_x%d_y%d" % site
+            ctx.createRectangularRegion(region, 1, 1, 0, 0)
+            ctx.addBelToRegion(region, site_bels[site])
+            ctx.constrainCellToRegion(name, region)
+            cells[name][0].setAttr("floorplan_site", "X%d/Y%d" % site)
+            held.add(site_bels[site])
+            names_held.add(name)
+    return held, names_held
+
+
 def unit_of(name, kind, upgrade=False):
     for region, pattern in (UPGRADE_UNITS if upgrade else ()) + UNITS:
         if re.match(pattern, name):
@@ -120,18 +175,6 @@ def constrain(ctx):
     # an empty rectangle, filled site by site below
     for region in list(dict.fromkeys(name for name, _, _ in REGIONS)) + [window for window, _, _, _ in WINDOWS]:
         ctx.createRectangularRegion(region, 1, 1, 0, 0)
-    available = Counter()
-    window_sites = Counter()
-    for bel in ctx.getBels():
-        kind = str(ctx.getBelType(bel))
-        if kind in PLACEABLE:
-            loc = ctx.getBelLocation(bel)
-            region = region_at(loc.x, loc.y, kind)
-            window = window_at(loc.x, loc.y, region, kind)
-            ctx.addBelToRegion(window or region, bel)
-            available[(region, kind)] += 1
-            window_sites[(window, kind)] += 1
-
     cells = {}
     upgrade = False
     for name, cell in ctx.cells:
@@ -140,6 +183,26 @@ def constrain(ctx):
         kind = str(cell.type)
         if kind in PLACEABLE and cell.bel is None:
             cells[name] = (cell, kind, unit_of(name, kind, upgrade))
+
+    site_bels = {}
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            site_bels[(loc.x, loc.y)] = bel
+    pinned, pinned_cells = pin_sites(ctx, cells, site_bels) if upgrade else (set(), set())
+
+    available = Counter()
+    window_sites = Counter()
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind in PLACEABLE:
+            loc = ctx.getBelLocation(bel)
+            region = region_at(loc.x, loc.y, kind)
+            window = window_at(loc.x, loc.y, region, kind)
+            if bel not in pinned:
+                ctx.addBelToRegion(window or region, bel)
+            available[(region, kind)] += 1
+            window_sites[(window, kind)] += 1
 
     # clusters
     parent = {name: name for name in cells}
@@ -191,7 +254,8 @@ def constrain(ctx):
             region = "centre"
         window = window_of([(name, cells[name][1]) for name in members], region)
         for name in members:
-            ctx.constrainCellToRegion(name, window or region)
+            if name not in pinned_cells:
+                ctx.constrainCellToRegion(name, window or region)
             cells[name][0].setAttr("floorplan_region", region)
             used[(region, cells[name][1])] += 1
             if window:
@@ -231,6 +295,9 @@ def check(routed):
         window = cell.get("attributes", {}).get("floorplan_window")
         if window and window_at(x, y, here, kind) != window:
             window_strays[(window, kind)] += 1
+        site = cell.get("attributes", {}).get("floorplan_site")
+        if site and site != "X%d/Y%d" % (x, y):
+            window_strays[("site " + site, kind)] += 1
 
     total = Counter({key: placed[key] + strays[key] for key in set(placed) | set(strays)})
     print_table(placed, total, "placed in the region / cells of the region")

@@ -353,6 +353,30 @@ def baseline_table(commit):
     if changes:
         lines += ["", f"The windows inside regions differ from those of commit {commit} ({'; '.join(changes)}). "
                       "A window holds the cells of one unit on sites of its own region and moves no region boundary."]
+
+    # the upgrade image's own rules inside the regions: units moved from one region to
+    # another and block RAMs held on named sites; every site must lie in the region of
+    # the RAM's unit, so that neither moves a boundary
+    before = baseline_text(FLOORPLAN, commit)
+    notes = []
+    if getattr(floorplan, "UPGRADE_UNITS", ()):
+        moved = "; ".join(f"``{pattern}`` in the {region} region" for region, pattern in floorplan.UPGRADE_UNITS)
+        notes.append(f"units assigned to another region in the upgrade image only: {moved}"
+                     + ("" if "UPGRADE_UNITS" in before else f" (none in {commit})"))
+    sites = getattr(floorplan, "UPGRADE_SITES", ())
+    if sites:
+        outside = []
+        for pattern, places in sites:
+            region = floorplan.unit_of(re.sub(r"\\", "", pattern).replace("[id]", "i"), "DP16KD", True)
+            outside += [f"X{x}/Y{y} for ``{pattern}``" for x, y in places
+                        if floorplan.region_at(x, y, "DP16KD") != region]
+        if outside:
+            raise RecordError("block RAM sites outside their unit's region: " + "; ".join(outside))
+        notes.append(f"{sum(len(places) for _, places in sites)} block RAMs of {len(sites)} tables held on named "
+                     f"sites of their own units' regions in the upgrade image only"
+                     + ("" if "UPGRADE_SITES" in before else f" (none in {commit})"))
+    if notes:
+        lines += ["", "Inside the regions, " + "; ".join(notes) + ". These move no region boundary."]
     return lines, differences
 
 
