@@ -66,8 +66,28 @@ module loge_global_regs #(
     localparam [13:0] REG_PORT_STATUS  = 14'h2004;
     localparam [13:0] REG_RX_RESET     = 14'h2008;
 
-    wire access = rb_valid && !rb_ack;
-    wire write  = access && rb_write;
+    // The request is first taken into registers of this block and served from them
+    // one cycle later. rb_addr runs from the bus master to every block, and on every
+    // seed of the upgrade image the path from it through this block's decode to
+    // rb_rdata limited event_clk: 12 LUTs, some of them named after nets of other
+    // blocks, and 13 ns of routing between columns 25 and 101 of the band
+    // (runs/pnr/run19.rst). The copies are enabled by this block's own request, so
+    // that synthesis cannot merge them with another block's. Every block may take up
+    // to BUS_TIMEOUT cycles to answer; this one answers in two.
+    reg         taken;
+    reg         taken_write;
+    reg  [13:0] taken_addr;
+    reg  [31:0] taken_wdata;
+    wire take   = rb_valid && !taken && !rb_ack;
+    wire access = taken;
+    wire write  = taken && taken_write;
+
+    always @(posedge clk)
+        if (take) begin
+            taken_write <= rb_write;
+            taken_addr  <= rb_addr;
+            taken_wdata <= rb_wdata;
+        end
 
     // soft reset requests held for 16 cycles, long enough for osc_clk to see them
     reg [3:0] soft_hold;
@@ -109,6 +129,7 @@ module loge_global_regs #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             rb_ack          <= 1'b0;
+            taken           <= 1'b0;
             forward_enable  <= 1'b0;
             soft_request    <= 4'd0;
             soft_hold       <= 4'd0;
@@ -130,6 +151,7 @@ module loge_global_regs #(
             rx_reset_hold   <= 4'd0;
             rx_run          <= 4'hf;
         end else begin
+            taken  <= take;
             rb_ack <= access;
 
             if (soft_hold != 4'd0)
@@ -150,36 +172,36 @@ module loge_global_regs #(
                 kick_count <= kick_count + 1'b1;
 
             // sticky flags, a new event wins over a clearing write in the same cycle
-            link_lost <= (write && rb_addr == REG_LINK ? link_lost & ~rb_wdata[11:8] : link_lost) | ~link_up;
+            link_lost <= (write && taken_addr == REG_LINK ? link_lost & ~taken_wdata[11:8] : link_lost) | ~link_up;
 
-            bus_error <= (write && rb_addr == REG_BUS_ERROR ? bus_error & ~rb_wdata[2:0] : bus_error)
+            bus_error <= (write && taken_addr == REG_BUS_ERROR ? bus_error & ~taken_wdata[2:0] : bus_error)
                        | {qspi_refused, unmapped_error, timeout_error};
             if (timeout_error || unmapped_error)
                 bus_error_addr <= error_addr;
 
             link_fault_seen <= link_fault;
-            error_flags <= (write && rb_addr == REG_ERROR_FLAGS ? error_flags & ~rb_wdata[4:0] : error_flags)
+            error_flags <= (write && taken_addr == REG_ERROR_FLAGS ? error_flags & ~taken_wdata[4:0] : error_flags)
                          | {qspi_overrun, word_uncorrectable, freeze_expired, sram_error, link_fault && !link_fault_seen};
 
             if (write) begin
-                case (rb_addr)
+                case (taken_addr)
                     REG_CONTROL: begin
-                        forward_enable <= rb_wdata[0];
-                        if (rb_wdata[11:8] != 4'd0) begin
-                            soft_request <= soft_request | rb_wdata[11:8];
+                        forward_enable <= taken_wdata[0];
+                        if (taken_wdata[11:8] != 4'd0) begin
+                            soft_request <= soft_request | taken_wdata[11:8];
                             soft_hold    <= 4'd15;
                         end
                     end
-                    REG_PHY_RESET:    phy_reset    <= rb_wdata[3:0];
-                    REG_SCRATCH:      scratch      <= rb_wdata;
-                    REG_MDIO_CMD:     if (!mdio_busy) mdio_command <= rb_wdata[26:0];
-                    REG_MDIO_DIVIDER: mdio_divider <= rb_wdata[7:0] < 8'd4 ? 8'd4 : rb_wdata[7:0];
+                    REG_PHY_RESET:    phy_reset    <= taken_wdata[3:0];
+                    REG_SCRATCH:      scratch      <= taken_wdata;
+                    REG_MDIO_CMD:     if (!mdio_busy) mdio_command <= taken_wdata[26:0];
+                    REG_MDIO_DIVIDER: mdio_divider <= taken_wdata[7:0] < 8'd4 ? 8'd4 : taken_wdata[7:0];
                     REG_PORT_ENABLE: begin
-                        rx_enable <= rb_wdata[3:0];
-                        tx_enable <= rb_wdata[11:8];
+                        rx_enable <= taken_wdata[3:0];
+                        tx_enable <= taken_wdata[11:8];
                     end
-                    REG_RX_RESET: if (rb_wdata[3:0] != 4'd0) begin
-                        rx_reset      <= rx_reset | rb_wdata[3:0];
+                    REG_RX_RESET: if (taken_wdata[3:0] != 4'd0) begin
+                        rx_reset      <= rx_reset | taken_wdata[3:0];
                         rx_reset_hold <= 4'd15;
                     end
                     default: ;
@@ -189,7 +211,7 @@ module loge_global_regs #(
 
     always @(posedge clk)
         if (access) begin
-            case (rb_addr)
+            case (taken_addr)
                 REG_ID:           rb_rdata <= ID;
                 REG_VERSION:      rb_rdata <= {15'd0, UPGRADE_IMAGE != 0, VERSION};
                 REG_CONTROL:      rb_rdata <= {20'd0, soft_request, 3'd0, UPGRADE_ENABLE != 0, 3'd0, forward_enable};
@@ -215,11 +237,11 @@ module loge_global_regs #(
         .clk(clk),
         .rst_n(rst_n),
         .half_period(mdio_divider),
-        .start(write && rb_addr == REG_MDIO_CMD && !mdio_busy),
-        .read(rb_wdata[26]),
-        .phy_address(rb_wdata[25:21]),
-        .phy_register(rb_wdata[20:16]),
-        .wdata(rb_wdata[15:0]),
+        .start(write && taken_addr == REG_MDIO_CMD && !mdio_busy),
+        .read(taken_wdata[26]),
+        .phy_address(taken_wdata[25:21]),
+        .phy_register(taken_wdata[20:16]),
+        .wdata(taken_wdata[15:0]),
         .busy(mdio_busy),
         .rdata(mdio_rdata),
         .mdc(mdc),
