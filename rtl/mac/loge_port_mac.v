@@ -96,6 +96,20 @@ module loge_port_mac #(
         rx_byte <= {rx_fall[3:0], rx_rise[3:0]};
     end
 
+    // A second register stage before the receive MAC. The first stays beside the
+    // pins, while the placer draws the MAC toward its FIFO and the frame path; without
+    // this stage the wire between them lay inside the MAC's longest path, up to 31 rows
+    // of it (runs/pnr/run20.rst). Each byte reaches the MAC one rx_clk cycle later.
+    reg       rx_stage_dv;
+    reg       rx_stage_er;
+    reg [7:0] rx_stage_byte;
+
+    always @(posedge rx_clk) begin
+        rx_stage_dv   <= rx_dv;
+        rx_stage_er   <= rx_er;
+        rx_stage_byte <= rx_byte;
+    end
+
     // receive mac and fifo
     wire                        rx_wr_valid;
     wire [38:0]                 rx_wr_data;
@@ -105,9 +119,9 @@ module loge_port_mac #(
     loge_mac_rx #(.FIFO_ADDR_WIDTH(RX_FIFO_ADDR_WIDTH)) rx_mac (
         .clk      (rx_clk),
         .rst_n    (rx_rst_n),
-        .rx_dv    (rx_dv),
-        .rx_er    (rx_er),
-        .rx_data  (rx_byte),
+        .rx_dv    (rx_stage_dv),
+        .rx_er    (rx_stage_er),
+        .rx_data  (rx_stage_byte),
         .wr_valid (rx_wr_valid),
         .wr_data  (rx_wr_data),
         .wr_level (rx_wr_level)
