@@ -170,8 +170,10 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-figures.rst`` has the fill of each region on the release seed and
-``runs/pnr/release-placement.png`` its placement.
+``runs/pnr/release-2.0-figures.rst`` has the fill of each region on the release seeds
+of Release 2.0 and ``runs/pnr/release-2.0-placement.png`` the placement of the upgrade
+release seed. In the upgrade image 80 block RAMs are held on named sites
+(:doc:`spec_floorplan`).
 
 Crossings and interface budgets
 -------------------------------
@@ -186,13 +188,71 @@ Resources
 
 :doc:`unit_resources` compares every unit with the requirements' table. It is generated
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
-commit. The golden image places in 60,683 LUT sites (72.6% of 83,640) and 141
-DP16KD on the release seed of Release 1.1 (``runs/pnr/release-figures.rst``, commit
-ec727c2), against the requirements' 53,700 LUTs and 152 block RAMs, and the upgrade image
-synthesizes to 43,064 LUT4, 3,872 CCU2C and 194 DP16KD (release run of 2874c77). The scheduler (13,674 LUTs against 8,500, and 39 block RAMs
-against 20) and the cores (15,051 against 10,200) exceed their estimates by the most
-LUTs, followed by the packet buffer and the register bus. The MACs, parsers, lookup
-engines, policers and rewrite engines stay under theirs.
+commit. The scheduler (13,690 LUTs against 8,500, and 39 block RAMs against 20) and
+the cores (15,067 against 10,200) exceed their estimates by the most LUTs, followed by
+the packet buffer and the register bus. The MACs, parsers, lookup engines, policers and
+rewrite engines stay under theirs. The placed resources of both images per region, on
+the release seeds of Release 2.0 (golden seed 1, upgrade seed 3, release run of
+ea43b6f, ``runs/pnr/release-2.0-figures.rst``), cells held in each region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUT sites
+     - Golden LUTs
+     - Upgrade LUTs
+     - DP16KD sites
+     - Golden DP16KD
+     - Upgrade DP16KD
+   * - buffer
+     - 0
+     - 0
+     - 0
+     - 54
+     - 53
+     - 53
+   * - mac
+     - 16,320
+     - 10,656 (65%)
+     - 13,250 (81%)
+     - 24
+     - 12
+     - 12
+   * - watchdog
+     - 792
+     - 345 (44%)
+     - 370 (47%)
+     - 0
+     - 0
+     - 0
+   * - band
+     - 24,288
+     - 18,438 (76%)
+     - 18,825 (78%)
+     - 42
+     - 28
+     - 42
+   * - centre
+     - 24,352
+     - 17,546 (72%)
+     - 17,710 (73%)
+     - 40
+     - 38
+     - 39
+   * - engines
+     - 17,888
+     - 13,728 (77%)
+     - 13,518 (76%)
+     - 48
+     - 10
+     - 48
+
+In all the golden image places in 60,713 LUT sites and 141 DP16KD, the upgrade image in
+63,673 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
+scheduler is 2,858 LUTs against the 5,370 that a tenth of the requirements' estimate
+allows (``flow/unit_resources.py``); in block RAM it is 53 DP16KD, all of them the
+subscriber tables (README, known issue 27).
 
 Starting the gateway
 --------------------
@@ -237,48 +297,52 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release run of ``make release`` on commit 2874c77 (Release 2.0, the README's
-Release 2.0 section) gives the golden image's figures below. Seeds 2 to 4 met every
-clock with hold clean, every crossing within its bound and every cell in its region;
-seed 1, the golden release seed, missed ``tx_clk`` by 0.07 ns, so the release bar is not
-met. The upgrade image did not route in that commit's floorplan, and its floorplan now
-holds the parsers of ports 0 and 1 in the mac region, with which run 17's seed 1 routed
-and met every clock (``runs/pnr/run17.rst``). Figures in MHz against the target in
+The release run of ``make release`` on commit ea43b6f (Release 2.0, the README's
+Release 2.0 section, ``runs/pnr/release-2.0.rst``) met the release bar for both images:
+every seed routed and met every clock, with hold clean, every crossing within its bound
+and every cell in its region, in the pins, PLL settings and region boundaries of
+Release 1.1. The golden release seed is 1 and the upgrade release seed 3, and the flash
+image of the two was assembled and read back. Figures in MHz against the target in
 brackets.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Seed 1 (golden release seed)
+     - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
-   * - ``event_clk`` (62.5)
-     - 69.32
-     - 68.76
-     - 70.69
-     - 70.99
-   * - ``core_clk`` (50)
-     - 70.42
-     - 64.42
-     - 64.16
-     - 65.64
-   * - ``sram_clk`` (100)
-     - 168.27
-     - 174.37
-     - 163.03
-     - 175.75
-   * - ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 123.99 (not met), 164.23
-     - 131.01, 151.49
-     - 126.47, 158.20
-     - 127.31, 157.78
-   * - ``qspi_sck`` and ``osc_clk`` (25)
-     - 161.29, 189.83
-     - 149.48, 184.74
-     - 153.94, 177.94
-     - 174.52, 173.34
+   * - golden ``event_clk`` (62.5)
+     - 69.20 (release seed)
+     - 72.43
+     - 68.64
+     - 70.19
+   * - golden ``tx_clk`` and lowest ``rx_clk`` (125)
+     - 148.37, 152.16
+     - 153.00, 162.81
+     - 143.84, 152.07
+     - 148.43, 156.08
+   * - upgrade ``event_clk`` (62.5)
+     - 67.39
+     - 64.97
+     - 69.53 (release seed)
+     - 68.77
+   * - upgrade ``tx_clk`` and lowest ``rx_clk`` (125)
+     - 154.94, 144.45
+     - 150.72, 152.30
+     - 160.80, 158.15
+     - 150.15, 138.58
+   * - ``sram_clk`` (100), golden and upgrade
+     - 182.32, 171.00
+     - 180.54, 186.43
+     - 176.09, 161.84
+     - 178.95, 175.99
+   * - ``core_clk`` (50), golden and upgrade
+     - 70.98, 71.94
+     - 68.68, 73.14
+     - 71.78, 72.79
+     - 68.94, 71.14
 
 Release 1.1 (commit ec727c2, ``runs/pnr/release.rst``) met the bar on every seed of
 both images, the upgrade image then without hierarchical policing, and its flash image

@@ -349,7 +349,7 @@ its reset value afterwards, while the tables and counters are kept, so the host 
 its configuration once the reset has ended.
 
 A soft reset of ``event_clk`` requested through ``CONTROL`` ends within 1 us of the
-request edge of the write that asked for it (about 5 ``event_clk`` cycles to reach
+request edge of the write that asked for it (about 6 ``event_clk`` cycles to reach
 ``CONTROL``, at most three ``osc_clk`` cycles to cross, 18 ``osc_clk`` cycles of reset
 and two ``event_clk`` cycles of release). The host therefore starts its next command at
 least 1 us after the last rising ``qspi_sck`` edge of that write.

@@ -104,6 +104,51 @@ and that placement did not route, so in the upgrade image the parsers of ports 0
 sit in the mac region, beside their header windows, which brings the engines region to
 76% and the mac region to 80% (``runs/pnr/run17.rst``).
 
+With every block RAM site of the band and of the engines region taken, the placer has
+no free site to move a RAM to and leaves each table spread over its whole row, with
+the slow-path cores' RAMs and the dropped counters interleaved over 88 columns of the
+band; two of four seeds then did not route (``runs/pnr/run18.rst``). The upgrade image
+therefore holds each RAM of those tables on a site of its own (``UPGRADE_SITES`` in
+``flow/floorplan.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Block RAMs
+     - Sites
+   * - each slow-path core's instruction and data RAMs
+     - 6 per core
+     - band row 22, side by side, columns 26 to 80 for cores 0 to 3
+   * - subscriber dropped counters
+     - 14
+     - band row 22, columns 82 to 111, below the engines region
+   * - statistics counters
+     - 4
+     - band row 22, columns 114 to 120
+   * - subscriber forwarded counters
+     - 14
+     - engines row 46, columns 87 and 89 and 96 to 120
+   * - subscriber profiles
+     - 12
+     - engines row 70, columns 96 to 120
+   * - subscriber bindings and states
+     - 4 and 8
+     - engines row 82, columns 96 to 102 and 105 to 120
+
+The engines region's other ten sites (columns 82 and 84 of row 46, 82 to 89 of rows 70
+and 82) are left to the Release 1.1 tables beside the workers. The sites lie in the regions of their units, so no boundary moves;
+the region check fails a routed run whose RAM is off its site, and the release record
+checks that each site lies in its unit's region. The golden image places its RAMs
+freely as in Release 1.1.
+
+No ``tx_clk`` path runs from a transmit MAC to the frame records: the byte counts of a
+frame (``wire_bytes``, ``wire_bad``) count a registered copy of the FIFO's read
+handshake. The frame records are read by the statistics reader in the band and drawn
+toward it, and a combinational path from the transmit MAC beside its pins to their
+enables limited ``tx_clk`` on every golden seed of the first Release 2.0 run
+(``runs/pnr/run18.rst``).
+
 PLL A is fixed at EHXPLL_UR and PLL B at EHXPLL_LR, both beside the right-side
 logic that uses ``sram_clk``.
 

@@ -6,7 +6,7 @@ which the golden release seed missed ``tx_clk`` and the upgrade image's seeds 2 
 not finish routing. Both causes were read off the routed designs of that run and of the
 runs of the upgrade floorplan of commit d50cddd (run 17); the fixes are commits ad22032
 (transmit MAC) and d731e38 (block RAM sites of the upgrade image), and their result is
-the Release 2.0 run of d731e38 (``release-2.0.rst``). All runs used nextpnr-ecp5 0.11,
+the Release 2.0 run of d731e38 (``release-2.0-d731e38.rst``). All runs used nextpnr-ecp5 0.11,
 ``--placer static``, router1 unless named, the committed ``constraints/loge.lpf``, no
 allow-fail option.
 
@@ -28,8 +28,11 @@ read at least five ``tx_clk`` cycles after the last take and cleared seven cycle
 the first take of the next frame, so the one-cycle delay changes no count; a simulation
 assertion in ``rtl/mac/loge_port_mac.v`` fires if a delayed take coincides with the
 start of a frame or with the record write, and fired on a planted fault (frame start one
-byte early in ``loge_mac_tx.v``: the MAC smoke case stopped on the assertion, 147 of 147
-checks with the correct RTL).
+at preamble count 7 in ``loge_mac_tx.v``: the MAC smoke case stopped on the assertion,
+147 of 147 checks with the correct RTL). The MAC's planted faults
+(``tb/unit/mac_smoke/mutants.py``, 31 checks, 37 planted faults, all caught) now run in
+the faults group of the checks; one of their patterns (the receive FIFO kept at link
+down) no longer matched the RTL since commit 560c284 and was mended.
 
 Result, release run of d731e38, golden seeds 1 to 4: ``tx_clk`` 154.61, 150.72, 146.65
 and 160.49 MHz against 123.99, 131.01, 126.47 and 127.31 before. The limiting
@@ -82,4 +85,23 @@ region. The golden image is not affected.
 Result
 ------
 
-Filled in from the release run of d731e38 below.
+``make release`` on a clean clone of d731e38 (from 09:41 UTC on 2026-12-23, 4,284 s in
+all, ``release-2.0-d731e38.rst``) met the bar of both images. Golden seeds 1 to 4 met
+every clock (figures above). The upgrade image's four seeds routed after 2,040, 1,489,
+1,996 and 2,154 s of router1, against 3,826 and 4,288 s for the two seeds of d50cddd's
+floorplan that routed at all; all 80 held RAMs lay on their sites, every cell in its
+region, hold clean, every crossing within its bound. Seeds 1, 3 (the release seed)
+and 4 met every clock; seed 2 missed ``event_clk`` by 0.40 ns:
+
+.. code-block:: text
+
+   upgrade      event_clk   tx_clk   lowest rx_clk   sram_clk   core_clk   (MHz)
+   seed 1       64.13       157.18   162.50          193.99     73.32
+   seed 2       60.96 FAIL  154.94   167.17          196.19     72.31
+   seed 3       66.09       153.23   157.06          180.64     71.08
+   seed 4       65.01       148.96   158.55          194.86     74.88
+
+On all four upgrade seeds the ``event_clk`` limit was the same path: from the register
+bus address through the global registers' decode to their read data, 12 LUTs and about
+13 ns of routing between columns 25 and 101 of the band (seed 2: 16.40 ns, 2.19 ns of
+logic). Run 19 takes it up.

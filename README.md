@@ -42,8 +42,8 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `runs/pnr/release-figures.rst` (`flow/release_record.py`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
-| `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`), the scheduler and the engines in both images and the subscriber policer alone |
+| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `build/release/release-figures.rst` (`flow/release_record.py`, committed for Release 2.0 as `runs/pnr/release-2.0-figures.rst`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`), the scheduler and the engines in both images and the subscriber policer alone; it stops at the first unit that misses its aim, so `make -k ooc` runs them all |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
 | `make model` | the Murphi models of the ordering protocol (Debian package rumur, about 15 minutes) |
@@ -61,46 +61,47 @@ the content of its inputs changes.
 
 ## Release 2.0
 
-Release 2.0 is to carry both images: the golden image, with the behaviour of Release 1.1,
+Release 2.0 carries both images: the golden image, with the behaviour of Release 1.1,
 and the upgrade image with hierarchical policing. Its release run is the `make release`
-of commit 2874c77 from a clean checkout (started 06:26 UTC on 2026-12-23,
-`runs/pnr/release-2.0.rst`), and every figure below comes from that run except where a
-row names another. **The release bar is
-not met** (known issues 3 and 4): the golden image's release seed misses `tx_clk` by
-0.07 ns, and the upgrade image did not route in the floorplan of that commit. The commits
-after 2874c77 change the upgrade image's floorplan (the parsers of ports 0 and 1 in the
-mac region, `runs/pnr/run17.rst`), list the learn misses of the upgrade image, share one
-planted-fault driver and add documents; the RTL and firmware are those of 2874c77.
+of commit ea43b6f on a clean clone (from 12:33 UTC on 2026-12-23, 4,113 s,
+`runs/pnr/release-2.0.rst`, figures in `runs/pnr/release-2.0-figures.rst`), and every
+figure below comes from that run except where a row names another source. **The
+release bar is met for both images**: every seed of each routed and met every clock.
+The commits after ea43b6f add run records and documents only.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,056 LUT4, 3,590 CCU2C, 27,899 flip-flops, 1,577 distributed RAMs and 141 DP16KD; upgrade image 43,064 LUT4, 3,872 CCU2C, 30,004 flip-flops, 1,610 distributed RAMs and 194 DP16KD; synthesis with no conflicting-driver warning, which now fails it | release run, synthesis steps |
-| Golden image place and route, seeds 1 to 4 | seeds 2, 3 and 4 met every clock with hold clean, every crossing within its bound and every cell in its region; on seed 1 (the release seed) every clock but `tx_clk` met (123.99 MHz against 125, known issue 4). `event_clk` 69.32, 68.76, 70.69 and 70.99 MHz (62.5); `tx_clk` 123.99, 131.01, 126.47 and 127.31; every receive clock at 151.49 MHz or more on every seed, so at least 1.40 ns of slack (port 3 at 192.09 or more) | release run, `build/pnr/seed<n>/report.txt` |
-| Upgrade image place and route | in the floorplan of 2874c77 not routed (the release run's seeds were stopped with 92,000 to 103,000 arcs left, run 17's seeds stalled); with the parsers of ports 0 and 1 in the mac region, run 17's seed 1 routed and met every clock, hold clean, every crossing within its bound and every cell in its region: `event_clk` 68.07 MHz, `tx_clk` 150.06, `sram_clk` 162.23, `core_clk` 64.77, receive clocks from 159.01; with the committed floorplan on the release run's netlist, seeds 1 and 3 (the release seed) met every clock: `event_clk` 69.55 and 66.01, `tx_clk` 149.25 and 152.49, receive clocks from 156.76 and 168.58; flash image of golden seed 1 and upgrade seed 3 assembled and read back; seeds 2 and 4 unfinished | `runs/pnr/run17.rst`, `runs/pnr/run17-placement.png` |
-| Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: 59,520 frames, maximum latency 4.00 us; upgrade `upgrade_line_rate`: 59,520 frames, every frame once and in flow order with every flow on a subscriber, maximum latency 4.47 us, busiest tracker table port 9.52%, `TRACKER_STALLS` 0, `BACKOFF_DROPS` 0 | release run, `build/top/results.json` |
-| Hierarchical metering, rebinding and the switch in traffic | `hier_metering` (forwarded and dropped frames and bytes per flow and per subscriber and the colour counts against the model), `rebind_subscriber`, `rebind_default`, `upgrade_slow_stall` and the reset of each domain alone on the upgrade image (`upgrade_reset_event`, `_sram`, `_tx`, `_qspi`, `_core`) pass | release run |
-| Top-level cases against the reference model | golden run 57 of 62 and the cases that name no image on the upgrade image 41 of 45; the misses are the learn-latency cases of known issue 1 on both images; no fast-path frame past 30 us in any case | release run, checks step |
-| Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 1,000 of 1,000 learned, 50,051 learns/s, median 4.77 us and 99th percentile 40.53 us, against 4.80 and 39.95 us of `learn_100k` on the golden image; mean 498 cycles per learn against 499 | release run |
-| Unit testbenches of the upgrade | subscriber policer 13 tests, second policing pass 56 cases; their planted faults 13 and 17, all caught; every other unit testbench as in Release 1.1 | release run, checks step |
-| Scheduler planted faults in `make release` | 60 of 60 caught, 184 s | release run, planted-faults step |
-| Line coverage | golden run 95.2% of 5,453 lines by 48 top-level cases, 97.0% with the unit testbenches that run in Verilator; upgrade image 95.4% of 5,451 lines by 50 top-level cases; every uncovered line with its reason (target 90%) | release run, coverage and coverage-upgrade steps |
-| Growth of the policers and the scheduler | 2,858 LUTs against the 5,370 allowed (scheduler 13,690 to 14,091, policers 1,973 to 4,430); block RAM 41 to 94 (known issue 27) | release run, `doc/unit_resources.rst` |
-| Netlist smoke run of the upgrade image, subscriber policing on | `smoke_upgrade` 167 of 167 checks on the synthesized netlist | release run, netlist-smoke-upgrade step |
-| Four-state run of the upgrade image | no unknown control output to 150 us | release run, four-state-upgrade step |
-| Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught; the two older models unchanged | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
-| Units out of context with the upgrade | subscriber policer 115.19, 116.96 and 117.86 MHz (83.3), scheduler with the second pass 91.42, 92.52 and 92.95 (83) | `flow/ooc/sub_policer_ooc.sh` on the RTL of dbcf55d, `flow/ooc/sched_ooc.sh` with `UPGRADE=1` (known issue 24) |
-| CI time | 141 passed, 0 failed in 16 min 48 s (`.ci/run` on a clean clone of commit d55a9d8 with an empty HOME, beside about ten place-and-route processes) | `.ci/run` |
+| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,137 LUT4, 3,590 CCU2C, 28,007 flip-flops, 1,577 distributed RAMs and 141 DP16KD; upgrade image 43,179 LUT4, 3,866 CCU2C, 30,112 flip-flops, 1,610 distributed RAMs and 194 DP16KD; synthesis with no conflicting-driver warning, which fails it | release run, synthesis steps |
+| Golden image place and route, seeds 1 to 4 | every seed met every clock, hold clean, every crossing within its bound, every cell in its region: `event_clk` 69.20, 72.43, 68.64 and 70.19 MHz (62.5); `tx_clk` 148.37, 153.00, 143.84 and 148.43 (125); lowest receive clock 152.16, 162.81, 152.07 and 156.08 (125); release seed 1 | release run |
+| Upgrade image place and route, seeds 1 to 4, same pins, clocks and regions | every seed met every clock, hold clean, every crossing within its bound, every cell in its region and each of the 80 held block RAMs on its site: `event_clk` 67.39, 64.97, 69.53 and 68.77 MHz; `tx_clk` 154.94, 150.72, 160.80 and 150.15; lowest receive clock 144.45, 152.30, 158.15 and 138.58; release seed 3. Constraints (262 statements), PLL settings (58 parameters) and the eight region rectangles equal to Release 1.1 (ec727c2); every unit the upgrade adds is named with its region in the release record | release run, `runs/pnr/run18.rst` to `run20.rst` |
+| Receive clocks on the release seeds (finding of Release 1.1) | at least 1.43 ns of slack on the golden release seed and 1.68 ns on the upgrade release seed (1 ns asked); port 3's window (run 16) and a second receive register stage (run 20) | release run |
+| Flash image | golden seed 1 at 0x400000 (2,254,563 bytes) and upgrade seed 3 at 0x000000 (2,377,417 bytes), assembled and read back; the fallback cases `watchdog_fallback` and `watchdog_heartbeat` pass on the upgrade image | release run, flash-image and coverage-upgrade steps |
+| Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: 59,520 frames, maximum latency 4.00 us; upgrade `upgrade_line_rate`: 59,520 frames, every frame once and in flow order with every flow on a subscriber, maximum latency 4.47 us, busiest tracker table port 9.52%, `TRACKER_STALLS` 0 | release run, `build/top/results.json` |
+| Hierarchical metering, rebinding and the switch in traffic | `hier_metering`, `rebind_subscriber`, `rebind_default`, `upgrade_slow_stall` and the reset of each domain alone on the upgrade image (`upgrade_reset_event`, `_sram`, `_tx`, `_qspi`, `_core`) pass | release run |
+| Top-level cases against the reference model | golden run 57 of 62 and the cases that name no image on the upgrade image 41 of 45; the misses are the learn-latency cases of known issue 1; no fast-path frame past 30 us in any case | release run, checks step (157 checks passed, 0 failed) |
+| Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 1,000 of 1,000 learned, 99th percentile 40.66 us against 40.29 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
+| Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 37 planted faults caught, the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
+| Line coverage | golden 95.2% of 5,473 lines by the top-level cases (97.0% with the unit testbenches in Verilator); upgrade image 95.4% of 5,471 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
+| Growth of the policers and the scheduler | 2,858 LUTs against the 5,370 allowed; block RAM 41 to 94 (known issue 27); per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
+| Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
+| Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
+| Units out of context with the upgrade | engines with the subscriber policer 93.14, 91.58 and 94.20 MHz (`event_clk`, aim 83) and 168.41, 163.75, 178.89 (`sram_clk`, aim 133); subscriber policer 115.19 to 117.86; scheduler with the second pass 85.27, 89.25 and 81.15 (seed 3 below the aim, known issue 24); golden scheduler 86.31, 90.28, 81.57 against 91.16, 86.15, 78.83 in Release 1.1; slow-path shell below its aim as in Release 1.1 (known issue 17) | `make ooc` on d731e38 and `make ooc-top` on 59678c5, `runs/ooc/release-2.0.rst` |
+| CI time | 142 passed, 0 failed in about 20 minutes (`.ci/run` on a clean clone of ea43b6f with an empty HOME, beside the release run) | `.ci/run` |
 
 ### Open
 
-The release bar of both images (known issues 3 and 4), the learn latency targets (known
-issue 1), and the other items of the known-issues list.
+The learn latency targets (known issue 1) and the other items of the known-issues
+list.
 
 ### History
 
 Figures of earlier RTL are kept in their run records and are not counted above:
+the earlier Release 2.0 runs (commit 2874c77: `runs/pnr/release-2.0-2874c77.rst`, bar
+not met; d731e38: `runs/pnr/release-2.0-d731e38.rst`, bar met with upgrade seed 2
+missing `event_clk`; 59678c5: `runs/pnr/release-2.0-59678c5.rst`, every seed met but
+port 0's receive clock kept 0.92 ns on the upgrade release seed), runs 16 to 20,
 Release 1.1 (commit ec727c2: `runs/pnr/release.rst`, `runs/pnr/release-figures.rst`,
 `runs/pnr/flash-image-release.rst`; golden and upgrade image without hierarchical
 policing, every seed routed and met every clock, the bar met),
@@ -171,30 +172,22 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    (release runs of 29a858f and ec727c2). At the reset
    value of `B_SLOW` a first frame longer than 455 bytes is never forwarded (see
    Limitations below).
-3. **The upgrade image does not yet meet the release bar.** Hierarchical policing is
-   built, specified, reviewed and tested (Release 2.0 above), but with the subscriber
-   policer the engines region holds 89% of its LUT sites and all 48 of its block RAMs, and
-   that placement did not route: in the release run of 2874c77 its four seeds had 92,000
-   to 103,000 arcs left after 15 to 17 minutes, the pace of run 17's seeds, which stalled
-   at 23,000 to 42,000 arcs (router1) and 20,000 overused wires (router2). Of three
-   further attempts that keep the region boundaries (run 17: two parsers in the mac
-   region with their collector in the centre, the same with the collector with the
-   workers, the two flow policers in the centre), the second routed on seed 1 and met
-   every clock, after about 95 minutes of routing; the floorplan now applies it to the
-   upgrade image (commit d50cddd). On the release run's upgrade netlist that floorplan routed seed 1 and met every clock (`event_clk` 69.55 MHz, `tx_clk` 149.25, `sram_clk` 186.57, `core_clk` 65.20, receive clocks from 156.76, hold clean, every crossing within its bound, every cell in its region); seed 3, the upgrade release seed, routed too and met every clock (`event_clk` 66.01, `tx_clk` 152.49, receive clocks from 168.58, hold clean, regions checked), and the flash image of golden seed 1 and upgrade seed 3 was assembled and read back by `tools/flash_image.py`; seeds 2 and 4 were still routing at the stop, so the bar (the release seed and two others) is not shown for the upgrade image. The block RAM of the subscriber tables
-   (known issue 27) is the likely cause of the slow routing.
-4. **Golden image: the release seed misses `tx_clk` by 0.07 ns.** In the release run of
-   2874c77 seeds 2, 3 and 4 met every clock, and seed 1, the committed release seed, met
-   every clock but `tx_clk` (123.99 MHz against 125; 126.47 and 127.31 on seeds 3 and 4),
-   so the bar is missed. The limiting path runs from port 0's transmit MAC at row 79 to
-   its `wire_bytes` register at row 11, through a LUT at row 38 just below the window that
-   holds port 3's receive logic beside its pins (`runs/pnr/run16.rst`); that window is what
-   lifted port 3's `rx_clk` from 0.17 ns to at least 1.98 ns of slack (every receive
-   clock now keeps at least 1.40 ns on every golden seed). Holding each port's transmit
-   logic beside its pins in the same way is the next step and has not been run. The
-   router2 heatmap of run 14 still shows the slow-path shell as the most congested area,
-   and the reset's release is timed with the clock network counted as zero delay (known
-   issue 5).
+3. **The upgrade image fills every block RAM site of two regions and holds them on named
+   sites.** The upgrade image uses all 42 block RAM sites of the band and all 48 of the
+   engines region. With no free site the placer left each table spread over its whole
+   row, and two of four seeds did not route (`runs/pnr/run18.rst`), so the upgrade image
+   holds 80 RAMs on sites of their own (`UPGRADE_SITES` in `flow/floorplan.py`) and the
+   parsers of ports 0 and 1 in the mac region (run 17). With that, every upgrade seed
+   routed in 1,768 to 2,430 s of router1 (release run of ea43b6f), against 814 to 1,252
+   s in Release 1.1; a table that grows by one block RAM in either region has no site.
+4. **Receive and event-clock margins off the release seeds.** On upgrade seed 4 of the
+   release run port 0's receive clock kept 0.78 ns of slack (138.58 MHz): the placer put
+   the second receive stage of run 20 beside the capture registers and the wire to the
+   MAC follows it. Holding port 0's receive logic beside its pins as port 3's is held
+   has not been run, because ports 0 and 2 share those rows with their transmit logic.
+   The upgrade image's `event_clk` keeps 0.61 to 1.62 ns (64.97 to 69.53 MHz), limited by
+   the slow-path shell and the subscriber policer's dispatch (`runs/pnr/run19.rst`). The
+   reset's release is timed with the clock network counted as zero delay (known issue 5).
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
    violation line and on a missing or cut post-route analysis. The model counts clock
@@ -289,9 +282,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 17. **Slow-path weaknesses.** The slow path is 11,817 LUT4 after synthesis (commit 4a61939,
    `runs/slowpath/originate-cells.rst`), 15.9% over the requirements' estimate of
    10,200; the chain check of originated frames added 409 of them. Out of context the
-   shell reaches 82.10, 71.58 and 79.88 MHz on seeds 1 to 3 against its 83.4 MHz aim and
-   the cores 64.50, 68.49 and 69.49 MHz against 66.7 (`make ooc`, slow path unchanged
-   from commit 5517eab to 29a858f, `runs/ooc/release.rst`). The shell's worst path runs
+   shell reaches 69.77, 76.27 and 81.12 MHz on seeds 1 to 3 against its 83.4 MHz aim and
+   the cores 67.91, 67.05 and 69.29 MHz against 66.7 (`make ooc` on d731e38,
+   `runs/ooc/release-2.0.rst`; Release 1.1 gave 82.10, 71.58, 79.88 and 64.50, 68.49,
+   69.49). The shell's worst path runs
    from a tile's synchronized live flag through the originate pick (`orig_pick`,
    `orig_start`, `pick_next`), and the cores' from execute into the instruction RAM. In
    the whole design both clocks meet with margin (event_clk 62.5 MHz, core_clk 50 MHz). A `LINK`
@@ -334,22 +328,21 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    no case in `tests/cases/ordering`, whose format has no line for a binding write, a
    switch flip, an ageing invalidation, a DEFAULT verdict or a red drop.
 23. **Units over their estimates.** Synthesized without flattening (release run of
-   2874c77, `doc/unit_resources.rst`), the golden image's scheduler takes 13,690 LUTs
+   ea43b6f, `doc/unit_resources.rst`), the golden image's scheduler takes 13,690 LUTs
    against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,067 against
-   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,155 LUTs
-   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,060 LUTs and 195
+   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,117 LUTs
+   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,016 LUTs and 195
    block RAMs (the flat synthesis has one block RAM fewer in each). The MACs, parsers, lookup engines and policers stay under their LUT
    estimates; in the upgrade image the policers take 54 block RAMs against 8.
-24. **Scheduler out of context below its aim on some seeds.** The golden scheduler
-   reaches 84.03, 79.15 and 74.97 MHz on seeds 1 to 3 against the 83 MHz aim, and the
-   scheduler with the second policing pass 91.42, 92.52 and 92.95 MHz
-   (`flow/ooc/sched_ooc.sh`, with and without `UPGRADE=1`, run by hand on the working
-   tree of commit c16372c with the loop-integer fixes that e330bc8 committed; the second
-   pass's bucket fix of 521ee8b came after these runs). Release
-   1.1 gave 91.16, 86.15 and 78.83. The limiting path of the golden seed 3 runs from the
-   policing tracker's release FIFO through the arbitration point's grant, the loop that
-   the requirements name, and which seed misses changes with every netlist change. In
-   the whole design `event_clk` runs at 62.5 MHz, so the aim is a margin, not a target.
+24. **Scheduler out of context below its aim on seed 3.** The golden scheduler reaches
+   86.31, 90.28 and 81.57 MHz on seeds 1 to 3 against the 83 MHz aim, and the scheduler
+   with the second policing pass 85.27, 89.25 and 81.15 (`make ooc` on d731e38, the
+   scheduler unchanged since, `runs/ooc/release-2.0.rst`); Release 1.1 gave 91.16, 86.15
+   and 78.83. The golden seed 3 path runs from the policing tracker's release FIFO
+   through the arbitration point's grant, the loop that the requirements name, and the
+   upgrade seed 3 path from the unregistered output of the lookup tracker's done RAM
+   back to its address. In the whole design `event_clk` runs at 62.5 MHz and met on
+   every seed of both images, so the aim is a margin, not a target.
 25. **A re-injected DEFAULT event is metered on entry 0.** The firmware re-injects an
    event whose learn failed (or with learning off) with `LR_STATUS` DEFAULT and
    `LR_ENTRY` 0, and the flow policers then read and write the meter word of entry 0,
@@ -372,8 +365,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    block RAM 4,096 subscribers with their own profile, state and four counters need at
    least 49.8 DP16KD, while a tenth of 152 is 15.2 (`doc/spec_flow.rst`, Resources of
    the upgrade). The arithmetic is recorded and the tenth is read in LUTs.
-28. **Port 3's receive window costs transmit slack.** Holding port 3's receive logic beside
-   its pins (`runs/pnr/run16.rst`) raised its `rx_clk` slack from 0.17 ns to 1.98 to
-   2.81 ns on the golden seeds, but `tx_clk` fell from 1.37 to 1.52 ns to 0.72 to 0.96
-   ns, on a path from port 1's transmit MAC to its `wire_bytes` register about 60 rows
-   away, and port 1's receive path still carries a 1.84 to 2.27 ns wire.
+28. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
+   beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
+   transmit MAC to its frame record about 60 rows away; since the byte counts take a
+   registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 1.05 to
+   1.78 ns on every seed of both images (release run of ea43b6f), but a window for
+   ports 0 or 2 would compete with their transmit logic for the same rows.
