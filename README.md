@@ -185,8 +185,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    the second receive stage of run 20 beside the capture registers and the wire to the
    MAC follows it. Holding port 0's receive logic beside its pins as port 3's is held
    has not been run, because ports 0 and 2 share those rows with their transmit logic.
-   The upgrade image's `event_clk` keeps 0.61 to 1.62 ns (64.97 to 69.53 MHz), limited by
-   the slow-path shell and the subscriber policer's dispatch (`runs/pnr/run19.rst`). The
+   The upgrade image's `event_clk` keeps 0.61 to 1.62 ns (64.97 to 69.53 MHz), limited on
+   all four seeds by the slow-path shell's originate pick (`orig_pick`, 14.38 to 15.39 ns,
+   the path of known issue 17; release run of ea43b6f), and in the run of 59678c5 also by
+   the subscriber policer's dispatch (`runs/pnr/run19.rst`). The
    reset's release is timed with the clock network counted as zero delay (known issue 5).
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
