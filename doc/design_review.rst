@@ -398,11 +398,11 @@ tests are those of the upgrade image in :doc:`testplan`.
    * - The block RAM growth (52 DP16KD) is 3.4 times a tenth of the requirements' 152
        and fills the engines region and the band.
      - major
-     - the tenth is read in LUTs as the architecture gives it; the arithmetic that
-       4,096 subscribers with their own profile and counters need at least 49.8 DP16KD
-       is recorded; synthesis checks the table shapes
-     - resource check of the upgrade image, place and route of the upgrade image
-     - recorded; place and route: see the README's Release 2.0 section
+     - none in the design: the bar of 15 DP16KD is not met, because 4,096 subscribers
+       with their own profile and counters need at least 49.8 DP16KD; synthesis checks
+       the table shapes
+     - ``flow/unit_resources.py`` on both images (block RAM bar)
+     - not met: 53 DP16KD of growth against 15, a listed miss (README, known issue 27)
    * - An ``event_clk`` reset restarts the sweep at subscriber 0 and the time base at
        zero, so a high-numbered subscriber can be idle for nearly two periods with age
        1 and be refilled for 52 ticks instead of fully.
@@ -459,7 +459,7 @@ tests are those of the upgrade image in :doc:`testplan`.
      - pass: ``hier_metering`` counter comparison
    * - Two LUT bars were given (5,370 and 6,068).
      - minor
-     - one bar, 5,370 LUTs of growth of the policers and the scheduler
+     - one LUT bar, 5,370 LUTs of growth of the policers and the scheduler
      - ``flow/unit_resources.py`` on the upgrade image
      - pass: growth of the policers and the scheduler 2,858 LUTs against 5,370
        (unit-resources step)

@@ -251,8 +251,9 @@ ea43b6f, ``runs/pnr/release-2.0-figures.rst``), cells held in each region:
 In all the golden image places in 60,713 LUT sites and 141 DP16KD, the upgrade image in
 63,673 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
 scheduler is 2,858 LUTs against the 5,370 that a tenth of the requirements' estimate
-allows (``flow/unit_resources.py``); in block RAM it is 53 DP16KD, all of them the
-subscriber tables (README, known issue 27).
+allows (``flow/unit_resources.py``). In block RAM it is 53 DP16KD, 52 of them the
+subscriber tables, against the 15 allowed, so that bar is not met (README, known issue
+27).
 
 Starting the gateway
 --------------------

@@ -579,17 +579,17 @@ ports from the subscriber policer (:doc:`spec_floorplan`). Wider counters or a f
 counter per subscriber would need block RAM that no region has left.
 
 The requirements allow the policers and the scheduler to grow by a tenth of the image,
-5,370 LUTs of their 53,700, which is the bar. The estimate is about 1,500 LUTs for the
-subscriber policer (binding read, a parallel refill multiplier, the colour decision,
-the interlock, two counter units and the register block) and about 500 for the
-scheduler (the second queue, its dispatch, a seventh source of the arbitration point
+which the architecture gives as 5,370 LUTs and 15 DP16KD. The estimate is about 1,500
+LUTs for the subscriber policer (binding read, a parallel refill multiplier, the colour
+decision, the interlock, two counter units and the register block) and about 500 for
+the scheduler (the second queue, its dispatch, a seventh source of the arbitration point
 and one more reservation counter). The figures as built are in :doc:`unit_resources`.
 
-The tenth is read in LUTs, as the architecture gives it (at most 5,400 LUTs). In block
-RAM it cannot be met together with the requirements' on-chip subscriber meters. A
-tenth of the 152 block RAMs of the requirements' table is 15.2 DP16KD, 280,166 bits,
-while 4,096 subscribers with their own profile (49 bits), state (36 bits), binding
-(13 bits per action) and four counters (126 bits) need at least 4,096 x 224 =
-917,504 bits, 49.8 DP16KD, before any shape is counted. The 52 DP16KD of the table
-above are the figure that the design uses, and synthesis is checked to map the
-subscriber tables to exactly those shapes.
+The block RAM bar is not met. With its own profile (49 bits), state (36 bits) and four
+counters (126 bits) for each of the 4,096 subscribers, and a binding of 13 bits per
+action, the tables need at least 4,096 x 224 = 917,504 bits, 49.8 DP16KD, before any
+shape is counted, and the 52 DP16KD of the table above are what the design uses.
+Synthesis is checked to map the subscriber tables to exactly those shapes. Only the
+state must be kept per subscriber. It takes 8 DP16KD and the binding 3 to 4, so tables
+that share a pool of profiles and counters among the subscribers could stay within the
+bar.

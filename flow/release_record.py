@@ -184,9 +184,10 @@ def region_comparison(golden, upgrade, golden_seed, upgrade_seed):
                   f"     - {ram_sites}", f"     - {rams_before}", f"     - {rams_after}"]
     lines += ["", f"Against the golden image the upgrade image uses {grown['LUT']:+,} LUTs and {grown['DP16KD']:+,} "
                   f"DP16KD, {grown['upgrade regions']:+,} LUTs of them in the regions of the scheduler and the "
-                  f"policers ({' and '.join(UPGRADE_REGIONS)}). The limit of a tenth of the requirements' "
-                  f"estimate, {int(ESTIMATE_LUTS * UPGRADE_SHARE):,} LUTs, is checked per unit by "
-                  "``flow/unit_resources.py``; these counts include the feed-through LUTs of the placer."]
+                  f"policers ({' and '.join(UPGRADE_REGIONS)}). The limits of a tenth of the image, "
+                  f"{int(ESTIMATE_LUTS * UPGRADE_SHARE):,} LUTs and 15 DP16KD, are checked per unit by "
+                  "``flow/unit_resources.py``, where the block RAM bar is a listed miss; these counts include "
+                  "the feed-through LUTs of the placer."]
     return lines
 
 

@@ -53,7 +53,7 @@ Outside CI:
 | `make coverage-upgrade` | line coverage of the upgrade image's RTL from every case that names no image, run on the upgrade image, and the upgrade cases, with the reason of every uncovered block |
 | `make netlist-smoke-upgrade` | the case `smoke_upgrade`, with subscriber policing on, on the synthesized netlist of the upgrade image |
 | `make four-state-upgrade` | the case `smoke_upgrade` in Icarus Verilog on the upgrade image, every unknown control output after reset reported |
-| `make unit-resources` | resources per unit of both images from a synthesis that keeps the hierarchy, written to `doc/unit_resources.rst`; fails when the upgrade grows the policers and the scheduler by more than 5,370 LUTs |
+| `make unit-resources` | resources per unit of both images from a synthesis that keeps the hierarchy, written to `doc/unit_resources.rst`; fails when the upgrade grows the policers and the scheduler by more than 5,370 LUTs, or by more than 15 DP16KD unless that miss is listed in `tests/known_misses.txt`, in which case it reports the block RAM bar as missed |
 | `make planted-faults` | the scheduler testbench's 60 planted faults, each of which must be caught or listed |
 
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
@@ -84,7 +84,7 @@ The commits after ea43b6f add run records and documents only.
 | Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 1,000 of 1,000 learned, 99th percentile 40.66 us against 40.29 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
 | Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 37 planted faults caught, the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
 | Line coverage | golden 95.2% of 5,473 lines by the top-level cases (97.0% with the unit testbenches in Verilator); upgrade image 95.4% of 5,471 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
-| Growth of the policers and the scheduler | 2,858 LUTs against the 5,370 allowed; block RAM 41 to 94 (known issue 27); per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
+| Growth of the policers and the scheduler in LUTs | 2,858 LUTs against the 5,370 allowed; per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
 | Units out of context with the upgrade | engines with the subscriber policer 93.14, 91.58 and 94.20 MHz (`event_clk`, aim 83) and 168.41, 163.75, 178.89 (`sram_clk`, aim 133); subscriber policer 115.19 to 117.86; scheduler with the second pass 85.27, 89.25 and 81.15 (seed 3 below the aim, known issue 24); golden scheduler 86.31, 90.28, 81.57 against 91.16, 86.15, 78.83 in Release 1.1; slow-path shell below its aim as in Release 1.1 (known issue 17) | `make ooc` on d731e38 and `make ooc-top` on 59678c5, `runs/ooc/release-2.0.rst` |
@@ -92,8 +92,9 @@ The commits after ea43b6f add run records and documents only.
 
 ### Open
 
-The learn latency targets (known issue 1) and the other items of the known-issues
-list.
+Not met: the learn latency targets (known issue 1) and the block RAM growth of the
+upgrade, 53 DP16KD (41 to 94 in the policers and the scheduler) against the 15 allowed
+(known issue 27). The other items of the known-issues list are open too.
 
 ### History
 
@@ -360,13 +361,18 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    kept through a reset are still written from flip-flops that the reset clears
    asynchronously, so a reset asserted within a setup window of a write can corrupt
    one kept word (design review of the upgrade). No test places a reset there.
-27. **Block RAM of the upgrade image.** The upgrade image uses 194 of the 208 DP16KD,
-   all 48 sites of the engines region and all 42 of the band, against the requirements'
-   estimate of 152 for the whole design. The requirements allow the policers and the
-   scheduler to grow by a tenth of the image, which the architecture gives in LUTs; in
-   block RAM 4,096 subscribers with their own profile, state and four counters need at
-   least 49.8 DP16KD, while a tenth of 152 is 15.2 (`doc/spec_flow.rst`, Resources of
-   the upgrade). The arithmetic is recorded and the tenth is read in LUTs.
+27. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
+   grow the policers and the scheduler by a tenth of the image, 5,370 LUTs and 15 DP16KD.
+   The upgrade grows them by 53 DP16KD (41 to 94: 52 in the subscriber tables, 1 in the
+   scheduler; release run of ea43b6f, unit-resources step), 3.5 times the bar, while the
+   LUT growth (2,858) is within its bar. The cause is that every subscriber has its own
+   profile (49 bits) and four counters (126 bits) beside its state (36 bits), which with
+   the binding need at least 49.8 DP16KD before any shape is counted. Only the state has
+   to be per subscriber: the state alone takes 8 DP16KD and the binding 3 to 4, so tables
+   that share a pool of profiles and counters among the subscribers could fit the bar,
+   with a profile index per subscriber and another register map for the subscriber
+   registers; that design is not built. `make unit-resources` reports the bar as missed
+   through its listing in `tests/known_misses.txt`.
 28. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
    beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
    transmit MAC to its frame record about 60 rows away; since the byte counts take a
