@@ -681,8 +681,8 @@ normally.
        firmware loads)
      - The events the cores hold are dropped with their held frames
        (``ST_DROP_SLOW_PATH``), their freezes are released and the mailboxes are
-       cleared on both sides. New detours take ``ST_DROP_SLOW_FULL`` until a core is
-       out of reset.
+       cleared on both sides. New detours wait in their slots for a core out of
+       reset and are dropped at ``DETOUR_TIMEOUT`` (``ST_DROP_SLOW_PATH``).
    * - ``rx_clk[i]``
      - clock-presence detector, receive enable, ``RX_RESET``
      - The port's partial frame is discarded and its cells freed. After a link loss its
@@ -773,8 +773,8 @@ Link loss
 A PHY that drops link stops its receive clock. The clock-presence detector in
 ``event_clk`` watches a toggle that ``rx_clk[i]`` flips every 8 cycles (64 ns).
 When no toggle arrives for 64 ``event_clk`` cycles (1.02 us) the link is declared down
-and ``rx_clk[i]``'s domain is held in reset. When toggles arrive for 256 cycles
-without a gap, the reset is released synchronously, and the receive MAC waits for
+and ``rx_clk[i]``'s domain is held in reset. When toggles arrive for 64 cycles
+(1.02 us) without a gap, the reset is released synchronously, and the receive MAC waits for
 ``rgmii_rx_ctl`` low before it accepts the next frame, so a frame already in progress
 is never taken. ``link_up[i]`` follows the same decision. The other pair, the shared
 queues and the other ports' shares are not affected.
