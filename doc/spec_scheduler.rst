@@ -63,7 +63,9 @@ From parse completion onwards it is the order bucket of :doc:`formats` (pair bit
 events of one key in the order in which they entered the stage, whatever order its
 workers finish in. A completion that is not at the head of its key waits in the
 tracker until every earlier event of the key has left the stage. Events of different
-keys are never ordered against each other and may overtake.
+keys are never ordered against each other and may overtake. A frame of class OTHER
+takes the key of its ingress port with every other field zero, so the OTHER frames of
+one port share one bucket and keep their order.
 
 The sequence tracker keeps, per ordered stage and key, the list of events in entry
 order. Heads and tails are in separate tables, so an append and a release in the same
@@ -484,9 +486,9 @@ Egress
 Rewrite completion hands the event to the egress queue of the other port of its pair.
 An egress queue holds the events handed to that port and not yet streamed into its
 transmit FIFO. For each egress port the scheduler keeps a backlog estimate ``B`` in
-byte times. A frame of ``L`` bytes (FCS removed) adds ``max(L, 60) + 24`` at hand-off,
-with 4 more for a VLAN push and 4 fewer for a pop, and ``B`` falls by 2 every cycle
-(125 MB/s at 16 ns) down to zero. ``B`` is forced to zero whenever the port's queue and
+byte times. A frame received with ``L`` bytes (FCS removed) adds ``max(L, 60) + 24`` at
+hand-off, ``max(L, 60) + 28`` with a VLAN push and ``max(L, 60) + 20`` with a pop, and
+``B`` falls by 2 every cycle (125 MB/s at 16 ns) down to zero. ``B`` is forced to zero whenever the port's queue and
 transmit FIFO are empty.
 
 At the hand-off the frame is dropped and counted, with the first matching cause:
@@ -508,8 +510,8 @@ At the hand-off the frame is dropped and counted, with the first matching cause:
      - ``ST_DROP_EGRESS_FULL``
      - egress port
    * - 3
-     - the frame comes from the slow path (re-injected or originated) and
-       ``B + max(L, 60) + 24 > B_SLOW`` (475)
+     - the frame comes from the slow path (re-injected or originated) and ``B`` plus
+       the frame's own byte times would exceed ``B_SLOW`` (475)
      - ``ST_DROP_EGRESS_LATE``
      - egress port
    * - 4
@@ -527,100 +529,157 @@ Drop causes
 -----------
 
 Every frame that does not leave is counted once, with one of the causes below. The
-counter ids are ``32 x port + cause`` as in :doc:`formats`.
+counter ids are ``32 x port + number`` as in :doc:`formats`.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cause
+   * - Number
+     - Cause
      - Where
      - Port
      - Condition
-   * - ``ST_RX_FCS_ERROR``
+   * - 0
+     - ``ST_RX_GOOD``
+     - aggregator
+     - ingress
+     - received whole and offered for admission
+   * - 1
+     - ``ST_RX_FCS_ERROR``
      - aggregator
      - ingress
      - bad FCS (flagged by the receive MAC)
-   * - ``ST_RX_LENGTH_ERROR``
+   * - 2
+     - ``ST_RX_LENGTH_ERROR``
      - aggregator
      - ingress
      - shorter than 64 or longer than 1,522 bytes
-   * - ``ST_RX_FIFO_OVERFLOW``
+   * - 3
+     - ``ST_RX_FIFO_OVERFLOW``
      - aggregator
      - ingress
-     - receive FIFO full, or the frame was cut by a reset or by a link loss mid-frame
-   * - ``ST_DROP_NO_CELL``
+     - receive FIFO full, or the frame was cut by a receive error on ``rgmii_rx_ctl``,
+       a reset or a link loss mid-frame
+   * - 4
+     - ``ST_DROP_NO_CELL``
      - aggregator
      - ingress
      - the port's 376 cells are in use
-   * - ``ST_DROP_NO_EVENT``
+   * - 5
+     - ``ST_DROP_NO_EVENT``
      - admission
      - ingress
      - the port's 120 event entries are in use
-   * - ``ST_DROP_NO_SLOT``
+   * - 6
+     - ``ST_DROP_NO_SLOT``
      - aggregator, admission
      - ingress
      - no header slot at the frame's first word (aggregator), or the parse queue
        backed off ingress (admission)
-   * - ``ST_DROP_MALFORMED``
+   * - 7
+     - ``ST_DROP_MALFORMED``
      - parse
      - ingress
      - malformed IPv4 header
-   * - ``ST_DROP_SRAM_ERROR``
+   * - 8
+     - ``ST_DROP_SRAM_ERROR``
      - lookup, policing
      - ingress
      - an SRAM request completed with error (``sram_clk`` reset)
-   * - ``ST_DROP_SLOW_FULL``
+   * - 9
+     - ``ST_DROP_SLOW_FULL``
      - parse, lookup, rewrite
      - ingress
      - no free slow-path slot of the pair
-   * - ``ST_DROP_HOLD_WINDOW``
+   * - 10
+     - ``ST_DROP_HOLD_WINDOW``
      - lookup
      - ingress
      - a follower after the 3 us window or over the pair's 16 held events
-   * - ``ST_DROP_SLOW_PATH``
+   * - 11
+     - ``ST_DROP_SLOW_PATH``
      - slow path
      - ingress
      - the slow path dropped the event, its detour timed out or its core was reset,
        with its held followers
-   * - ``ST_DROP_METER_RED``
+   * - 12
+     - ``ST_DROP_METER_RED``
      - policing
      - ingress
      - red with red drop set
-   * - ``ST_DROP_SUBSCRIBER_RED``
-     - second policing (upgrade)
-     - ingress
-     - red at the subscriber meter with the subscriber's red drop set
-   * - ``ST_DROP_ACTION``
+   * - 13
+     - ``ST_DROP_ACTION``
      - rewrite
      - ingress
      - drop verdict
-   * - ``ST_DROP_EGRESS_FULL``
+   * - 14
+     - ``ST_DROP_EGRESS_FULL``
      - hand-off
      - egress
      - queue at ``EGRESS_LIMIT`` or backlog over ``EGRESS_BYTES``
-   * - ``ST_DROP_EGRESS_LATE``
+   * - 15
+     - ``ST_DROP_EGRESS_LATE``
      - hand-off
      - egress
      - slow-path frame over ``B_SLOW``
-   * - ``ST_DROP_LATENCY``
+   * - 16
+     - ``ST_DROP_LATENCY``
      - hand-off
      - egress
      - predicted to leave later than its 30 us
-   * - ``ST_DROP_LINK_DOWN``
+   * - 17
+     - ``ST_DROP_LINK_DOWN``
      - hand-off, egress drain
      - egress
      - the egress link is down
-   * - ``ST_DROP_ECC``
+   * - 18
+     - ``ST_DROP_ECC``
      - transmit MAC
      - egress
      - uncorrectable buffer word, the egress editor marks the frame and the MAC ends it
        with a bad FCS (counted instead of ``ST_TX_GOOD``)
-   * - ``ST_TX_ABORT``
+   * - 19
+     - ``ST_TX_GOOD``
+     - transmit MAC
+     - egress
+     - sent whole with a good FCS
+   * - 20
+     - ``ST_TX_ABORT``
      - transmit MAC
      - egress
      - the transmit FIFO ran empty mid-frame, so the MAC ended the frame with a bad
        FCS, or a reset of ``tx_clk`` or ``event_clk`` cut the frame on the wire or
        discarded it from the transmit FIFO; one frame and no bytes each
+   * - 21
+     - ``ST_ECC_CORRECTED``
+     - egress editor
+     - egress
+     - a frame sent with corrected buffer words
+   * - 22
+     - ``ST_SLOW_DETOUR``
+     - parse, lookup, rewrite
+     - ingress
+     - an event given a slow-path slot
+   * - 23
+     - ``ST_SLOW_CONSUMED``
+     - slow path
+     - ingress
+     - the slow path consumed the event
+   * - 24
+     - ``ST_SLOW_ORIGINATED``
+     - slow path
+     - egress
+     - a frame the slow path made, at its hand-off
+   * - 25
+     - ``ST_DROP_TTL``
+     - none
+     - none
+     - never counted
+   * - 26
+     - ``ST_DROP_SUBSCRIBER_RED``
+     - second policing (upgrade)
+     - ingress
+     - red at the subscriber meter with the subscriber's red drop set
 
 ``ST_RX_GOOD``, ``ST_TX_GOOD``, ``ST_ECC_CORRECTED``, ``ST_SLOW_DETOUR``,
 ``ST_SLOW_CONSUMED`` and ``ST_SLOW_ORIGINATED`` count events that are not drops. A
@@ -642,8 +701,9 @@ has left or was lost. A frame whose FCS has left counts ``ST_TX_GOOD``, or
 length (the bytes written into the FIFO, before padding). A frame cut on the wire or
 discarded from the FIFO counts ``ST_TX_ABORT``. A frame that had corrected buffer words
 adds one ``ST_ECC_CORRECTED`` increment from the egress editor, with the number of
-corrected words as its byte count. A frame discarded at the egress drain is counted
-only as ``ST_DROP_LINK_DOWN``.
+corrected words as its byte count. A frame dropped at the hand-off or discarded at the
+egress drain adds its received length (FCS removed). One discarded at the drain is
+counted only as ``ST_DROP_LINK_DOWN``.
 
 Each policed frame whose action has a nonzero meter profile ``p`` counts one
 increment at ``128 + 3 x p + colour`` with its length, red frames included whether

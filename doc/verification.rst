@@ -745,8 +745,8 @@ with reason punt, and the stand-in's rule for the key or for that reason decides
 punted frame that comes back and punts again is an error in the case. The transmit MAC
 pads to 60 bytes and appends the FCS.
 
-Slow-path frames at egress. A re-injected frame whose charge ``max(L, 60) + 24`` (``L``
-as edited, FCS removed) exceeds ``b_slow`` is always dropped as ``ST_DROP_EGRESS_LATE``.
+Slow-path frames at egress. A re-injected frame whose backlog charge (:doc:`spec_scheduler`,
+Egress) exceeds ``b_slow`` is always dropped as ``ST_DROP_EGRESS_LATE``.
 One whose charge, with the held followers ahead of it and the backlog that other flows
 can bunch up at that egress, could exceed ``b_slow`` may be dropped so. A re-injected
 frame or held follower whose predicted first bit out, at the latest re-injection plus
