@@ -81,7 +81,8 @@ External ports
      - out
      - LVCMOS33
      - ``sram_clk``
-     - output enable, low except in write data cycles
+     - output enable, low except in write data cycles and while ``sram_clk`` or
+       ``event_clk`` is in reset
    * - ``sram_bw_n[3:0]``
      - out
      - LVCMOS33
@@ -179,7 +180,8 @@ nibble it returns is a status nibble:
    * - 0
      - ready: the access finished in time and the data nibbles are valid
    * - 1
-     - error: the access timed out on the bus or hit no block, the data is zero
+     - error: the access timed out on the bus or hit no block. Ready is set with it
+       (status 0x3) and the data is zero.
    * - 2
      - refused: the previous access was still in progress, nothing was issued
    * - 3
@@ -1161,6 +1163,9 @@ Parser (``RB_PARSE``, 0x04000)
      - 0x88B5
      - EtherType of management frames
 
+The parser takes a TPID of 0x8100 or 0x88A8 as a tag in either of the two tag
+positions. Any other value, 0x9100 included, is the EtherType.
+
 A frame is of class MGMT when its destination address is the gateway address or one of
 01:80:C2:00:00:00 to 01:80:C2:00:00:0F, or when its EtherType after up to two tags is
 ``MGMT_ETHERTYPE``. This is decided ahead of ARP and IPv4.
@@ -1733,9 +1738,9 @@ later ones are kept. The counter pipeline is described in :doc:`spec_overview`
      - upgrade image: frames metered by a subscriber, by the flow colour ``i`` and the
        subscriber colour ``o``, with their bytes
 
-The causes ``ST_*`` and their numbers are those of ``loge_defs.vh`` (see :doc:`formats`,
-Statistics). Cause 25 (``ST_DROP_TTL``) and causes 27 to 31 are never counted, because
-an expiring TTL is punted to the slow path, and ids 128 to 130 (profile 0) and 329 to
+The causes ``ST_*`` and their numbers are listed in :doc:`spec_scheduler` (Drop
+causes). Cause 25 (``ST_DROP_TTL``) and causes 27 to 31 are never counted, because an
+expiring TTL is punted to the slow path, and ids 128 to 130 (profile 0) and 329 to
 511 stay zero. Cause 26 (``ST_DROP_SUBSCRIBER_RED``) and ids 320 to 328 count only in
 the upgrade image and stay zero in the golden image. The per-core counts of the slow path (learns, failures, relocations) are
 kept by the firmware and published in ``FW_WORDS`` of ``RB_SLOW``.
@@ -1916,7 +1921,9 @@ Meeting requests
        the same cycle or later is kept.
    * - An ``RX_RESET`` or a cleared receive enable and a frame being received
      - The frame is discarded and counted as ``ST_RX_FIFO_OVERFLOW``. A frame that the
-       aggregator has finished before the reset reaches it is kept.
+       aggregator has finished before the reset reaches it is kept. A frame is being
+       received once its first word has reached the aggregator, and one whose first
+       word has not when the reset reaches the port is neither received nor counted.
    * - A cleared transmit enable and a hand-off to that port in the same cycle
      - The order is free: the hand-off is either taken or dropped as
        ``ST_DROP_LINK_DOWN``.
