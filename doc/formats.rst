@@ -192,7 +192,8 @@ has exactly one writer.
    * - lookup result
      - 31
      - lookup completion or re-injection
-     - ``LR_STATUS``, ``LR_ACTION``, ``LR_ENTRY``
+     - ``LR_STATUS`` (bits 1:0, HIT 0, MISS 1, ERROR 2, DEFAULT 3), ``LR_ACTION``
+       (13:2), ``LR_ENTRY`` (30:14)
    * - color
      - 2
      - policing completion
@@ -250,10 +251,14 @@ The receive FIFO of each port delivers in ``event_clk``:
      - 3
      - with ``rxf_eof``: bit 0 FCS error, bit 1 length error, bit 2 overflow or abort
 
+The receive MAC starts a frame at the first SFD (0xD5) after ``rgmii_rx_ctl`` rises.
+Any number of 0x55 bytes, or none, may come before it. Any other byte or a receive
+error before the SFD makes the MAC ignore the transmission, which is not counted.
 The FCS is checked and removed by the receive MAC, so the stream carries 60 to 1,518
 bytes for a good frame. The transmit FIFO of each port takes the same format
 (``txf_*``) with ``txf_status[0]`` set on the last word of a frame that must be sent
-with a bad FCS. The transmit MAC pads to 60 bytes and appends the FCS.
+with a bad FCS. The transmit MAC pads a frame to 60 bytes with zero bytes and
+appends the FCS.
 
 Stage worker ports
 ------------------
@@ -548,8 +553,12 @@ A drop is counted against the ingress port, except the egress causes (egress ful
 egress late, latency, link down), the buffer error counts (``ST_DROP_ECC``,
 ``ST_ECC_CORRECTED``), the TX counts and frames that the slow path originates, which
 are counted against the egress port. ``ST_ECC_CORRECTED`` adds the number of corrected
-words of the frame as its byte count and ``ST_TX_ABORT`` adds no bytes. An oversize
-frame adds the 1,518 bytes that the receive MAC kept before it cut the frame. The causes and
+words of the frame as its byte count and ``ST_TX_ABORT`` adds no bytes. A count of the
+aggregator adds the bytes that the receive MAC passed for the frame, which is the
+frame without its last four bytes, at most 1,518. For a frame cut short (by a receive
+error, an overflow, a reset or a link loss) it is the bytes that reached the aggregator
+before the cut, and at least one. These leave out at least the last four bytes
+received, because the receive MAC holds four back as a possible FCS. The causes and
 their sources are listed in :doc:`spec_scheduler` (Drop causes).
 The register view reads counter ``id`` at ``RB_STATS + 16 * id``: frames low, frames
 high, bytes low, bytes high. Reading the low word of a count latches its high word.

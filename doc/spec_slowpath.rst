@@ -290,7 +290,8 @@ command that waits for a shared port holds the core's later commands.
      - ``VERDICT_LR``
      - 30:0
      -
-     - stage the lookup result of a re-injection
+     - stage the lookup result of a re-injection, laid out as in :doc:`formats` (Event
+       record)
    * - 0x2C
      - ``VERDICT``
      - 1:0
