@@ -15,7 +15,7 @@ from refmodel.flowkey import order_bucket  # noqa: E402
 from refmodel.model import Outcome  # noqa: E402
 
 # settings of the testbench that the reference model does not take
-BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence"}
+BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums"}
 FREEZE_STEP_MAX_NS = 900
 REPLY_LENGTH = 60
 REPLY_WINDOW_NS = (-1000, 3000)
@@ -131,11 +131,29 @@ def allow_outcomes(model, items):
             checked.append(result.frame.serial)
         length = result.frame.nbytes - 4
         for cause in item["outcomes"]:
-            if cause not in ("DROP_LATENCY", "DROP_EGRESS_FULL", "DROP_EGRESS_LATE"):
+            if cause not in ("DROP_LATENCY", "DROP_EGRESS_FULL", "DROP_EGRESS_LATE", "DROP_LINK_DOWN"):
                 raise CaseError("allow: %s is not an egress drop" % cause)
             keep = [c for c in tx.counts if c[0] != port_counter(tx.egress, "TX_GOOD")]
             result.add(Outcome("drop", cause, keep + [(port_counter(tx.egress, cause), 1, length)]))
     return checked
+
+
+def counter_id(name):
+    port, _, cause = name.partition(".")
+    if not port.startswith("port") or not port[4:].isdigit() or int(port[4:]) > 3:
+        raise CaseError("sums: %s is not a port counter" % name)
+    return port_counter(int(port[4:]), cause)
+
+
+def add_sums(data, items):
+    # frames and bytes of the left counters equal those of the right ones
+    read = {item["id"] for item in data["counters"]["items"]}
+    for item in items:
+        left = [counter_id(name) for name in item["left"]]
+        right = [counter_id(name) for name in item["right"]]
+        if not set(left + right) <= read:
+            raise CaseError("sums: %s names a counter that is not read" % item["name"])
+        data["relations"].append({"name": item["name"], "left": left, "right": right, "bytes": True})
 
 
 def add_read_fields(model, data, items):
@@ -192,6 +210,7 @@ def main():
                 item["latency_check"] = True
         replies = add_replies(model, data) if bench.get("arp_reply") or not case.standin else 0
         add_read_fields(model, data, bench.get("read_fields", []))
+        add_sums(data, bench.get("sums", []))
         lines = standin_lines(model, bench)
     except (CaseError, KeyError, ValueError, TypeError) as error:
         print("casegen: %s: %s" % (args.case, error), file=sys.stderr)

@@ -249,7 +249,14 @@ def check_counters(report, expected, observed, seen):
     for relation in expected.get("relations", []):
         left = sum(values.get(i, (0, 0))[0] for i in relation["left"])
         right = sum(values.get(i, (0, 0))[0] for i in relation["right"])
-        report.check(relation["name"], left == right, "%d and %d" % (left, right))
+        detail = "%d and %d frames" % (left, right) if relation.get("bytes") else "%d and %d" % (left, right)
+        ok = left == right
+        if relation.get("bytes"):
+            left_bytes = sum(values.get(i, (0, 0))[1] for i in relation["left"])
+            right_bytes = sum(values.get(i, (0, 0))[1] for i in relation["right"])
+            ok = ok and left_bytes == right_bytes
+            detail += ", %d and %d bytes" % (left_bytes, right_bytes)
+        report.check(relation["name"], ok, detail)
     if expected["conservation"]:
         for port in range(4):
             egress = port ^ 1

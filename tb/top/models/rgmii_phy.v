@@ -25,8 +25,9 @@ module rgmii_phy #(
 
     reg [8*512-1:0] folder;
     reg [63:0]      phase_fs, period_fs;
-    reg [63:0]      stop_start [0:15];
-    reg [63:0]      stop_cycles [0:15];
+    localparam      STOPS = 128;
+    reg [63:0]      stop_start [0:STOPS-1];
+    reg [63:0]      stop_cycles [0:STOPS-1];
     integer         stops;
 
     initial begin
@@ -89,7 +90,9 @@ module rgmii_phy #(
                     count = $fscanf(fd, "%d %d %d", number, first, second);
                     if (count != 3)
                         report("unparsed rxstop line in events.txt");
-                    else if (number == PORT && stops < 16) begin
+                    else if (number == PORT && stops == STOPS)
+                        report($sformatf("more than %0d rxstop lines in events.txt", STOPS));
+                    else if (number == PORT) begin
                         stop_start[stops]  = first;
                         stop_cycles[stops] = second;
                         stops = stops + 1;
