@@ -11,11 +11,11 @@ from refmodel import expected, stim  # noqa: E402
 from refmodel import frames as fr  # noqa: E402
 from refmodel.case import REASONS, find_case  # noqa: E402
 from refmodel.defs import DEFS, port_counter  # noqa: E402
-from refmodel.flowkey import order_bucket  # noqa: E402
+from refmodel.flowkey import INDEX_BITS, order_bucket, word_address  # noqa: E402
 from refmodel.model import Outcome  # noqa: E402
 
 # settings of the testbench that the reference model does not take
-BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums"}
+BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums", "meter_word"}
 FREEZE_STEP_MAX_NS = 900
 REPLY_LENGTH = 60
 REPLY_WINDOW_NS = (-1000, 3000)
@@ -156,6 +156,28 @@ def add_sums(data, items):
         data["relations"].append({"name": item["name"], "left": left, "right": right, "bytes": True})
 
 
+def meter_word(model, item):
+    # the meter word of a preloaded flow's entry, which only that flow's frames may read and
+    # write, one read-modify-write each; the ageing sweep must not visit the entry meanwhile
+    case = model.case
+    flow = case.flows.get(item.get("flow"))
+    if flow is None or flow.key not in model.preloaded_flows() or model.table.lookup(flow.key) is None:
+        raise CaseError("meter_word: flow %s is not preloaded" % item.get("flow"))
+    hit = model.table.lookup(flow.key)
+    index = hit[0]
+    if "entry" in item and item["entry"] != index:
+        raise CaseError("meter_word: flow %s is at entry %d, not %d" % (flow.name, index, item["entry"]))
+    period = (1 << INDEX_BITS) * case.sweep_entry_ns
+    visit = model.visit_ns(index)
+    start = case.setup_end_ns
+    stop = case.end_ns + model.params.latency_ns
+    if (start - visit) // period != (stop - visit) // period:
+        raise CaseError("meter_word: the sweep visits entry %d between %d and %d ns" % (index, start, stop))
+    frames = sum(1 for r in model.results if r.frame.flow == flow.name and r.color is not None)
+    return {"address": word_address(index, 3), "entry": index, "flow": flow.name, "from_ns": start,
+            "frames": frames}
+
+
 def add_read_fields(model, data, items):
     ops = expected.register_ops(model)
     for item in items:
@@ -212,6 +234,9 @@ def main():
         add_read_fields(model, data, bench.get("read_fields", []))
         add_sums(data, bench.get("sums", []))
         lines = standin_lines(model, bench)
+        watch = meter_word(model, bench["meter_word"]) if "meter_word" in bench else None
+        if watch:
+            data["meter_word"] = watch
     except (CaseError, KeyError, ValueError, TypeError) as error:
         print("casegen: %s: %s" % (args.case, error), file=sys.stderr)
         return 1
@@ -221,6 +246,8 @@ def main():
         handle.write("\n")
     with open(os.path.join(args.outdir, "standin.txt"), "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
+    with open(os.path.join(args.outdir, "watch.txt"), "w") as handle:
+        handle.write("word %05x\n" % watch["address"] if watch else "")
     with open(os.path.join(args.outdir, "events.txt"), "a") as handle:
         for item in bench.get("silence", []):
             handle.write("silence all %d %d\n" % (item["time_ns"], item["duration_ns"]))

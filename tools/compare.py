@@ -43,7 +43,8 @@ class Report:
 
 def parse_observed(path):
     records = {"tx": [], "rd": {}, "sp": [], "lat": [], "lw": [], "or": [], "rel": [], "wd": [], "qw": [], "err": [],
-               "end": None, "mdio": [], "relay": [], "prog": [], "beat": [], "wdstate": [], "trk": [], "tnow": None}
+               "end": None, "mdio": [], "relay": [], "prog": [], "beat": [], "wdstate": [], "trk": [], "tnow": None,
+               "mw": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -127,6 +128,11 @@ def parse_observed(path):
                         raise ValueError("field count")
                     records["trk"].append({"tracker": int(fields[1]), "first": float(fields[2]), "last": float(fields[3]),
                                            "appends": int(fields[4]), "releases": int(fields[5])})
+                elif kind == "mw":
+                    if len(fields) != 4 or fields[2] not in ("r", "w"):
+                        raise ValueError("field count")
+                    records["mw"].append({"time": float(fields[1]), "write": fields[2] == "w",
+                                          "data": int(fields[3], 16)})
                 elif kind == "err":
                     records["err"].append(" ".join(fields[1:]))
                 elif kind == "end":
@@ -273,6 +279,28 @@ def check_counters(report, expected, observed, seen):
             slack = get(port, NO_SLOT)
             report.check("conservation %d to %d" % (port, egress), accounted <= received <= accounted + slack,
                          "rx good %d, accounted %d to %d" % (received, accounted, accounted + slack))
+
+
+def check_meter_word(report, expected, observed):
+    # the watched meter word is read and written by its own flow's frames only, each frame
+    # one read followed by its write with no other access of the word in between
+    watch = expected.get("meter_word")
+    if not watch:
+        return
+    label = "meter word of entry %d (flow %s)" % (watch["entry"], watch["flow"])
+    accesses = [a for a in observed["mw"] if a["time"] >= watch["from_ns"]]
+    reads = sum(1 for a in accesses if not a["write"])
+    writes = len(accesses) - reads
+    report.check(label + " accesses", reads == watch["frames"] and writes == watch["frames"],
+                 "%d reads and %d writes, %d frames of the flow policed" % (reads, writes, watch["frames"]))
+    broken = None
+    for number, access in enumerate(accesses):
+        if access["write"] != (number % 2 == 1):
+            broken = access
+            break
+    report.check(label + " one read-modify-write at a time", broken is None,
+                 "%d accesses%s" % (len(accesses), ", %s out of turn at %.3f ns" % (
+                     "write" if broken and broken["write"] else "read", broken["time"]) if broken else ""))
 
 
 def within_wrapped(value, bounds, bits):
@@ -643,6 +671,7 @@ def main():
     check_tick_origin(report, expected, observed)
     check_detours(report, expected, observed)
     check_learning(report, expected, observed, args.casedir)
+    check_meter_word(report, expected, observed)
     check_fw_words(report, expected, observed)
     check_reads(report, expected, observed)
     check_mdio(report, expected, observed)

@@ -238,10 +238,14 @@ class Model:
             return rules
         for name, reason in REASONS.items():
             item = spec.get(name, {"verdict": "drop", "latency_ns": 1000})
+            # a re-injection with LR_STATUS DEFAULT carries an action and no entry
+            if item.get("status", "hit") not in ("hit", "default"):
+                raise ValueError("slowpath %s: status must be hit or default" % name)
             rules["reason"][reason] = {"verdict": SP_VERDICTS[item["verdict"]],
                                        "latency_ns": item.get("latency_ns", 1000),
                                        "action": item.get("action"), "nwrites": 0,
-                                       "learn": False, "lr": 0}
+                                       "learn": False, "lr": 0,
+                                       "default": item.get("status") == "default"}
         for item in spec.get("flows", []):
             flow = self.case.flows[item["flow"]]
             rules["key"][flow.key] = {"verdict": SP_VERDICTS[item["verdict"]],

@@ -1,6 +1,7 @@
 import os
 
 from .case import REASONS
+from .defs import DEFS
 from .expected import register_ops
 
 
@@ -45,7 +46,7 @@ def write_all(model, directory):
 def _rule_line(kind, reason, key, rule):
     lr = rule["lr"]
     if not rule["learn"] and rule["action"] is not None:
-        lr = (rule["action"] & 0xFFF) << 2
+        lr = (rule["action"] & 0xFFF) << 2 | (DEFS["LOOKUP_DEFAULT"] if rule.get("default") else DEFS["LOOKUP_HIT"])
     writes = list(rule.get("writes", [])) or [(0, 0)] * 4
     fields = ["%d" % kind, "%d" % reason, "%027x" % key, "%d" % rule["verdict"], "%d" % rule["latency_ns"],
               "%08x" % lr, "%d" % rule["nwrites"]]

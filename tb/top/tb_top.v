@@ -284,6 +284,40 @@ module tb_top;
             overlap_start = -1.0;
         end
 
+    // reads and writes of the SRAM word named in watch.txt, as the SRAM sees them
+    reg        watch_on;
+    reg [18:0] watch_word;
+
+    initial begin : read_watch
+        integer    file, count;
+        reg [63:0] value;
+        reg [8*16-1:0] name;
+
+        watch_on   = 1'b0;
+        watch_word = 19'd0;
+        #0;
+        file = $fopen($sformatf("%0s/watch.txt", folder), "r");
+        if (file != 0) begin
+            while (!$feof(file)) begin
+                count = $fscanf(file, "%s %h", name, value);
+                if (count == 2 && name == "word" && !watch_on) begin
+                    watch_on   = 1'b1;
+                    watch_word = value[18:0];
+                end else if (count > 0)
+                    $fwrite(observed, "err testbench: unparsed line in watch.txt\n");
+            end
+            $fclose(file);
+        end
+    end
+
+    always @(sram.read_seen)
+        if (watch_on && sram.read_addr == watch_word)
+            $fwrite(observed, "mw %0.3f r %09h\n", $realtime / 1000.0, sram.read_word);
+
+    always @(sram.write_seen)
+        if (watch_on && sram.write_addr == watch_word)
+            $fwrite(observed, "mw %0.3f w %09h\n", $realtime / 1000.0, sram.write_data);
+
     // board management controller
     wire        host_done;
     wire [31:0] host_accesses, host_errors;

@@ -104,6 +104,10 @@ module sram_zbt #(
     reg [35:0] write_old, write_data;
     event      write_seen;
 
+    // the last read, for monitors
+    reg [18:0] read_addr;
+    event      read_seen;
+
     reg [35:0] read_word;
     reg        read_now;
     event      output_edge;
@@ -136,7 +140,9 @@ module sram_zbt #(
             report($sformatf("read data cycle of word %05x directly after a write data cycle", op_addr[0]));
         if (read_now) begin
             read_word = memory[op_addr[0]];
+            read_addr = op_addr[0];
             reads = reads + 1;
+            -> read_seen;
         end
         -> output_edge;
 
