@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from refmodel import CaseError, Model, load  # noqa: E402
-from refmodel import expected, stim  # noqa: E402
+from refmodel import expected, regmap, stim  # noqa: E402
 from refmodel import frames as fr  # noqa: E402
 from refmodel.case import REASONS, find_case  # noqa: E402
 from refmodel.defs import DEFS, port_counter  # noqa: E402
@@ -15,7 +15,8 @@ from refmodel.flowkey import INDEX_BITS, order_bucket, word_address  # noqa: E40
 from refmodel.model import Outcome  # noqa: E402
 
 # settings of the testbench that the reference model does not take
-BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums", "meter_word"}
+BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums", "meter_word",
+              "deadline_ports", "backlog"}
 FREEZE_STEP_MAX_NS = 900
 REPLY_LENGTH = 60
 REPLY_WINDOW_NS = (-1000, 3000)
@@ -178,6 +179,25 @@ def meter_word(model, item):
             "frames": frames}
 
 
+def add_deadlines(data, ports):
+    # the hand-off drops every frame that cannot leave in time, so each frame that leaves
+    # these ports meets the 30 us, oversubscribed or not, unless a reset or a link loss
+    # disturbs it
+    for item in data["frames"]:
+        if "tx" in item["outcomes"] and item.get("egress") in ports and \
+                not any(word in note for note in item.get("notes", []) for word in ("reset", "link", "clock")):
+            item["latency_check"] = True
+
+
+def backlog_reads(model, data, item):
+    # the reads of EGRESS_BACKLOG[port] that the comparator holds against the wire
+    address = regmap.RB_SCHED + 0x020 + 4 * item["port"]
+    reads = [read["index"] for read in data["reads"] if read["addr"] == address]
+    if not reads:
+        raise CaseError("backlog: the case reads no EGRESS_BACKLOG[%d]" % item["port"])
+    return {"port": item["port"], "reads": reads, "pipeline_ns": item["pipeline_ns"]}
+
+
 def add_read_fields(model, data, items):
     ops = expected.register_ops(model)
     for item in items:
@@ -233,6 +253,9 @@ def main():
         replies = add_replies(model, data) if bench.get("arp_reply") or not case.standin else 0
         add_read_fields(model, data, bench.get("read_fields", []))
         add_sums(data, bench.get("sums", []))
+        add_deadlines(data, set(bench.get("deadline_ports", [])))
+        if "backlog" in bench:
+            data["backlog"] = backlog_reads(model, data, bench["backlog"])
         lines = standin_lines(model, bench)
         watch = meter_word(model, bench["meter_word"]) if "meter_word" in bench else None
         if watch:

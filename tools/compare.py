@@ -303,6 +303,47 @@ def check_meter_word(report, expected, observed):
                      "write" if broken and broken["write"] else "read", broken["time"]) if broken else ""))
 
 
+# a read's request edge is qspi_sck rising edge 13, 540 ns after the host starts it, and
+# the block samples the register four or five event_clk cycles later; the host logs the
+# read 55 clocks and a deselect after its start
+READ_SAMPLE_NS = 13 * 40 + 20 + 72
+READ_LOG_NS = 55 * 40 + 20 + 80
+# byte times for the sampling cycle and the estimate's own register
+BACKLOG_MARGIN = 4
+
+
+def check_backlog(report, expected, observed):
+    # the wire of one frame at a time ends no later than B byte times, plus the transmit
+    # pipeline, after any moment at which the backlog estimate B is not zero
+    rule = expected.get("backlog")
+    if not rule:
+        return
+    port = rule["port"]
+    ends = sorted(t["time"] + 8 * (max(len(t["data"]) - 4, 60) + 24) for t in observed["tx"] if t["port"] == port)
+    allowance = rule["pipeline_ns"] / 8 + BACKLOG_MARGIN
+    checked = 0
+    worst = None
+    for index in rule["reads"]:
+        record = observed["rd"].get(index)
+        if record is None:
+            continue
+        backlog = record["data"] & 0xFFFF
+        sample = record["time"] - READ_LOG_NS + READ_SAMPLE_NS
+        later = [end for end in ends if end > sample]
+        if backlog == 0 or not later:
+            continue
+        checked += 1
+        excess = (later[0] - sample) / 8 - backlog
+        if worst is None or excess > worst[0]:
+            worst = (excess, sample, backlog)
+    name = "egress %d wire within EGRESS_BACKLOG and %d ns" % (port, rule["pipeline_ns"])
+    if not report.check(name + " (samples)", checked > 0, "%d reads with B above zero" % checked):
+        return
+    report.check(name, worst[0] <= allowance,
+                 "%d samples, worst %.0f byte times beyond B at %.3f ns (B %d), allowed %.0f" % (
+                     checked, worst[0], worst[1], worst[2], allowance))
+
+
 def within_wrapped(value, bounds, bits):
     # a subscriber counter wraps, so its value is compared modulo its width
     low, high = bounds
@@ -672,6 +713,7 @@ def main():
     check_detours(report, expected, observed)
     check_learning(report, expected, observed, args.casedir)
     check_meter_word(report, expected, observed)
+    check_backlog(report, expected, observed)
     check_fw_words(report, expected, observed)
     check_reads(report, expected, observed)
     check_mdio(report, expected, observed)

@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import random
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "top")
@@ -84,11 +85,96 @@ def tx_disable():
     return case
 
 
-CASES_WRITTEN = {"handoff_link_down": link_down, "handoff_tx_disable": tx_disable}
+def pair_flow(name, port, action):
+    return {"name": name, "port": port, "kind": "ipv4", "proto": 17, "src": "10.%d.0.1" % port,
+            "dst": "10.%d.1.1" % (port ^ 1), "sport": 1001, "dport": 2001, "table": {"action": action}}
+
+
+def transmit_start():
+    # one frame at a time through an idle egress, EGRESS_BACKLOG[1] read back to back
+    sizes = [1200, 1306, 1412, 1518]
+    spacing = 40000
+    read_ns = 2300
+    first = 50000
+    end = first + spacing * len(sizes)
+    traffic = [{"flow": "s0", "size": size, "count": 1, "start_ns": first + spacing * k}
+               for k, size in enumerate(sizes)]
+    reads = [{"time_ns": first + read_ns * k, "op": "read", "addr": "0x01024"}
+             for k in range((end - first) // read_ns)]
+    return {
+        "ci": True,
+        "slow_path": "standin",
+        "setup_end_ns": 40000,
+        "end_ns": end + 10000,
+        "ports": PORTS,
+        "defaults": [1, 1, 1, 1],
+        "actions": [{"index": 1, "verdict": "forward"}],
+        "flows": [pair_flow("s0", 0, 1)],
+        "traffic": traffic,
+        "registers": reads + empty_reads(end + 2000),
+        "testbench": {"backlog": {"port": 1, "pipeline_ns": 200}},
+        "checks": {"latency_ports": [1]},
+        "comment": ("written by tools/sweep_cases.py: single frames of %s bytes from port 0 to the idle port 1, "
+                    "%d us apart, with EGRESS_BACKLOG[1] read every %.1f us; after every read that finds B above "
+                    "zero the frame's wire must end within B byte times and 0.2 us of transmit pipeline"
+                    % (", ".join("%d" % s for s in sizes), spacing // 1000, read_ns / 1000)),
+    }
+
+
+def size_mix(seed, duration_ns):
+    # nine frames in ten of 64 bytes, the others 65 to 1,518 bytes, back to back
+    rng = random.Random(seed)
+    runs = []
+    elapsed = 0
+    while elapsed < duration_ns:
+        size = rng.randint(65, 1518)
+        runs.append(size)
+        elapsed += (9 * (64 + 20) + size + 20) * 8
+    return runs
+
+
+def line_rate_deadline():
+    duration = 800000
+    first = 41000
+    traffic = []
+    for flow in ("v0", "w2"):
+        start = first
+        for size in size_mix(21, duration):
+            traffic.append({"flow": flow, "size": 64, "count": 9, "start_ns": start, "rate": 1.0})
+            start += 9 * (64 + 20) * 8
+            traffic.append({"flow": flow, "size": size, "count": 1, "start_ns": start})
+            start += (size + 20) * 8
+    # the counters are read once port 1's backlog, at most 30 us, has drained
+    end = start + 60000
+    return {
+        "ci": True,
+        "slow_path": "standin",
+        "setup_end_ns": 40000,
+        "end_ns": end,
+        "ports": PORTS,
+        "defaults": [1, 1, 1, 1],
+        "actions": [{"index": 1, "verdict": "forward"},
+                    {"index": 3, "verdict": "forward", "vlan": "push", "tag": "0x0064"}],
+        "flows": [pair_flow("v0", 0, 3), pair_flow("w2", 2, 1)],
+        "traffic": traffic,
+        "registers": empty_reads(end - 10000),
+        "testbench": {"deadline_ports": [1]},
+        "checks": {"latency_ports": [3]},
+        "comment": ("written by tools/sweep_cases.py: ports 0 and 2 at line rate for %d us, nine frames in ten of "
+                    "64 bytes and the others 65 to 1,518 bytes. Port 0's frames get a VLAN push, so port 1 is "
+                    "oversubscribed and every frame that leaves it must do so within 30 us of its first bit in, "
+                    "the others being dropped at the hand-off. Port 2's are forwarded unedited, so port 3 is not "
+                    "oversubscribed and every frame leaves it within 30 us, none dropped as ST_DROP_LATENCY"
+                    % (duration // 1000)),
+    }
+
+
+CASES_WRITTEN = {"handoff_link_down": link_down, "handoff_tx_disable": tx_disable,
+                 "transmit_start": transmit_start, "line_rate_deadline": line_rate_deadline}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="write the top-level cases that sweep an event in steps")
+    parser = argparse.ArgumentParser(description="write the top-level cases made of long regular lists")
     parser.add_argument("names", nargs="*", default=sorted(CASES_WRITTEN))
     args = parser.parse_args()
     for name in args.names:
