@@ -21,7 +21,9 @@ the time of writing these have one: ``smoke``, ``line_rate_short``,
 ``reset_tx``, ``reset_event_tx``, ``reset_qspi``, ``reset_core_reload``,
 ``reset_core_domain``, ``overtake_latency``, ``slow_stall``, ``slow_stall_arp``,
 ``hold_retire_sweep``, ``mdio``, ``qspi_registers``, ``ecc_inject``, ``link_ecc``,
-``watchdog_fallback`` and ``watchdog_golden``, and on the upgrade image
+``watchdog_fallback``, ``watchdog_golden``, ``handoff_link_down``, ``handoff_tx_disable``,
+``transmit_start``, ``line_rate_deadline`` and ``reinject_default_meter``, and on the
+upgrade image
 ``upgrade_line_rate_short``, ``upgrade_line_rate``, ``hier_metering``,
 ``rebind_subscriber``, ``rebind_default``, ``upgrade_slow_stall``, ``learn_100k_upgrade``,
 ``upgrade_reset_event``, ``upgrade_reset_sram``, ``upgrade_reset_core``,

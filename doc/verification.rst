@@ -232,6 +232,9 @@ A slow path that the firmware cannot produce is given by the stand-in, selected 
    * - ``reset_core_domain``
      - a ``core_clk`` domain reset during a 20 us learn with the stand-in's immediate
        restart (``reset_core_clk`` is the firmware's case)
+   * - ``reinject_default_meter``
+     - re-injects every miss 3 us after taking it with ``LR_STATUS`` DEFAULT and
+       ``LR_ENTRY`` 0
 
 The slow-path stand-in is described per flow and per reason:
 
@@ -251,8 +254,10 @@ A flow verdict is ``learn`` (write the flow into the lowest free candidate that 
 placement rule allows, with the given action, and re-inject), ``reinject`` (with the
 given action, no write), ``drop``,
 ``consume`` or ``silent`` (never answer). A reason verdict is one of the last four, and
-a reason that is not given drops after 1,000 ns. The stand-in never relocates, so the
-case generator refuses a learn that finds no allowed free candidate. Other frames take
+a reason that is not given drops after 1,000 ns. A re-injection carries ``LR_STATUS``
+HIT with ``LR_ENTRY`` 0, or, for a reason given ``"status": "default"``, ``LR_STATUS``
+DEFAULT, whose event the model passes through policing untouched. The stand-in never
+relocates, so the case generator refuses a learn that finds no allowed free candidate. Other frames take
 the destination
 address ``02:00:00:00:0q:01``, with ``q`` the egress port, and the source address
 ``02:00:00:00:0p:02``.
@@ -281,8 +286,25 @@ reference model reads the case, so the model never sees it. Its keys are:
    * - ``read_fields``
      - register reads checked against a bound per field instead of an exact value
    * - ``allow``
-     - ``[{"flow", "number", "outcomes"}]``: further outcomes accepted for one frame,
-       which must still meet its latency if it leaves
+     - ``[{"flow", "number", "outcomes"}]``: further outcomes accepted for one frame
+       (egress full, egress late, latency or link down), which must still meet its
+       latency if it leaves
+   * - ``sums``
+     - ``[{"name", "left", "right"}]``: port counters named ``port<p>.<cause>`` whose
+       frames and bytes on the left must equal those on the right
+   * - ``meter_word``
+     - ``{"flow", "entry"}``: a preloaded flow (at that entry) whose meter word is
+       watched. The case generator writes its SRAM address into ``watch.txt`` and refuses
+       a case in which the ageing sweep visits the entry after ``setup_end_ns``
+   * - ``deadline_ports``
+     - egress ports on which every frame that leaves must do so within 30 us of its
+       first bit in, fast path or not and oversubscribed or not, because the hand-off
+       drops a late frame. Frames disturbed by a reset, a link loss or a clock stop are
+       left out
+   * - ``backlog``
+     - ``{"port", "pipeline_ns"}``: the case's reads of ``EGRESS_BACKLOG[port]`` are
+       held against the frames seen on the port (see Comparison). The case sends one
+       frame at a time to that port
    * - ``silence``
      - ``[{"time_ns", "duration_ns"}]``: the testbench forces every block's ``rb_ack``
        low for that time, so the accesses that it covers run into the bus timeout
@@ -468,6 +490,7 @@ The testbench writes ``observed.txt`` with one record a line, in time order:
    wdstate <time_ns> <state>
    trk <tracker> <first_ns> <last_ns> <appends> <releases>
    tnow <time_ns> <count>
+   mw <time_ns> <r|w> <data>
    err <text>
    end <time_ns>
 
@@ -490,6 +513,8 @@ write of word 3 to an entry whose word 0 is in quarantine (a late policer write-
 ``trk`` gives, for the lookup (0), policing (1) and rewrite (2) sequence trackers, the
 times of the first and last append and the appends and releases between them, and
 ``tnow`` the arrival cycle counter of the engines (``TB_TIME_NOW``) at the end of the run.
+``mw`` is a read or write of the SRAM word named in ``watch.txt`` as the SRAM model
+performs it, with the word read or written.
 ``err`` is any error the testbench detects
 (a setup overrun, a PHY timing violation, a time-out, a cell handed out or freed twice),
 and every ``err`` line fails the comparison. ``end`` is written last. A file without it is incomplete and fails.
@@ -536,13 +561,27 @@ interleaving of flows. A flow is identified by its ingress port and case flow na
      - for the ports listed in ``checks``, every frame that leaves within 30 us of its
        first bit in: a fast-path frame whose every outcome is ``tx``, and a frame back from
        the slow path or held behind a detour, unless a reset, a clock stop or an
-       oversubscribed egress disturbs it
+       oversubscribed egress disturbs it. On the ``deadline_ports`` the rule covers
+       every frame that leaves
+   * - meter word
+     - with ``meter_word``, the watched word is read and written once for each policed
+       frame of its flow and by nothing else after ``setup_end_ns``, and its accesses
+       alternate read and write, so no access falls inside a read-modify-write
+   * - backlog
+     - with ``backlog``, for every read of ``EGRESS_BACKLOG`` that returns ``B`` above
+       zero, the wire of the frame then queued ends at most ``B`` byte times plus
+       ``pipeline_ns`` plus 4 byte times after the read sampled the register (the
+       transmit start of :doc:`spec_latency`, No frame leaves late). The sample is
+       taken 612 ns after the read starts (request edge 540 ns, then four or five
+       ``event_clk`` cycles), and a frame's wire is its preamble, bytes and gap,
+       ``max(L, 60) + 24`` byte times from its first preamble byte. At least one read
+       must find ``B`` above zero
    * - counters
      - every final counter (frames and bytes, 64 bits each) lies within its bounds, and
        the TX good count of each port equals the good frames seen on it
    * - relations
      - the meter drops of a port equal the red count of the red-drop profiles that only
-       that port uses
+       that port uses, and the counters of each ``sums`` item agree in frames and bytes
    * - conservation
      - for each direction ``p`` to ``p ^ 1``: RX good on ``p`` equals the drops that
        follow it on ``p`` (all ingress drops except no cell and no slot), plus the
@@ -923,10 +962,15 @@ checks those registers (``register_reset_values``, ``register_unlisted``,
 Test plan
 ---------
 
-The CI cases each run their traffic within 400 us, and the firmware cases start their
-new flows after the cores' start-up (about 85 us). The final counter reads follow
+The CI cases each run their traffic within 400 us, except the hand-off sweeps (one
+frame every 12.8 us, 1.3 and 1.5 ms) and ``line_rate_deadline`` (800 us, which its
+backlog needs to pass 30 us), and the firmware cases start their new flows after the
+cores' start-up (about 85 us). The final counter reads follow
 (about 420 reads of 2,280 ns), which adds about 0.96 ms of simulated time to every
-case. ``python3 tests/refmodel/run_tests.py`` runs the model's own tests.
+case. ``python3 tests/refmodel/run_tests.py`` runs the model's own tests. The cases
+made of long regular lists (the hand-off sweeps, ``transmit_start`` and
+``line_rate_deadline``) are written by ``tools/sweep_cases.py``, so a change to one of
+them is made there.
 
 .. list-table::
    :header-rows: 1
@@ -1016,10 +1060,36 @@ case. ``python3 tests/refmodel/run_tests.py`` runs the model's own tests.
    * - ``rx_clock_stop``
      - receive clock of port 0 stopped mid-frame for 40 us
      - pair 2 and 3 exactly with latency, port 0 resumes, link-down drops
+   * - ``handoff_link_down``
+     - single 64-byte frames from port 1 to port 0, each followed by a 3 us stop of
+       port 0's receive clock 700 to 2,604 ns after its first bit, in 16 ns steps
+     - each frame leaves or is counted as link down of port 0 with its bytes, both
+       happen in the sweep, every cell free and no event entry in use at the end
+   * - ``handoff_tx_disable``
+     - as ``handoff_link_down``, with a ``PORT_ENABLE`` write that clears bit 8 with
+       its request edge 1,660 to 3,260 ns after each frame's first bit, in 16 ns steps,
+       and sets it again 6 us after the frame
+     - as ``handoff_link_down``
+   * - ``transmit_start``
+     - single frames of 1,200 to 1,518 bytes through the idle port 1, 40 us apart,
+       ``EGRESS_BACKLOG[1]`` read every 2.3 us
+     - the wire within ``B`` and 0.2 us of every read that finds ``B`` above zero
+   * - ``line_rate_deadline``
+     - ports 0 and 2 at line rate for 800 us, nine frames in ten of 64 bytes and the
+       others 65 to 1,518 bytes, a VLAN push on port 0's frames only
+     - every frame that leaves the oversubscribed port 1 within 30 us, port 3 without
+       loss, latency drop or late frame
    * - ``meter_colors``
      - 450 frames of 64 bytes at line rate through a meter at half line rate (65.5 us
        tick, 32-byte units, PIR 128 and CIR 64 units a tick), with and without red drop
      - color counts within their phase range, meter drops equal red
+   * - ``reinject_default_meter``
+     - a flow of profile 1 (1-byte units, CIR 40, PIR 80, CBS 600, PBS 900, 65.5 us
+       tick) preloaded at entry 0, 100-byte frames every 1.5 us, and 12 new flows of the
+       pair whose two frames each the stand-in re-injects with ``LR_STATUS`` DEFAULT,
+       action 7 (VLAN push, no profile) and ``LR_ENTRY`` 0 (both images)
+     - the meter word of entry 0 read and written once by each frame of the flow and
+       by nothing else, in turn, color counts within their phase range
    * - ``equal_first_hash``
      - three flows with equal first candidate indices, in candidates 0 and 2 and one
        learned into candidate 1

@@ -14,6 +14,9 @@ FIRST_NS = 60000
 SPACING_NS = 12800
 STEP_NS = 16
 PORT_ENABLE = "0x02000"
+# frame counts (low words) of port 0's ST_TX_GOOD and ST_DROP_LINK_DOWN
+TX_GOOD_0 = "0x10130"
+LINK_DOWN_0 = "0x10110"
 # the request edge of a write is qspi_sck rising edge 21, 860 ns after the host starts it
 WRITE_REQUEST_NS = 860
 
@@ -31,13 +34,24 @@ def empty_reads(time_ns):
     return reads
 
 
+def crossing_reads(time_ns, count):
+    # the sweep must reach both sides of the port going down: some frames leave and some
+    # are dropped, whatever the pipeline's delay
+    reads = [{"time_ns": time_ns, "op": "read", "addr": address, "note": note}
+             for address, note in ((TX_GOOD_0, "frames sent by port 0"),
+                                   (LINK_DOWN_0, "link-down drops of port 0"))]
+    fields = [{"addr": read["addr"], "time_ns": time_ns, "fields": [{"bits": [31, 0], "min": 1, "max": count - 1}]}
+              for read in reads]
+    return reads, fields
+
+
 def handoff_case(offsets, comment):
     end = FIRST_NS + SPACING_NS * len(offsets) + 10000
     # one 64-byte frame every SPACING_NS
     rate = (64 + 20) * 8 / SPACING_NS
+    reads, fields = crossing_reads(end - 8000, len(offsets))
     return {
         "ci": True,
-        "slow_path": "standin",
         "setup_end_ns": 40000,
         "end_ns": end,
         "ports": PORTS,
@@ -45,15 +59,16 @@ def handoff_case(offsets, comment):
         "actions": [{"index": 1, "verdict": "forward"}],
         "flows": [handoff_flow()],
         "traffic": [{"flow": "h1", "size": 64, "count": len(offsets), "start_ns": FIRST_NS, "rate": rate}],
-        "registers": empty_reads(end - 8000),
+        "registers": empty_reads(end - 8000) + reads,
         "testbench": {"sums": [{"name": "every frame from port 1 leaves port 0 or is counted there as link down",
-                                "left": ["port1.RX_GOOD"], "right": ["port0.TX_GOOD", "port0.DROP_LINK_DOWN"]}]},
+                                "left": ["port1.RX_GOOD"], "right": ["port0.TX_GOOD", "port0.DROP_LINK_DOWN"]}],
+                      "read_fields": fields},
         "comment": comment,
     }
 
 
 def link_down():
-    offsets = list(range(700, 2108 + 1, STEP_NS))
+    offsets = list(range(700, 2604 + 1, STEP_NS))
     case = handoff_case(offsets, (
         "written by tools/sweep_cases.py: %d 64-byte frames from port 1 to port 0, each followed by a 3 us stop "
         "of port 0's receive clock that starts %d to %d ns after the frame's first bit, %d ns later at each step, "
@@ -103,7 +118,6 @@ def transmit_start():
              for k in range((end - first) // read_ns)]
     return {
         "ci": True,
-        "slow_path": "standin",
         "setup_end_ns": 40000,
         "end_ns": end + 10000,
         "ports": PORTS,
@@ -148,7 +162,6 @@ def line_rate_deadline():
     end = start + 60000
     return {
         "ci": True,
-        "slow_path": "standin",
         "setup_end_ns": 40000,
         "end_ns": end,
         "ports": PORTS,
