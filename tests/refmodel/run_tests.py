@@ -1263,6 +1263,111 @@ def comparator_accepts_any_allowed_outcome():
         shutil.rmtree(scratch)
 
 
+def casegen_folder(name, directory):
+    # the case generator's files and the ideal run of its model, testbench section applied
+    process = subprocess.run([sys.executable, os.path.join(ROOT, "tools", "casegen.py"), name, directory],
+                             capture_output=True, text=True)
+    check(process.returncode == 0, "casegen %s: %s" % (name, process.stderr))
+    model = Model(load(os.path.join(directory, name + ".json"))).run()
+    emulate.ideal_observed(model, directory)
+    with open(os.path.join(directory, "expected.json")) as handle:
+        return model, json.load(handle)
+
+
+@test
+def comparator_testbench_checks():
+    scratch = tempfile.mkdtemp(prefix="refmodel_")
+    try:
+        # meter word: one read and its write per policed frame of the flow
+        directory = os.path.join(scratch, "meter")
+        model, data = casegen_folder("reinject_default_meter", directory)
+        watch = data["meter_word"]
+        check(watch["address"] == 3 and watch["frames"] == 120, "meter word of entry 0, 120 frames: %s" % watch)
+        policed = sorted(r.frame.rx_end_ns + 1000 for r in model.results
+                         if r.frame.flow == watch["flow"] and r.color is not None)
+        pairs = []
+        for time in policed:
+            pairs += ["mw %.3f r 600000000" % time, "mw %.3f w 000028044" % (time + 300)]
+
+        def with_accesses(extra):
+            return lambda lines: lines[:-1] + pairs + extra + lines[-1:]
+
+        for label, change, good in (
+                ("own frames only", with_accesses([]), True),
+                ("a write of another event", with_accesses(["mw %.3f w 000000000" % (policed[3] + 100)]), False),
+                ("a read inside a read-modify-write",
+                 lambda lines: lines[:-1] + pairs[:5] + ["mw %.3f r 000028044" % (policed[2] + 150)] + pairs[5:-1] +
+                 lines[-1:], False)):
+            emulate.ideal_observed(model, directory)
+            rewrite_observed(directory, change)
+            code, last, output = run_compare(directory)
+            failed = [line for line in output.splitlines() if line.startswith("FAIL")]
+            if good:
+                check(code == 0, "meter word, %s: %s" % (label, failed))
+            else:
+                check(code != 0 and all("meter word" in line for line in failed), "meter word, %s: %s" % (label, failed))
+
+        # backlog: B drains from the charge, and the wire ends own byte times after the first bit
+        directory = os.path.join(scratch, "backlog")
+        model, data = casegen_folder("transmit_start", directory)
+        rule = data["backlog"]
+        reads = set(rule["reads"])
+
+        def backlog_run(delay_ns):
+            def change(lines):
+                starts = [(float(line.split()[2]), len(line.split()) - 5) for line in lines if line.startswith("tx ")]
+                out = []
+                for line in lines:
+                    fields = line.split()
+                    if fields[0] == "rd" and int(fields[1]) in reads:
+                        # the ideal run logs a read at its start; the host logs it 2,300 ns later
+                        start = float(fields[2])
+                        sample = start + 612
+                        value = 0
+                        for first, size in starts:
+                            own = max(size - 4, 60) + 24
+                            charge = first - delay_ns
+                            if charge <= sample < charge + 8 * own:
+                                value = own - int((sample - charge) // 8)
+                        fields[2] = "%.3f" % (start + 2300)
+                        fields[4] = "%08x" % value
+                    out.append(" ".join(fields))
+                return out
+            emulate.ideal_observed(model, directory)
+            rewrite_observed(directory, change)
+            return run_compare(directory)
+
+        code, last, output = backlog_run(150)
+        check(code == 0, "backlog met: %s" % [line for line in output.splitlines() if line.startswith("FAIL")])
+        code, last, output = backlog_run(2000)
+        failed = [line for line in output.splitlines() if line.startswith("FAIL")]
+        check(code != 0 and len(failed) == 1 and "EGRESS_BACKLOG" in failed[0], "late start not caught: %s" % failed)
+
+        # sums: a frame neither sent nor counted at its egress
+        directory = os.path.join(scratch, "sums")
+        model, data = casegen_folder("handoff_link_down", directory)
+        identity = port_counter(0, "TX_GOOD")
+        index = next(r["index"] for r in data["reads"] if r["counter"] == identity and r["word"] == 0)
+
+        def lose_frame(lines):
+            out = []
+            for line in lines:
+                fields = line.split()
+                if fields[0] == "rd" and int(fields[1]) == index:
+                    fields[4] = "%08x" % (int(fields[4], 16) - 1)
+                out.append(" ".join(fields))
+            drop = next(i for i, line in enumerate(out) if line.startswith("tx 0 "))
+            return out[:drop] + out[drop + 1:]
+
+        rewrite_observed(directory, lose_frame)
+        code, last, output = run_compare(directory)
+        failed = [line for line in output.splitlines() if line.startswith("FAIL")]
+        check(code != 0 and any("leaves port 0 or is counted" in line for line in failed),
+              "lost frame not caught by the sums: %s" % failed)
+    finally:
+        shutil.rmtree(scratch)
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
