@@ -7,15 +7,16 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from refmodel import CaseError, Model, load  # noqa: E402
-from refmodel import expected, stim  # noqa: E402
+from refmodel import expected, regmap, stim  # noqa: E402
 from refmodel import frames as fr  # noqa: E402
 from refmodel.case import REASONS, find_case  # noqa: E402
 from refmodel.defs import DEFS, port_counter  # noqa: E402
-from refmodel.flowkey import order_bucket  # noqa: E402
+from refmodel.flowkey import INDEX_BITS, order_bucket, word_address  # noqa: E402
 from refmodel.model import Outcome  # noqa: E402
 
 # settings of the testbench that the reference model does not take
-BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence"}
+BENCH_KEYS = {"reinject_sweep", "freezes", "arp_reply", "read_fields", "allow", "silence", "sums", "meter_word",
+              "deadline_ports", "backlog"}
 FREEZE_STEP_MAX_NS = 900
 REPLY_LENGTH = 60
 REPLY_WINDOW_NS = (-1000, 3000)
@@ -131,11 +132,70 @@ def allow_outcomes(model, items):
             checked.append(result.frame.serial)
         length = result.frame.nbytes - 4
         for cause in item["outcomes"]:
-            if cause not in ("DROP_LATENCY", "DROP_EGRESS_FULL", "DROP_EGRESS_LATE"):
+            if cause not in ("DROP_LATENCY", "DROP_EGRESS_FULL", "DROP_EGRESS_LATE", "DROP_LINK_DOWN"):
                 raise CaseError("allow: %s is not an egress drop" % cause)
             keep = [c for c in tx.counts if c[0] != port_counter(tx.egress, "TX_GOOD")]
             result.add(Outcome("drop", cause, keep + [(port_counter(tx.egress, cause), 1, length)]))
     return checked
+
+
+def counter_id(name):
+    port, _, cause = name.partition(".")
+    if not port.startswith("port") or not port[4:].isdigit() or int(port[4:]) > 3:
+        raise CaseError("sums: %s is not a port counter" % name)
+    return port_counter(int(port[4:]), cause)
+
+
+def add_sums(data, items):
+    # frames and bytes of the left counters equal those of the right ones
+    read = {item["id"] for item in data["counters"]["items"]}
+    for item in items:
+        left = [counter_id(name) for name in item["left"]]
+        right = [counter_id(name) for name in item["right"]]
+        if not set(left + right) <= read:
+            raise CaseError("sums: %s names a counter that is not read" % item["name"])
+        data["relations"].append({"name": item["name"], "left": left, "right": right, "bytes": True})
+
+
+def meter_word(model, item):
+    # the meter word of a preloaded flow's entry, which only that flow's frames may read and
+    # write, one read-modify-write each; the ageing sweep must not visit the entry meanwhile
+    case = model.case
+    flow = case.flows.get(item.get("flow"))
+    if flow is None or flow.key not in model.preloaded_flows() or model.table.lookup(flow.key) is None:
+        raise CaseError("meter_word: flow %s is not preloaded" % item.get("flow"))
+    hit = model.table.lookup(flow.key)
+    index = hit[0]
+    if "entry" in item and item["entry"] != index:
+        raise CaseError("meter_word: flow %s is at entry %d, not %d" % (flow.name, index, item["entry"]))
+    period = (1 << INDEX_BITS) * case.sweep_entry_ns
+    visit = model.visit_ns(index)
+    start = case.setup_end_ns
+    stop = case.end_ns + model.params.latency_ns
+    if (start - visit) // period != (stop - visit) // period:
+        raise CaseError("meter_word: the sweep visits entry %d between %d and %d ns" % (index, start, stop))
+    frames = sum(1 for r in model.results if r.frame.flow == flow.name and r.color is not None)
+    return {"address": word_address(index, 3), "entry": index, "flow": flow.name, "from_ns": start,
+            "frames": frames}
+
+
+def add_deadlines(data, ports):
+    # the hand-off drops every frame that cannot leave in time, so each frame that leaves
+    # these ports meets the 30 us, oversubscribed or not, unless a reset or a link loss
+    # disturbs it
+    for item in data["frames"]:
+        if "tx" in item["outcomes"] and item.get("egress") in ports and \
+                not any(word in note for note in item.get("notes", []) for word in ("reset", "link", "clock")):
+            item["latency_check"] = True
+
+
+def backlog_reads(model, data, item):
+    # the reads of EGRESS_BACKLOG[port] that the comparator holds against the wire
+    address = regmap.RB_SCHED + 0x020 + 4 * item["port"]
+    reads = [read["index"] for read in data["reads"] if read["addr"] == address]
+    if not reads:
+        raise CaseError("backlog: the case reads no EGRESS_BACKLOG[%d]" % item["port"])
+    return {"port": item["port"], "reads": reads, "pipeline_ns": item["pipeline_ns"]}
 
 
 def add_read_fields(model, data, items):
@@ -192,7 +252,14 @@ def main():
                 item["latency_check"] = True
         replies = add_replies(model, data) if bench.get("arp_reply") or not case.standin else 0
         add_read_fields(model, data, bench.get("read_fields", []))
+        add_sums(data, bench.get("sums", []))
+        add_deadlines(data, set(bench.get("deadline_ports", [])))
+        if "backlog" in bench:
+            data["backlog"] = backlog_reads(model, data, bench["backlog"])
         lines = standin_lines(model, bench)
+        watch = meter_word(model, bench["meter_word"]) if "meter_word" in bench else None
+        if watch:
+            data["meter_word"] = watch
     except (CaseError, KeyError, ValueError, TypeError) as error:
         print("casegen: %s: %s" % (args.case, error), file=sys.stderr)
         return 1
@@ -202,6 +269,8 @@ def main():
         handle.write("\n")
     with open(os.path.join(args.outdir, "standin.txt"), "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
+    with open(os.path.join(args.outdir, "watch.txt"), "w") as handle:
+        handle.write("word %05x\n" % watch["address"] if watch else "")
     with open(os.path.join(args.outdir, "events.txt"), "a") as handle:
         for item in bench.get("silence", []):
             handle.write("silence all %d %d\n" % (item["time_ns"], item["duration_ns"]))

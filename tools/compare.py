@@ -43,7 +43,8 @@ class Report:
 
 def parse_observed(path):
     records = {"tx": [], "rd": {}, "sp": [], "lat": [], "lw": [], "or": [], "rel": [], "wd": [], "qw": [], "err": [],
-               "end": None, "mdio": [], "relay": [], "prog": [], "beat": [], "wdstate": [], "trk": [], "tnow": None}
+               "end": None, "mdio": [], "relay": [], "prog": [], "beat": [], "wdstate": [], "trk": [], "tnow": None,
+               "mw": []}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -127,6 +128,11 @@ def parse_observed(path):
                         raise ValueError("field count")
                     records["trk"].append({"tracker": int(fields[1]), "first": float(fields[2]), "last": float(fields[3]),
                                            "appends": int(fields[4]), "releases": int(fields[5])})
+                elif kind == "mw":
+                    if len(fields) != 4 or fields[2] not in ("r", "w"):
+                        raise ValueError("field count")
+                    records["mw"].append({"time": float(fields[1]), "write": fields[2] == "w",
+                                          "data": int(fields[3], 16)})
                 elif kind == "err":
                     records["err"].append(" ".join(fields[1:]))
                 elif kind == "end":
@@ -249,7 +255,14 @@ def check_counters(report, expected, observed, seen):
     for relation in expected.get("relations", []):
         left = sum(values.get(i, (0, 0))[0] for i in relation["left"])
         right = sum(values.get(i, (0, 0))[0] for i in relation["right"])
-        report.check(relation["name"], left == right, "%d and %d" % (left, right))
+        detail = "%d and %d frames" % (left, right) if relation.get("bytes") else "%d and %d" % (left, right)
+        ok = left == right
+        if relation.get("bytes"):
+            left_bytes = sum(values.get(i, (0, 0))[1] for i in relation["left"])
+            right_bytes = sum(values.get(i, (0, 0))[1] for i in relation["right"])
+            ok = ok and left_bytes == right_bytes
+            detail += ", %d and %d bytes" % (left_bytes, right_bytes)
+        report.check(relation["name"], ok, detail)
     if expected["conservation"]:
         for port in range(4):
             egress = port ^ 1
@@ -266,6 +279,69 @@ def check_counters(report, expected, observed, seen):
             slack = get(port, NO_SLOT)
             report.check("conservation %d to %d" % (port, egress), accounted <= received <= accounted + slack,
                          "rx good %d, accounted %d to %d" % (received, accounted, accounted + slack))
+
+
+def check_meter_word(report, expected, observed):
+    # the watched meter word is read and written by its own flow's frames only, each frame
+    # one read followed by its write with no other access of the word in between
+    watch = expected.get("meter_word")
+    if not watch:
+        return
+    label = "meter word of entry %d (flow %s)" % (watch["entry"], watch["flow"])
+    accesses = [a for a in observed["mw"] if a["time"] >= watch["from_ns"]]
+    reads = sum(1 for a in accesses if not a["write"])
+    writes = len(accesses) - reads
+    report.check(label + " accesses", reads == watch["frames"] and writes == watch["frames"],
+                 "%d reads and %d writes, %d frames of the flow policed" % (reads, writes, watch["frames"]))
+    broken = None
+    for number, access in enumerate(accesses):
+        if access["write"] != (number % 2 == 1):
+            broken = access
+            break
+    report.check(label + " one read-modify-write at a time", broken is None,
+                 "%d accesses%s" % (len(accesses), ", %s out of turn at %.3f ns" % (
+                     "write" if broken and broken["write"] else "read", broken["time"]) if broken else ""))
+
+
+# a read's request edge is qspi_sck rising edge 13, 540 ns after the host starts it, and
+# the block samples the register four or five event_clk cycles later; the host logs the
+# read 55 clocks and a deselect after its start
+READ_SAMPLE_NS = 13 * 40 + 20 + 72
+READ_LOG_NS = 55 * 40 + 20 + 80
+# byte times for the sampling cycle and the estimate's own register
+BACKLOG_MARGIN = 4
+
+
+def check_backlog(report, expected, observed):
+    # the wire of one frame at a time ends no later than B byte times, plus the transmit
+    # pipeline, after any moment at which the backlog estimate B is not zero
+    rule = expected.get("backlog")
+    if not rule:
+        return
+    port = rule["port"]
+    ends = sorted(t["time"] + 8 * (max(len(t["data"]) - 4, 60) + 24) for t in observed["tx"] if t["port"] == port)
+    allowance = rule["pipeline_ns"] / 8 + BACKLOG_MARGIN
+    checked = 0
+    worst = None
+    for index in rule["reads"]:
+        record = observed["rd"].get(index)
+        if record is None:
+            continue
+        backlog = record["data"] & 0xFFFF
+        sample = record["time"] - READ_LOG_NS + READ_SAMPLE_NS
+        later = [end for end in ends if end > sample]
+        if backlog == 0 or not later:
+            continue
+        checked += 1
+        excess = (later[0] - sample) / 8 - backlog
+        if worst is None or excess > worst[0]:
+            worst = (excess, sample, backlog)
+    name = "egress %d wire within EGRESS_BACKLOG and %d ns" % (port, rule["pipeline_ns"])
+    if not report.check(name + " (samples)", checked > 0, "%d reads with B above zero" % checked):
+        return
+    report.check(name, worst[0] <= allowance,
+                 "%d samples, worst %.0f byte times beyond B at %.3f ns (B %d), allowed %.0f" % (
+                     checked, worst[0], worst[1], worst[2], allowance))
 
 
 def within_wrapped(value, bounds, bits):
@@ -636,6 +712,8 @@ def main():
     check_tick_origin(report, expected, observed)
     check_detours(report, expected, observed)
     check_learning(report, expected, observed, args.casedir)
+    check_meter_word(report, expected, observed)
+    check_backlog(report, expected, observed)
     check_fw_words(report, expected, observed)
     check_reads(report, expected, observed)
     check_mdio(report, expected, observed)
