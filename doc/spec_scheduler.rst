@@ -607,7 +607,7 @@ counter ids are ``32 x port + cause`` as in :doc:`formats`.
      - egress
      - predicted to leave later than its 30 us
    * - ``ST_DROP_LINK_DOWN``
-     - hand-off, egress drain
+     - hand-off, egress drain, egress editor
      - egress
      - the egress link is down
    * - ``ST_DROP_ECC``
@@ -643,7 +643,9 @@ length (the bytes written into the FIFO, before padding). A frame cut on the wir
 discarded from the FIFO counts ``ST_TX_ABORT``. A frame that had corrected buffer words
 adds one ``ST_ECC_CORRECTED`` increment from the egress editor, with the number of
 corrected words as its byte count. A frame discarded at the egress drain is counted
-only as ``ST_DROP_LINK_DOWN``.
+only as ``ST_DROP_LINK_DOWN``, and so is a frame that the egress editor takes while
+its port is down (the port went down after the frame left its queue), which the
+editor frees without streaming it.
 
 Each policed frame whose action has a nonzero meter profile ``p`` counts one
 increment at ``128 + 3 x p + colour`` with its length, red frames included whether

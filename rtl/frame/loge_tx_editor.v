@@ -221,6 +221,7 @@ module loge_tx_editor #(
                 chain_request <= 1'b0;
                 phase         <= IDLE;
                 eg_done_valid <= 1'b1;
+                stat_valid    <= 1'b1;
             end
 
             // fetch. a cell is freed once its last read is granted, because the read
@@ -336,6 +337,10 @@ module loge_tx_editor #(
         if (done_run) begin
             stat_id    <= {2'b00, PORT, `ST_ECC_CORRECTED};
             stat_bytes <= {4'd0, corrected_words};
+        end
+        if (phase == DISCARD && chain_grant) begin
+            stat_id    <= {2'b00, PORT, `ST_DROP_LINK_DOWN};
+            stat_bytes <= length;
         end
     end
 

@@ -846,6 +846,30 @@ module frame_smoke_tb;
         register_read(12'h020, value);
         check(value == 32'd0, "no free error at the end");
 
+        // a hand-off taken while the port is down is freed and counted as a link-down drop
+        admitted[1] <= 1'b0;
+        send_frame(1, 2);
+        wait (admitted[1]);
+        link_up[0]     <= 1'b0;
+        sent_done[0]   = 1'b0;
+        sent_length[0] = 0;
+        done_seen[0]   = 1'b0;
+        hand_off(0, 9'd5, admitted_base[1], {`EDIT_W{1'b0}});
+        wait (done_seen[0]);
+        repeat (20) @(posedge clk);
+        check(sent_length[0] == 0 && done_event[0] == 9'd5, "hand-off to a down port discarded");
+        check(stat_frames[0*32 + `ST_DROP_LINK_DOWN] == 1 && stat_sum[0*32 + `ST_DROP_LINK_DOWN] == 200,
+              "discarded hand-off counted as link down");
+        register_read(12'h000, value);
+        check(value == 32'd1536, "discarded hand-off freed its cells");
+        @(posedge clk);
+        link_up[0]        <= 1'b1;
+        hdr_release_valid <= 1'b1;
+        hdr_release_port  <= 2'd1;
+        hdr_release_slot  <= admitted_base[1][`BASE_SLOT];
+        @(posedge clk);
+        hdr_release_valid <= 1'b0;
+
         // link entries: one flipped bit is corrected and counted, two stop admission
         register_write(12'h048, 32'h0000_0008);
         register_write(12'h030, 32'h0000_0002);
