@@ -316,13 +316,13 @@ stage, and ``disp_valid[w]`` selects the worker.
      - OK (hit), MISS, ERROR
    * - police
      - 2
-     - ``{arrival[19:0], length[10:0], action[11:0], entry[16:0]}``
+     - ``{no_entry, arrival[19:0], length[10:0], action[11:0], entry[16:0]}``
      - ``{color[1:0]}``
      - OK, DROP (red with red drop set), ERROR
    * - second police (upgrade)
      - 1
-     - ``{arrival[19:0], length[10:0], action[11:0], color[1:0]}``, the color being
-       the flow meter's
+     - ``{no_entry, arrival[19:0], length[10:0], action[11:0], color[1:0]}``, the
+       color being the flow meter's
      - ``{color[1:0]}``, the final colour
      - OK, DROP (subscriber red with the subscriber's red drop set)
    * - rewrite
@@ -332,7 +332,10 @@ stage, and ``disp_valid[w]`` selects the worker.
      - OK, DROP (action), PUNT (action or TTL expiry), ERROR
 
 A frame of class OTHER takes its ingress port's default action and skips the lookup
-and policing stages with ``LR_STATUS`` set to DEFAULT.
+and policing stages with ``LR_STATUS`` set to DEFAULT. ``no_entry`` is set for a
+re-injected event whose ``LR_STATUS`` is DEFAULT. The flow policer then returns it
+green and OK without reading the action table or the meter word, and the subscriber
+policer passes it unmetered whatever its action's binding.
 
 The rewrite engine returns DROP for a drop verdict (1 or 3), and otherwise PUNT
 for a punt verdict or for TTL expiry, which is an IPv4 frame whose action decrements

@@ -649,5 +649,5 @@ editor frees without streaming it.
 
 Each policed frame whose action has a nonzero meter profile ``p`` counts one
 increment at ``128 + 3 x p + colour`` with its length, red frames included whether
-they are dropped or not. Frames on profile 0 and events whose meter read failed are
-not counted in the colour statistics.
+they are dropped or not. Frames on profile 0, DEFAULT re-injections and events whose
+meter read failed are not counted in the colour statistics.

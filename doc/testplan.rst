@@ -424,7 +424,9 @@ test.
    * - Reservation
      - a completion is never refused for 64 cycles or more
    * - Policing atomicity
-     - no two frames with the same ``LR_ENTRY`` are in the policers at once
+     - no two frames with the same ``LR_ENTRY`` are in the policers at once, except
+       where one has ``LR_STATUS`` DEFAULT, and both policing dispatches carry the
+       no-entry bit exactly for an event with ``LR_STATUS`` DEFAULT
    * - Hold window
      - a frame of a detouring key released within ``HOLD_WINDOW`` of the detour is held
        and policed with the returned result after the detoured frame; one released after

@@ -8,7 +8,7 @@ module loge_policer (
     input  wire                          disp_valid,
     output wire                          disp_ready,
     input  wire [`EVENT_W-1:0]           disp_event,
-    input  wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] disp_data,
+    input  wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] disp_data,
     output wire                          done_valid,
     input  wire                          done_ready,
     output wire [`EVENT_W-1:0]           done_event,
@@ -43,6 +43,7 @@ module loge_policer (
     localparam F_IDLE    = 2'd0;
     localparam F_ACTION  = 2'd1;
     localparam F_PROFILE = 2'd2;
+    localparam F_PASS    = 2'd3;
 
     localparam B_IDLE  = 3'd0;
     localparam B_LOAD  = 3'd1;
@@ -53,7 +54,7 @@ module loge_policer (
     localparam B_DONE  = 3'd6;
 
     // context between the front end (tables, meter read) and the back end (arithmetic)
-    localparam CONTEXT_W = 9 + 11 + 11 + 1 + 6 + 1 + 17 + 4 + 44;
+    localparam CONTEXT_W = 9 + 11 + 11 + 1 + 6 + 1 + 1 + 17 + 4 + 44;
 
     wire                 context_full, context_empty;
     wire [CONTEXT_W-1:0] context_head;
@@ -78,7 +79,8 @@ module loge_policer (
     wire unused_fifo = &{1'b0, read_full, tag_empty};
     wire unused_action_bits = &{1'b0, action_data[35:8], action_data[0]};
 
-    wire [`TIME_W-1:0] arrival = disp_data[`LEN_W+`ACTION_W+`FLOW_ENTRY_W +: `TIME_W];
+    wire [`TIME_W-1:0] arrival       = disp_data[`LEN_W+`ACTION_W+`FLOW_ENTRY_W +: `TIME_W];
+    wire               disp_no_entry = disp_data[`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W];
 
     // the arrival carries only 20 bits, the local clock supplies the rest
     wire [19:0] age_low      = time_now[19:0] - arrival;
@@ -103,7 +105,8 @@ module loge_policer (
     wire front_read_want = (front_state == F_PROFILE) && !meter_read_issued;
     wire front_finish    = (front_state == F_PROFILE) && profile_got && meter_read_issued;
     wire front_unmetered = (front_state == F_ACTION) && action_valid && (action_data[`ACT_PROFILE] == 6'd0);
-    wire context_push    = front_finish || front_unmetered;
+    wire front_pass      = front_state == F_PASS;
+    wire context_push    = front_finish || front_unmetered || front_pass;
 
     // back end
     reg [2:0]  back_state;
@@ -116,12 +119,13 @@ module loge_policer (
     reg        buckets_full, meter_error;
     reg [1:0]  color;
 
-    wire [`EVENT_W-1:0]      back_event    = context_head[103:95];
-    wire [`LEN_W-1:0]        back_length   = context_head[94:84];
-    wire [10:0]              back_tick     = context_head[83:73];
-    wire                     back_red_drop = context_head[72];
-    wire [5:0]               back_profile  = context_head[71:66];
-    wire                     back_metered  = context_head[65];
+    wire [`EVENT_W-1:0]      back_event    = context_head[104:96];
+    wire [`LEN_W-1:0]        back_length   = context_head[95:85];
+    wire [10:0]              back_tick     = context_head[84:74];
+    wire                     back_red_drop = context_head[73];
+    wire [5:0]               back_profile  = context_head[72:67];
+    wire                     back_metered  = context_head[66];
+    wire                     back_written  = context_head[65];
     wire [`FLOW_ENTRY_W-1:0] back_entry    = context_head[64:48];
     wire [3:0]               unit_shift    = context_head[47:44];
     wire [10:0]              cir_inc       = context_head[43:33];
@@ -154,8 +158,8 @@ module loge_policer (
         .clk(clk), .rst_n(rst_n),
         .push(context_push),
         .push_data({front_event, front_length, front_tick, front_red_drop,
-                    front_unmetered ? 6'd0 : front_profile, !front_unmetered, front_entry,
-                    profile_word}),
+                    front_unmetered || front_pass ? 6'd0 : front_profile, front_finish, !front_pass,
+                    front_entry, profile_word}),
         .full(context_full),
         .pop(done_valid && done_ready), .pop_data(context_head), .empty(context_empty)
     );
@@ -171,9 +175,11 @@ module loge_policer (
             case (front_state)
                 F_IDLE:
                     if (disp_valid && disp_ready) begin
-                        front_state  <= F_ACTION;
+                        front_state  <= disp_no_entry ? F_PASS : F_ACTION;
                         action_asked <= 1'b0;
                     end
+                F_PASS:
+                    front_state <= F_IDLE;
                 F_ACTION: begin
                     if (action_grant)
                         action_asked <= 1'b1;
@@ -184,7 +190,7 @@ module loge_policer (
                         meter_read_issued <= 1'b0;
                     end
                 end
-                default: begin
+                F_PROFILE: begin
                     if (profile_grant)
                         profile_asked <= 1'b1;
                     if (profile_valid)
@@ -232,10 +238,11 @@ module loge_policer (
         end else begin
             stat_valid <= 1'b0;
             case (back_state)
-                // profile 0 writes age 0 and zero state without a read
+                // profile 0 writes age 0 and zero state without a read, an event without
+                // an entry passes green with neither
                 B_IDLE:
                     if (!context_empty)
-                        back_state <= back_metered ? B_LOAD : B_WRITE;
+                        back_state <= back_metered ? B_LOAD : back_written ? B_WRITE : B_DONE;
                 B_LOAD:
                     if (!read_empty)
                         back_state <= meter[36] ? B_DONE : B_MUL;

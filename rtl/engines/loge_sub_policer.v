@@ -11,7 +11,7 @@ module loge_sub_policer (
     input  wire                    disp_valid,
     output wire                    disp_ready,
     input  wire [`EVENT_W-1:0]     disp_event,
-    input  wire [44:0]             disp_data,
+    input  wire [45:0]             disp_data,
     output wire                    done_valid,
     input  wire                    done_ready,
     output wire [`EVENT_W-1:0]     done_event,
@@ -29,7 +29,7 @@ module loge_sub_policer (
 );
 
     localparam EW      = `EVENT_W;
-    localparam SLICE_W = EW + 45;
+    localparam SLICE_W = EW + 46;
 
     // kept RAMs are written only while this copy of the reset is high
     // verilator lint_off PROCASSINIT
@@ -84,11 +84,12 @@ module loge_sub_policer (
         .spare_data(), .stale_out(1'b0), .stale_spare(1'b0));
     /* verilator lint_on PINCONNECTEMPTY */
 
-    wire [EW-1:0] head_event   = head[SLICE_W-1 -: EW];
-    wire [19:0]   head_arrival = head[44:25];
-    wire [10:0]   head_length  = head[24:14];
-    wire [11:0]   head_action  = head[13:2];
-    wire [1:0]    head_color   = head[1:0];
+    wire [EW-1:0] head_event    = head[SLICE_W-1 -: EW];
+    wire          head_no_entry = head[45];
+    wire [19:0]   head_arrival  = head[44:25];
+    wire [10:0]   head_length   = head[24:14];
+    wire [11:0]   head_action   = head[13:2];
+    wire [1:0]    head_color    = head[1:0];
 
     // full arrival time, the one with these low 20 bits within 2^19 cycles of time_now
     wire [19:0] head_delay = time_now[19:0] - head_arrival;
@@ -100,6 +101,7 @@ module loge_sub_policer (
     reg [10:0]   bind_length;
     reg [1:0]    bind_color;
     reg [15:0]   bind_time;
+    reg          bind_no_entry;
 
     reg          bind_write;
     reg [11:0]   bind_address;
@@ -123,7 +125,8 @@ module loge_sub_policer (
             default: bind_now = bind_time[15:4];
         endcase
 
-    wire bind_metered = binding[12] && control;
+    // an event without a flow entry never reaches a subscriber, whatever its action's binding
+    wire bind_metered = binding[12] && control && !bind_no_entry;
 
     // interlock stage
     reg          lock_valid, lock_event_op, lock_metered, lock_sweep, lock_commit, lock_restart, lock_token;
@@ -244,10 +247,11 @@ module loge_sub_policer (
 
     always @(posedge clk) begin
         if (head_take) begin
-            bind_event  <= head_event;
-            bind_length <= head_length;
-            bind_color  <= head_color;
-            bind_time   <= head_time[27:12];
+            bind_event    <= head_event;
+            bind_length   <= head_length;
+            bind_color    <= head_color;
+            bind_time     <= head_time[27:12];
+            bind_no_entry <= head_no_entry;
         end
 
         if (lock_open) begin

@@ -43,7 +43,7 @@ module loge_scheduler #(
     output wire [1:0]                police_disp_valid,
     input  wire [1:0]                police_disp_ready,
     output wire [`EVENT_W-1:0]       police_disp_event,
-    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data,
+    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data,
     input  wire [1:0]                police_done_valid,
     output wire [1:0]                police_done_ready,
     input  wire [2*`EVENT_W-1:0]     police_done_event,
@@ -52,7 +52,7 @@ module loge_scheduler #(
     output wire                      police2_disp_valid,
     input  wire                      police2_disp_ready,
     output wire [`EVENT_W-1:0]       police2_disp_event,
-    output wire [44:0]               police2_disp_data,
+    output wire [45:0]               police2_disp_data,
     input  wire                      police2_done_valid,
     output wire                      police2_done_ready,
     input  wire [`EVENT_W-1:0]       police2_done_event,
@@ -473,6 +473,9 @@ module loge_scheduler #(
     wire [BW-1:0] police_release_key;
     wire [2:0]    police_release_status;
 
+    // a re-injection whose lookup result is DEFAULT has no flow entry and passes unmetered
+    wire read_no_entry = read_lr[`LR_STATUS] == `LOOKUP_DEFAULT;
+
     sched_police #(.QUEUE(POLICE_QUEUE)) police (
         .clk(clk), .rst_n(rst_n),
         .push_valid(police_push), .push_event(push_event),
@@ -480,7 +483,7 @@ module loge_scheduler #(
         .read_request(read_request[C_POLICE]), .read_event(read_event[C_POLICE*EW +: EW]),
         .read_grant(read_grant[C_POLICE]), .read_valid(read_valid[C_POLICE]),
         .read_arrival(read_base[`BASE_ARRIVAL]), .read_length(read_base[`BASE_LEN]),
-        .read_action(read_lr[`LR_ACTION]), .read_entry(read_lr[`LR_ENTRY]),
+        .read_action(read_lr[`LR_ACTION]), .read_entry(read_lr[`LR_ENTRY]), .read_no_entry(read_no_entry),
         .police_disp_valid(police_disp_valid), .police_disp_ready(police_disp_ready),
         .police_disp_event(police_disp_event), .police_disp_data(police_disp_data),
         .finished_valid(police_done_out), .finished_event(police_done_id),
@@ -538,7 +541,7 @@ module loge_scheduler #(
                 .read_request(read_request[C_POLICE2]), .read_event(read_event[C_POLICE2*EW +: EW]),
                 .read_grant(read_grant[C_POLICE2]), .read_valid(read_valid[C_POLICE2]),
                 .read_arrival(read_base[`BASE_ARRIVAL]), .read_length(read_base[`BASE_LEN]),
-                .read_action(read_lr[`LR_ACTION]), .read_color(read_color),
+                .read_action(read_lr[`LR_ACTION]), .read_color(read_color), .read_no_entry(read_no_entry),
                 .police2_disp_valid(police2_disp_valid), .police2_disp_ready(police2_disp_ready),
                 .police2_disp_event(police2_disp_event), .police2_disp_data(police2_disp_data),
                 .collect_room(collect_room), .done_valid(police2_done_out), .done_event(police2_done_id),

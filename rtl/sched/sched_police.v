@@ -21,18 +21,19 @@ module sched_police #(
     input  wire [`LEN_W-1:0]       read_length,
     input  wire [`ACTION_W-1:0]    read_action,
     input  wire [`FLOW_ENTRY_W-1:0] read_entry,
+    input  wire                    read_no_entry,
 
     output wire [1:0]              police_disp_valid,
     input  wire [1:0]              police_disp_ready,
     output wire [`EVENT_W-1:0]     police_disp_event,
-    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data,
+    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data,
 
     input  wire                    finished_valid,
     input  wire [`EVENT_W-1:0]     finished_event,
     input  wire                    finished_worker
 );
 
-    localparam PW = `TIME_W + `LEN_W + `ACTION_W + `FLOW_ENTRY_W;
+    localparam PW = 1 + `TIME_W + `LEN_W + `ACTION_W + `FLOW_ENTRY_W;
     localparam EW = `EVENT_W;
     localparam FW = `FLOW_ENTRY_W;
 
@@ -47,9 +48,10 @@ module sched_police #(
 
     assign dispatched = pending && start_ready && rewrite_room;
 
-    wire [PW-1:0] payload = {read_arrival, read_length, read_action, read_entry};
+    wire [PW-1:0] payload = {read_no_entry, read_arrival, read_length, read_action, read_entry};
 
-    // flow entries in each policer, so a meter update is never in flight twice
+    // flow entries in each policer, so a meter update is never in flight twice. An event
+    // without an entry (a DEFAULT re-injection) neither waits for nor takes one.
     reg [INFLIGHT-1:0] used   [0:1];
     reg [EW-1:0]       owner  [0:1][0:INFLIGHT-1];
     reg [FW-1:0]       entry  [0:1][0:INFLIGHT-1];
@@ -59,6 +61,7 @@ module sched_police #(
     wire [PW-1:0] held_payload;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [FW-1:0] held_entry = held_payload[FW-1:0];
+    wire          held_no_entry = held_payload[PW-1];
 
     reg [1:0] conflict;
     reg [1:0] full;
@@ -67,9 +70,9 @@ module sched_police #(
         for (w = 0; w < 2; w = w + 1) begin
             conflict[w] = 1'b0;
             for (i = 0; i < INFLIGHT; i = i + 1)
-                if (used[w][i] && entry[w][i] == held_entry)
+                if (used[w][i] && entry[w][i] == held_entry && !held_no_entry)
                     conflict[w] = 1'b1;
-            full[w] = &used[w];
+            full[w] = &used[w] && !held_no_entry;
         end
 
     // the conflict check is registered; an event is offered to a policer only after its
@@ -117,7 +120,7 @@ module sched_police #(
                 for (ui = 0; ui < INFLIGHT; ui = ui + 1) begin
                     if (finished_valid && finished_worker == uw[0] && owner[uw][ui] == finished_event)
                         used[uw][ui] <= 1'b0;
-                    if (accepted && accepted_worker == uw[0] && free_bit[uw][ui])
+                    if (accepted && accepted_worker == uw[0] && free_bit[uw][ui] && !police_disp_data[PW-1])
                         used[uw][ui] <= 1'b1;
                 end
 

@@ -22,11 +22,12 @@ module sched_police2 #(
     input  wire [`LEN_W-1:0]       read_length,
     input  wire [`ACTION_W-1:0]    read_action,
     input  wire [1:0]              read_color,
+    input  wire                    read_no_entry,
 
     output wire                    police2_disp_valid,
     input  wire                    police2_disp_ready,
     output wire [`EVENT_W-1:0]     police2_disp_event,
-    output wire [44:0]             police2_disp_data,
+    output wire [45:0]             police2_disp_data,
 
     // completions from the collector, in dispatch order
     output wire                    collect_room,
@@ -44,7 +45,7 @@ module sched_police2 #(
 
     localparam EW = `EVENT_W;
     localparam BW = `BUCKET_W;
-    localparam PW = 45;
+    localparam PW = 46;
 
     wire          pending;
     wire [EW-1:0] head_event;
@@ -61,7 +62,7 @@ module sched_police2 #(
     wire [$clog2(INFLIGHT):0] inflight_count;
     assign dispatched = pending && start_ready && rewrite_room && inflight_room;
 
-    wire [PW-1:0] payload = {read_arrival, read_length, read_action, read_color};
+    wire [PW-1:0] payload = {read_no_entry, read_arrival, read_length, read_action, read_color};
 
     /* verilator lint_off PINCONNECTEMPTY */
     sched_dispatch #(.WORKERS(1), .PAYLOAD_W(PW)) dispatch (

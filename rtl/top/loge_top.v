@@ -185,13 +185,13 @@ module loge_top #(
     wire [4*`LR_W-1:0]          lookup_done_data;
     wire [1:0]                  police_disp_valid, police_disp_ready, police_done_valid, police_done_ready;
     wire [`EVENT_W-1:0]         police_disp_event;
-    wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data;
+    wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data;
     wire [2*`EVENT_W-1:0]       police_done_event;
     wire [2*`STATUS_W-1:0]      police_done_status;
     wire [2*2-1:0]              police_done_data;
     wire                        police2_disp_valid, police2_disp_ready, police2_done_valid, police2_done_ready;
     wire [`EVENT_W-1:0]         police2_disp_event, police2_done_event;
-    wire [44:0]                 police2_disp_data;
+    wire [45:0]                 police2_disp_data;
     wire [`STATUS_W-1:0]        police2_done_status;
     wire [1:0]                  police2_done_data;
     wire [3:0]                  rewrite_disp_valid, rewrite_disp_ready, rewrite_done_valid, rewrite_done_ready;

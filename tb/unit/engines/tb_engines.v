@@ -70,7 +70,8 @@ module tb_engines;
     reg  [8:0]   parse_disp_event = 0, lookup_disp_event = 0, police_disp_event = 0, rewrite_disp_event = 0;
     reg  [14:0]  parse_disp_data = 0;
     reg  [105:0] lookup_disp_data = 0;
-    reg  [59:0]  police_disp_data = 0;
+    reg  [60:0]  police_disp_data = 0;
+    reg          police_no_entry = 0;
     reg  [189:0] rewrite_disp_data = 0;
     reg  [3:0]   parse_done_ready = 0, lookup_done_ready = 0, rewrite_done_ready = 0;
     reg  [1:0]   police_done_ready = 0;
@@ -840,7 +841,8 @@ module tb_engines;
             worker = qv_worker[v];
             while (now < qv_arrival[v]) @(posedge clk);
             police_disp_event <= event_id;
-            police_disp_data  <= {qv_arrival[v][19:0], qv_length[v][10:0], qv_action[v][11:0], qv_entry[v]};
+            police_disp_data  <= {police_no_entry, qv_arrival[v][19:0], qv_length[v][10:0], qv_action[v][11:0],
+                                  qv_entry[v]};
             police_disp_valid <= 2'b01 << worker;
             @(posedge clk);
             while (!police_disp_ready[worker]) @(posedge clk);
@@ -975,6 +977,7 @@ module tb_engines;
 
     task run_police_single;
         integer reads, v, unmetered_reads, unmetered, outside, w, unmetered_writes, unmetered_wrong;
+        integer metered, counted, s;
         begin
             reset_all;
             sweep_off;
@@ -1018,6 +1021,29 @@ module tb_engines;
             outside = police_writes_outside(0);
             report(outside == 0, "police writes only the meter words it polices",
                    $sformatf("%0d other writes", outside));
+
+            // events without an entry, on a metered and on an unmetered action
+            metered = 0;
+            while (qv_phase[metered] != 0 || qv_action[metered] != 20)
+                metered = metered + 1;
+            counted = 0;
+            for (s = 128; s < 320; s = s + 1)
+                counted = counted + stat_frames[s];
+            reads = sram.reads;
+            w = sram.log_count;
+            police_no_entry = 1'b1;
+            police_one(metered, 9'd400);
+            police_one(unmetered, 9'd401);
+            police_no_entry = 1'b0;
+            repeat (30) @(posedge clk);
+            for (s = 128; s < 320; s = s + 1)
+                counted = counted - stat_frames[s];
+            report(qv_got_color[metered] == 0 && qv_got_status[metered] == `ST_OK && qv_got_color[unmetered] == 0 &&
+                   qv_got_status[unmetered] == `ST_OK && sram.reads == reads && sram.log_count == w && counted == 0,
+                   "police without an entry: green and OK, no meter read or write, not counted",
+                   $sformatf("colours %0d %0d, statuses %0d %0d, %0d SRAM reads, %0d writes, %0d counts",
+                             qv_got_color[metered], qv_got_color[unmetered], qv_got_status[metered],
+                             qv_got_status[unmetered], sram.reads - reads, sram.log_count - w, -counted));
         end
     endtask
 

@@ -39,7 +39,7 @@ module tb_engines_smoke;
     reg  [8:0]  parse_disp_event, lookup_disp_event, police_disp_event, rewrite_disp_event;
     reg  [14:0] parse_disp_data;
     reg  [105:0] lookup_disp_data;
-    reg  [59:0] police_disp_data;
+    reg  [60:0] police_disp_data;
     reg  [189:0] rewrite_disp_data;
     reg  [3:0]  parse_done_ready = 0, lookup_done_ready = 0, rewrite_done_ready = 0;
     reg  [1:0]  police_done_ready = 0;
@@ -322,7 +322,7 @@ module tb_engines_smoke;
         begin
             @(posedge clk);
             police_disp_valid[worker] <= 1; police_disp_event <= ev;
-            police_disp_data <= {arrival, length, action, entry};
+            police_disp_data <= {1'b0, arrival, length, action, entry};
             @(posedge clk);
             while (!police_disp_ready[worker]) @(posedge clk);
             police_disp_valid[worker] <= 0;

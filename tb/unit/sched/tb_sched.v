@@ -113,7 +113,7 @@ reg  [4*`LR_W-1:0]        lookup_done_data = 0;
 wire [1:0]                police_disp_valid;
 reg  [1:0]                police_disp_ready = 0;
 wire [`EVENT_W-1:0]       police_disp_event;
-wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data;
+wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data;
 reg  [1:0]                police_done_valid = 0;
 wire [1:0]                police_done_ready;
 reg  [2*`EVENT_W-1:0]     police_done_event = 0;
@@ -123,7 +123,7 @@ reg  [2*2-1:0]            police_done_data = 0;
 wire                      police2_disp_valid;
 reg                       police2_disp_ready = 0;
 wire [`EVENT_W-1:0]       police2_disp_event;
-wire [44:0]               police2_disp_data;
+wire [45:0]               police2_disp_data;
 reg                       police2_done_valid = 0;
 wire                      police2_done_ready;
 reg  [`EVENT_W-1:0]       police2_done_event = 0;
@@ -646,13 +646,13 @@ reg [3:0]   pv_parse_v, pv_lookup_v, pv_rewrite_v, pv_eg_v;
 reg [1:0]   pv_police_v;
 reg         pv_police2_v, pv_police2_r;
 reg [`EVENT_W-1:0] pv_police2_e;
-reg [44:0]  pv_police2_d;
+reg [45:0]  pv_police2_d;
 reg [3:0]   pv_parse_r, pv_lookup_r, pv_rewrite_r, pv_eg_r;
 reg [1:0]   pv_police_r;
 reg [`EVENT_W-1:0] pv_parse_e, pv_lookup_e, pv_police_e, pv_rewrite_e, pv_eg_e, pv_sp_e;
 reg [`HDR_SLOT_W+`LEN_W-1:0] pv_parse_d;
 reg [`KEY_W-1:0]   pv_lookup_d;
-reg [59:0]         pv_police_d;
+reg [60:0]         pv_police_d;
 reg [189:0]        pv_rewrite_d;
 reg [`BASE_W-1:0]  pv_eg_b;
 reg [`EDIT_W-1:0]  pv_eg_x;
@@ -1325,8 +1325,8 @@ task on_dispatch;
     input [`EVENT_W-1:0] e;
     output integer fid;
     reg [`KEY_W-1:0] key;
-    reg [59:0] pd;
-    reg [44:0] sd;
+    reg [60:0] pd;
+    reg [45:0] sd;
     reg [189:0] rd;
     reg [`LR_W-1:0] want;
     integer slot, len, c, cw, h, ok, i, f2, b, k, fl, pct;
@@ -1432,10 +1432,15 @@ task on_dispatch;
                         end
                     end
 
+                    // a DEFAULT result has no entry, and the dispatch says so
+                    if (pd[60] !== (fr_lr[fid][`LR_STATUS] == `LOOKUP_DEFAULT))
+                        fail($sformatf("police dispatch of frame %0d with lookup status %0d carries no-entry %0d", fid, fr_lr[fid][`LR_STATUS], pd[60]));
+
                     // atomicity per flow entry
                     for (i = 0; i < 8; i = i + 1) begin
                         f2 = wk_fid[(2 * 4) * 4 + i];
-                        if (f2 >= 0 && f2 != fid && fr_lr[f2][`LR_ENTRY] == pd[16:0])
+                        if (f2 >= 0 && f2 != fid && fr_lr[f2][`LR_ENTRY] == pd[16:0] && !pd[60] &&
+                            fr_lr[f2][`LR_STATUS] != `LOOKUP_DEFAULT)
                             fail($sformatf("frames %0d and %0d with entry %0d in the policers at once", f2, fid, pd[16:0]));
                     end
 
@@ -1466,6 +1471,8 @@ task on_dispatch;
                         fail($sformatf("second police dispatch of frame %0d carries action %0d, policed with %0d", fid, sd[13:2], fr_lr[fid][`LR_ACTION]));
                     if (sd[1:0] !== fr_color[fid])
                         fail($sformatf("second police dispatch of frame %0d carries colour %0d, the flow meter gave %0d", fid, sd[1:0], fr_color[fid]));
+                    if (sd[45] !== (fr_lr[fid][`LR_STATUS] == `LOOKUP_DEFAULT))
+                        fail($sformatf("second police dispatch of frame %0d with lookup status %0d carries no-entry %0d", fid, fr_lr[fid][`LR_STATUS], sd[45]));
                     fl = fr_flow[fid];
                     if (fr_seq[fid] < fl_last2[fl])
                         fail($sformatf("flow %0d out of order at the second policing dispatch: frame %0d after a later frame", fl, fid));

@@ -93,7 +93,7 @@ module tb_sched_smoke;
     wire [1:0]               police_disp_valid;
     reg  [1:0]               police_disp_ready = 0;
     wire [`EVENT_W-1:0]      police_disp_event;
-    wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data;
+    wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data;
     reg  [1:0]               police_done_valid = 0;
     wire [1:0]               police_done_ready;
     reg  [2*`EVENT_W-1:0]    police_done_event = 0;

@@ -52,7 +52,7 @@ reg [4:0] tick_shift = TICK_SHIFT;
 reg                    disp_valid = 1'b0;
 wire                   disp_ready;
 reg  [`EVENT_W-1:0]    disp_event = 0;
-reg  [44:0]            disp_data = 0;
+reg  [45:0]            disp_data = 0;
 wire                   done_valid;
 reg                    done_ready = 1'b1;
 wire [`EVENT_W-1:0]    done_event;
@@ -125,6 +125,8 @@ reg [19:0]         q_arrival  [0:RECORDS-1];
 reg [10:0]         q_len      [0:RECORDS-1];
 reg [11:0]         q_action   [0:RECORDS-1];
 reg [1:0]          q_color    [0:RECORDS-1];
+reg                q_no_entry [0:RECORDS-1];
+reg                send_no_entry = 1'b0;
 integer            q_not_before [0:RECORDS-1];
 integer            e_sub      [0:RECORDS-1];
 reg [1:0]          e_color    [0:RECORDS-1];
@@ -288,14 +290,14 @@ task on_accept;
         binding = m_bind[q_action[i]];
         e_tick[i] = arrival_tick(q_arrival[i], time_now, tick_shift);
         accepted_in_test = accepted_in_test + 1;
-        if (q_action[i] == win_action || (m_control && binding[12] && binding[11:0] == win_sub)) begin
+        if (q_action[i] == win_action || (m_control && binding[12] && !q_no_entry[i] && binding[11:0] == win_sub)) begin
             if (win_count < 64) win_list[win_count] = i;
             win_count = win_count + 1;
         end
         if (q_action[i] == win_action) begin
             e_sub[i] = -1;
             e_deferred[i] = 1'b1;
-        end else if (!m_control || !binding[12]) begin
+        end else if (!m_control || !binding[12] || q_no_entry[i]) begin
             e_sub[i]    = -1;
             e_color[i]  = q_color[i];
             e_status[i] = `ST_OK;
@@ -408,7 +410,7 @@ always @(posedge clk) begin
     if (q_head < q_tail && cycle + 1 >= q_not_before[q_head]) begin
         disp_valid <= #1 1'b1;
         disp_event <= #1 q_event[q_head];
-        disp_data  <= #1 {q_arrival[q_head], q_len[q_head], q_action[q_head], q_color[q_head]};
+        disp_data  <= #1 {q_no_entry[q_head], q_arrival[q_head], q_len[q_head], q_action[q_head], q_color[q_head]};
     end else begin
         disp_valid <= #1 1'b0;
         disp_data  <= #1 {$random(seed)};
@@ -688,6 +690,7 @@ task send;
         q_len[q_tail]        = len;
         q_action[q_tail]     = action;
         q_color[q_tail]      = cin;
+        q_no_entry[q_tail]   = send_no_entry;
         q_not_before[q_tail] = not_before;
         e_sub[q_tail]        = -1;
         e_deferred[q_tail]   = 1'b0;
@@ -945,6 +948,16 @@ task test_chaining;
         reg_write(R_CONTROL, 1);
         send(100, 64, GREEN, arrival_ago(30), 0);
         send(117, 64, GREEN, arrival_ago(30), 0);
+        wait_idle;
+        check_counters(100);
+        check_counters(117);
+
+        // events without a flow entry pass unmetered on a bound action
+        send_no_entry = 1'b1;
+        for (cin = 0; cin < 3; cin = cin + 1) send(100, 64, cin, arrival_ago(30), 0);
+        for (cin = 0; cin < 3; cin = cin + 1) send(117, 64, cin, arrival_ago(30), 0);
+        send_no_entry = 1'b0;
+        send(100, 64, GREEN, arrival_ago(30), 0);
         wait_idle;
         check_counters(100);
         check_counters(117);

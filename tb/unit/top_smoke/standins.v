@@ -39,7 +39,7 @@ module loge_scheduler #(
     output wire [1:0]                police_disp_valid,
     input  wire [1:0]                police_disp_ready,
     output wire [`EVENT_W-1:0]       police_disp_event,
-    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data,
+    output wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data,
     input  wire [1:0]                police_done_valid,
     output wire [1:0]                police_done_ready,
     input  wire [2*`EVENT_W-1:0]     police_done_event,
@@ -48,7 +48,7 @@ module loge_scheduler #(
     output wire                      police2_disp_valid,
     input  wire                      police2_disp_ready,
     output wire [`EVENT_W-1:0]       police2_disp_event,
-    output wire [44:0]               police2_disp_data,
+    output wire [45:0]               police2_disp_data,
     input  wire                      police2_done_valid,
     output wire                      police2_done_ready,
     input  wire [`EVENT_W-1:0]       police2_done_event,
@@ -153,11 +153,11 @@ module loge_scheduler #(
     assign lookup_done_ready = {(3+1){1'b0}};
     assign police_disp_valid = {(1+1){1'b0}};
     assign police_disp_event = {(`EVENT_W-1+1){1'b0}};
-    assign police_disp_data = {(`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1+1){1'b0}};
+    assign police_disp_data = {(`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W+1){1'b0}};
     assign police_done_ready = {(1+1){1'b0}};
     assign police2_disp_valid = 1'b0;
     assign police2_disp_event = {`EVENT_W{1'b0}};
-    assign police2_disp_data = 45'd0;
+    assign police2_disp_data = 46'd0;
     assign police2_done_ready = 1'b0;
     assign rewrite_disp_valid = {(3+1){1'b0}};
     assign rewrite_disp_event = {(`EVENT_W-1+1){1'b0}};
@@ -390,7 +390,7 @@ module loge_engines #(
     input  wire [1:0]             police_disp_valid,
     output wire [1:0]             police_disp_ready,
     input  wire [`EVENT_W-1:0]    police_disp_event,
-    input  wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W-1:0] police_disp_data,
+    input  wire [`TIME_W+`LEN_W+`ACTION_W+`FLOW_ENTRY_W:0] police_disp_data,
     output wire [1:0]             police_done_valid,
     input  wire [1:0]             police_done_ready,
     output wire [2*`EVENT_W-1:0]  police_done_event,
@@ -399,7 +399,7 @@ module loge_engines #(
     input  wire                   police2_disp_valid,
     output wire                   police2_disp_ready,
     input  wire [`EVENT_W-1:0]    police2_disp_event,
-    input  wire [44:0]            police2_disp_data,
+    input  wire [45:0]            police2_disp_data,
     output wire                   police2_done_valid,
     input  wire                   police2_done_ready,
     output wire [`EVENT_W-1:0]    police2_done_event,
