@@ -629,7 +629,7 @@ counter ids are ``32 x port + number`` as in :doc:`formats`.
      - predicted to leave later than its 30 us
    * - 17
      - ``ST_DROP_LINK_DOWN``
-     - hand-off, egress drain
+     - hand-off, egress drain, egress editor
      - egress
      - the egress link is down
    * - 18
@@ -702,10 +702,12 @@ length (the bytes written into the FIFO, before padding). A frame cut on the wir
 discarded from the FIFO counts ``ST_TX_ABORT``. A frame that had corrected buffer words
 adds one ``ST_ECC_CORRECTED`` increment from the egress editor, with the number of
 corrected words as its byte count. A frame dropped at the hand-off or discarded at the
-egress drain adds its received length (FCS removed). One discarded at the drain is
-counted only as ``ST_DROP_LINK_DOWN``.
+egress drain adds its received length (FCS removed). A frame discarded at the drain is
+counted only as ``ST_DROP_LINK_DOWN``, and so is a frame that the egress editor takes
+while its port is down (the port went down after the frame left its queue), which the
+editor frees without streaming it, with its received length.
 
 Each policed frame whose action has a nonzero meter profile ``p`` counts one
 increment at ``128 + 3 x p + colour`` with its length, red frames included whether
-they are dropped or not. Frames on profile 0 and events whose meter read failed are
-not counted in the colour statistics.
+they are dropped or not. Frames on profile 0, DEFAULT re-injections and events whose
+meter read failed are not counted in the colour statistics.
