@@ -1507,10 +1507,10 @@ Every learn request must match either a word-0 read of the open detour of the co
 that it names or the next command-path request that the core's script has issued.
 Monitors also check that no output changes while it waits for its ready, that
 ``rb_ack`` lasts one cycle and comes within 64 cycles, that no port is active while
-``event_clk`` is in reset, and that ``sp_core_reset[c]`` is high from 4 cycles after the
+``event_clk`` is in reset, and that ``sp_core_reset[c]`` is high from 6 cycles after the
 core enters reset until 40 cycles after it leaves it. A detour may only be taken by a
 core whose ``CORE_RESET`` bit is clear, whose ``core_clk`` domain has not been in reset
-for more than 4 cycles, whose previous verdict has been taken and whose mailbox has
+for more than 6 cycles, whose previous verdict has been taken and whose mailbox has
 been read empty.
 
 Runs

@@ -1,9 +1,13 @@
 module loge_async_fifo #(
     parameter WIDTH      = 32,
-    parameter ADDR_WIDTH = 4
+    parameter ADDR_WIDTH = 4,
+    // 1 adds a third stage to the read side's copy of the write pointer, for a read side
+    // that learns of a write-side reset through a loge_reset_copy (rd_run)
+    parameter READ_LAG   = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst_n,
+    input  wire                  wr_run,
     input  wire                  wr_valid,
     output wire                  wr_ready,
     input  wire [WIDTH-1:0]      wr_data,
@@ -11,6 +15,7 @@ module loge_async_fifo #(
 
     input  wire                  rd_clk,
     input  wire                  rd_rst_n,
+    input  wire                  rd_run,
     output wire                  rd_valid,
     input  wire                  rd_ready,
     output wire [WIDTH-1:0]      rd_data,
@@ -43,8 +48,9 @@ module loge_async_fifo #(
     // for the gray-to-binary conversion
     localparam [ADDR_WIDTH:0] FULL_FLIP = {2'b11, {(ADDR_WIDTH - 1){1'b0}}};
 
+    // wr_run and rd_run are synchronous clears, low while the other side is in reset
     assign wr_level = wr_bin - rd_bin_at_wr;
-    assign wr_ready = wr_rst_n && (wr_gray != (rd_gray_sync ^ FULL_FLIP));
+    assign wr_ready = wr_rst_n && wr_run && (wr_gray != (rd_gray_sync ^ FULL_FLIP));
 
     always @(posedge wr_clk)
         if (wr_valid && wr_ready)
@@ -52,6 +58,9 @@ module loge_async_fifo #(
 
     always @(posedge wr_clk or negedge wr_rst_n)
         if (!wr_rst_n) begin
+            wr_bin  <= 0;
+            wr_gray <= 0;
+        end else if (!wr_run) begin
             wr_bin  <= 0;
             wr_gray <= 0;
         end else if (wr_valid && wr_ready) begin
@@ -62,14 +71,36 @@ module loge_async_fifo #(
     // read side
     reg  [ADDR_WIDTH:0] rd_bin, rd_gray;
     wire [ADDR_WIDTH:0] wr_gray_sync;
-    wire [ADDR_WIDTH:0] wr_bin_at_rd = from_gray(wr_gray_sync);
+    wire [ADDR_WIDTH:0] wr_gray_seen;
+    wire [ADDR_WIDTH:0] wr_bin_at_rd = from_gray(wr_gray_seen);
+
+    // A write side reset alone returns its pointer to zero. The third stage makes
+    // that pointer reach rd_valid no earlier than rd_run falls.
+    generate
+        if (READ_LAG != 0) begin : lag
+            reg [ADDR_WIDTH:0] late;
+
+            always @(posedge rd_clk or negedge rd_rst_n)
+                if (!rd_rst_n)
+                    late <= 0;
+                else
+                    late <= wr_gray_sync;
+
+            assign wr_gray_seen = late;
+        end else begin : no_lag
+            assign wr_gray_seen = wr_gray_sync;
+        end
+    endgenerate
 
     assign rd_level = wr_bin_at_rd - rd_bin;
-    assign rd_valid = rd_rst_n && (rd_gray != wr_gray_sync);
+    assign rd_valid = rd_rst_n && rd_run && (rd_gray != wr_gray_seen);
     assign rd_data  = storage[rd_bin[ADDR_WIDTH-1:0]];
 
     always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
+            rd_bin  <= 0;
+            rd_gray <= 0;
+        end else if (!rd_run) begin
             rd_bin  <= 0;
             rd_gray <= 0;
         end else if (rd_valid && rd_ready) begin

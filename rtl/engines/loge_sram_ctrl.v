@@ -44,16 +44,16 @@ module loge_sram_ctrl #(
     output wire                              sram_zz
 );
 
-    // both FIFO sides reset when either domain does
-    wire fifo_rst_n, phy_rst_n, sram_released;
+    // Both FIFO sides reset when either domain does. The event side takes the sram_clk
+    // reset as a synchronous clear (sram_up), which also starts the flush below. Every
+    // reset lasts 16 osc_clk cycles, so the copy never misses one.
+    /* verilator lint_off SYNCASYNCNET */
+    wire sram_arst_n = rst_n && sram_rst_n;
+    /* verilator lint_on SYNCASYNCNET */
+    wire phy_rst_n;
 
-    loge_reset_sync event_side (.clk(clk), .arst_n(rst_n && sram_rst_n), .rst_n(fifo_rst_n));
-    loge_reset_sync sram_side  (.clk(sram_clk), .arst_n(rst_n && sram_rst_n), .rst_n(phy_rst_n));
-
-    // a copy of the event-side reset that is sampled as data; it stays low for at least
-    // one edge however short the SRAM reset was, so the flush below always runs
-    loge_reset_sync sram_watch (.clk(clk), .arst_n(rst_n && sram_rst_n), .rst_n(sram_released));
-    loge_sync       sram_state (.clk(clk), .rst_n(rst_n), .d(sram_released), .q(sram_up));
+    loge_reset_copy sram_copy (.clk(clk), .arst_n(sram_arst_n), .rst_n(sram_up));
+    loge_reset_sync sram_side (.clk(sram_clk), .arst_n(sram_arst_n), .rst_n(phy_rst_n));
 
     // outstanding requests in issue order; an SRAM reset answers all of them with an error
     wire       tag_full, tag_empty;
@@ -168,22 +168,22 @@ module loge_sram_ctrl #(
     wire       unused_response_ready;
 
     loge_async_fifo #(.WIDTH(56), .ADDR_WIDTH(4)) requests (
-        .wr_clk(clk), .wr_rst_n(fifo_rst_n),
+        .wr_clk(clk), .wr_rst_n(rst_n), .wr_run(sram_up),
         .wr_valid(issued && !grant_drop), .wr_ready(unused_request_ready),
         .wr_data({grant_write, grant_addr, grant_wdata}),
         .wr_level(unused_request_level_wr),
-        .rd_clk(sram_clk), .rd_rst_n(phy_rst_n),
+        .rd_clk(sram_clk), .rd_rst_n(phy_rst_n), .rd_run(1'b1),
         .rd_valid(phy_req_valid), .rd_ready(phy_req_ready), .rd_data(phy_req_data),
         .rd_level(unused_request_level_rd)
     );
 
     // 32 deep for 16 outstanding, so a response never waits for the read pointer to
     // cross, and small enough to stay in LUT RAM
-    loge_async_fifo #(.WIDTH(36), .ADDR_WIDTH(5)) responses (
-        .wr_clk(sram_clk), .wr_rst_n(phy_rst_n),
+    loge_async_fifo #(.WIDTH(36), .ADDR_WIDTH(5), .READ_LAG(1)) responses (
+        .wr_clk(sram_clk), .wr_rst_n(phy_rst_n), .wr_run(1'b1),
         .wr_valid(phy_rsp_valid), .wr_ready(unused_response_ready), .wr_data(phy_rsp_data),
         .wr_level(unused_response_level_wr),
-        .rd_clk(clk), .rd_rst_n(fifo_rst_n),
+        .rd_clk(clk), .rd_rst_n(rst_n), .rd_run(sram_up),
         .rd_valid(response_valid), .rd_ready(!flushing && !head_drop), .rd_data(response_data),
         .rd_level(unused_response_level_rd)
     );

@@ -319,8 +319,9 @@ module loge_rv_core (
     assign retire_rd    = writeback_rd;
     assign retire_wdata = writeback_rd != 5'd0 ? writeback_value : 32'd0;
 
-    // pipeline state and halt
-    always @(posedge clk or negedge rst_n)
+    // pipeline state and halt, reset synchronously: rst_n is a flip-flop of the tile that
+    // an asynchronous core_clk reset clears, so the core follows it at the next edge
+    always @(posedge clk)
         if (!rst_n) begin
             decode_pc       <= 32'hFFFF_FFFC;
             decode_valid    <= 1'b0;

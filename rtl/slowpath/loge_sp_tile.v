@@ -50,8 +50,10 @@ module loge_sp_tile #(
     wire kill_core, core_up, core_run;
     reg  core_hold;
 
-    // an event_clk reset alone also puts the core side in reset. Every flop on this path
+    // An event_clk reset alone also puts the core side in reset. Every flop on this path
     // resets to the held value, so its release is as safe as a reset synchronizer's.
+    // core_side_rst_n is the one asynchronous reset of the core side, the same in every
+    // tile, and a CORE_RESET of one core clears its core side synchronously (core_run).
     wire core_side_rst_n = core_rst_n && rst_n;
 
     loge_sync #(.RESET_VALUE(1)) sync_kill (.clk(core_clk), .rst_n(core_side_rst_n), .d(kill), .q(kill_core));
@@ -62,21 +64,13 @@ module loge_sp_tile #(
         else
             core_hold <= kill_core;
 
-    loge_reset_sync sync_core_run (.clk(core_clk), .arst_n(!core_hold), .rst_n(core_run));
+    assign core_run = !core_hold;
 
-    // core_up falls as soon as the core side enters reset, before any of its pointers can be seen
-    loge_reset_sync sync_core_up (.clk(clk), .arst_n(core_run && rst_n), .rst_n(core_up));
-
-    reg  core_awake;
+    // the core side's state as seen in clk, changing only at clk edges
     wire up_seen;
 
-    always @(posedge core_clk or negedge core_run)
-        if (!core_run)
-            core_awake <= 1'b0;
-        else
-            core_awake <= 1'b1;
-
-    loge_sync sync_up (.clk(clk), .rst_n(rst_n), .d(core_awake), .q(up_seen));
+    loge_reset_copy core_copy (.clk(clk), .arst_n(core_run && rst_n), .rst_n(core_up));
+    loge_sync sync_up (.clk(clk), .rst_n(rst_n), .d(core_run), .q(up_seen));
 
     always @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -84,16 +78,19 @@ module loge_sp_tile #(
         else
             kill <= hold || (kill && up_seen);
 
-    // run resets the event side of the fifos; its twin feeds the synchronous logic
-    reg run, run_twin;
+    // run clears the event side of the fifos, its twin feeds the shell through live. The
+    // fifos also stop with core_up itself, in the cycle before run falls, because the
+    // core side's cleared pointers can arrive in that cycle.
+    reg  run, run_twin;
+    wire fifo_run = run && core_up;
 
-    always @(posedge clk or negedge core_up)
-        if (!core_up) begin
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
             run      <= 1'b0;
             run_twin <= 1'b0;
         end else begin
-            run      <= !hold && !kill;
-            run_twin <= !hold && !kill;
+            run      <= core_up && !hold && !kill;
+            run_twin <= core_up && !hold && !kill;
         end
 
     loge_sync sync_live (.clk(clk), .rst_n(rst_n), .d(run_twin), .q(live));
@@ -190,26 +187,26 @@ module loge_sp_tile #(
     wire [4:0]  unused_cmd_level;
 
     loge_async_fifo #(.WIDTH(32), .ADDR_WIDTH(5)) mailbox (
-        .wr_clk(clk), .wr_rst_n(run), .wr_valid(mbox_valid), .wr_ready(mbox_ready), .wr_data(mbox_data),
-        .wr_level(mbox_level),
-        .rd_clk(core_clk), .rd_rst_n(core_run), .rd_valid(box_valid), .rd_ready(box_take), .rd_data(box_data),
-        .rd_level(box_level)
+        .wr_clk(clk), .wr_rst_n(rst_n), .wr_run(fifo_run),
+        .wr_valid(mbox_valid), .wr_ready(mbox_ready), .wr_data(mbox_data), .wr_level(mbox_level),
+        .rd_clk(core_clk), .rd_rst_n(core_side_rst_n), .rd_run(core_run),
+        .rd_valid(box_valid), .rd_ready(box_take), .rd_data(box_data), .rd_level(box_level)
     );
 
     loge_async_fifo #(.WIDTH(37), .ADDR_WIDTH(4)) responses (
-        .wr_clk(clk), .wr_rst_n(run), .wr_valid(resp_valid), .wr_ready(resp_ready), .wr_data(resp_data),
-        .wr_level(resp_level),
-        .rd_clk(core_clk), .rd_rst_n(core_run), .rd_valid(rsp_valid), .rd_ready(rsp_take), .rd_data(rsp_data),
-        .rd_level(rsp_level)
+        .wr_clk(clk), .wr_rst_n(rst_n), .wr_run(fifo_run),
+        .wr_valid(resp_valid), .wr_ready(resp_ready), .wr_data(resp_data), .wr_level(resp_level),
+        .rd_clk(core_clk), .rd_rst_n(core_side_rst_n), .rd_run(core_run),
+        .rd_valid(rsp_valid), .rd_ready(rsp_take), .rd_data(rsp_data), .rd_level(rsp_level)
     );
 
     wire cmd_push = dmem_valid && dmem_write && is_cmd;
 
-    loge_async_fifo #(.WIDTH(38), .ADDR_WIDTH(4)) commands (
-        .wr_clk(core_clk), .wr_rst_n(core_run), .wr_valid(cmd_push), .wr_ready(cmd_ready_core),
-        .wr_data({offset, dmem_wdata}), .wr_level(cmd_level),
-        .rd_clk(clk), .rd_rst_n(run), .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data(cmd_data),
-        .rd_level(unused_cmd_level)
+    loge_async_fifo #(.WIDTH(38), .ADDR_WIDTH(4), .READ_LAG(1)) commands (
+        .wr_clk(core_clk), .wr_rst_n(core_side_rst_n), .wr_run(core_run),
+        .wr_valid(cmd_push), .wr_ready(cmd_ready_core), .wr_data({offset, dmem_wdata}), .wr_level(cmd_level),
+        .rd_clk(clk), .rd_rst_n(rst_n), .rd_run(fifo_run),
+        .rd_valid(cmd_valid), .rd_ready(cmd_ready), .rd_data(cmd_data), .rd_level(unused_cmd_level)
     );
 
     // local registers
@@ -238,7 +235,7 @@ module loge_sp_tile #(
     reg [31:0] io_rdata;
     reg        from_dram;
 
-    always @(posedge core_clk or negedge core_run)
+    always @(posedge core_clk)
         if (!core_run) begin
             cycle     <= 32'd0;
             resp_high <= 32'd0;

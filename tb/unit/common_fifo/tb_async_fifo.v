@@ -16,9 +16,11 @@ module tb_async_fifo;
     wire [3:0] write_level, read_level;
 
     loge_async_fifo #(.WIDTH(8), .ADDR_WIDTH(3)) fifo (
-        .wr_clk(write_clock), .wr_rst_n(write_reset_n), .wr_valid(write_valid), .wr_ready(write_ready),
+        .wr_clk(write_clock), .wr_rst_n(write_reset_n), .wr_run(1'b1),
+        .wr_valid(write_valid), .wr_ready(write_ready),
         .wr_data(write_data), .wr_level(write_level),
-        .rd_clk(read_clock), .rd_rst_n(read_reset_n), .rd_valid(read_valid), .rd_ready(read_ready),
+        .rd_clk(read_clock), .rd_rst_n(read_reset_n), .rd_run(1'b1),
+        .rd_valid(read_valid), .rd_ready(read_ready),
         .rd_data(read_data), .rd_level(read_level));
 
     integer order_errors = 0, overfill = 0, received = 0, full_seen = 0, passed = 0, failed = 0;

@@ -15,7 +15,8 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 SOURCES = ["loge_slow_path.v", "loge_sp_shell.v", "loge_sp_tile.v"]
 COMMON = ["rtl/common/loge_async_fifo.v", "rtl/common/loge_pulse_sync.v",
-          "rtl/common/loge_reset_sync.v", "rtl/common/loge_sync.v"]
+          "rtl/common/loge_reset_sync.v", "rtl/common/loge_reset_copy.v",
+          "rtl/common/loge_sync.v"]
 BENCH = ["tb/unit/slow_path/loge_rv_core.v", "tb/unit/slow_path/tb_slow_path.v"]
 
 # name, file, pattern, replacement, tests expected to catch it

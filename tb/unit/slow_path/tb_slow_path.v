@@ -461,7 +461,7 @@ module tb_slow_path;
             if (core_reset_bits[c])
                 error(id_eligible, $sformatf("detour given to core %0d held in CORE_RESET, %0d cycles after the write, sp_core_reset %b",
                                              c, cycle - last_reset[c], sp_core_reset));
-            if (!core_rst_n && cycle - core_low_since > 4)
+            if (!core_rst_n && cycle - core_low_since > 6)
                 error(id_eligible, $sformatf("detour given to core %0d in the core_clk reset", c));
             if (det_open[c])
                 error(id_eligible, $sformatf("detour given to core %0d before its verdict was taken", c));
@@ -1092,7 +1092,7 @@ module tb_slow_path;
                 out_of_reset_for[c] = out_of_reset_for[c] + 1;
             end
             if (monitors_on && event_rst_n) begin
-                if (in_reset_for[c] > 4 && sp_core_reset[c] !== 1'b1)
+                if (in_reset_for[c] > 6 && sp_core_reset[c] !== 1'b1)
                     error(id_reset_out, $sformatf("sp_core_reset[%0d] low while the core is in reset", c));
                 if (out_of_reset_for[c] > 40 && sp_core_reset[c] !== 1'b0)
                     error(id_reset_out, $sformatf("sp_core_reset[%0d] high 40 cycles after the reset", c));
