@@ -11,17 +11,14 @@ module loge_mac_link #(
 
     localparam COUNT_W = 8;
 
-    // divided toggle in rx_clk, kept running while the receive domain is held in reset
-    wire       divider_rst_n;
-    reg  [3:0] divider;
+    // Divided toggle in rx_clk, kept running while the receive domain is held in reset.
+    // It has no reset, so the receive domain's own reset is the only one in rx_clk.
+    // verilator lint_off PROCASSINIT
+    reg [3:0] divider = 4'd0;
+    // verilator lint_on PROCASSINIT
 
-    loge_reset_sync divider_reset (.clk(rx_clk), .arst_n(rst_n), .rst_n(divider_rst_n));
-
-    always @(posedge rx_clk or negedge divider_rst_n)
-        if (!divider_rst_n)
-            divider <= 4'd0;
-        else
-            divider <= divider + 1'b1;
+    always @(posedge rx_clk)
+        divider <= divider + 1'b1;
 
     // edges of the toggle in event_clk
     wire toggle_sync;

@@ -10,6 +10,8 @@ module loge_mac_rx_fifo #(
 
     input  wire                  rd_clk,
     input  wire                  rd_rst_n,
+    // synchronous clear, low while the write side is in reset
+    input  wire                  rd_run,
     output wire                  rd_valid,
     input  wire                  rd_ready,
     output wire [WIDTH-1:0]      rd_data
@@ -65,11 +67,15 @@ module loge_mac_rx_fifo #(
     reg  [ADDR_WIDTH:0] wr_bin_at_rd;
     wire [ADDR_WIDTH:0] wr_gray_at_rd;
 
-    assign rd_valid = rd_rst_n && wr_bin_at_rd != rd_bin;
+    assign rd_valid = rd_run && wr_bin_at_rd != rd_bin;
     assign rd_data  = storage[rd_bin[ADDR_WIDTH-1:0]];
 
     always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n) begin
+            rd_bin       <= {ADDR_WIDTH+1{1'b0}};
+            rd_gray      <= {ADDR_WIDTH+1{1'b0}};
+            wr_bin_at_rd <= {ADDR_WIDTH+1{1'b0}};
+        end else if (!rd_run) begin
             rd_bin       <= {ADDR_WIDTH+1{1'b0}};
             rd_gray      <= {ADDR_WIDTH+1{1'b0}};
             wr_bin_at_rd <= {ADDR_WIDTH+1{1'b0}};

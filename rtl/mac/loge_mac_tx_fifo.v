@@ -4,6 +4,8 @@ module loge_mac_tx_fifo #(
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst_n,
+    // synchronous clear, low while the read side is in reset
+    input  wire                  wr_run,
     input  wire                  wr_valid,
     output wire                  wr_ready,
     input  wire [35:0]           wr_data,
@@ -46,7 +48,7 @@ module loge_mac_tx_fifo #(
     wire full  = wr_bin == {~rd_bin_at_wr[ADDR_WIDTH], rd_bin_at_wr[ADDR_WIDTH-1:0]};
     wire write = wr_valid && wr_ready;
 
-    assign wr_ready = wr_rst_n && !full;
+    assign wr_ready = wr_run && !full;
 
     always @(posedge wr_clk)
         if (write)
@@ -55,6 +57,14 @@ module loge_mac_tx_fifo #(
     // the frame count moves a cycle after the pointer, so its last word is readable first
     always @(posedge wr_clk or negedge wr_rst_n)
         if (!wr_rst_n) begin
+            wr_bin       <= {ADDR_WIDTH+1{1'b0}};
+            wr_gray      <= {ADDR_WIDTH+1{1'b0}};
+            frames_bin   <= {ADDR_WIDTH+1{1'b0}};
+            frames_gray  <= {ADDR_WIDTH+1{1'b0}};
+            eof_written  <= 1'b0;
+            rd_bin_at_wr <= {ADDR_WIDTH+1{1'b0}};
+            wr_level     <= {ADDR_WIDTH+1{1'b0}};
+        end else if (!wr_run) begin
             wr_bin       <= {ADDR_WIDTH+1{1'b0}};
             wr_gray      <= {ADDR_WIDTH+1{1'b0}};
             frames_bin   <= {ADDR_WIDTH+1{1'b0}};

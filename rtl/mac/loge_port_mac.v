@@ -12,7 +12,7 @@ module loge_port_mac #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_n,
     /* verilator lint_on SYNCASYNCNET */
-    // frame accounting, reset at configuration only so that it outlives rst_n
+    // frame accounting, a synchronous reset at configuration only, so that it outlives rst_n
     input  wire        count_rst_n,
     input  wire        tx_clk,
     input  wire        tx_clk90,
@@ -66,13 +66,22 @@ module loge_port_mac #(
         .link_up (link_up)
     );
 
-    // receive resets: both fifo sides are held while the link is down or receive is off
+    // receive resets: both fifo sides are held while the link is down or receive is off.
+    // The read side is cleared synchronously, a cycle after link_up or rx_enable falls
+    // and so before the write side's cleared pointer can cross.
+    /* verilator lint_off SYNCASYNCNET */
     wire rx_arst_n = link_up & rx_enable;
+    /* verilator lint_on SYNCASYNCNET */
     wire rx_rst_n;
-    wire rxf_rst_n;
+    reg  rx_run;
 
-    loge_reset_sync rx_reset  (.clk(rx_clk), .arst_n(rx_arst_n), .rst_n(rx_rst_n));
-    loge_reset_sync rxf_reset (.clk(clk),    .arst_n(rx_arst_n), .rst_n(rxf_rst_n));
+    loge_reset_sync rx_reset (.clk(rx_clk), .arst_n(rx_arst_n), .rst_n(rx_rst_n));
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            rx_run <= 1'b0;
+        else
+            rx_run <= rx_arst_n;
 
     // receive pins, the phy delays rgmii_rxc so data is centred on both edges
     wire [4:0] rx_pins = {rgmii_rx_ctl, rgmii_rxd};
@@ -134,7 +143,8 @@ module loge_port_mac #(
         .wr_data  (rx_wr_data),
         .wr_level (rx_wr_level),
         .rd_clk   (clk),
-        .rd_rst_n (rxf_rst_n),
+        .rd_rst_n (rst_n),
+        .rd_run   (rx_run),
         .rd_valid (rxf_valid),
         .rd_ready (rxf_ready),
         .rd_data  (rx_word)
@@ -146,32 +156,36 @@ module loge_port_mac #(
     assign rxf_eof    = rx_word[35];
     assign rxf_status = rx_word[38:36];
 
-    // transmit resets: a reset of either domain clears both fifo sides and stops the mac
+    // transmit resets: a reset of either domain clears both fifo sides and stops the mac.
+    // The event_clk side takes the tx_clk reset as a synchronous clear (tx_run).
+    /* verilator lint_off SYNCASYNCNET */
     wire tx_arst_n = rst_n & tx_rst_n;
-    wire txf_rst_n;
+    /* verilator lint_on SYNCASYNCNET */
+    wire tx_run;
     wire txr_rst_n;
 
-    loge_reset_sync txf_reset (.clk(clk),    .arst_n(tx_arst_n), .rst_n(txf_rst_n));
+    loge_reset_copy tx_copy   (.clk(clk),    .arst_n(tx_arst_n), .rst_n(tx_run));
     loge_reset_sync txr_reset (.clk(tx_clk), .arst_n(tx_arst_n), .rst_n(txr_rst_n));
 
-    // tx_clk state that outlives a tx_clk reset. The frame count outlives both resets,
-    // and the underrun handshake is cleared only when both domains are in reset.
+    // tx_clk state that outlives a tx_clk reset. The frame count outlives both resets and
+    // is cleared synchronously at configuration, and the underrun handshake is cleared
+    // only when both domains are in reset.
     wire txe_rst_n;
     wire txk_rst_n;
 
-    loge_reset_sync txe_reset (.clk(tx_clk), .arst_n(count_rst_n),      .rst_n(txe_rst_n));
-    loge_reset_sync txk_reset (.clk(tx_clk), .arst_n(rst_n | tx_rst_n), .rst_n(txk_rst_n));
+    loge_reset_copy count_copy (.clk(tx_clk), .arst_n(count_rst_n), .rst_n(txe_rst_n));
+    loge_reset_sync txk_reset  (.clk(tx_clk), .arst_n(rst_n | tx_rst_n), .rst_n(txk_rst_n));
 
     // after a fifo reset the words up to the next frame start are taken and dropped
     reg  hunting;
     wire txf_take = txf_valid && txf_ready;
     wire txf_keep = txf_valid && (!hunting || txf_sof);
 
-    always @(posedge clk or negedge txf_rst_n)
-        if (!txf_rst_n)
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
             hunting <= 1'b1;
-        else if (txf_take && txf_sof)
-            hunting <= 1'b0;
+        else if (!tx_run || (txf_take && txf_sof))
+            hunting <= !tx_run;
 
     // transmit fifo
     wire                        tx_rd_valid;
@@ -184,7 +198,8 @@ module loge_port_mac #(
 
     loge_mac_tx_fifo #(.ADDR_WIDTH(TX_FIFO_ADDR_WIDTH), .EOF_BIT(32)) tx_fifo (
         .wr_clk         (clk),
-        .wr_rst_n       (txf_rst_n),
+        .wr_rst_n       (rst_n),
+        .wr_run         (tx_run),
         .wr_valid       (txf_keep),
         .wr_ready       (txf_ready),
         .wr_data        ({txf_status[0], txf_bytes, txf_eof, txf_data}),
@@ -262,7 +277,7 @@ module loge_port_mac #(
     reg                taken_late;
     reg  [3:0]         tail_late;
 
-    always @(posedge tx_clk or negedge txe_rst_n)
+    always @(posedge tx_clk)
         if (!txe_rst_n) begin
             taken_late <= 1'b0;
             tail_late  <= 4'd0;
@@ -277,7 +292,7 @@ module loge_port_mac #(
             $error("loge_port_mac: byte count read or cleared with a taken word still to add");
 `endif
 
-    always @(posedge tx_clk or negedge txe_rst_n)
+    always @(posedge tx_clk)
         if (!txe_rst_n) begin
             on_wire       <= 1'b0;
             finished_bin  <= {FRAME_W{1'b0}};
@@ -335,23 +350,30 @@ module loge_port_mac #(
                 abort_pending <= 1'b1;
         end
 
-    // transmit reset seen in event_clk, stretched so that a short one is not missed
-    wire tx_live;
-    wire tx_live_seen;
-
-    loge_reset_sync tx_watch (.clk(clk), .arst_n(tx_arst_n), .rst_n(tx_live));
-    loge_sync #(.RESET_VALUE(1)) tx_watch_cross (.clk(clk), .rst_n(count_rst_n), .d(tx_live), .q(tx_live_seen));
-
+    // The accounting sees the transmit reset as the fifo's write side does (tx_run), and
+    // an event_clk reset through its own synchronizer, holding its pulses meanwhile
+    // because the statistics queues are reset with the domain.
+    wire tx_live_seen = tx_run;
     wire [FRAME_W-1:0] finished_gray_seen;
-
-    loge_sync #(.WIDTH(FRAME_W)) finished_cross (.clk(clk), .rst_n(count_rst_n), .d(finished_gray),
-                                                 .q(finished_gray_seen));
-
-    // an event_clk reset seen by the accounting, which holds its pulses meanwhile because
-    // the statistics queues are reset with the domain
     wire event_live;
 
-    loge_sync event_watch (.clk(clk), .rst_n(count_rst_n), .d(rst_n), .q(event_live));
+    generate
+        if (1) begin : finished_cross
+            (* async_reg = "true" *) reg [FRAME_W:0] meta;
+            (* async_reg = "true" *) reg [FRAME_W:0] stable;
+
+            always @(posedge clk)
+                if (!count_rst_n) begin
+                    meta   <= {FRAME_W+1{1'b0}};
+                    stable <= {FRAME_W+1{1'b0}};
+                end else begin
+                    meta   <= {rst_n, finished_gray};
+                    stable <= meta;
+                end
+
+            assign {event_live, finished_gray_seen} = stable;
+        end
+    endgenerate
 
     function [FRAME_W-1:0] gray_decode(input [FRAME_W-1:0] value);
         integer k;
@@ -364,7 +386,7 @@ module loge_port_mac #(
 
     // frames lost to a transmit reset are those accepted and not finished. They are taken
     // once the frozen finished count has crossed and before the fifo accepts a new word,
-    // which needs the reset to last two event_clk cycles. A frame still being written is
+    // which needs the reset to last three event_clk cycles. A frame still being written is
     // left to the hunt, which counts it when its next word is dropped, unless its writer is
     // in reset too.
     reg  [FRAME_W-1:0] accepted;
@@ -395,7 +417,7 @@ module loge_port_mac #(
     wire owed_pulse = owed != {FRAME_W{1'b0}} && owed_space == 4'd0 && !lost_load && !cut_count && !abort_seen &&
                       !report && event_live;
 
-    always @(posedge clk or negedge count_rst_n)
+    always @(posedge clk)
         if (!count_rst_n) begin
             accepted     <= {FRAME_W{1'b0}};
             partial      <= 1'b0;
@@ -427,7 +449,7 @@ module loge_port_mac #(
             end
         end
 
-    always @(posedge clk or negedge count_rst_n)
+    always @(posedge clk)
         if (!count_rst_n) begin
             abort_ack     <= 1'b0;
             reported      <= {FRAME_W{1'b0}};

@@ -23,7 +23,10 @@ module loge_reset_gen #(
     // power on, from the configuration initial values
     // verilator lint_off PROCASSINIT
     reg [4:0] power_count = 5'd0;
+    // osc_rst_n is also copied into event_clk for the configuration-only reset
+    // verilator lint_off SYNCASYNCNET
     reg       power_ready = 1'b0;
+    // verilator lint_on SYNCASYNCNET
     // verilator lint_on PROCASSINIT
 
     always @(posedge osc_clk) begin

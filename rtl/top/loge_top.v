@@ -75,10 +75,11 @@ module loge_top #(
         .lock_losses(lock_losses)
     );
 
-    // the transmit frame accounting is reset at configuration only, as the statistics are
+    // The transmit frame accounting is reset at configuration only, as the statistics are.
+    // Its reset is synchronous, so event_clk has no asynchronous reset but event_rst_n.
     wire count_rst_n;
 
-    loge_reset_sync count_reset (.clk(event_clk), .arst_n(osc_rst_n), .rst_n(count_rst_n));
+    loge_reset_copy count_copy (.clk(event_clk), .arst_n(osc_rst_n), .rst_n(count_rst_n));
 
     // event time
     reg [`TIME_W-1:0] now;
