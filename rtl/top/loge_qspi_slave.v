@@ -55,16 +55,20 @@ module loge_qspi_slave #(
 
     loge_sync sync_ack (.clk(qspi_sck), .rst_n(select_rst_n), .d(ack_toggle), .q(ack_sync));
 
-    // the reset value also as initial value, because a simulation that starts
-    // with qspi_cs_n high never sees the reset edge before the first transaction
+    // configuration values, the reset values where there is a reset, because a simulation
+    // that starts with qspi_cs_n high never sees the reset edge before the first transaction
     initial begin
-        edge_count  = {COUNT_W{1'b0}};
-        command     = 8'd0;
-        accepted    = 1'b0;
-        refused_now = 1'b0;
-        out_shift   = 36'd0;
-        io_out      = 4'd0;
-        io_oe       = 1'b0;
+        edge_count     = {COUNT_W{1'b0}};
+        command        = 8'd0;
+        accepted       = 1'b0;
+        refused_now    = 1'b0;
+        out_shift      = 36'd0;
+        io_out         = 4'd0;
+        io_oe          = 1'b0;
+        req_toggle     = 1'b0;
+        req_write      = 1'b0;
+        refused_toggle = 1'b0;
+        overrun_toggle = 1'b0;
     end
 
     always @(posedge qspi_sck or negedge select_rst_n)
@@ -98,20 +102,14 @@ module loge_qspi_slave #(
             wdata <= {wdata[27:0], qspi_io_in};
     end
 
-    // request toggles survive qspi_cs_n and are cleared by the bus reset. The
-    // release is not synchronized because qspi_sck only runs inside a transaction.
-    always @(posedge qspi_sck or negedge rst_n)
-        if (!rst_n)
-            overrun_toggle <= 1'b0;
-        else if (is_read && edge_count == LOAD_EDGE && accepted && !ready)
+    // The request toggles survive qspi_cs_n and every reset, so select_rst_n is the one
+    // asynchronous reset in qspi_sck. The event side adopts their values after its reset.
+    always @(posedge qspi_sck)
+        if (is_read && edge_count == LOAD_EDGE && accepted && !ready)
             overrun_toggle <= ~overrun_toggle;
 
-    always @(posedge qspi_sck or negedge rst_n)
-        if (!rst_n) begin
-            req_toggle     <= 1'b0;
-            req_write      <= 1'b0;
-            refused_toggle <= 1'b0;
-        end else if (issue) begin
+    always @(posedge qspi_sck)
+        if (issue) begin
             if (busy)
                 refused_toggle <= ~refused_toggle;
             else begin
@@ -133,9 +131,12 @@ module loge_qspi_slave #(
     assign qspi_io_out = io_out;
     assign qspi_io_oe  = io_oe;
 
-    // event_clk side
+    // event_clk side. For three cycles after its reset, until the synchronizer holds the
+    // toggles, it takes their values as served and acknowledged and serves nothing.
     wire req_sync, refused_sync, overrun_sync;
     reg  served, pending, refused_seen, overrun_seen;
+    reg  [1:0] settle;
+    wire settled = settle == 2'd3;
 
     loge_sync #(.WIDTH(3)) sync_req (
         .clk(clk), .rst_n(rst_n), .d({overrun_toggle, refused_toggle, req_toggle}),
@@ -151,11 +152,16 @@ module loge_qspi_slave #(
             refused_seen <= 1'b0;
             overrun_seen <= 1'b0;
             rsp_error    <= 1'b0;
+            settle       <= 2'd0;
         end else begin
             cmd_start    <= 1'b0;
             refused_seen <= refused_sync;
             overrun_seen <= overrun_sync;
-            if (!pending && req_sync != served) begin
+            if (!settled) begin
+                settle     <= settle + 1'b1;
+                served     <= req_sync;
+                ack_toggle <= req_sync;
+            end else if (!pending && req_sync != served) begin
                 served    <= req_sync;
                 pending   <= 1'b1;
                 cmd_start <= 1'b1;
@@ -168,7 +174,7 @@ module loge_qspi_slave #(
 
     // payload copied from the qspi_sck registers, which are stable by then
     always @(posedge clk) begin
-        if (!pending && req_sync != served) begin
+        if (settled && !pending && req_sync != served) begin
             cmd_write <= req_write;
             cmd_addr  <= address;
             cmd_wdata <= wdata;
@@ -177,7 +183,7 @@ module loge_qspi_slave #(
             rsp_data <= cmd_rdata;
     end
 
-    assign refused = refused_sync ^ refused_seen;
-    assign overrun = overrun_sync ^ overrun_seen;
+    assign refused = settled && (refused_sync ^ refused_seen);
+    assign overrun = settled && (overrun_sync ^ overrun_seen);
 
 endmodule
