@@ -417,11 +417,11 @@ tests are those of the upgrade image in :doc:`testplan`.
      - major
      - the write ports of the kept RAMs come from flip-flops without asynchronous reset,
        with a synchronously asserted write gate
-     - subscriber policer unit test (reset during writes); the same weakness of the
-       statistics and table RAMs of Release 1.1 stays listed
+     - subscriber policer unit test (reset during writes); the statistics counters and
+       the action and profile tables take the same write ports and gate, and no test
+       places a reset within one of their writes
      - pass for the subscriber tables: unit test ``reset`` (81 events lost in flight, 4
-       register writes cut by the reset); the tables of Release 1.1 keep the weakness
-       (README known issues)
+       register writes cut by the reset)
    * - A re-injected event with ``LR_STATUS`` DEFAULT was said to skip the second pass,
        so a flow whose entry is removed with learning off can overtake itself and use a
        rewrite slot that no one reserved.

@@ -129,6 +129,24 @@ module loge_engine_regs (
     wire [4:0] tick_written = (rb_wdata[4:0] < 5'd12) ? 5'd12 :
                               (rb_wdata[4:0] > 5'd16) ? 5'd16 : rb_wdata[4:0];
 
+    // Table writes come from flip-flops without a reset, because the tables are kept
+    // through every reset and a reset must not cut a write in half.
+    wire profile_commit = start && in_police && in_profiles && rb_write && !profile_zero && offset[3:2] == 2'd3;
+    wire action_commit  = start && !(in_police && in_profiles) && in_action && rb_write && !rb_addr[2];
+
+    always @(posedge clk) begin
+        profile_write <= profile_commit;
+        action_write  <= action_commit;
+        if (profile_commit) begin
+            profile_write_addr <= profile_id;
+            profile_write_data <= {rb_wdata[3:0], stage_cir, stage_burst[10:0], stage_pir, stage_burst[21:11]};
+        end
+        if (action_commit) begin
+            action_write_index <= rb_addr[14:3];
+            action_write_data  <= {action_high_staged, rb_wdata};
+        end
+    end
+
     // sweep and learn counters; the sweep position follows the visits made in sram_clk
     // and returns to entry 0 with an SRAM reset, as the sweep does
     always @(posedge clk or negedge rst_n)
@@ -176,17 +194,13 @@ module loge_engine_regs (
             tick_shift         <= 5'd14;
             age_limit          <= 3'd6;
             sweep_enable       <= 1'b1;
-            profile_write      <= 1'b0;
-            action_write       <= 1'b0;
             stage_cir          <= 11'd0;
             stage_pir          <= 11'd0;
             stage_burst        <= 22'd0;
             action_high_staged <= 4'd0;
             action_high_read   <= 4'd0;
         end else begin
-            rb_ack        <= 1'b0;
-            profile_write <= 1'b0;
-            action_write  <= 1'b0;
+            rb_ack <= 1'b0;
 
             // indirect flow-table access through requester 7
             if (flow_req_valid && flow_req_ready)
@@ -211,24 +225,15 @@ module loge_engine_regs (
                                 rb_ack <= 1'b0;
                             end else if (!profile_zero)
                                 case (offset[3:2])
-                                    2'd0: stage_cir   <= rb_wdata[10:0];
-                                    2'd1: stage_pir   <= rb_wdata[10:0];
-                                    2'd2: stage_burst <= {rb_wdata[26:16], rb_wdata[10:0]};
-                                    default: begin
-                                        profile_write      <= 1'b1;
-                                        profile_write_addr <= profile_id;
-                                        profile_write_data <= {rb_wdata[3:0], stage_cir, stage_burst[10:0],
-                                                               stage_pir, stage_burst[21:11]};
-                                    end
+                                    2'd0:    stage_cir   <= rb_wdata[10:0];
+                                    2'd1:    stage_pir   <= rb_wdata[10:0];
+                                    2'd2:    stage_burst <= {rb_wdata[26:16], rb_wdata[10:0]};
+                                    default: ;
                                 endcase
                         end else if (in_action) begin
                             if (rb_write && rb_addr[2])
                                 action_high_staged <= rb_wdata[3:0];
-                            else if (rb_write) begin
-                                action_write       <= 1'b1;
-                                action_write_index <= rb_addr[14:3];
-                                action_write_data  <= {action_high_staged, rb_wdata};
-                            end else if (!rb_addr[2]) begin
+                            else if (!rb_write && !rb_addr[2]) begin
                                 state  <= R_ACTION;
                                 rb_ack <= 1'b0;
                             end

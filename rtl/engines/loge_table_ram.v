@@ -4,7 +4,10 @@ module loge_table_ram #(
     parameter READERS    = 7
 ) (
     input  wire                            clk,
+    // rst_n is also sampled by the write gate
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                            rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [READERS-1:0]              read_request,
     input  wire [READERS*ADDR_WIDTH-1:0]   read_address,
     output wire [READERS-1:0]              read_grant,
@@ -39,8 +42,17 @@ module loge_table_ram #(
         for (i = 0; i < (1 << ADDR_WIDTH); i = i + 1)
             memory[i] = {WIDTH{1'b0}};
 
+    // kept through every reset: written only while this copy of the reset is high, from
+    // flip-flops without a reset
+    // verilator lint_off PROCASSINIT
+    reg write_gate = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always @(posedge clk)
+        write_gate <= rst_n;
+
     always @(posedge clk) begin
-        if (write_enable)
+        if (write_enable && write_gate)
             memory[write_address] <= write_data;
         memory_q <= memory[selected_address];
     end

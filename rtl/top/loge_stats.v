@@ -5,7 +5,10 @@ module loge_stats #(
     parameter GROUP_PORTS = 6
 ) (
     input  wire                                     clk,
+    // rst_n is also sampled by the write gate
+    /* verilator lint_off SYNCASYNCNET */
     input  wire                                     rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [GROUPS*GROUP_PORTS-1:0]            stat_valid,
     input  wire [GROUPS*GROUP_PORTS*`STAT_ID_W-1:0] stat_id,
     input  wire [GROUPS*GROUP_PORTS*`LEN_W-1:0]     stat_bytes,
@@ -109,27 +112,33 @@ module loge_stats #(
                             : s3_old[127:64] + {{(64 - `LEN_W){1'b0}}, s3_kind == KIND_INCREMENT ? s3_bytes : {`LEN_W{1'b0}}};
     wire [127:0] sum        = {bytes_sum, frames_sum};
 
+    // The pipeline has no reset, so that a reset never cuts a counter write in half. An
+    // event_clk reset empties it within three cycles, and its writes stop with the gate.
+    // verilator lint_off PROCASSINIT
+    reg write_gate = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always @(posedge clk)
+        write_gate <= rst_n;
+
     always @(posedge clk) begin
-        if (s3_valid)
+        if (s3_valid && write_gate)
             counters[s3_id] <= sum;
         ram_rdata <= counters[s1_id];
     end
 
+    always @(posedge clk) begin
+        s1_valid <= issue_read || issue_clear_one || issue_group || issue_clear;
+        s2_valid <= s1_valid;
+        s3_valid <= s2_valid;
+        s4_valid <= s3_valid;
+    end
+
     always @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
-            above    <= {GROUPS{1'b1}};
-        end else begin
-            s1_valid <= issue_read || issue_clear_one || issue_group || issue_clear;
-            s2_valid <= s1_valid;
-            s3_valid <= s2_valid;
-            s4_valid <= s3_valid;
-            if (issue_group)
-                above <= ~((group_pop << 1) - 1'b1);
-        end
+        if (!rst_n)
+            above <= {GROUPS{1'b1}};
+        else if (issue_group)
+            above <= ~((group_pop << 1) - 1'b1);
 
     // the two items ahead of s2 have not reached the ram when s2 read it
     always @(posedge clk) begin
