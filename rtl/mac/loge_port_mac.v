@@ -66,9 +66,10 @@ module loge_port_mac #(
         .link_up (link_up)
     );
 
-    // receive resets: both fifo sides are held while the link is down or receive is off.
-    // The read side is cleared synchronously, a cycle after link_up or rx_enable falls
-    // and so before the write side's cleared pointer can cross.
+    // Receive resets: both fifo sides are held while the link is down or receive is off.
+    // The read side is held synchronously from the edge at which link_up or rx_enable
+    // falls, before the write side's cleared pointer can cross, and released a cycle
+    // after both are high.
     /* verilator lint_off SYNCASYNCNET */
     wire rx_arst_n = link_up & rx_enable;
     /* verilator lint_on SYNCASYNCNET */
@@ -144,7 +145,7 @@ module loge_port_mac #(
         .wr_level (rx_wr_level),
         .rd_clk   (clk),
         .rd_rst_n (rst_n),
-        .rd_run   (rx_run),
+        .rd_run   (rx_run && rx_arst_n),
         .rd_valid (rxf_valid),
         .rd_ready (rxf_ready),
         .rd_data  (rx_word)
