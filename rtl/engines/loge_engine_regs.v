@@ -225,9 +225,9 @@ module loge_engine_regs (
                                 rb_ack <= 1'b0;
                             end else if (!profile_zero)
                                 case (offset[3:2])
-                                    2'd0:    stage_cir   <= rb_wdata[10:0];
-                                    2'd1:    stage_pir   <= rb_wdata[10:0];
-                                    2'd2:    stage_burst <= {rb_wdata[26:16], rb_wdata[10:0]};
+                                    2'd0: stage_cir   <= rb_wdata[10:0];
+                                    2'd1: stage_pir   <= rb_wdata[10:0];
+                                    2'd2: stage_burst <= {rb_wdata[26:16], rb_wdata[10:0]};
                                     default: ;
                                 endcase
                         end else if (in_action) begin
