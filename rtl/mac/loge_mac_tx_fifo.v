@@ -48,7 +48,7 @@ module loge_mac_tx_fifo #(
     wire full  = wr_bin == {~rd_bin_at_wr[ADDR_WIDTH], rd_bin_at_wr[ADDR_WIDTH-1:0]};
     wire write = wr_valid && wr_ready;
 
-    assign wr_ready = wr_run && !full;
+    assign wr_ready = wr_rst_n && wr_run && !full;
 
     always @(posedge wr_clk)
         if (write)
