@@ -630,9 +630,10 @@ the synchronizer through the buffer, timed by nextpnr like any other; nextpnr co
 the clock network as zero delay for this net as for the clocks, so the reset and the
 clock that samples its release are both taken at the buffers' outputs. Every crossing
 primitive holds valid and ready low on both sides, and clears its contents, while the
-reset of either side is asserted. So no port accepts a transfer while the logic behind
-it is in reset, and a transfer offered in the first cycle after a reset ends is taken
-normally.
+reset of either side is asserted. A side whose own reset is not asserted does so from
+the second or third edge of its clock after the assertion (Reset crossings). So no port
+accepts a transfer while the logic behind it is in reset, and a transfer offered in the
+first cycle after a reset ends is taken normally.
 
 .. list-table::
    :header-rows: 1
@@ -655,24 +656,26 @@ normally.
        Statistics and table RAM contents are kept.
    * - ``sram_clk``
      - PLL A lock loss, ``CONTROL`` bit 9
-     - Both sides of the crossing FIFOs are cleared and every outstanding request is
-       completed towards its requester with ``rsp_error``. Lookups and policing drop
-       the event and count ``ST_DROP_SRAM_ERROR``. No new command reaches the SRAM
-       once the reset is asserted, and a write that the SRAM has already taken is
-       completed with its own data, so every word keeps either its old or its new
-       value. A learn whose word-0 write was not taken leaves an invalid entry,
+     - Both sides of the crossing FIFOs are cleared. A response that the ``event_clk``
+       side reads before it sees the reset completes its request normally, and every
+       other outstanding request is completed towards its requester with
+       ``rsp_error``, once. Lookups and policing drop the event and count
+       ``ST_DROP_SRAM_ERROR``. No new command reaches the SRAM once the reset is
+       asserted, and a write that the SRAM has already taken is completed with its
+       own data, so every word keeps either its old or its new value. A learn whose word-0 write was not taken leaves an invalid entry,
        because word 0 is written last. The slow path is told its learn failed in
        both cases, so it must read word 0 back before it places the flow again. A
-       cut-off move leaves the old entry valid. The sweep restarts at entry 0. While
-       the domain is in reset ``req_ready`` is low, so lookups stall and ingress
-       backs off.
+       cut-off move leaves the old entry valid. The sweep restarts at entry 0. From
+       the fourth ``event_clk`` cycle of the reset until it ends ``req_ready`` is low,
+       so lookups stall and ingress backs off. A request granted in the first three
+       cycles is answered by the flush.
    * - ``tx_clk``
      - PLL A lock loss, ``CONTROL`` bit 11
      - The four transmit MACs stop, a frame on the wire is cut (the PHY sends it with
        a bad FCS), and both sides of the transmit FIFOs are cleared. The cut frame and
        every whole frame discarded from the FIFO count ``ST_TX_ABORT`` once each, from
        the frames the ``event_clk`` side has begun less those the wire has finished, so
-       the reset must last at least two ``event_clk`` cycles (the reset controller
+       the reset must last at least three ``event_clk`` cycles (the reset controller
        holds it for 16 ``osc_clk`` cycles). A frame still being written counts when
        its next word is dropped. Hand-offs wait, and the egress rules drop them as
        they age.
@@ -704,10 +707,9 @@ and the staged profile fields, and keeps the binding table, the profiles, the st
 and the subscriber counters. A subscriber meter that was between its read and its
 write-back at the reset keeps the state of its last completed write, which is the
 state before that frame, and the frame itself is discarded with every other event.
-The kept RAMs are written from flip-flops without an asynchronous reset, so a reset
-never leaves a half-written word. After the reset a restart pass sets every subscriber
-to both buckets full (:doc:`spec_flow`, Subscriber profile and state), because the
-time base and the sweep start again. A reset of any other domain alone does
+After the reset a restart pass sets every subscriber to both buckets full
+(:doc:`spec_flow`, Subscriber profile and state), because the time base and the sweep
+start again. A reset of any other domain alone does
 not touch the new state. The register block answers in the first cycle after the
 reset ends like every other block, and a binding or profile write accepted there
 takes effect for the next event that reads it.
@@ -724,11 +726,27 @@ A lost lock of PLL A resets ``tx_clk`` and ``sram_clk`` and one of PLL B resets
 Reset crossings
 ~~~~~~~~~~~~~~~
 
-A reset that ends at a crossing is taken by both sides. Each side has its own
-``loge_reset_sync`` fed from the combined asynchronous reset, so the assertion reaches
-both sides at once, without waiting for a clock, and each side leaves reset on the
-second edge of its own clock. The assertion paths are the reset rows of the crossing
-table. The ports below are held while the logic behind them is in reset.
+A ready, valid or write enable that a reset clears changes only at an edge of the
+clock that samples it. Each side of a crossing is cleared asynchronously by the reset
+of its own domain, and takes the reset of the other side as a synchronous clear from
+a ``loge_reset_copy``. The copy is two flip-flops without an asynchronous clear, so it
+falls on the second or third edge after the assertion and rises on the second or
+third edge after the release. A reset must therefore last at least three cycles of the
+clock that copies it, which every reset of the reset controller does. In ``sram_clk``,
+``tx_clk`` and ``core_clk`` the asynchronous reset of the crossing side also includes
+the ``event_clk`` reset, which the reset controller asserts with those domains' resets
+in any case. The resulting rule, which holds in every domain, is that a flip-flop
+cleared asynchronously by one reset feeds only flip-flops cleared by the same reset or
+by one that it always asserts, flip-flops without a reset in a domain whose every
+asynchronous reset it asserts, and the first stages of synchronizers.
+
+A side that learns of the other side's reset from a copy goes on for up to three
+cycles after the assertion, while the other side's cleared pointer can already arrive.
+A read side that this pointer would make valid takes the write pointer through three
+stages instead of two (``loge_async_fifo`` parameter ``READ_LAG``) and gates
+``rd_valid`` with the copy, so the cleared pointer is never read. A write side can take
+words in those cycles, which are cleared with it, and the accounting of each crossing
+covers them as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -738,34 +756,58 @@ table. The ports below are held while the logic behind them is in reset.
      - Held by
    * - receive FIFO read side (``rxf_valid``)
      - the link is down, receive is disabled or ``event_clk`` is in reset
-     - ``rd_valid`` gated by the event-side synchronizer of ``link_up`` and the
-       receive enable
+     - ``link_up`` and the receive enable, which hold the read side synchronously
+       from the edge at which either falls, before the write side's cleared pointer
+       can arrive, and a register of both (``rx_run``), which releases it a cycle
+       after both are high
    * - transmit FIFO write side (``txf_ready``) and the transmit MAC
      - ``event_clk`` or ``tx_clk`` is in reset
-     - ``wr_ready`` and the read side's output register, each cleared by its own
-       synchronizer of ``rst_n & tx_rst_n``
+     - the write side by ``tx_run``, the ``event_clk`` copy of ``rst_n & tx_rst_n``,
+       the read side and the MAC by their synchronizer of the same reset. Words
+       taken before ``tx_run`` falls belong to frames that the accounting counts as
+       begun. The accounting sees the reset as ``tx_run`` too, and counts the lost
+       frames after the write side has stopped.
    * - SRAM request and response FIFOs, requester ready
      - ``event_clk`` or ``sram_clk`` is in reset
-     - both FIFO sides by synchronizers of ``rst_n && sram_rst_n``, the grant to
-       the requesters by the flush that follows ``sram_up``
+     - the ``event_clk`` sides by ``sram_up``, the copy of ``rst_n && sram_rst_n``,
+       the ``sram_clk`` sides by their synchronizer of the same reset. The response
+       FIFO is read only before ``sram_up`` falls, and each response read completes
+       its request. The flush starts in the cycle after and answers every request
+       still outstanding with ``rsp_error``, once, including those granted before
+       the arbiter stopped.
    * - slow-path mailbox, response and command FIFOs
      - ``event_clk`` or ``core_clk`` is in reset, or the core is held by
        ``CORE_RESET``
-     - the event side by ``run``, the core side by ``core_run``, with the
-       ``kill`` handshake between them
+     - the event side by ``run && core_up``, ``core_up`` being the ``event_clk``
+       copy of ``core_run``, the core side by ``core_run``, which follows the
+       ``kill`` handshake in ``core_clk``. The cores take ``core_run`` as a
+       synchronous reset. A detour that reaches the mailbox while the core is
+       already in reset is dropped with the core's other events when ``live``
+       falls, two cycles after ``run``.
    * - QSPI front end
      - ``event_clk`` is in reset, or ``qspi_cs_n`` is high
-     - the request toggles and the transaction state, cleared asynchronously
+     - the transaction state, cleared asynchronously by either. The request toggles
+       have no reset, and the ``event_clk`` side takes their values as served and
+       acknowledged in the three cycles after its reset, so a request made before
+       the reset is never served after it.
    * - watchdog register handshake
      - ``event_clk`` is in reset
      - the event-side request, cleared, after which the ``osc_clk`` side drops its
-       acknowledge
+       acknowledge. Every ``event_clk`` reset lasts 16 ``osc_clk`` cycles, so the
+       ``osc_clk`` side always sees the request fall.
    * - pulse synchronizers (sweep tick, visit and removal pulses)
      - either side is in reset
      - each side by its own reset. A reset of the source side alone can deliver one
        extra pulse, because the cleared toggle differs from the destination's last
        value. For the sweep tick this is one early visit. For the removal pulse an
        ``sram_clk`` reset alone can add one to ``SWEEP_REMOVED``, an open weakness.
+
+The RAMs whose contents are kept through every reset are the statistics counters, the
+action and profile tables and, in the upgrade image, the subscriber binding, profile,
+state and counter tables. Their write ports are driven only from flip-flops without a
+reset, and each write enable is gated by a register of the ``event_clk`` reset, so a
+reset asserted during a write lets it complete or stops it whole, and never leaves a
+half-written word.
 
 Link loss
 ---------

@@ -552,9 +552,10 @@ reset. The shell then reports ``sp_core_reset`` for it, clears its mailbox, FIFO
 staging registers and claims, discards the answers of its outstanding SRAM requests,
 and offers it no detour. Both sides of its FIFOs stay in reset until the other side
 has seen the reset, so neither side leaves it with a stale pointer. The event side is released
-only after the core side, and the core side's entry into reset reaches the event side
-asynchronously, so the event side never reads a pointer that the core side has already
-cleared.
+only after the core side. The core side's entry into reset reaches the event side as a
+synchronous copy, two to three ``event_clk`` cycles later, and the event side reads the
+command FIFO's write pointer through three stages, so it never reads a pointer that the
+core side has already cleared (:doc:`spec_clocks`, Reset crossings).
 
 An ``event_clk`` reset puts every core and the core side of its FIFOs in reset as well,
 whatever the ``core_clk`` domain reset does, because the event side loses every pointer,
