@@ -159,8 +159,12 @@ module loge_reset_gen #(
 `else
     loge_reset_sync sync_event (.clk(event_clk), .arst_n(event_arst_n), .rst_n(event_rst_n));
 `endif
-    loge_reset_sync sync_core  (.clk(core_clk),  .arst_n(core_arst_n),  .rst_n(core_rst_n));
-    loge_reset_sync sync_sram  (.clk(sram_clk),  .arst_n(sram_arst_n),  .rst_n(sram_rst_n));
-    loge_reset_sync sync_tx    (.clk(tx_clk),    .arst_n(tx_arst_n),    .rst_n(tx_rst_n));
+
+    // The other domains' resets include the event_clk reset. The AND with event_arst_n
+    // changes nothing, but it names the event_clk reset as a cause of each of them, as
+    // it is of the far sides of the fifos, which take both resets asynchronously.
+    loge_reset_sync sync_core  (.clk(core_clk),  .arst_n(core_arst_n && event_arst_n),  .rst_n(core_rst_n));
+    loge_reset_sync sync_sram  (.clk(sram_clk),  .arst_n(sram_arst_n && event_arst_n),  .rst_n(sram_rst_n));
+    loge_reset_sync sync_tx    (.clk(tx_clk),    .arst_n(tx_arst_n && event_arst_n),    .rst_n(tx_rst_n));
 
 endmodule
