@@ -157,7 +157,7 @@ module loge_port_mac #(
     assign rxf_eof    = rx_word[35];
     assign rxf_status = rx_word[38:36];
 
-    // transmit resets: a reset of either domain clears both fifo sides and stops the mac.
+    // Transmit resets: a reset of either domain clears both fifo sides and stops the mac.
     // The event_clk side takes the tx_clk reset as a synchronous clear (tx_run).
     /* verilator lint_off SYNCASYNCNET */
     wire tx_arst_n = rst_n & tx_rst_n;
