@@ -3,7 +3,7 @@
 module loge_port_mac #(
     parameter RX_FIFO_ADDR_WIDTH = 6,
     parameter TX_FIFO_ADDR_WIDTH = 9,
-    parameter TX_START_BYTES     = 512,
+    parameter TX_START_BYTES     = 32,
     parameter LINK_QUIET_CYCLES  = 63,
     parameter LINK_STEADY_CYCLES = 63
 ) (
@@ -208,9 +208,10 @@ module loge_port_mac #(
     wire       tx_en;
     wire [7:0] tx_byte;
 
+    // the fifo level leaves out the two words in its read registers
     loge_mac_tx #(
         .LEVEL_WIDTH (TX_FIFO_ADDR_WIDTH + 1),
-        .START_WORDS (TX_START_BYTES / 4)
+        .START_WORDS (TX_START_BYTES / 4 - 2)
     ) tx_mac (
         .clk              (tx_clk),
         .rst_n            (txr_rst_n),

@@ -345,6 +345,7 @@ module tb_mac_smoke;
     integer   tx_gap = 100;
     integer   tx_frames = 0;
     integer   tx_bytes_seen = 0;
+    realtime  tx_start_time = 0;
     integer   goods_sent = 0, good_bytes_sent = 0, bads_sent = 0, bad_bytes_sent = 0;
     reg       tx_error_seen = 1'b0;
 
@@ -360,6 +361,7 @@ module tb_mac_smoke;
             if (!tx_active) begin
                 check(tx_gap >= 12, "tx interframe gap");
                 tx_active     = 1'b1;
+                tx_start_time = $realtime;
                 tx_got_len    = 0;
                 tx_error_seen = 1'b0;
             end
@@ -607,6 +609,20 @@ module tb_mac_smoke;
         send_good(64);
         wait_tx_idle;
 
+        // start level: 28 bytes of a frame wait in the fifo, the 32nd byte starts it
+        @(negedge clk);
+        writer_mode = 1'b1;
+        fill_frame(200);
+        k = tx_bytes_seen;
+        write_words(200, 0, 7, 1'b0);
+        #2000;
+        check(tx_bytes_seen == k, "tx waits for the start level");
+        write_words(200, 7, 8, 1'b0);
+        t0 = $realtime;
+        write_words(200, 8, 50, 1'b0);
+        check(tx_start_time > t0 - 8 && tx_start_time < t0 + 100, "tx starts at the start level");
+        wait_tx_idle;
+
         // transmit underrun: writer stalls after 600 of 800 bytes
         @(negedge clk);
         writer_mode = 1'b1;
@@ -616,7 +632,7 @@ module tb_mac_smoke;
         #8000;
         write_words(800, 150, 200, 1'b0);
         check(aborts == 1, "underrun counted by tx_abort");
-        check(fifo_peak >= 512, "tx_fifo_bytes reached the start level");
+        check(fifo_peak >= 256, "tx_fifo_bytes shows the fill");
         fill_frame(200);
         write_words(200, 0, 50, 1'b0);
         fill_frame(30);
@@ -628,7 +644,7 @@ module tb_mac_smoke;
         tx_exp_mode[tx_exp_wr % SLOTS] = EXPECT_CUT;
         k = tx_bytes_seen;
         write_words(1000, 0, 250, 1'b0);
-        wait (tx_bytes_seen > k + 300);
+        wait (tx_bytes_seen > k + 600);
         @(negedge clk);
         rst_n = 1'b0;
         repeat (4) @(negedge clk);
@@ -641,16 +657,17 @@ module tb_mac_smoke;
         write_words(120, 0, 30, 1'b0);
         wait_tx_idle;
 
-        // tx_clk reset while the writer is mid-frame: the rest is dropped, nothing is sent
+        // tx_clk reset while the writer is mid-frame, short of the start level: the rest
+        // is dropped, nothing is sent
         fill_frame(1000);
         tx_exp_mode[tx_exp_wr % SLOTS] = EXPECT_ABSENT;
-        write_words(1000, 0, 100, 1'b0);
+        write_words(1000, 0, 6, 1'b0);
         @(negedge tx_clk);
         tx_rst_n = 1'b0;
         repeat (10) @(negedge tx_clk);
         tx_rst_n = 1'b1;
         check(aborts == 2, "no abort before the writer resumes");
-        write_words(1000, 100, 250, 1'b0);
+        write_words(1000, 6, 250, 1'b0);
         repeat (4) @(posedge clk);
         check(aborts == 3, "dropped remainder counted by tx_abort");
         fill_frame(90);
