@@ -655,7 +655,7 @@ Scheduler (``RB_SCHED``, 0x01000)
      - ``LATENCY_LIMIT``
      - 11:0
      - RW
-     - 1,812
+     - 1,768
      - hand-off deadline in ``event_clk`` cycles (see :doc:`spec_latency`)
    * - 0x008
      - ``EGRESS_LIMIT``

@@ -114,16 +114,17 @@ ever held. A flow of longer frames loses every frame that arrives during the lea
 (a 1,518-byte flow with a 13 us learn loses its first and second frames).
 
 The held frames follow the first frame into policing when the learn ends and meet the
-29.0 us hand-off deadline (``LATENCY_LIMIT``) like every frame. A held frame's
+28.3 us hand-off deadline (``LATENCY_LIMIT``) like every frame. A held frame's
 reception overlaps the learn, so its age at the hand-off is the learn time plus about
 2 us of parse, lookup, policing and rewrite, and at line rate the later ones queue
 behind the earlier ones on the egress, so all of them reach about the same age. They
-are dropped as ``ST_DROP_EGRESS_LATE`` when the learn takes longer than about 26 us,
+are dropped as ``ST_DROP_EGRESS_LATE`` when the learn takes longer than about 25 us,
 less the wire time of any backlog of other flows on the egress. With 64-byte frames at
-line rate and an idle egress, every held frame was forwarded after a 25 us learn, one
-frame was dropped after 26 us, three after 27 us and after 28 us all five, the first
-frame included
-(``runs/top/2026-12-22-new-flow-limits.rst``). With the firmware at 71% table fill the
+line rate, an idle egress and the earlier deadline of 29.0 us (1,812 cycles), every held
+frame was forwarded after a 25 us learn, one frame was dropped after 26 us, three after
+27 us and after 28 us all five, the first frame included
+(``runs/top/2026-12-22-new-flow-limits.rst``). The deadline of 28.3 us moves each of
+these learn times 0.7 us earlier. With the firmware at 71% table fill the
 learn time has a median of 4.7 us and a 99th percentile of 50 us
 (``runs/top/2026-12-22-learn-full.rst``, commit 604dd9b), so the held frames of most
 new flows are forwarded and those of the slowest learns are not.

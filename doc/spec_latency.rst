@@ -114,11 +114,15 @@ No frame leaves late
 At the hand-off every frame is also checked against its own deadline. The arrival
 stamp ``BASE_ARRIVAL`` is the ``event_clk`` time of the frame's first word, which
 follows its first bit by at most 0.2 us. The predicted first bit out is
-``now + 8 ns x B`` plus at most 0.2 us of transmit pipeline. The backlog estimate
-drains at exactly 125 MB/s in ``event_clk`` time, so a 1% clock offset (the testbench's
-drift) moves it by at most 0.3 us over 30 us. Hence
+``now + 8 ns x B`` plus at most 0.9 us of transmit pipeline. ``B`` drains from the
+hand-off, while a frame handed to an idle egress reaches the wire only after its first
+word has been written into the transmit FIFO (the 0.7 us stage budget of ``P``) and the
+MAC has started it (0.2 us, see Transmit start). A frame behind it on a busy wire
+inherits that lag and no more, because the editor then runs ahead of the wire. The
+backlog estimate drains at exactly 125 MB/s in ``event_clk`` time, so a 1% clock offset
+(the testbench's drift) moves it by at most 0.3 us over 30 us. Hence
 
-``LATENCY_LIMIT = 30 - 0.2 - 0.2 - 0.3 - 0.3 (margin) = 29.0 us = 1,812 cycles``.
+``LATENCY_LIMIT = 30 - 0.2 - 0.9 - 0.3 - 0.3 (margin) = 28.3 us = 1,768 cycles``.
 
 A frame with ``now - arrival + 8 ns x B`` above ``LATENCY_LIMIT`` is dropped at the
 hand-off. A fast-path frame dropped this way is counted as ``ST_DROP_LATENCY``. A

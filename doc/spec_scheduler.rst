@@ -513,7 +513,7 @@ At the hand-off the frame is dropped and counted, with the first matching cause:
      - ``ST_DROP_EGRESS_LATE``
      - egress port
    * - 4
-     - ``now - arrival + 8 x B`` in ns exceeds ``LATENCY_LIMIT`` (1,812 cycles)
+     - ``now - arrival + 8 x B`` in ns exceeds ``LATENCY_LIMIT`` (1,768 cycles)
      - ``ST_DROP_LATENCY``
      - egress port
 

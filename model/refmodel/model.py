@@ -28,7 +28,7 @@ class Params:
     meter_slack = 2
     meter_phases = 32
     b_slow = 475
-    latency_limit_ns = 1812 * 16
+    latency_limit_ns = 1768 * 16
     late_margin_ns = 1500
     egress_ns = 1000
     detour_timeout_ns = 1000000

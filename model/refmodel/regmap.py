@@ -231,7 +231,7 @@ def _registers():
         Register("RX_RESET", RB_MAC + 0x008, [(3, 0, "W1P", 0)]),
 
         Register("B_SLOW", s + 0x000, [(11, 0, "RW", "b_slow")]),
-        Register("LATENCY_LIMIT", s + 0x004, [(11, 0, "RW", 1812)]),
+        Register("LATENCY_LIMIT", s + 0x004, [(11, 0, "RW", 1768)]),
         Register("EGRESS_LIMIT", s + 0x008, [(6, 0, "RW", 64)], patterns=[0xFFFFFFC0, 0x2A, 0x15, 0x01]),
         Register("HOLD_WINDOW", s + 0x00C, [(9, 0, "RW", 187)]),
         Register("DETOUR_TIMEOUT", s + 0x010, [(19, 0, "RW", 62500)]),

@@ -59,7 +59,7 @@ module sched_regs #(
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             slow_allowance <= (UPGRADE != 0) ? 12'd400 : 12'd475;
-            latency_limit  <= 12'd1812;
+            latency_limit  <= 12'd1768;
             egress_limit   <= 7'd64;
             egress_bytes   <= 16'hffff;
             hold_window    <= 10'd187;

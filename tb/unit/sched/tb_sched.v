@@ -580,7 +580,7 @@ integer           nps = 0;
 integer           st_frames  [0:511];
 
 // register shadow
-integer           reg_b_slow = B_SLOW_RESET, reg_latency = 1812, reg_egress_limit = 64;
+integer           reg_b_slow = B_SLOW_RESET, reg_latency = 1768, reg_egress_limit = 64;
 integer           reg_hold_window = 187, reg_detour_timeout = 62500, reg_freeze_timeout = 625;
 
 // register accesses made by the model loop (mid-test writes and the read after reset)
@@ -2907,7 +2907,7 @@ task flush_models;
         pv_sp_v = 0;
         sp_thaw_valid <= #1 0; sp_orig_valid <= #1 0; learn_write_done <= #1 0; learn_request <= #1 0; eg_ready_n = 0;
         eg_done_valid <= #1 0; free_ready <= #1 0; rb_valid <= #1 0;
-        reg_b_slow = B_SLOW_RESET; reg_latency = 1812; reg_egress_limit = 64;
+        reg_b_slow = B_SLOW_RESET; reg_latency = 1768; reg_egress_limit = 64;
         reg_hold_window = 187; reg_detour_timeout = 62500; reg_freeze_timeout = 625;
     end
 endtask
@@ -3649,7 +3649,7 @@ task run_test;
         need_reset = 0;
         if (regs_dirty) begin
             rb_access(1, R_B_SLOW, B_SLOW_RESET, d);
-            rb_access(1, R_LATENCY_LIMIT, 1812, d);
+            rb_access(1, R_LATENCY_LIMIT, 1768, d);
             rb_access(1, R_EGRESS_LIMIT, 64, d);
             rb_access(1, R_HOLD_WINDOW, 187, d);
             rb_access(1, R_DETOUR_TIMEOUT, 62500, d);
