@@ -108,6 +108,65 @@ backlog never drains, so every later frame on port 1 misses its 30 us. With the 
 both re-injected frames (1,526 bytes with FCS) are dropped as ``egress late`` and the
 backlog stays within the held followers' 3 us.
 
+Transmit start
+--------------
+
+The transmit MAC starts a frame once the whole frame or its first 32 bytes
+(``TX_START_BYTES`` of ``loge_port_mac``) are in the transmit FIFO. From then on it takes
+a word every 32 ns, and a word that is missing when it is needed cuts the frame, which
+leaves with a bad FCS and is counted as ``ST_TX_ABORT``. The start level must therefore
+cover the longest shortfall of the egress editor against the wire, and the time taken
+to reach it is part of the transmit pipeline.
+
+The editor reads 16-byte words from the packet buffer and writes each into the FIFO as
+four 4-byte words, one a cycle. The following waits bound its supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+     - Enforced by
+   * - buffer read grant
+     - 4 cycles, one grant in every 5 cycles
+     - round robin of the four editors and the slow-path window, advanced every
+       cycle (``loge_frame_arbiter`` in ``loge_packet_buffer``)
+   * - grant to the word in the editor
+     - 6 cycles, ECC correction included
+     - fixed read pipeline of ``loge_packet_buffer``
+   * - words in flight
+     - 3
+     - the editor's read credit
+   * - link entry of the next cell
+     - 27 cycles after the cell's first read is requested
+     - round robin of nine requesters on port B of the link table
+       (``loge_cell_manager``), which each slow-path link write and end mark takes for
+       a cycle. ``loge_sp_shell`` issues link writes and cell allocations one at a
+       time, each at most once in three cycles, so together they take at most two
+       cycles in three.
+   * - VLAN pop
+     - one cycle without a write, once a frame
+     - the editor
+   * - write to the MAC's level
+     - 40 ns, 48 ns to the MAC's data register
+     - gray pointer, two flops and the pointer and level registers, with one
+       ``tx_clk`` cycle of phase
+
+With a grant every fifth cycle the editor writes 16 bytes per 80 ns (200 MB/s), and
+three words in flight cover the 6 cycles to its store and the 4 cycles of writing, so
+the credit does not lower that rate. A 64-byte cell takes at most 31 cycles when every
+link entry waits 27 cycles, against 32 cycles of wire time, so the fill stays above the
+wire rate over every whole cell and the shortfall comes from the first reads of a
+frame. ``tools/tx_start_margin.py`` plays the editor and the MAC with these waits, for
+frames of 60 to 1,526 bytes, for every point at which the waits begin and with a VLAN
+pop, with ``tx_clk`` 1% fast. At 32 bytes every word reaches the MAC at least 98.7 ns
+before it is needed. At 8 bytes a word can be 29 ns late.
+
+The 32nd byte follows the first by at most 8 cycles (128 ns, when the second read
+waits 4 cycles), the MAC sees it 40 ns later, and the first bit of the preamble is at
+the pin about 24 ns after the MAC's decision, 0.19 us in all. With the receive side's
+0.2 us the MACs and crossings take 0.4 us of the bound's 1 us.
+
 No frame leaves late
 --------------------
 
@@ -117,7 +176,7 @@ follows its first bit by at most 0.2 us. The predicted first bit out is
 ``now + 8 ns x B`` plus at most 0.9 us of transmit pipeline. ``B`` drains from the
 hand-off, while a frame handed to an idle egress reaches the wire only after its first
 word has been written into the transmit FIFO (the 0.7 us stage budget of ``P``) and the
-MAC has started it (0.2 us, see Transmit start). A frame behind it on a busy wire
+MAC has started it (0.2 us, see `Transmit start`_). A frame behind it on a busy wire
 inherits that lag and no more, because the editor then runs ahead of the wire. The
 backlog estimate drains at exactly 125 MB/s in ``event_clk`` time, so a 1% clock offset
 (the testbench's drift) moves it by at most 0.3 us over 30 us. Hence

@@ -168,6 +168,9 @@ def check_lint(args):
     code, out = run([sys.executable, "tools/field_widths.py"],
                     os.path.join(args.build, "lint", "field_widths.log"), 300)
     record("field widths of loge_defs.vh", code == 0, last_line(out))
+    code, out = run([sys.executable, "tools/tx_start_margin.py"],
+                    os.path.join(args.build, "lint", "tx_start_margin.log"), 300)
+    record("transmit start level against the editor's worst fill", code == 0 and "PASS" in out, last_line(out))
     if not need_tools("yosys"):
         return
     code, out = run([sys.executable, "tools/clock_plan.py", "rtl"],

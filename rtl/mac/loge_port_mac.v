@@ -209,9 +209,11 @@ module loge_port_mac #(
     wire [7:0] tx_byte;
 
     // the fifo level leaves out the two words in its read registers
+    localparam [TX_FIFO_ADDR_WIDTH:0] TX_START_LEVEL = TX_START_BYTES / 4 - 2;
+
     loge_mac_tx #(
         .LEVEL_WIDTH (TX_FIFO_ADDR_WIDTH + 1),
-        .START_WORDS (TX_START_BYTES / 4 - 2)
+        .START_WORDS (TX_START_LEVEL)
     ) tx_mac (
         .clk              (tx_clk),
         .rst_n            (txr_rst_n),
