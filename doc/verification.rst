@@ -651,7 +651,7 @@ Times that the model cannot know are taken from the figures below, which are kep
      - 5,000 ns
      - disturbance after a reset ends, unless the event gives its own
    * - ``b_slow``, ``latency_limit_ns``
-     - 475 byte times, 28,992 ns
+     - 475 byte times, 28,288 ns
      - ``B_SLOW`` and ``LATENCY_LIMIT`` at their reset values
    * - ``late_margin_ns``
      - 1,500 ns
