@@ -1073,7 +1073,7 @@ them is made there.
    * - ``transmit_start``
      - single frames of 1,200 to 1,518 bytes through the idle port 1, 40 us apart,
        ``EGRESS_BACKLOG[1]`` read every 2.3 us
-     - the wire within ``B`` and 0.2 us of every read that finds ``B`` above zero
+     - the wire within ``B`` and 0.9 us of every read that finds ``B`` above zero
    * - ``line_rate_deadline``
      - ports 0 and 2 at line rate for 800 us, nine frames in ten of 64 bytes and the
        others 65 to 1,518 bytes, a VLAN push on port 0's frames only

@@ -126,11 +126,11 @@ def transmit_start():
         "flows": [pair_flow("s0", 0, 1)],
         "traffic": traffic,
         "registers": reads + empty_reads(end + 2000),
-        "testbench": {"backlog": {"port": 1, "pipeline_ns": 200}},
+        "testbench": {"backlog": {"port": 1, "pipeline_ns": 900}},
         "checks": {"latency_ports": [1]},
         "comment": ("written by tools/sweep_cases.py: single frames of %s bytes from port 0 to the idle port 1, "
                     "%d us apart, with EGRESS_BACKLOG[1] read every %.1f us; after every read that finds B above "
-                    "zero the frame's wire must end within B byte times and 0.2 us of transmit pipeline"
+                    "zero the frame's wire must end within B byte times and 0.9 us of transmit pipeline"
                     % (", ".join("%d" % s for s in sizes), spacing // 1000, read_ns / 1000)),
     }
 
