@@ -94,7 +94,7 @@ The commits after ea43b6f add run records and documents only.
 
 Not met: the learn latency targets (known issue 1) and the block RAM growth of the
 upgrade, 53 DP16KD (41 to 94 in the policers and the scheduler) against the 15 allowed
-(known issue 27). The other items of the known-issues list are open too.
+(known issue 25). The other items of the known-issues list are open too.
 
 ### History
 
@@ -346,22 +346,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    upgrade seed 3 path from the unregistered output of the lookup tracker's done RAM
    back to its address. In the whole design `event_clk` runs at 62.5 MHz and met on
    every seed of both images, so the aim is a margin, not a target.
-25. **A re-injected DEFAULT event is metered on entry 0.** The firmware re-injects an
-   event whose learn failed (or with learning off) with `LR_STATUS` DEFAULT and
-   `LR_ENTRY` 0, and the flow policers then read and write the meter word of entry 0,
-   which belongs to another flow or to a free entry, in both images. The specification
-   now says such an event passes policing without a meter read or write and without an
-   entry lock (`doc/spec_scheduler.rst`, Order), which the upgrade's message model needs
-   (`runs/model/2026-12-23-upgrade_messages.rst`); the policer and its dispatch payload
-   do not carry the status yet, so the RTL does not keep the rule.
-26. **Kept RAMs of Release 1.1 written from flip-flops with an asynchronous reset.** The
-   subscriber tables are written from flip-flops without a reset behind a synchronous
-   write gate, so an `event_clk` reset never leaves a half-written word there. The
-   statistics counters, the action and profile tables and the other tables that are
-   kept through a reset are still written from flip-flops that the reset clears
-   asynchronously, so a reset asserted within a setup window of a write can corrupt
-   one kept word (design review of the upgrade). No test places a reset there.
-27. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
+25. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
    grow the policers and the scheduler by a tenth of the image, 5,370 LUTs and 15 DP16KD.
    The upgrade grows them by 53 DP16KD (41 to 94: 52 in the subscriber tables, 1 in the
    scheduler; release run of ea43b6f, unit-resources step), 3.5 times the bar, while the
@@ -373,7 +358,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    with a profile index per subscriber and another register map for the subscriber
    registers; that design is not built. `make unit-resources` reports the bar as missed
    through its listing in `tests/known_misses.txt`.
-28. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
+26. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
    beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
    transmit MAC to its frame record about 60 rows away; since the byte counts take a
    registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 1.05 to
