@@ -11,9 +11,11 @@ export TMPDIR := /tmp
 SOURCES := $(sort $(foreach list,$(LISTS),$(addprefix $(ROOT)/,$(shell cat $(list)))) \
                   $(wildcard $(ROOT)/rtl/common/*.v) $(EXTRA))
 
-.PHONY: synth pack pnr bit report picture ooc clean
+.PHONY: synth resets pack pnr bit report picture ooc clean
 .DELETE_ON_ERROR:
 synth: $(BUILD)/loge.json
+resets: $(BUILD)/loge.json
+	python3 $(ROOT)/flow/crossings.py resets $<
 pack: $(BUILD)/pack.json
 pnr: $(BUILD)/report.json
 bit: $(BUILD)/loge.bit

@@ -6,6 +6,8 @@ import re
 import sys
 import tempfile
 
+import reset_crossings
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SPEC = os.path.join(ROOT, "doc", "spec_clocks.rst")
 BEGIN = ".. crossing figures: written by flow/crossings.py"
@@ -485,10 +487,15 @@ def main():
     table.add_argument("runs", nargs="+", help="LABEL=FOLDER, a column each")
     table.add_argument("--doc", default=SPEC)
     sub.add_parser("selftest")
+    resets = sub.add_parser("resets", help="reset crossings of a synthesized netlist (flow/reset_crossings.py)")
+    resets.add_argument("netlist")
+    resets.add_argument("--limit", type=int, default=0, help="violations printed per crossing, 0 for all")
     args = parser.parse_args()
 
     if args.command == "selftest":
         return selftest()
+    if args.command == "resets":
+        return reset_crossings.check_netlist(args.netlist, args.limit)
     try:
         if args.command == "check":
             report, log = load_run(args.folder)

@@ -220,6 +220,16 @@ def pack(build, netlist):
     print(open(os.path.join(folder, "report.txt")).read().strip())
 
 
+def reset_crossings(build, netlist):
+    """The structural reset check of the netlist that every seed places; a violation fails the run
+    after the seeds have been placed and routed."""
+    log = os.path.join(build, "reset_crossings.txt")
+    code = run([sys.executable, "flow/crossings.py", "resets", netlist], log)
+    with open(log) as handle:
+        print("\n".join(handle.read().splitlines()[-3:]))
+    return code
+
+
 def place_and_route(build, netlist, seed, router, limit):
     folder = os.path.join(build, "pnr", f"seed{seed}")
     with open(netlist, "rb") as handle:
@@ -305,6 +315,7 @@ def main():
         pack(build, netlist)
         print("pack: done")
         return
+    resets = reset_crossings(build, netlist)
     seeds = (args.seed or []) + (args.seeds or [])
     if not seeds:
         seeds = [1]
@@ -313,9 +324,11 @@ def main():
                                                            args.time_limit * 60), seeds))
     for seed, code in zip(seeds, codes):
         print(f"seed {seed}: {'met' if code == 0 else 'not routed' if code == NOT_ROUTED else 'NOT MET or failed'}")
+    if resets != 0:
+        print(f"reset crossings: NOT MET, see {os.path.join(build, 'reset_crossings.txt')}")
     if args.release_seed is None:
-        sys.exit(0 if all(code == 0 for code in codes) else 1)
-    sys.exit(release_bar(dict(zip(seeds, codes)), args.release_seed))
+        sys.exit(0 if all(code == 0 for code in codes) and resets == 0 else 1)
+    sys.exit(release_bar(dict(zip(seeds, codes)), args.release_seed) or resets)
 
 
 def release_bar(codes, release_seed):

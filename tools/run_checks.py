@@ -280,6 +280,22 @@ def check_synth(args):
                     os.path.join(args.build, "synth", "run.log"), 3600)
     record("synth loge_top", code == 0, last_line(out))
 
+    # the structural reset check, first on its planted netlists, then on the design's
+    code, out = run([sys.executable, "flow/reset_crossings.py", "selftest", "--build",
+                     os.path.join(args.build, "resets")], os.path.join(args.build, "resets", "selftest.log"), 600)
+    summary = [line for line in out.splitlines() if " passed, " in line and " failed" in line]
+    record("reset crossing check on the cases of tests/cases/resets", code == 0 and bool(summary),
+           summary[-1].strip() if summary else last_line(out))
+    netlist = os.path.join(args.build, "synth", "loge.json")
+    code, out = run([sys.executable, "flow/crossings.py", "resets", netlist],
+                    os.path.join(args.build, "synth", "reset_crossings.log"), 600)
+    counts = [line for line in out.splitlines() if " violations (" in line]
+    failing = {"loge_top"} if code == 1 and counts else set()
+    unlisted, fixed = judge_listed("synth reset-crossings", failing, ran={"loge_top"})
+    detail = counts[-1].strip() if counts else last_line(out)
+    detail += " (listed miss)" if failing and not unlisted else ""
+    record("reset crossings of loge_top", code in (0, 1) and bool(counts) and not unlisted and not fixed, detail)
+
 
 def check_pack(args):
     code, out = run([sys.executable, "flow/crossings.py", "selftest"],
