@@ -153,6 +153,7 @@ class Netlist:
             raise NetlistError("unknown cell types: " + ", ".join(f"{kind} ({count})"
                                                                   for kind, count in sorted(unknown.items())))
         self.names = {}
+        self.aliases = defaultdict(set)
         self.async_reg = set()
         for name, net in module.get("netnames", {}).items():
             attributes = net.get("attributes", {})
@@ -164,6 +165,8 @@ class Netlist:
                 if constant(bit):
                     continue
                 label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                if not name_rank(label)[0]:
+                    self.aliases[bit].add(label)
                 best = self.names.get(bit)
                 if best is None or name_rank(label) < name_rank(best):
                     self.names[bit] = label
@@ -361,7 +364,7 @@ class Check:
             elif path:
                 result = f"<{path}:{line}>[{label}]"
             else:
-                result = label
+                result = f"{label} (synthesis name)"
         self.flop_names[index] = result
         return result
 
@@ -369,8 +372,9 @@ class Check:
         """Net bits one cell away from a flip-flop, whose names tell where it sits."""
         net = self.net
         bits = set()
+        # clocks and resets are shared between instances, so they tell nothing
         for pin, bit in net.cells[index]["pins"].items():
-            if constant(bit):
+            if constant(bit) or pin in ("CLK", "LSR"):
                 continue
             bits.add(bit)
             if bit in net.driver:
@@ -473,9 +477,12 @@ class Check:
         common = {domain: frozenset.intersection(*[classes[c] for c in members])
                   for domain, members in domain_resets.items()}
         domain_nets = defaultdict(lambda: defaultdict(int))
+        aliases = defaultdict(set)
         for index, bit in self.reset_of.items():
             domain = self.domain(net.cells[index]["pins"].get("CLK", "0"))
             domain_nets[domain][(self.reset_name(bit), g_class[index])] += 1
+            named = net.aliases.get(bit, set()) | net.aliases.get(self.through_buffers(bit), set())
+            aliases[self.reset_name(bit)] |= named - {self.reset_name(bit)}
 
         # forward masks over the combinational graph, in topological order
         successors = defaultdict(list)
@@ -556,7 +563,7 @@ class Check:
                     entry["f_bits"].add(name if net.cells[index]["type"] == "TRELLIS_FF" else f"{name}.{pin}")
                     entry["pins"].add(what)
                     groups[(r_name, f_reset, domain)].add(key)
-        return {"classes": classes, "common": common, "domain_nets": domain_nets, "violations": violations, "groups": groups, "checked": checked,
+        return {"classes": classes, "common": common, "domain_nets": domain_nets, "aliases": aliases, "violations": violations, "groups": groups, "checked": checked,
                 "resets": len(set(self.reset_of.values())), "flops": len(self.flops), "ordered": ordered,
                 "seconds": time.time() - started}
 
@@ -607,7 +614,9 @@ def report(result, limit, out=sys.stdout):
         print(f"domain {domain}: {len(nets)} reset nets clear {sum(nets.values())} flip-flops", file=out)
         for (name, cls), count in sorted(nets.items()):
             whole = "whole domain" if classes[cls] <= result["common"][domain] else "part"
-            print(f"  reset {name} ({whole}): {count} flip-flops", file=out)
+            also = sorted(result["aliases"].get(name, ()))
+            also = f", also named {', '.join(also[:6])}{' and more' if len(also) > 6 else ''}" if also else ""
+            print(f"  reset {name} ({whole}): {count} flip-flops{also}", file=out)
     for r_name, f_reset, domain in sorted(groups):
         keys = sorted(groups[(r_name, f_reset, domain)])
         print(f"crossing: {r_name} into {domain}, sinks {f_reset}: {len(keys)}", file=out)
@@ -704,6 +713,8 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "resets"), help="folder for the selftest")
     parser.add_argument("--limit", type=int, default=0, help="violations printed per crossing, 0 for all")
     parser.add_argument("--causes", action="store_true", help="print the cause set of every reset net")
+    parser.add_argument("--no-kept", action="store_true",
+                        help="a netlist without the design's kept RAMs, such as the cases of tests/cases/resets")
     parser.add_argument("--literal-causes", action="store_true",
                         help="stop at every flip-flop that is not a synchronizer stage, without its own clear")
     args = parser.parse_args()
@@ -713,14 +724,14 @@ def main():
         except NetlistError as error:
             print(f"reset crossings: error: {error}", file=sys.stderr)
             return 2
-    return check_netlist(args.netlist, args.limit, args.causes, args.literal_causes)
+    return check_netlist(args.netlist, args.limit, args.causes, args.literal_causes, () if args.no_kept else KEPT)
 
 
-def check_netlist(path, limit=0, causes=False, literal=False):
+def check_netlist(path, limit=0, causes=False, literal=False, kept=KEPT):
     started = time.time()
     try:
         netlist = Netlist(path)
-        check = Check(netlist, literal=literal)
+        check = Check(netlist, kept=kept, literal=literal)
         result = check.run()
     except NetlistError as error:
         print(f"reset crossings: error: {error}", file=sys.stderr)
