@@ -1810,3 +1810,142 @@ reset, a bus silence, the stand-in or the upgrade image are refused, because the
 that they force are not kept or the netlist does not hold that design.
 ``--flip-lut NAME`` inverts the ``INIT`` of the LUT before the first flop whose output
 name contains ``NAME``, to see the run fail.
+
+Reset crossing check
+--------------------
+
+An asynchronous reset changes its flip-flops at the moment it is asserted, in no clock
+cycle of the logic that samples them. A flip-flop that samples such a signal and is not
+reset with it can take the old value of one bit and the new value of another, which no
+simulation shows and no timing check covers. ``flow/reset_crossings.py`` finds every
+such path in the synthesized netlist and fails on each one.
+
+Rule
+~~~~
+
+A reset net is a net that drives the asynchronous clear or preset of at least one
+flip-flop (a ``TRELLIS_FF`` with ``SRMODE`` ``ASYNC``). Its causes are found by following
+its assertion cone backwards through combinational logic. A reset-synchronizer stage (a
+flip-flop that is always enabled, whose D is constant or another stage and whose
+asynchronous clear is a reset net) is passed through into its own clear. The cone ends at
+top-level inputs, PLL lock outputs and other flip-flops, which are causes. Such a
+flip-flop's own asynchronous clear asserts the net as well, so the causes of that clear
+are added. A reset net R implies R' when the causes of R are a subset of those of R', and
+a flip-flop is cleared by R when its asynchronous clear or preset is R or a net that R
+implies.
+
+For every reset net R, every flip-flop G that R clears or presets, and every sink F whose
+sampled inputs depend combinationally on G, F must be cleared by R. The sampled inputs
+are the D, clock enable and synchronous reset of a flip-flop, every port input of a block
+RAM and the write address, data and enable of a LUT RAM. The read of a LUT RAM is
+combinational and is followed through. Two exceptions are allowed:
+
+- F is the first stage of a synchronizer, a flip-flop whose output carries the
+  ``async_reg`` attribute and whose D does not come from another such flip-flop of its
+  clock.
+- F has no asynchronous reset, is not a kept RAM, its clock domain has at least one reset
+  net, and R implies every reset net that clears a flip-flop of that domain, so that R
+  resets the whole domain.
+
+A clock domain is the PLL output or pin at the root of the clock net, followed back
+through buffers, inverters and the DCCA of the ``event_clk`` reset. The kept RAMs are
+those whose contents the specification keeps through a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept RAM
+     - Memory
+     - Specified in
+   * - statistics counters
+     - ``stats.counters``
+     - :doc:`interface` (Counters), :doc:`spec_clocks` (Resets)
+   * - action table, meter profile table
+     - ``engines.action_table``, ``engines.profile_table``
+     - :doc:`interface` (Action table, Policing), :doc:`spec_clocks` (Resets)
+   * - subscriber bindings, profiles, states and counters (upgrade image)
+     - ``bindings``, ``profiles``, ``states``, ``forwarded``, ``dropped`` of the
+       subscriber policer
+     - :doc:`spec_flow` (Subscriber profile and state, Subscriber counters)
+   * - core instruction and data RAMs
+     - ``iram``, ``dram`` of each tile
+     - :doc:`spec_slowpath` (Register block)
+   * - firmware words
+     - ``fw_words`` of the shell
+     - :doc:`interface` (Slow path and firmware)
+
+The list is kept in the check. Every entry must match a memory of the netlist, so a
+renamed table fails the check rather than dropping out of it.
+
+Check
+~~~~~
+
+The check reads the JSON netlist of ``flow/synth.ys``. It finds the reset nets, their
+causes and every clock domain, then marks each net with the set of reset classes
+(reset nets of equal causes) whose flip-flops reach it, in one pass over the
+combinational cells in topological order. Each sampled input with a mark is judged
+against the rule, and for a failing one the flip-flops behind it are traced back. The
+golden netlist of 4a9ec56 took 20 s. An unknown cell type, a netlist that cannot be read, a
+combinational loop, a netlist without any asynchronous reset and a kept RAM missing from
+the netlist are errors (exit 2). A violation gives exit 1.
+
+The report lists each clock domain with its reset nets and whether each resets the whole
+domain, then one line per violation, grouped by crossing (R, the sink's clock domain
+and why the sink is not cleared). The self-test's bad case gives:
+
+.. code-block:: text
+
+   domain sink_clk: 4 reset nets clear 17 flip-flops
+     reset both_stages[?] (part): 9 flip-flops
+     reset sink_reset_n (whole domain): 2 flip-flops
+     reset sink_stages[?] (whole domain): 4 flip-flops
+     reset source_reset_n_LUT4_D_Z (part): 2 flip-flops
+   crossing: both_stages[?] into sink_clk, sinks cleared by sink_stages[?]: 1
+     violation: reset both_stages[?] clears <tests/cases/resets/crossing_bad.v:38> (1 bits), sampled by count (4 bits, clock enable)
+
+Registers keep their names where synthesis kept them. A flip-flop that synthesis renamed
+is shown by its instance and the line of its always block
+(``frame_path.port[1].transmit.<loge_tx_editor.v:162>``), or by its net name marked
+``(synthesis name)`` where it has no source line. Synthesis merges equal synchronizers,
+so one reset net can carry the name of any of them, and the domain list gives its other
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Run
+   * - ``python3 flow/crossings.py resets NETLIST``
+     - the check on one netlist, also ``make -C flow resets``
+   * - ``python3 flow/reset_crossings.py NETLIST --no-kept``
+     - the check on a netlist without the kept RAMs, such as those of the self-test
+   * - ``python3 flow/run_pnr.py``
+     - the check on the netlist that its seeds place, written to
+       ``reset_crossings.txt`` of the build folder. A violation fails the run and the
+       release bar after the seeds have run.
+   * - ``tools/run_checks.py synth`` (CI)
+     - ``reset_crossings.py selftest``, then the check on the golden netlist, which is a
+       listed miss in ``tests/known_misses.txt`` while it fails
+
+The self-test synthesizes ``tests/cases/resets/crossing_bad.v``, whose ready flag is
+cleared by a reset of both clocks and sampled by a counter that only the sink's own
+reset clears, and must find exactly that violation. It must pass
+``crossing_good.v``, where the combined reset reaches the sink clock through a
+synchronizer without asynchronous clear and is taken as a synchronous reset, and it must
+fail with an error on a cut netlist, an unknown cell type and a netlist without reset
+nets.
+
+Not checked
+~~~~~~~~~~~
+
+- Polarity. Causes are collected without the logic that combines them, so a reset that
+  is asserted only while two resets are both asserted (``txk_reset`` of the port MAC) is
+  taken as implied by either of them.
+- The value a reset leaves. A sink cleared by R is accepted whatever the reset values of
+  G and F, so the accounting of a crossing (``ST_TX_ABORT``, the SRAM flush, the
+  slow-path kill handshake) against a late synchronous assertion is left to the
+  testbench.
+- Outputs. Pins and PLL inputs are not sinks, and a path through a block RAM's stored
+  contents ends at the RAM.
+- The golden netlist only in CI. The upgrade image is checked by ``run_pnr.py
+  --upgrade-image`` and by hand.
