@@ -495,7 +495,8 @@ def main():
     if args.command == "selftest":
         return selftest()
     if args.command == "resets":
-        return reset_crossings.check_netlist(args.netlist, args.limit)
+        return reset_crossings.check_netlist(args.netlist, args.limit,
+                                             known_clock=lambda clock: clock_family(clock) in PERIOD_NS)
     try:
         if args.command == "check":
             report, log = load_run(args.folder)

@@ -646,9 +646,9 @@ def synthesize(source, top, folder):
     return netlist
 
 
-def judge(path):
+def judge(path, kept=()):
     try:
-        return Check(Netlist(path), kept=()).run(), None
+        return Check(Netlist(path), kept=kept).run(), None
     except NetlistError as error:
         return None, str(error)
 
@@ -677,6 +677,18 @@ def selftest(folder):
     result, error = judge(good)
     expect("good case passes", result is not None and not result["violations"],
            error or str(sorted(result["violations"]) if result else ""))
+
+    # a table written under the domain's only reset passes as a plain RAM and fails when kept
+    table = synthesize(os.path.join(CASES, "kept_table.v"), "kept_table", folder)
+    result, error = judge(table)
+    expect("table as a plain RAM passes", result is not None and not result["violations"], error or "")
+    result, error = judge(table, (("test table", r"^table$", None),))
+    keys = sorted(result["violations"]) if result else []
+    expect("table as a kept RAM fails", bool(keys) and all(key[2] == "table" and "kept" in key[3] for key in keys),
+           error or str(keys))
+    result, error = judge(table, (("test table", r"^missing$", None),))
+    expect("kept RAM missing from the netlist fails", error is not None and "not in the netlist" in error,
+           error or "no error")
 
     with open(good) as handle:
         text = handle.read()
@@ -727,12 +739,18 @@ def main():
     return check_netlist(args.netlist, args.limit, args.causes, args.literal_causes, () if args.no_kept else KEPT)
 
 
-def check_netlist(path, limit=0, causes=False, literal=False, kept=KEPT):
+def check_netlist(path, limit=0, causes=False, literal=False, kept=KEPT, known_clock=None):
     started = time.time()
     try:
         netlist = Netlist(path)
         check = Check(netlist, kept=kept, literal=literal)
         result = check.run()
+        if known_clock:
+            clocks = {check.domain(cell["pins"].get("CLK", "0")) for cell in netlist.cells
+                      if cell["type"] == "TRELLIS_FF"}
+            strange = sorted(clock for clock in clocks if not known_clock(clock))
+            if strange:
+                raise NetlistError(f"flip-flops clocked by {', '.join(strange)}, which is no clock of the crossing table")
     except NetlistError as error:
         print(f"reset crossings: error: {error}", file=sys.stderr)
         return 2
