@@ -1931,9 +1931,12 @@ The self-test synthesizes ``tests/cases/resets/crossing_bad.v``, whose ready fla
 cleared by a reset of both clocks and sampled by a counter that only the sink's own
 reset clears, and must find exactly that violation. It must pass
 ``crossing_good.v``, where the combined reset reaches the sink clock through a
-synchronizer without asynchronous clear and is taken as a synchronous reset, and it must
-fail with an error on a cut netlist, an unknown cell type and a netlist without reset
-nets.
+synchronizer without asynchronous clear and is taken as a synchronous reset.
+``kept_table.v`` holds a LUT RAM written from flip-flops of its domain's only reset,
+which must pass as a plain RAM and fail when it is listed as kept. The check must also
+fail with an error on a cut netlist, an unknown cell type, a netlist without reset nets
+and a kept entry that matches no memory. ``crossings.py resets`` fails as well on a
+flip-flop whose clock is no clock of the crossing table.
 
 Not checked
 ~~~~~~~~~~~
