@@ -1828,9 +1828,11 @@ flip-flop (a ``TRELLIS_FF`` with ``SRMODE`` ``ASYNC``). Its causes are found by 
 its assertion cone backwards through combinational logic. A reset-synchronizer stage (a
 flip-flop that is always enabled, whose D is constant or another stage and whose
 asynchronous clear is a reset net) is passed through into its own clear. The cone ends at
-top-level inputs, PLL lock outputs and other flip-flops, which are causes. Such a
-flip-flop's own asynchronous clear asserts the net as well, so the causes of that clear
-are added. A reset net R implies R' when the causes of R are a subset of those of R', and
+top-level inputs, PLL lock outputs and other flip-flops, which are causes. The
+asynchronous clear of such a flip-flop is not followed, so a reset that reaches another
+one only through a registered flip-flop (``link_up``, a tile's ``run``) does not imply it
+unless it is also named in that reset's cone. A reset net R implies R' when the causes
+of R are a subset of those of R', and
 a flip-flop is cleared by R when its asynchronous clear or preset is R or a net that R
 implies.
 

@@ -198,9 +198,9 @@ def memory_name(cell):
 
 
 class Check:
-    def __init__(self, netlist, kept=KEPT, literal=False):
+    def __init__(self, netlist, kept=KEPT, clear_causes=False):
         self.net = netlist
-        self.literal = literal
+        self.clear_causes = clear_causes
         self.kept = [(label, re.compile(pattern)) for label, pattern, _ in kept]
         memories = {memory_name(cell) for cell in netlist.cells if cell["type"] in BLOCK_RAM
                     or cell["type"] == "TRELLIS_DPR16X4"}
@@ -292,9 +292,8 @@ class Check:
                 if index in self.stages:
                     result = self.causes(self.reset_of[index])
                 else:
-                    # the flip-flop's own asynchronous clear asserts the net as well
                     result = frozenset([f"flip-flop {self.flop_name(index)}"])
-                    if index in self.reset_of and not self.literal:
+                    if index in self.reset_of and self.clear_causes:
                         result |= self.causes(self.reset_of[index])
             elif kind == "EHXPLLL" and pin == "LOCK":
                 result = frozenset([f"PLL lock {self.net.name(bit)}"])
@@ -727,8 +726,9 @@ def main():
     parser.add_argument("--causes", action="store_true", help="print the cause set of every reset net")
     parser.add_argument("--no-kept", action="store_true",
                         help="a netlist without the design's kept RAMs, such as the cases of tests/cases/resets")
-    parser.add_argument("--literal-causes", action="store_true",
-                        help="stop at every flip-flop that is not a synchronizer stage, without its own clear")
+    parser.add_argument("--clear-causes", action="store_true",
+                        help="add the causes of the asynchronous clear of every flip-flop that is a cause; "
+                             "this reads implication more widely than the rule and is for comparison only")
     args = parser.parse_args()
     if args.netlist == "selftest":
         try:
@@ -736,14 +736,14 @@ def main():
         except NetlistError as error:
             print(f"reset crossings: error: {error}", file=sys.stderr)
             return 2
-    return check_netlist(args.netlist, args.limit, args.causes, args.literal_causes, () if args.no_kept else KEPT)
+    return check_netlist(args.netlist, args.limit, args.causes, args.clear_causes, () if args.no_kept else KEPT)
 
 
-def check_netlist(path, limit=0, causes=False, literal=False, kept=KEPT, known_clock=None):
+def check_netlist(path, limit=0, causes=False, clear_causes=False, kept=KEPT, known_clock=None):
     started = time.time()
     try:
         netlist = Netlist(path)
-        check = Check(netlist, kept=kept, literal=literal)
+        check = Check(netlist, kept=kept, clear_causes=clear_causes)
         result = check.run()
         if known_clock:
             clocks = {check.domain(cell["pins"].get("CLK", "0")) for cell in netlist.cells
