@@ -13,14 +13,14 @@ Run
 
 Both images were synthesized by ``flow/run_pnr.py --synth-only`` (golden) and
 ``flow/run_pnr.py --synth-only --upgrade-image`` (upgrade) at 4a9ec56 with the firmware
-of ``make firmware``, and the check was run on each netlist with the check of 9d531a3:
+of ``make firmware``, and the check was run on each netlist with the check of b7e8c00:
 
 .. code-block:: text
 
    python3 flow/crossings.py resets build/golden/synth/loge.json
    python3 flow/crossings.py resets build/upgrade/synth/loge.json
 
-Both fail (exit 1). The golden run took 19.8 s and 391 MB, the upgrade run 17.1 s and
+Both fail (exit 1). The golden run took 17.4 s and 389 MB, the upgrade run 19.2 s and
 414 MB, netlist reading included.
 
 .. list-table::
@@ -36,20 +36,20 @@ Both fail (exit 1). The golden run took 19.8 s and 391 MB, the upgrade run 17.1 
      - Crossings
    * - golden
      - 28,007
-     - 54 (21)
-     - 810
+     - 54 (25)
+     - 1,272
      - 63
-     - 6,059
-     - 6,932 (89,952)
-     - 73
+     - 6,087
+     - 7,422 (91,898)
+     - 88
    * - upgrade
      - 30,112
-     - 54 (21)
-     - 849
+     - 54 (25)
+     - 1,319
      - 63
-     - 6,281
-     - 7,193 (92,915)
-     - 73
+     - 6,309
+     - 7,691 (94,900)
+     - 88
 
 A violation is one pair of registers (R, G, F); bits of one register count once. The
 golden report, by reset net R (the four ports and the four tiles summed):
@@ -64,7 +64,7 @@ golden report, by reset net R (the four ports and the four tiles summed):
      - No reset
    * - ``event_reset_global`` (``event_clk``)
      - ``event_clk``
-     - 46
+     - 462
      - 59
      - 4,153
    * - transmit FIFO resets (``rst_n & tx_rst_n``, merged as ``port[0].mac.tx_live``),
@@ -78,6 +78,11 @@ golden report, by reset net R (the four ports and the four tiles summed):
      - 34
      - 0
      - 82
+   * - ``count_reset`` and ``txe_reset`` (``osc_rst_n``, configuration only)
+     - ``event_clk``, ``tx_clk``
+     - 18
+     - 0
+     - 28
    * - ``rxf_reset`` and ``rx_held`` of the ports (link loss, receive enable)
      - ``event_clk``
      - 254
@@ -100,7 +105,7 @@ golden report, by reset net R (the four ports and the four tiles summed):
      - 40
    * - ``run`` and ``sync_core_up`` of the tiles
      - ``event_clk``
-     - 168
+     - 196
      - 0
      - 332
    * - ``sync_core_run`` and ``core_hold`` of the tiles
@@ -134,7 +139,7 @@ Lines from the golden report:
      violation: reset resets.event_reset_global clears stats.s3_valid (1 bits), sampled by stats.counters (4 bits, address)
    crossing: resets.event_reset_global into event_clk, sinks kept RAM (firmware words): 8
      violation: reset resets.event_reset_global clears slow_path.shell.<loge_sp_shell.v:833> (41 bits), sampled by slow_path.shell.fw_words (9 bits, write address, write data, write enable)
-   crossing: resets.event_reset_global into event_clk, sinks no reset, not implied: count_reset.stages[?], osc_rst_n: 4153
+   crossing: resets.event_reset_global into event_clk, sinks no reset, not implied: count_reset.stages[?], osc_rst_n, port[0].mac.rxf_reset.stages[?], port[1].mac.rxf_reset.stages[?] and 10 more: 4153
 
 The first four groups are the faults that were read in the RTL: the transmit FIFO's
 ``wr_ready`` and pointers into the egress editor (``phase``, ``read_slot`` and the words
@@ -144,16 +149,28 @@ statistics, action, profile, core and firmware-word RAMs written from flip-flops
 the ``event_clk`` reset clears. The upgrade image adds no kept-RAM violation, because
 the subscriber tables are written from flip-flops without asynchronous reset.
 
+The rule ends a reset's cone at every flip-flop that is not a synchronizer stage. The
+``event_clk`` reset clears ``link_up``, the receive enable and each tile's ``run``
+asynchronously, but they are causes of ``rxf_reset`` and ``run`` of their own, so the
+``event_clk`` reset implies neither. That gives 24 to 32 violations into the receive
+FIFO read side of each port and 78 into the ``run`` registers of each tile. Run with
+``--clear-causes``, which adds the causes of such a flip-flop's own clear and so reads
+implication more widely than the rule, the golden netlist has 6,932 violations in 73
+crossings.
+
 Most violations without a sink reset come from the whole-domain exception, which no
 reset of ``event_clk``, ``tx_clk``, ``core_clk`` or ``rx_clk[i]`` meets. In ``event_clk``
-and ``tx_clk``, ``count_reset`` and ``txe_reset`` (from ``osc_rst_n``, configuration
-only) clear the frame accounting of the MACs, and the ``event_clk`` reset does not
-imply them, so all 4,153 unreset ``event_clk`` registers that sample a flip-flop of the
-``event_clk`` reset fail. In ``core_clk`` each tile has its own reset, and in
-``rx_clk[i]`` the clock-presence divider is reset by ``event_clk`` only.
+the ``event_clk`` reset implies neither ``count_reset`` and ``osc_rst_n`` (configuration
+only, they clear the frame accounting of the MACs) nor the ``rxf_reset`` and ``rx_held``
+resets of the ports and the ``run`` resets of the tiles, so all 4,153 unreset
+``event_clk`` registers that sample a flip-flop of the ``event_clk`` reset fail. With
+``--clear-causes`` only ``count_reset`` and ``osc_rst_n`` stand in the way. In
+``tx_clk`` ``txe_reset`` (configuration only) does the same, in ``core_clk`` each tile
+has its own reset, and in ``rx_clk[i]`` the clock-presence divider is reset by
+``event_clk`` only.
 
-The self-test (``python3 flow/reset_crossings.py selftest``) passed 6 of 6 at 9d531a3.
-``tools/run_checks.py synth`` at 9d531a3 recorded the golden check as the listed miss
+The self-test (``python3 flow/reset_crossings.py selftest``) passed 9 of 9 at b7e8c00.
+``tools/run_checks.py synth`` at b7e8c00 recorded the golden check as the listed miss
 of ``tests/known_misses.txt``.
 
 Not checked
