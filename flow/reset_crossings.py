@@ -420,8 +420,8 @@ class Check:
                         continue
                     for prefix, clock, what in BLOCK_RAM[kind]:
                         if re.match(prefix + r"\d*(\[\d+\])?$", pin):
-                            writes = "write" in what or what == "chip select" \
-                                or (what in ("clock enable", "address") and self.port_writes(cell, clock))
+                            writes = "write" in what or (what in ("clock enable", "address", "chip select")
+                                                         and self.port_writes(cell, clock))
                             kept = self.kept_label(memory) if writes else None
                             found[bit].append((index, pin, pins.get(clock, "0"),
                                                what if writes or what == "output reset" else f"read {what}",
