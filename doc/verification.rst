@@ -1872,11 +1872,13 @@ those whose contents the specification keeps through a reset:
    * - core instruction and data RAMs
      - ``iram``, ``dram`` of each tile
      - :doc:`spec_slowpath` (Register block)
-   * - firmware words
+   * - firmware words, through a core reset
      - ``fw_words`` of the shell
-     - :doc:`interface` (Slow path and firmware)
+     - :doc:`interface` (Slow path and firmware), :doc:`spec_slowpath` (Register block)
 
-The list is kept in the check. Every entry must match a memory of the netlist, so a
+The firmware words are cleared after an ``event_clk`` reset, so they count as kept
+only against a reset that does not reset their whole domain. The list is kept in the
+check. Every entry must match a memory of the netlist, so a
 renamed table fails the check rather than dropping out of it.
 
 Check
@@ -1935,7 +1937,8 @@ reset clears, and must find exactly that violation. It must pass
 ``crossing_good.v``, where the combined reset reaches the sink clock through a
 synchronizer without asynchronous clear and is taken as a synchronous reset.
 ``kept_table.v`` holds a LUT RAM written from flip-flops of its domain's only reset,
-which must pass as a plain RAM and fail when it is listed as kept. The check must also
+which must pass as a plain RAM and as a RAM that a reset of its domain clears, and fail
+when it is listed as kept through every reset. The check must also
 fail with an error on a cut netlist, an unknown cell type, a netlist without reset nets
 and a kept entry that matches no memory. ``crossings.py resets`` fails as well on a
 flip-flop whose clock is no clock of the crossing table.

@@ -10,23 +10,26 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# RAMs whose contents the specification keeps through a reset, by memory name; the last
-# field names a memory that must be in the netlist for the entry to apply (the upgrade's)
+# RAMs whose contents the specification keeps through a reset, by memory name. The third
+# field names a memory that must be in the netlist for the entry to apply (the upgrade's),
+# and the fourth is true for contents that a reset of the RAM's whole domain clears anyway,
+# which are kept only through the other resets.
 KEPT = (
     # Interfaces, Counters; Clocks and resets, Resets
-    ("statistics counters", r"(^|\.)stats\.counters$", None),
+    ("statistics counters", r"(^|\.)stats\.counters$", None, False),
     # Interfaces, Action table and Policing; Clocks and resets, Resets
-    ("action table", r"(^|\.)action_table\.memory$", None),
-    ("meter profile table", r"(^|\.)profile_table\.memory$", None),
+    ("action table", r"(^|\.)action_table\.memory$", None, False),
+    ("meter profile table", r"(^|\.)profile_table\.memory$", None, False),
     # Flow table and meters, Subscriber profile and state, Subscriber counters
     ("subscriber tables", r"\.subscriber\.(bindings|profiles|states)\.banks\[\d+\]\.columns\[\d+\]\.cells$",
-     r"\.subscriber\."),
+     r"\.subscriber\.", False),
     ("subscriber counters", r"\.subscriber\.(forwarded|dropped)\.ram\.banks\[\d+\]\.columns\[\d+\]\.cells$",
-     r"\.subscriber\."),
+     r"\.subscriber\.", False),
     # Slow path, Register block
-    ("core instruction and data RAMs", r"(^|\.)tile\.(iram|dram)$", None),
-    # Interfaces, Slow path and firmware (FW_WORDS, kept through a core reset)
-    ("firmware words", r"(^|\.)shell\.fw_words$", None),
+    ("core instruction and data RAMs", r"(^|\.)tile\.(iram|dram)$", None, False),
+    # Interfaces, Slow path and firmware: kept through a core reset, cleared after an
+    # event_clk reset (Slow path, Register block)
+    ("firmware words", r"(^|\.)shell\.fw_words$", None, True),
 )
 
 COMBINATIONAL = {
@@ -201,10 +204,11 @@ class Check:
     def __init__(self, netlist, kept=KEPT, clear_causes=False):
         self.net = netlist
         self.clear_causes = clear_causes
-        self.kept = [(label, re.compile(pattern)) for label, pattern, _ in kept]
+        self.kept = [(label, re.compile(pattern)) for label, pattern, _, _ in kept]
+        self.cleared_with_domain = {label for label, _, _, cleared in kept if cleared}
         memories = {memory_name(cell) for cell in netlist.cells if cell["type"] in BLOCK_RAM
                     or cell["type"] == "TRELLIS_DPR16X4"}
-        for label, pattern, present in kept:
+        for label, pattern, present, _ in kept:
             if present and not any(re.search(present, memory) for memory in memories):
                 continue
             if not any(re.search(pattern, memory) for memory in memories):
@@ -541,7 +545,8 @@ class Check:
                     cell = net.cells[index]
                     if cell["type"] == "TRELLIS_FF" and self.first_stage(index):
                         continue
-                    if reset_causes is None and kept is None and domain in common and classes[cls] <= common[domain]:
+                    whole = domain in common and classes[cls] <= common[domain]
+                    if reset_causes is None and whole and (kept is None or kept in self.cleared_with_domain):
                         continue
                     bad |= 1 << cls
                 if not bad:
@@ -681,11 +686,14 @@ def selftest(folder):
     table = synthesize(os.path.join(CASES, "kept_table.v"), "kept_table", folder)
     result, error = judge(table)
     expect("table as a plain RAM passes", result is not None and not result["violations"], error or "")
-    result, error = judge(table, (("test table", r"^table$", None),))
+    result, error = judge(table, (("test table", r"^table$", None, False),))
     keys = sorted(result["violations"]) if result else []
     expect("table as a kept RAM fails", bool(keys) and all(key[2] == "table" and "kept" in key[3] for key in keys),
            error or str(keys))
-    result, error = judge(table, (("test table", r"^missing$", None),))
+    result, error = judge(table, (("test table", r"^table$", None, True),))
+    expect("table cleared by a reset of its whole domain passes", result is not None and not result["violations"],
+           error or str(sorted(result["violations"]) if result else ""))
+    result, error = judge(table, (("test table", r"^missing$", None, False),))
     expect("kept RAM missing from the netlist fails", error is not None and "not in the netlist" in error,
            error or "no error")
 
