@@ -322,16 +322,22 @@ class Check:
         self.domain_memo[bit] = result
         return result
 
-    def reset_name(self, bit):
-        """A readable name for a reset net, looked for back through buffers and inverters."""
+    def reset_name(self, bit, depth=0):
+        """A readable name for a reset net, looked for back through buffers and inverters, and
+        for a gate of several resets made from theirs."""
         label = self.net.name(bit)
         if not name_rank(label)[0]:
             return label
         back = self.through_buffers(bit)
         if not constant(back) and back in self.net.driver:
             index, pin = self.net.driver[back]
-            if self.net.cells[index]["type"] == "TRELLIS_FF":
+            cell = self.net.cells[index]
+            if cell["type"] == "TRELLIS_FF":
                 return self.flop_name(index)
+            if cell["type"] == "LUT4" and depth < 2:
+                inputs = [cell["pins"][p] for p in lut_inputs(cell["params"].get("INIT", "0"))
+                          if not constant(cell["pins"].get(p, "0"))]
+                return "(" + " with ".join(sorted(self.reset_name(b, depth + 1) for b in inputs)) + ")"
         if not constant(back) and back in self.net.inputs:
             return self.net.inputs[back]
         return self.net.name(back)
