@@ -1840,7 +1840,9 @@ For every reset net R, every flip-flop G that R clears or presets, and every sin
 sampled inputs depend combinationally on G, F must be cleared by R. The sampled inputs
 are the D, clock enable and synchronous reset of a flip-flop, every port input of a block
 RAM and the write address, data and enable of a LUT RAM. The read of a LUT RAM is
-combinational and is followed through. Two exceptions are allowed:
+combinational and is followed through. A block RAM output register with an
+asynchronous reset (``RESETMODE`` ``ASYNC``) counts as a flip-flop of its port, both as G
+and, for the read inputs of that port, as a cleared sink. Two exceptions are allowed:
 
 - F is the first stage of a synchronizer, a flip-flop whose output carries the
   ``async_reg`` attribute and whose D does not come from another such flip-flop of its

@@ -57,6 +57,9 @@ BLOCK_RAM = {
                  ("ADR", "CLKR", "address"), ("CER", "CLKR", "clock enable"), ("OCER", "CLKR", "clock enable"),
                  ("CSR", "CLKR", "chip select"), ("RST", "CLKR", "output reset")),
 }
+# block RAM read ports: reset pin, clock pin, data output prefix
+RAM_PORTS = {"DP16KD": {"A": ("RSTA", "CLKA", "DOA"), "B": ("RSTB", "CLKB", "DOB")},
+             "PDPW16KD": {"R": ("RST", "CLKR", "DO")}}
 LUT_RAM_SAMPLED = (("WAD", "write address"), ("DI", "write data"), ("WRE", "write enable"))
 IO_REGISTER = {"ODDRX1F": ("SCLK", ("D0", "D1")), "IDDRX1F": ("SCLK", ()), "ODDRX2F": ("SCLK", ("D0", "D1", "D2", "D3"))}
 # cells whose outputs start a clock or a reset cause and whose inputs sample nothing
@@ -223,6 +226,13 @@ class Check:
             lsr = cell["pins"].get("LSR", "0")
             if str(cell["params"].get("SRMODE", "LSR_OVER_CE")).strip() == "ASYNC" and not constant(lsr):
                 self.reset_of[index] = lsr
+        # block RAM output registers cleared asynchronously count as flip-flops of their port
+        for index, cell in enumerate(netlist.cells):
+            if cell["type"] in BLOCK_RAM and str(cell["params"].get("RESETMODE", "SYNC")).strip() == "ASYNC":
+                for port, (reset_pin, _, _) in RAM_PORTS[cell["type"]].items():
+                    bit = cell["pins"].get(reset_pin, "0")
+                    if not constant(bit):
+                        self.reset_of[(index, port)] = bit
         if not self.reset_of:
             raise NetlistError("no flip-flop with an asynchronous clear or preset, so no reset net to check")
         self.stages = self.find_stages()
@@ -234,7 +244,7 @@ class Check:
         while changed:
             changed = False
             for index in self.reset_of:
-                if index in stages:
+                if index in stages or isinstance(index, tuple):
                     continue
                 cell = self.net.cells[index]
                 ce = cell["pins"].get("CE", "1")
@@ -342,6 +352,30 @@ class Check:
             return self.net.inputs[back]
         return self.net.name(back)
 
+    def clock_of(self, key):
+        if isinstance(key, tuple):
+            index, port = key
+            cell = self.net.cells[index]
+            return cell["pins"].get(RAM_PORTS[cell["type"]][port][1], "0")
+        return self.net.cells[key]["pins"].get("CLK", "0")
+
+    def outputs_of(self, key):
+        if isinstance(key, tuple):
+            index, port = key
+            cell = self.net.cells[index]
+            prefix = RAM_PORTS[cell["type"]][port][2]
+            return [bit for pin, bit in cell["pins"].items()
+                    if re.match(prefix + r"\d+$", pin) and not constant(bit)]
+        q = self.net.cells[key]["pins"].get("Q")
+        return [] if q is None or constant(q) else [q]
+
+    def element_name(self, key):
+        if isinstance(key, tuple):
+            index, port = key
+            cell = self.net.cells[index]
+            return f"{memory_name(cell)}.{RAM_PORTS[cell['type']][port][2]}"
+        return self.flop_name(key)
+
     def flop_name(self, index):
         """The register name of a flip-flop. Where synthesis left no name, the instance that
         holds its source line and that line stand in."""
@@ -430,12 +464,17 @@ class Check:
                         continue
                     for prefix, clock, what in BLOCK_RAM[kind]:
                         if re.match(prefix + r"\d*(\[\d+\])?$", pin):
+                            port = next(name for name, (_, port_clock, _) in RAM_PORTS[kind].items()
+                                        if port_clock == clock) if clock != "CLKW" else None
+                            output_reset = self.reset_of.get((index, port))
+                            if what == "output reset" and output_reset is not None:
+                                continue
                             writes = "write" in what or (what in ("clock enable", "address", "chip select")
                                                          and self.port_writes(cell, clock))
                             kept = self.kept_label(memory) if writes else None
                             found[bit].append((index, pin, pins.get(clock, "0"),
                                                what if writes or what == "output reset" else f"read {what}",
-                                               None, kept, memory))
+                                               None if writes else output_reset, kept, memory))
             elif kind in IO_REGISTER:
                 clock, data = IO_REGISTER[kind]
                 reset = pins.get("RST", "0")
@@ -482,13 +521,13 @@ class Check:
         # every domain's common causes, for exception (b)
         domain_resets = defaultdict(set)
         for index, bit in self.reset_of.items():
-            domain_resets[self.domain(net.cells[index]["pins"].get("CLK", "0"))].add(g_class[index])
+            domain_resets[self.domain(self.clock_of(index))].add(g_class[index])
         common = {domain: frozenset.intersection(*[classes[c] for c in members])
                   for domain, members in domain_resets.items()}
         domain_nets = defaultdict(lambda: defaultdict(int))
         aliases = defaultdict(set)
         for index, bit in self.reset_of.items():
-            domain = self.domain(net.cells[index]["pins"].get("CLK", "0"))
+            domain = self.domain(self.clock_of(index))
             domain_nets[domain][(self.reset_name(bit), g_class[index])] += 1
             named = net.aliases.get(bit, set()) | net.aliases.get(self.through_buffers(bit), set())
             aliases[self.reset_name(bit)] |= named - {self.reset_name(bit)}
@@ -510,9 +549,8 @@ class Check:
                         indegree[target] += 1
         mask = defaultdict(int)
         for index, cls in g_class.items():
-            q = net.cells[index]["pins"].get("Q")
-            if q is not None and not constant(q):
-                mask[q] |= 1 << cls
+            for bit in self.outputs_of(index):
+                mask[bit] |= 1 << cls
         ready = [bit for bit in set(net.driver) | set(net.inputs) if indegree[bit] == 0]
         ordered = 0
         while ready:
@@ -558,7 +596,7 @@ class Check:
                 if not bad:
                     continue
                 for g_index in self.sources(bit, bad, g_class):
-                    g_name = self.flop_name(g_index)
+                    g_name = self.element_name(g_index)
                     r_name = self.reset_name(self.reset_of[g_index])
                     if reset is not None:
                         f_reset = f"cleared by {self.reset_name(reset)}"
@@ -604,6 +642,12 @@ class Check:
             if kind == "TRELLIS_FF":
                 if index in g_class and classes_mask >> g_class[index] & 1:
                     found.add(index)
+                continue
+            if kind in RAM_PORTS:
+                for port, (_, _, prefix) in RAM_PORTS[kind].items():
+                    key = (index, port)
+                    if re.match(prefix + r"\d+$", pin) and key in g_class and classes_mask >> g_class[key] & 1:
+                        found.add(key)
                 continue
             if kind not in COMBINATIONAL:
                 continue
