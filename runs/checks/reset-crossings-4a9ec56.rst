@@ -13,15 +13,15 @@ Run
 
 Both images were synthesized by ``flow/run_pnr.py --synth-only`` (golden) and
 ``flow/run_pnr.py --synth-only --upgrade-image`` (upgrade) at 4a9ec56 with the firmware
-of ``make firmware``, and the check was run on each netlist with the check of b7e8c00:
+of ``make firmware``, and the check was run on each netlist with the check of bc5cd3f:
 
 .. code-block:: text
 
    python3 flow/crossings.py resets build/golden/synth/loge.json
    python3 flow/crossings.py resets build/upgrade/synth/loge.json
 
-Both fail (exit 1). The golden run took 17.4 s and 389 MB, the upgrade run 19.2 s and
-414 MB, netlist reading included.
+Both fail (exit 1). The golden run took 18.2 s and 390 MB, the upgrade run 18.3 s and
+416 MB, netlist reading included.
 
 .. list-table::
    :header-rows: 1
@@ -39,16 +39,16 @@ Both fail (exit 1). The golden run took 17.4 s and 389 MB, the upgrade run 19.2 
      - 54 (25)
      - 1,272
      - 63
-     - 6,087
-     - 7,422 (91,898)
+     - 6,079
+     - 7,414 (91,834)
      - 88
    * - upgrade
      - 30,112
      - 54 (25)
      - 1,319
      - 63
-     - 6,309
-     - 7,691 (94,900)
+     - 6,301
+     - 7,683 (94,836)
      - 88
 
 A violation is one pair of registers (R, G, F); bits of one register count once. The
@@ -66,7 +66,7 @@ golden report, by reset net R (the four ports and the four tiles summed):
      - ``event_clk``
      - 462
      - 59
-     - 4,153
+     - 4,146
    * - transmit FIFO resets (``rst_n & tx_rst_n``, merged as ``port[0].mac.tx_live``),
        ``sync_tx``
      - ``event_clk``
@@ -122,7 +122,7 @@ golden report, by reset net R (the four ports and the four tiles summed):
      - ``event_clk``
      - 1
      - 0
-     - 70
+     - 69
 
 Lines from the golden report:
 
@@ -139,7 +139,7 @@ Lines from the golden report:
      violation: reset resets.event_reset_global clears stats.s3_valid (1 bits), sampled by stats.counters (4 bits, address)
    crossing: resets.event_reset_global into event_clk, sinks kept RAM (firmware words): 8
      violation: reset resets.event_reset_global clears slow_path.shell.<loge_sp_shell.v:833> (41 bits), sampled by slow_path.shell.fw_words (9 bits, write address, write data, write enable)
-   crossing: resets.event_reset_global into event_clk, sinks no reset, not implied: count_reset.stages[?], osc_rst_n, port[0].mac.rxf_reset.stages[?], port[1].mac.rxf_reset.stages[?] and 10 more: 4153
+   crossing: resets.event_reset_global into event_clk, sinks no reset, not implied: count_reset.stages[?], osc_rst_n, port[0].mac.rxf_reset.stages[?], port[1].mac.rxf_reset.stages[?] and 10 more: 4146
 
 The first four groups are the faults that were read in the RTL: the transmit FIFO's
 ``wr_ready`` and pointers into the egress editor (``phase``, ``read_slot`` and the words
@@ -155,22 +155,22 @@ asynchronously, but they are causes of ``rxf_reset`` and ``run`` of their own, s
 ``event_clk`` reset implies neither. That gives 24 to 32 violations into the receive
 FIFO read side of each port and 78 into the ``run`` registers of each tile. Run with
 ``--clear-causes``, which adds the causes of such a flip-flop's own clear and so reads
-implication more widely than the rule, the golden netlist has 6,932 violations in 73
+implication more widely than the rule, the golden netlist has 6,924 violations in 73
 crossings.
 
 Most violations without a sink reset come from the whole-domain exception, which no
 reset of ``event_clk``, ``tx_clk``, ``core_clk`` or ``rx_clk[i]`` meets. In ``event_clk``
 the ``event_clk`` reset implies neither ``count_reset`` and ``osc_rst_n`` (configuration
 only, they clear the frame accounting of the MACs) nor the ``rxf_reset`` and ``rx_held``
-resets of the ports and the ``run`` resets of the tiles, so all 4,153 unreset
+resets of the ports and the ``run`` resets of the tiles, so all 4,146 unreset
 ``event_clk`` registers that sample a flip-flop of the ``event_clk`` reset fail. With
 ``--clear-causes`` only ``count_reset`` and ``osc_rst_n`` stand in the way. In
 ``tx_clk`` ``txe_reset`` (configuration only) does the same, in ``core_clk`` each tile
 has its own reset, and in ``rx_clk[i]`` the clock-presence divider is reset by
 ``event_clk`` only.
 
-The self-test (``python3 flow/reset_crossings.py selftest``) passed 9 of 9 at b7e8c00.
-``tools/run_checks.py synth`` at b7e8c00 recorded the golden check as the listed miss
+The self-test (``python3 flow/reset_crossings.py selftest``) passed 10 of 10 at bc5cd3f.
+``tools/run_checks.py synth`` at bc5cd3f recorded the golden check as the listed miss
 of ``tests/known_misses.txt``.
 
 Not checked
