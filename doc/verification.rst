@@ -1902,10 +1902,10 @@ and why the sink is not cleared). The self-test's bad case gives:
 .. code-block:: text
 
    domain sink_clk: 4 reset nets clear 17 flip-flops
+     reset (sink_reset_n with source_reset_n) (part): 2 flip-flops
      reset both_stages[?] (part): 9 flip-flops
      reset sink_reset_n (whole domain): 2 flip-flops
      reset sink_stages[?] (whole domain): 4 flip-flops
-     reset source_reset_n_LUT4_D_Z (part): 2 flip-flops
    crossing: both_stages[?] into sink_clk, sinks cleared by sink_stages[?]: 1
      violation: reset both_stages[?] clears <tests/cases/resets/crossing_bad.v:38> (1 bits), sampled by count (4 bits, clock enable)
 
@@ -1914,7 +1914,8 @@ is shown by its instance and the line of its always block
 (``frame_path.port[1].transmit.<loge_tx_editor.v:162>``), or by its net name marked
 ``(synthesis name)`` where it has no source line. Synthesis merges equal synchronizers,
 so one reset net can carry the name of any of them, and the domain list gives its other
-names.
+names. A reset made by a gate from several resets is named by them, as in
+``(sink_reset_n with source_reset_n)``.
 
 .. list-table::
    :header-rows: 1
