@@ -977,7 +977,7 @@ module loge_sp_shell #(
     wire        window_iram = in_firmware && rb_addr[14:13] == 2'b00;
     wire        window_dram = in_firmware && rb_addr[14:12] == 3'b100;
     wire        window_open = core_stopped[window_core];
-    reg         rb_step;
+    reg         rb_lead, rb_step;
     wire        rb_doing = rb_valid && rb_step && !rb_ack;
     wire [11:0] rb_offset = rb_addr[11:0];
     wire        config_write = rb_doing && rb_write && in_slow && rb_offset[11:7] == 5'b00001 && !clearing;
@@ -993,10 +993,29 @@ module loge_sp_shell #(
             fw_words[quick_word[3:0]] <= quick_publish;
     end
 
-    assign ram_addr   = rb_addr[12:2];
-    assign ram_wdata  = rb_wdata;
-    assign iram_write = {4{rb_doing && rb_write && window_iram && window_open}} & (4'd1 << window_core);
-    assign dram_write = {4{rb_doing && rb_write && window_dram && window_open}} & (4'd1 << window_core);
+    // firmware window port, registered without a reset behind a gate that samples rst_n,
+    // because the core RAMs keep their words through every reset and an asserting reset
+    // must not change a write in the cycle that it is taken
+    // verilator lint_off PROCASSINIT
+    reg        window_gate = 1'b0;
+    // verilator lint_on PROCASSINIT
+    reg [10:0] window_addr;
+    reg [31:0] window_wdata;
+    reg [3:0]  window_iram_write;
+    reg [3:0]  window_dram_write;
+
+    always @(posedge clk) begin
+        window_gate       <= rst_n;
+        window_addr       <= rb_addr[12:2];
+        window_wdata      <= rb_wdata;
+        window_iram_write <= {4{rb_doing && rb_write && window_iram && window_open}} & (4'd1 << window_core);
+        window_dram_write <= {4{rb_doing && rb_write && window_dram && window_open}} & (4'd1 << window_core);
+    end
+
+    assign ram_addr   = window_addr;
+    assign ram_wdata  = window_wdata;
+    assign iram_write = window_iram_write & {4{window_gate}};
+    assign dram_write = window_dram_write & {4{window_gate}};
 
     reg [31:0] status_word;
 
@@ -1025,16 +1044,19 @@ module loge_sp_shell #(
             endcase
     end
 
-    // every access takes two cycles, so a RAM read has its word when it is answered
+    // every access takes three cycles, so a RAM read from the registered window address
+    // has its word when it is answered
     always @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             rb_ack    <= 1'b0;
+            rb_lead   <= 1'b0;
             rb_step   <= 1'b0;
             rb_rdata  <= 32'd0;
             core_hold <= 4'd0;
         end else begin
             rb_ack  <= rb_doing;
-            rb_step <= rb_valid && !rb_step && !rb_ack && !clearing;
+            rb_lead <= rb_valid && !rb_lead && !rb_step && !rb_ack && !clearing;
+            rb_step <= rb_lead;
             if (rb_doing) begin
                 rb_rdata <= rb_write ? 32'd0 : status_word;
                 if (rb_write && in_slow && rb_offset == 12'h000)
