@@ -50,11 +50,13 @@ module loge_sp_tile #(
     wire kill_core, core_up, core_run;
     reg  core_hold;
 
-    // An event_clk reset alone also puts the core side in reset. Every flop on this path
-    // resets to the held value, so its release is as safe as a reset synchronizer's.
-    // core_side_rst_n is the one asynchronous reset of the core side, the same in every
-    // tile, and a CORE_RESET of one core clears its core side synchronously (core_run).
-    wire core_side_rst_n = core_rst_n && rst_n;
+    // An event_clk reset alone also puts the core side in reset. core_side_rst_n is the
+    // one asynchronous reset of the core side, released at a core_clk edge because the
+    // fifo gates also take it as data, and a CORE_RESET of one core clears its core side
+    // synchronously (core_run).
+    wire core_side_rst_n;
+
+    loge_reset_sync sync_core_side (.clk(core_clk), .arst_n(core_rst_n && rst_n), .rst_n(core_side_rst_n));
 
     loge_sync #(.RESET_VALUE(1)) sync_kill (.clk(core_clk), .rst_n(core_side_rst_n), .d(kill), .q(kill_core));
 
