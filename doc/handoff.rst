@@ -253,7 +253,7 @@ In all the golden image places in 60,713 LUT sites and 141 DP16KD, the upgrade i
 scheduler is 2,858 LUTs against the 5,370 that a tenth of the requirements' estimate
 allows (``flow/unit_resources.py``). In block RAM it is 53 DP16KD, 52 of them the
 subscriber tables, against the 15 allowed, so that bar is not met (README, known issue
-25).
+26).
 
 Starting the gateway
 --------------------

@@ -87,14 +87,14 @@ The commits after ea43b6f add run records and documents only.
 | Growth of the policers and the scheduler in LUTs | 2,858 LUTs against the 5,370 allowed; per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
-| Units out of context with the upgrade | engines with the subscriber policer 93.14, 91.58 and 94.20 MHz (`event_clk`, aim 83) and 168.41, 163.75, 178.89 (`sram_clk`, aim 133); subscriber policer 115.19 to 117.86; scheduler with the second pass 85.27, 89.25 and 81.15 (seed 3 below the aim, known issue 24); golden scheduler 86.31, 90.28, 81.57 against 91.16, 86.15, 78.83 in Release 1.1; slow-path shell below its aim as in Release 1.1 (known issue 17) | `make ooc` on d731e38 and `make ooc-top` on 59678c5, `runs/ooc/release-2.0.rst` |
+| Units out of context with the upgrade | engines with the subscriber policer 93.14, 91.58 and 94.20 MHz (`event_clk`, aim 83) and 168.41, 163.75, 178.89 (`sram_clk`, aim 133); subscriber policer 115.19 to 117.86; scheduler with the second pass 85.27, 89.25 and 81.15 (seed 3 below the aim, known issue 25); golden scheduler 86.31, 90.28, 81.57 against 91.16, 86.15, 78.83 in Release 1.1; slow-path shell below its aim as in Release 1.1 (known issue 17) | `make ooc` on d731e38 and `make ooc-top` on 59678c5, `runs/ooc/release-2.0.rst` |
 | CI time | 142 passed, 0 failed in about 20 minutes (`.ci/run` on a clean clone of ea43b6f with an empty HOME, beside the release run) | `.ci/run` |
 
 ### Open
 
 Not met: the learn latency targets (known issue 1) and the block RAM growth of the
 upgrade, 53 DP16KD (41 to 94 in the policers and the scheduler) against the 15 allowed
-(known issue 25). The other items of the known-issues list are open too.
+(known issue 26). The other items of the known-issues list are open too.
 
 ### History
 
@@ -330,14 +330,35 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    `TICK_SHIFT` other than 12. The counterexamples of the upgrade's message model have
    no case in `tests/cases/ordering`, whose format has no line for a binding write, a
    switch flip, an ageing invalidation, a DEFAULT verdict or a red drop.
-23. **Units over their estimates.** Synthesized without flattening (release run of
+   `handoff_tx_disable` accepts a drop of every frame, because the reference model has
+   no rule for a cleared transmit enable, so a frame dropped and counted where it should
+   have left would pass. The hand-off sweeps meet one phase of `event_clk`.
+   `transmit_start` takes the sample of `EGRESS_BACKLOG` 612 ns after a read starts,
+   as measured on 4a9ec56, and the meter-word check of `reinject_default_meter` counts
+   accesses at the SRAM pins without telling which event made each. The latency
+   bound's 0.7 us from hand-off to the first word in the transmit FIFO is the stage
+   budget (0.27 to 0.34 us measured on an idle egress), not a figure derived from the
+   RTL under load. The reference model charges a popped frame's backlog from its
+   edited length, 4 byte times above the design for frames of 60 to 63 bytes, and
+   `tools/field_widths.py` does not check the status codes of the lookup result.
+23. **Reset-crossing check limits.** `flow/reset_crossings.py` reads the causes of a
+   reset as alternatives, so a reset that asserts only when two others both assert
+   (`txk_reset` of the transmit MACs) counts as implied by either; eight register
+   pairs of the transmit MAC's abort handshake (`abort_req` and `ack_cross`, sampling
+   state that `txr_reset` clears) pass only through that reading. The check does not
+   see the accounting across a crossing (`ST_TX_ABORT`, the SRAM flush, the kill
+   handshake), output pins or paths through stored RAM contents, and no simulation
+   places a reset inside the two to three cycles by which a synchronous copy lags its
+   reset. CI runs it on the golden netlist; the upgrade netlist is checked by every
+   place-and-route run.
+24. **Units over their estimates.** Synthesized without flattening (release run of
    ea43b6f, `doc/unit_resources.rst`), the golden image's scheduler takes 13,690 LUTs
    against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,067 against
    10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,117 LUTs
    and 142 block RAMs against 53,700 and 152, and the upgrade image 61,016 LUTs and 195
    block RAMs (the flat synthesis has one block RAM fewer in each). The MACs, parsers, lookup engines and policers stay under their LUT
    estimates; in the upgrade image the policers take 54 block RAMs against 8.
-24. **Scheduler out of context below its aim on seed 3.** The golden scheduler reaches
+25. **Scheduler out of context below its aim on seed 3.** The golden scheduler reaches
    86.31, 90.28 and 81.57 MHz on seeds 1 to 3 against the 83 MHz aim, and the scheduler
    with the second policing pass 85.27, 89.25 and 81.15 (`make ooc` on d731e38, the
    scheduler unchanged since, `runs/ooc/release-2.0.rst`); Release 1.1 gave 91.16, 86.15
@@ -346,7 +367,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    upgrade seed 3 path from the unregistered output of the lookup tracker's done RAM
    back to its address. In the whole design `event_clk` runs at 62.5 MHz and met on
    every seed of both images, so the aim is a margin, not a target.
-25. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
+26. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
    grow the policers and the scheduler by a tenth of the image, 5,370 LUTs and 15 DP16KD.
    The upgrade grows them by 53 DP16KD (41 to 94: 52 in the subscriber tables, 1 in the
    scheduler; release run of ea43b6f, unit-resources step), 3.5 times the bar, while the
@@ -358,7 +379,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    with a profile index per subscriber and another register map for the subscriber
    registers; that design is not built. `make unit-resources` reports the bar as missed
    through its listing in `tests/known_misses.txt`.
-26. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
+27. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
    beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
    transmit MAC to its frame record about 60 rows away; since the byte counts take a
    registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 1.05 to
