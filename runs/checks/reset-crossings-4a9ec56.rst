@@ -173,6 +173,39 @@ The self-test (``python3 flow/reset_crossings.py selftest``) passed 10 of 10 at 
 ``tools/run_checks.py synth`` at bc5cd3f recorded the golden check as the listed miss
 of ``tests/known_misses.txt``.
 
+After the mend
+--------------
+
+The release run of commit 184b412 (``make release`` on a clean clone, 2026-12-24) ran
+the check on the netlist of each image before place and route, and both passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Flip-flops
+     - Reset nets (cause sets)
+     - Violations
+   * - golden
+     - 28,112
+     - 23 (10)
+     - 0
+   * - upgrade
+     - 30,208
+     - 23 (10)
+     - 0
+
+Each side of a crossing is now cleared asynchronously by its own domain's reset alone
+and takes the other domain's reset through ``loge_reset_copy`` as a synchronous clear,
+the kept RAMs and the firmware windows of the core RAMs are written from flip-flops
+without a reset behind a gate that samples ``rst_n``, and the resets that only a part
+of a domain had (the frame accounting's configuration reset, the receive FIFO's read
+side, the tiles' ``run``, the clock-presence divider, the QSPI toggles) were removed or
+made synchronous, so every domain's resets meet the whole-domain exception. An
+intermediate state of the mend (e5af039) left 48 violations, all of them the
+``event_clk`` reset into the write ports of the core RAMs, which 1d8747b removed. The
+listed miss was taken out of ``tests/known_misses.txt`` in 184b412.
+
 Not checked
 -----------
 
