@@ -42,8 +42,14 @@ NEW_UNITS = (
     ("engines.second_pass.subscriber.dropped.", "band", "Its dropped-frame counters"),
 )
 # registers and RAMs keep their instance names through synthesis, while abc names a LUT
-# after a nearby net, often of another unit, so LUTs are counted but do not decide
+# after a nearby net, often of another unit, so LUTs are counted but do not decide. A
+# register that synthesis named after such a LUT's net (a name with _LUT4_ in it) may
+# hold another unit's register too, so it does not decide either.
 NAMED_KINDS = ("TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+
+def decides(kind, name):
+    return kind in NAMED_KINDS and "_LUT4_" not in name
 
 CLOCKS = (("event_clk", "event_clk", 62.5), ("core_clk", "core_clk", 50.0), ("sram_clk", "sram_clk", 100.0),
           ("tx_clk", "tx_clk", 125.0), ("rgmii_rxc[0]", "rx_clk 0", 125.0), ("rgmii_rxc[1]", "rx_clk 1", 125.0),
@@ -217,10 +223,10 @@ def new_unit_table(upgrade_cells, upgrade_seed):
     for name, (kind, here, constrained) in upgrade_cells.items():
         owners = [prefix for prefix, _, _ in NEW_UNITS if name.startswith(prefix)]
         if owners:
-            tally[max(owners, key=len)][(kind in NAMED_KINDS, here, constrained)] += 1
+            tally[max(owners, key=len)][(decides(kind, name), here, constrained)] += 1
     lines = [f".. list-table:: Units that the upgrade adds, placed on upgrade seed {upgrade_seed}",
              "   :header-rows: 1", "", "   * - Unit", "     - Instance", "     - Region", "     - Registers and RAMs",
-             "     - LUTs", "     - Result"]
+             "     - LUTs and renamed registers", "     - Result"]
     failures = []
     for prefix, region, label in NEW_UNITS:
         counts = tally[prefix]
