@@ -402,7 +402,7 @@ tests are those of the upgrade image in :doc:`testplan`.
        with their own profile and counters need at least 49.8 DP16KD; synthesis checks
        the table shapes
      - ``flow/unit_resources.py`` on both images (block RAM bar)
-     - not met: 53 DP16KD of growth against 15, a listed miss (README, known issue 26)
+     - not met: 53 DP16KD of growth against 15, a listed miss (README, known issue 25)
    * - An ``event_clk`` reset restarts the sweep at subscriber 0 and the time base at
        zero, so a high-numbered subscriber can be idle for nearly two periods with age
        1 and be refilled for 52 ticks instead of fully.

@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-2.0-figures.rst`` has the fill of each region on the release seeds
-of Release 2.0 and ``runs/pnr/release-2.0-placement.png`` the placement of the upgrade
+``runs/pnr/release-2.1-figures.rst`` has the fill of each region on the release seeds
+of Release 2.1 and ``runs/pnr/release-2.1-placement.png`` the placement of the upgrade
 release seed. In the upgrade image 80 block RAMs are held on named sites
 (:doc:`spec_floorplan`).
 
@@ -188,12 +188,12 @@ Resources
 
 :doc:`unit_resources` compares every unit with the requirements' table. It is generated
 by ``flow/unit_resources.py`` from a synthesis that keeps the hierarchy and names its
-commit. The scheduler (13,690 LUTs against 8,500, and 39 block RAMs against 20) and
-the cores (15,067 against 10,200) exceed their estimates by the most LUTs, followed by
+commit. The scheduler (13,707 LUTs against 8,500, and 39 block RAMs against 20) and
+the cores (15,318 against 10,200) exceed their estimates by the most LUTs, followed by
 the packet buffer and the register bus. The MACs, parsers, lookup engines, policers and
 rewrite engines stay under theirs. The placed resources of both images per region, on
-the release seeds of Release 2.0 (golden seed 1, upgrade seed 3, release run of
-ea43b6f, ``runs/pnr/release-2.0-figures.rst``), cells held in each region:
+the release seeds of Release 2.1 (golden seed 1, upgrade seed 3, release run of
+184b412, ``runs/pnr/release-2.1-figures.rst``), cells held in each region:
 
 .. list-table::
    :header-rows: 1
@@ -214,46 +214,46 @@ ea43b6f, ``runs/pnr/release-2.0-figures.rst``), cells held in each region:
      - 53
    * - mac
      - 16,320
-     - 10,656 (65%)
-     - 13,250 (81%)
+     - 10,958 (67%)
+     - 13,278 (81%)
      - 24
      - 12
      - 12
    * - watchdog
      - 792
-     - 345 (44%)
-     - 370 (47%)
+     - 344 (43%)
+     - 364 (46%)
      - 0
      - 0
      - 0
    * - band
      - 24,288
-     - 18,438 (76%)
-     - 18,825 (78%)
+     - 17,953 (74%)
+     - 18,681 (77%)
      - 42
      - 28
      - 42
    * - centre
      - 24,352
-     - 17,546 (72%)
-     - 17,710 (73%)
+     - 17,894 (73%)
+     - 18,045 (74%)
      - 40
      - 38
      - 39
    * - engines
      - 17,888
-     - 13,728 (77%)
-     - 13,518 (76%)
+     - 13,857 (77%)
+     - 13,554 (76%)
      - 48
      - 10
      - 48
 
-In all the golden image places in 60,713 LUT sites and 141 DP16KD, the upgrade image in
-63,673 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
-scheduler is 2,858 LUTs against the 5,370 that a tenth of the requirements' estimate
+In all the golden image places in 61,006 LUT sites and 141 DP16KD, the upgrade image in
+63,922 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
+scheduler is 2,834 LUTs against the 5,370 that a tenth of the requirements' estimate
 allows (``flow/unit_resources.py``). In block RAM it is 53 DP16KD, 52 of them the
 subscriber tables, against the 15 allowed, so that bar is not met (README, known issue
-26).
+25).
 
 Starting the gateway
 --------------------
@@ -298,8 +298,8 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release run of ``make release`` on commit ea43b6f (Release 2.0, the README's
-Release 2.0 section, ``runs/pnr/release-2.0.rst``) met the release bar for both images:
+The release run of ``make release`` on commit 184b412 (Release 2.1, the README's
+Release 2.1 section, ``runs/pnr/release-2.1.rst``) met the release bar for both images:
 every seed routed and met every clock, with hold clean, every crossing within its bound
 and every cell in its region, in the pins, PLL settings and region boundaries of
 Release 1.1. The golden release seed is 1 and the upgrade release seed 3, and the flash
@@ -315,37 +315,39 @@ brackets.
      - Seed 3
      - Seed 4
    * - golden ``event_clk`` (62.5)
-     - 69.20 (release seed)
-     - 72.43
-     - 68.64
-     - 70.19
+     - 65.56 (release seed)
+     - 69.94
+     - 68.56
+     - 67.70
    * - golden ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 148.37, 152.16
-     - 153.00, 162.81
-     - 143.84, 152.07
-     - 148.43, 156.08
+     - 139.92, 144.15
+     - 146.91, 154.80
+     - 151.52, 150.88
+     - 146.18, 156.03
    * - upgrade ``event_clk`` (62.5)
-     - 67.39
-     - 64.97
-     - 69.53 (release seed)
-     - 68.77
+     - 67.89
+     - 67.90
+     - 65.33 (release seed)
+     - 67.72
    * - upgrade ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 154.94, 144.45
-     - 150.72, 152.30
-     - 160.80, 158.15
-     - 150.15, 138.58
+     - 139.63, 153.47
+     - 147.15, 153.28
+     - 136.22, 146.93
+     - 136.71, 139.92
    * - ``sram_clk`` (100), golden and upgrade
-     - 182.32, 171.00
-     - 180.54, 186.43
-     - 176.09, 161.84
-     - 178.95, 175.99
+     - 176.62, 174.40
+     - 170.91, 170.62
+     - 176.34, 161.42
+     - 176.93, 180.54
    * - ``core_clk`` (50), golden and upgrade
-     - 70.98, 71.94
-     - 68.68, 73.14
-     - 71.78, 72.79
-     - 68.94, 71.14
+     - 64.03, 67.11
+     - 63.04, 68.69
+     - 65.98, 67.96
+     - 63.33, 69.22
 
-Release 1.1 (commit ec727c2, ``runs/pnr/release.rst``) met the bar on every seed of
+Release 2.0 (commit ea43b6f, ``runs/pnr/release-2.0.rst``) met the bar on every seed of
+both images before the mends of Release 2.1. Release 1.1 (commit ec727c2,
+``runs/pnr/release.rst``) met the bar on every seed of
 both images, the upgrade image then without hierarchical policing, and its flash image
 of golden seed 1 and upgrade seed 3 was assembled and read back
 (``runs/pnr/flash-image-release.rst``).

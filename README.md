@@ -42,7 +42,7 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `build/release/release-figures.rst` (`flow/release_record.py`, committed for Release 2.0 as `runs/pnr/release-2.0-figures.rst`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `build/release/release-figures.rst` (`flow/release_record.py`, committed for Release 2.1 as `runs/pnr/release-2.1-figures.rst`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
 | `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`), the scheduler and the engines in both images and the subscriber policer alone; it stops at the first unit that misses its aim, so `make -k ooc` runs them all |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
@@ -59,47 +59,60 @@ Outside CI:
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
 the content of its inputs changes.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 carries both images: the golden image, with the behaviour of Release 1.1,
-and the upgrade image with hierarchical policing. Its release run is the `make release`
-of commit ea43b6f on a clean clone (from 12:33 UTC on 2026-12-23, 4,113 s,
-`runs/pnr/release-2.0.rst`, figures in `runs/pnr/release-2.0-figures.rst`), and every
+Release 2.1 is Release 2.0 with four faults of its RTL mended in both images: a frame
+that an egress editor took while its port went down was freed without a count and is
+now counted `ST_DROP_LINK_DOWN`; the transmit MAC starts a frame at 32 bytes in its
+FIFO instead of 512, and `LATENCY_LIMIT` (now 1,768 cycles, 28.3 us) charges the whole
+transmit pipeline from the hand-off, so no frame leaves after its 30 us; every ready,
+valid and write enable that a reset clears changes at its consumer's clock edge, which
+a structural check of the netlist (`flow/reset_crossings.py`) now enforces in CI and in
+every place-and-route run; and a DEFAULT re-injection passes both policing passes
+without a meter access or an entry lock. Its release run is the `make release` of
+commit 184b412 on a clean clone (from 03:00 UTC on 2026-12-24, 5,502 s,
+`runs/pnr/release-2.1.rst`, figures in `runs/pnr/release-2.1-figures.rst`), and every
 figure below comes from that run except where a row names another source. **The
 release bar is met for both images**: every seed of each routed and met every clock.
-The commits after ea43b6f add run records and documents only.
+The release record's step failed on three frame-path registers that synthesis had
+named after subscriber-policer nets; the record's rule was corrected and the record
+written again from the same reports (`runs/pnr/release-2.1.rst`). The commits after
+184b412 add that correction, run records and documents only.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,137 LUT4, 3,590 CCU2C, 28,007 flip-flops, 1,577 distributed RAMs and 141 DP16KD; upgrade image 43,179 LUT4, 3,866 CCU2C, 30,112 flip-flops, 1,610 distributed RAMs and 194 DP16KD; synthesis with no conflicting-driver warning, which fails it | release run, synthesis steps |
-| Golden image place and route, seeds 1 to 4 | every seed met every clock, hold clean, every crossing within its bound, every cell in its region: `event_clk` 69.20, 72.43, 68.64 and 70.19 MHz (62.5); `tx_clk` 148.37, 153.00, 143.84 and 148.43 (125); lowest receive clock 152.16, 162.81, 152.07 and 156.08 (125); release seed 1 | release run |
-| Upgrade image place and route, seeds 1 to 4, same pins, clocks and regions | every seed met every clock, hold clean, every crossing within its bound, every cell in its region and each of the 80 held block RAMs on its site: `event_clk` 67.39, 64.97, 69.53 and 68.77 MHz; `tx_clk` 154.94, 150.72, 160.80 and 150.15; lowest receive clock 144.45, 152.30, 158.15 and 138.58; release seed 3. Constraints (262 statements), PLL settings (58 parameters) and the eight region rectangles equal to Release 1.1 (ec727c2); every unit the upgrade adds is named with its region in the release record | release run, `runs/pnr/run18.rst` to `run20.rst` |
-| Receive clocks on the release seeds (finding of Release 1.1) | at least 1.43 ns of slack on the golden release seed and 1.68 ns on the upgrade release seed (1 ns asked); port 3's window (run 16) and a second receive register stage (run 20) | release run |
+| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,372 LUT4, 28,112 flip-flops and 141 DP16KD; upgrade image 43,338 LUT4, 30,208 flip-flops and 194 DP16KD; synthesis with no conflicting-driver warning, which fails it | release run, synthesis steps |
+| Golden image place and route, seeds 1 to 4 | every seed met every clock, hold clean, every crossing within its bound, every cell in its region: `event_clk` 65.56, 69.94, 68.56 and 67.70 MHz (62.5); `tx_clk` 139.92, 146.91, 151.52 and 146.18 (125); lowest receive clock 144.15, 154.80, 150.88 and 156.03 (125); release seed 1 | release run |
+| Upgrade image place and route, seeds 1 to 4, same pins, clocks and regions | every seed met every clock, hold clean, every crossing within its bound, every cell in its region and each of the 80 held block RAMs on its site: `event_clk` 67.89, 67.90, 65.33 and 67.72 MHz; `tx_clk` 139.63, 147.15, 136.22 and 136.71; lowest receive clock 153.47, 153.28, 146.93 and 139.92; release seed 3. Constraints (262 statements), PLL settings (58 parameters) and the eight region rectangles equal to Release 1.1 (ec727c2); every unit the upgrade adds in its region | release run |
+| Receive clocks on the release seeds (finding of Release 1.1) | at least 1.06 ns of slack on the golden release seed and 1.19 ns on the upgrade release seed (1 ns asked) | release run |
+| Reset crossings | no signal cleared asynchronously by one reset reaches a flip-flop or RAM port that it does not clear, on either netlist (7,414 violations on the Release 2.0 RTL, `runs/checks/reset-crossings-4a9ec56.rst`); every crossing listed and within its bound in the routed delays, the table in `doc/spec_clocks.rst` written from the release seeds | release run, synthesis and place-and-route steps |
 | Flash image | golden seed 1 at 0x400000 (2,254,563 bytes) and upgrade seed 3 at 0x000000 (2,377,417 bytes), assembled and read back; the fallback cases `watchdog_fallback` and `watchdog_heartbeat` pass on the upgrade image | release run, flash-image and coverage-upgrade steps |
-| Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: 59,520 frames, maximum latency 4.00 us; upgrade `upgrade_line_rate`: 59,520 frames, every frame once and in flow order with every flow on a subscriber, maximum latency 4.47 us, busiest tracker table port 9.52%, `TRACKER_STALLS` 0 | release run, `build/top/results.json` |
+| Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: maximum latency 3.94 us; upgrade `upgrade_line_rate`: every frame once and in flow order with every flow on a subscriber, maximum latency 4.40 us; `latency_1522` 15.39 us and `latency_mix` 15.40 us | release run, `build/top/results.json` |
+| No frame leaves after 30 us, every dropped frame counted | `transmit_start` (the wire within `B` and 0.9 us of every backlog read), `line_rate_deadline` (an oversubscribed egress for 800 us, no frame past 30 us, none of the egress that is not oversubscribed dropped as `ST_DROP_LATENCY`), `handoff_link_down` and `handoff_tx_disable` (hand-offs swept against a port going down, each frame sent or counted as link down) and `reinject_default_meter` (entry 0's meter word read and written by its own flow only) pass on both images, and fail on the Release 2.0 RTL | release run, checks step |
 | Hierarchical metering, rebinding and the switch in traffic | `hier_metering`, `rebind_subscriber`, `rebind_default`, `upgrade_slow_stall` and the reset of each domain alone on the upgrade image (`upgrade_reset_event`, `_sram`, `_tx`, `_qspi`, `_core`) pass | release run |
-| Top-level cases against the reference model | golden run 57 of 62 and the cases that name no image on the upgrade image 41 of 45; the misses are the learn-latency cases of known issue 1; no fast-path frame past 30 us in any case | release run, checks step (157 checks passed, 0 failed) |
-| Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 1,000 of 1,000 learned, 99th percentile 40.66 us against 40.29 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
-| Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 37 planted faults caught, the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
-| Line coverage | golden 95.2% of 5,473 lines by the top-level cases (97.0% with the unit testbenches in Verilator); upgrade image 95.4% of 5,471 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
-| Growth of the policers and the scheduler in LUTs | 2,858 LUTs against the 5,370 allowed; per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
+| Top-level cases against the reference model | golden run 62 of 67 and the cases that name no image on the upgrade image 46 of 50; the misses are the learn-latency cases of known issue 1 | release run, checks step (170 checks passed, 0 failed) |
+| Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 99th percentile 40.46 us against 40.24 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
+| Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 38 planted faults caught, the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
+| Line coverage | golden 95.4% of 5,522 lines by the top-level cases (97.1% with the unit testbenches in Verilator); upgrade image 95.6% of 5,520 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
+| Growth of the policers and the scheduler in LUTs | 2,834 LUTs against the 5,370 allowed; per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
-| Units out of context with the upgrade | engines with the subscriber policer 93.14, 91.58 and 94.20 MHz (`event_clk`, aim 83) and 168.41, 163.75, 178.89 (`sram_clk`, aim 133); subscriber policer 115.19 to 117.86; scheduler with the second pass 85.27, 89.25 and 81.15 (seed 3 below the aim, known issue 25); golden scheduler 86.31, 90.28, 81.57 against 91.16, 86.15, 78.83 in Release 1.1; slow-path shell below its aim as in Release 1.1 (known issue 17) | `make ooc` on d731e38 and `make ooc-top` on 59678c5, `runs/ooc/release-2.0.rst` |
-| CI time | 142 passed, 0 failed in about 20 minutes (`.ci/run` on a clean clone of ea43b6f with an empty HOME, beside the release run) | `.ci/run` |
+| Units out of context | both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
+| CI time | 155 passed, 0 failed in 1,177 s (`.ci/run` on a clean clone of 39347f0, whose RTL is that of 184b412, with an empty HOME, beside the upgrade seeds of the release run) | `.ci/run` |
 
 ### Open
 
 Not met: the learn latency targets (known issue 1) and the block RAM growth of the
 upgrade, 53 DP16KD (41 to 94 in the policers and the scheduler) against the 15 allowed
-(known issue 26). The other items of the known-issues list are open too.
+(known issue 25). The other items of the known-issues list are open too.
 
 ### History
 
 Figures of earlier RTL are kept in their run records and are not counted above:
-the earlier Release 2.0 runs (commit 2874c77: `runs/pnr/release-2.0-2874c77.rst`, bar
+Release 2.0 (commit ea43b6f: `runs/pnr/release-2.0.rst`, `runs/pnr/release-2.0-figures.rst`,
+`runs/ooc/release-2.0.rst`; both images met the bar), the earlier Release 2.0 runs (commit 2874c77: `runs/pnr/release-2.0-2874c77.rst`, bar
 not met; d731e38: `runs/pnr/release-2.0-d731e38.rst`, bar met with upgrade seed 2
 missing `event_clk`; 59678c5: `runs/pnr/release-2.0-59678c5.rst`, every seed met but
 port 0's receive clock kept 0.92 ns on the upgrade release seed), runs 16 to 20,
@@ -179,18 +192,17 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    row, and two of four seeds did not route (`runs/pnr/run18.rst`), so the upgrade image
    holds 80 RAMs on sites of their own (`UPGRADE_SITES` in `flow/floorplan.py`) and the
    parsers of ports 0 and 1 in the mac region (run 17). With that, every upgrade seed
-   routed in 1,768 to 2,430 s of router1 (release run of ea43b6f), against 814 to 1,252
-   s in Release 1.1; a table that grows by one block RAM in either region has no site.
+   routed in 2,937 to 3,689 s of router1 (release run of 184b412, on a shared machine;
+   1,768 to 2,430 s in the release run of ea43b6f), against 814 to 1,252 s in Release 1.1; a table that grows by one block RAM in either region has no site.
 4. **Receive and event-clock margins off the release seeds.** On upgrade seed 4 of the
-   release run port 0's receive clock kept 0.78 ns of slack (138.58 MHz): the placer put
-   the second receive stage of run 20 beside the capture registers and the wire to the
-   MAC follows it. Holding port 0's receive logic beside its pins as port 3's is held
-   has not been run, because ports 0 and 2 share those rows with their transmit logic.
-   The upgrade image's `event_clk` keeps 0.61 to 1.62 ns (64.97 to 69.53 MHz), limited on
-   all four seeds by the slow-path shell's originate pick (`orig_pick`, 14.38 to 15.39 ns,
-   the path of known issue 17; release run of ea43b6f), and in the run of 59678c5 also by
-   the subscriber policer's dispatch (`runs/pnr/run19.rst`). The
-   reset's release is timed with the clock network counted as zero delay (known issue 5).
+   release run of 184b412 port 1's receive clock kept 0.85 ns of slack (139.92 MHz),
+   below the 1 ns that the release seeds keep. Holding the receive logic of ports 0 to 2
+   beside their pins as port 3's is held has not been run, because ports 0 and 2 share
+   those rows with their transmit logic. `event_clk` keeps 0.69 to 1.27 ns on the
+   upgrade seeds (65.33 to 67.90 MHz), limited on seeds 1, 3 and 4 by the statistics
+   block's `issue_group` (12.07 to 12.46 ns of routing) and on seed 2 by the slow-path
+   shell's `release_verdict`, and 0.75 to 1.70 ns on the golden seeds. The reset's
+   release is timed with the clock network counted as zero delay (known issue 5).
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
    violation line and on a missing or cut post-route analysis. The model counts clock
@@ -285,10 +297,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 17. **Slow-path weaknesses.** The slow path is 11,817 LUT4 after synthesis (commit 4a61939,
    `runs/slowpath/originate-cells.rst`), 15.9% over the requirements' estimate of
    10,200; the chain check of originated frames added 409 of them. Out of context the
-   shell reaches 69.77, 76.27 and 81.12 MHz on seeds 1 to 3 against its 83.4 MHz aim and
-   the cores 67.91, 67.05 and 69.29 MHz against 66.7 (`make ooc` on d731e38,
-   `runs/ooc/release-2.0.rst`; Release 1.1 gave 82.10, 71.58, 79.88 and 64.50, 68.49,
-   69.49). The shell's worst path runs
+   shell reaches 77.58, 82.29 and 80.14 MHz on seeds 1 to 3 against its 83.4 MHz aim and
+   the cores 67.71, 64.42 and 63.87 MHz against 66.7 (`make -k ooc` on 184b412,
+   `runs/ooc/release-2.1.rst`; Release 2.0 gave 69.77, 76.27, 81.12 and 67.91, 67.05,
+   69.29). The shell's worst path runs
    from a tile's synchronized live flag through the originate pick (`orig_pick`,
    `orig_start`, `pick_next`), and the cores' from execute into the instruction RAM. In
    the whole design both clocks meet with margin (event_clk 62.5 MHz, core_clk 50 MHz). A `LINK`
@@ -352,26 +364,19 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    reset. CI runs it on the golden netlist; the upgrade netlist is checked by every
    place-and-route run.
 24. **Units over their estimates.** Synthesized without flattening (release run of
-   ea43b6f, `doc/unit_resources.rst`), the golden image's scheduler takes 13,690 LUTs
-   against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,067 against
-   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,117 LUTs
-   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,016 LUTs and 195
-   block RAMs (the flat synthesis has one block RAM fewer in each). The MACs, parsers, lookup engines and policers stay under their LUT
-   estimates; in the upgrade image the policers take 54 block RAMs against 8.
-25. **Scheduler out of context below its aim on seed 3.** The golden scheduler reaches
-   86.31, 90.28 and 81.57 MHz on seeds 1 to 3 against the 83 MHz aim, and the scheduler
-   with the second policing pass 85.27, 89.25 and 81.15 (`make ooc` on d731e38, the
-   scheduler unchanged since, `runs/ooc/release-2.0.rst`); Release 1.1 gave 91.16, 86.15
-   and 78.83. The golden seed 3 path runs from the policing tracker's release FIFO
-   through the arbitration point's grant, the loop that the requirements name, and the
-   upgrade seed 3 path from the unregistered output of the lookup tracker's done RAM
-   back to its address. In the whole design `event_clk` runs at 62.5 MHz and met on
-   every seed of both images, so the aim is a margin, not a target.
-26. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
+   184b412, `doc/unit_resources.rst`), the golden image's scheduler takes 13,707 LUTs
+   against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,318 against
+   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,480 LUTs
+   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,349 LUTs and 195
+   block RAMs (the flat synthesis has one block RAM fewer in each). The MACs, parsers,
+   lookup engines and policers stay under their LUT estimates in the golden image; in
+   the upgrade image the policers take 4,420 LUTs against 4,000 and 54 block RAMs
+   against 8.
+25. **Block RAM growth of the upgrade not met.** The requirements allow the upgrade to
    grow the policers and the scheduler by a tenth of the image, 5,370 LUTs and 15 DP16KD.
    The upgrade grows them by 53 DP16KD (41 to 94: 52 in the subscriber tables, 1 in the
-   scheduler; release run of ea43b6f, unit-resources step), 3.5 times the bar, while the
-   LUT growth (2,858) is within its bar. The cause is that every subscriber has its own
+   scheduler; release runs of ea43b6f and 184b412, unit-resources step), 3.5 times the bar, while the
+   LUT growth (2,834) is within its bar. The cause is that every subscriber has its own
    profile (49 bits) and four counters (126 bits) beside its state (36 bits), which with
    the binding need at least 49.8 DP16KD before any shape is counted. Only the state has
    to be per subscriber: the state alone takes 8 DP16KD and the binding 3 to 4, so tables
@@ -379,9 +384,9 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    with a profile index per subscriber and another register map for the subscriber
    registers; that design is not built. `make unit-resources` reports the bar as missed
    through its listing in `tests/known_misses.txt`.
-27. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
+26. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
    beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
    transmit MAC to its frame record about 60 rows away; since the byte counts take a
-   registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 1.05 to
-   1.78 ns on every seed of both images (release run of ea43b6f), but a window for
+   registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 0.66 to
+   1.40 ns on every seed of both images (release run of 184b412), but a window for
    ports 0 or 2 would compete with their transmit logic for the same rows.
