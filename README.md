@@ -28,7 +28,8 @@ Verilog) and the planted faults of the upgrade's second policing pass and subscr
 policer, the reference model's own tests, the top-level testbench cases against the
 reference model (Verilator, with the real cores and firmware), the cases that name no
 image once more on the upgrade image, synthesizes the whole design with yosys
-`synth_ecp5`, failing on any conflicting-driver warning, packs it with nextpnr-ecp5
+`synth_ecp5`, failing on any conflicting-driver warning, checks the netlist's reset
+crossings (`flow/reset_crossings.py`, with its own planted netlists), packs it with nextpnr-ecp5
 against the real pin constraints, checks the flash-image assembler on two small
 designs, and checks that every planted fault of `tests/mutants.tsv` is caught. It ends
 with one line, `N passed, N failed`.
@@ -90,7 +91,7 @@ written again from the same reports (`runs/pnr/release-2.1.rst`). The commits af
 | Reset crossings | no signal cleared asynchronously by one reset reaches a flip-flop or RAM port that it does not clear, on either netlist (7,414 violations on the Release 2.0 RTL, `runs/checks/reset-crossings-4a9ec56.rst`); every crossing listed and within its bound in the routed delays, the table in `doc/spec_clocks.rst` written from the release seeds | release run, synthesis and place-and-route steps |
 | Flash image | golden seed 1 at 0x400000 (2,254,563 bytes) and upgrade seed 3 at 0x000000 (2,377,417 bytes), assembled and read back; the fallback cases `watchdog_fallback` and `watchdog_heartbeat` pass on the upgrade image | release run, flash-image and coverage-upgrade steps |
 | Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: maximum latency 3.94 us; upgrade `upgrade_line_rate`: every frame once and in flow order with every flow on a subscriber, maximum latency 4.40 us; `latency_1522` 15.39 us and `latency_mix` 15.40 us | release run, `build/top/results.json` |
-| No frame leaves after 30 us, every dropped frame counted | `transmit_start` (the wire within `B` and 0.9 us of every backlog read), `line_rate_deadline` (an oversubscribed egress for 800 us, no frame past 30 us, none of the egress that is not oversubscribed dropped as `ST_DROP_LATENCY`), `handoff_link_down` and `handoff_tx_disable` (hand-offs swept against a port going down, each frame sent or counted as link down) and `reinject_default_meter` (entry 0's meter word read and written by its own flow only) pass on both images, and fail on the Release 2.0 RTL | release run, checks step |
+| No frame leaves after 30 us, every dropped frame counted | `transmit_start` (the wire within `B` and 0.9 us of every backlog read), `line_rate_deadline` (an oversubscribed egress for 800 us, no frame past 30 us, none of the egress that is not oversubscribed dropped as `ST_DROP_LATENCY`), `handoff_link_down` and `handoff_tx_disable` (hand-offs swept against a port going down, each frame sent or counted as link down) and `reinject_default_meter` (entry 0's meter word read and written by its own flow only) pass on both images; each failed on the RTL of 4a9ec56 (Release 2.0), `transmit_start` against the 0.2 us that the specification then gave, with a worst frame 294 byte times beyond `B` where 116 are allowed now | release run, checks step |
 | Hierarchical metering, rebinding and the switch in traffic | `hier_metering`, `rebind_subscriber`, `rebind_default`, `upgrade_slow_stall` and the reset of each domain alone on the upgrade image (`upgrade_reset_event`, `_sram`, `_tx`, `_qspi`, `_core`) pass | release run |
 | Top-level cases against the reference model | golden run 62 of 67 and the cases that name no image on the upgrade image 46 of 50; the misses are the learn-latency cases of known issue 1 | release run, checks step (170 checks passed, 0 failed) |
 | Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 99th percentile 40.46 us against 40.24 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
