@@ -101,7 +101,7 @@ written again from the same reports (`runs/pnr/release-2.1.rst`). The commits af
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
 | Units out of context | both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
-| CI time | 155 passed, 0 failed in 1,177 s (`.ci/run` on a clean clone of 39347f0, whose RTL is that of 184b412, with an empty HOME, beside the upgrade seeds of the release run) | `.ci/run` |
+| CI time | 155 passed, 0 failed in 1,231 s, about half a minute over the twenty-minute aim (`.ci/run` alone on a clean clone of 9c68c06, whose RTL is that of 184b412, with an empty HOME; 1,177 s on 39347f0 beside the upgrade seeds of the release run) | `.ci/run` |
 
 ### Open
 
