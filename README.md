@@ -391,3 +391,6 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 0.66 to
    1.40 ns on every seed of both images (release run of 184b412), but a window for
    ports 0 or 2 would compete with their transmit logic for the same rows.
+27. **CI half a minute over its twenty-minute aim.** `.ci/run` alone on a clean clone of
+   9c68c06 took 1,231 s; the five cases of Release 2.1 add about two minutes of
+   simulation on each image. No case was moved out of CI for it.
