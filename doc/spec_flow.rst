@@ -345,7 +345,8 @@ flow that must change subscriber alone is given an action index of its own. An e
 whose action is not bound passes the second policing pass unmetered. It keeps the
 colour of its flow meter and is not counted in any subscriber counter or in the
 subscriber colour statistics. Frames of class OTHER take their port's default action
-with ``LR_STATUS`` DEFAULT, are never policed and never reach a subscriber.
+with ``LR_STATUS`` DEFAULT. They and re-injected events with ``LR_STATUS`` DEFAULT are
+never policed and never reach a subscriber, whatever the binding of their action.
 
 The management controller writes a binding with one register write (``SUB_BIND`` in
 :doc:`interface`), so an entry is never seen half-written. The write may come at any

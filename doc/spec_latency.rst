@@ -87,13 +87,14 @@ The bound leaves 30 - 12.2 - 2 x 5 - 3 - 1 = 3.8 us on each egress, 475 byte tim
 slow path. In the upgrade image it leaves 30 - 12.2 - 2 x 5.3 - 3 - 1 = 3.2 us, 400
 byte times, which is the reset value of ``B_SLOW`` there. At the hand-off a frame that comes from the slow path (re-injected or
 originated) is dropped and counted as ``ST_DROP_EGRESS_LATE`` when the backlog it would
-leave, ``B + max(L, 60) + 24`` byte times, exceeds ``B_SLOW``. Its own wire time
+leave, ``B`` plus the frame's charge at hand-off (:doc:`spec_scheduler`, Egress), exceeds
+``B_SLOW``. Its own wire time
 counts, because every fast-path frame that arrives behind it waits for it.
 
 As a consequence a detoured frame longer than 455 bytes (FCS included, 451 in the
 event, and 380 bytes in the upgrade image) is never forwarded at the reset value, and one of ``L`` bytes is forwarded only
-when the backlog ahead of it is at most ``475 - (L + 24)`` byte times. The check counts
-the frame after its edits, so with a VLAN push action the limit is 451 bytes and with
+when the backlog ahead of it is at most ``475 - (L + 24)`` byte times. The charge
+includes the frame's edits, so with a VLAN push action the limit is 451 bytes and with
 a pop 459 bytes. It is forwarded
 only when ``B_SLOW`` has been raised, which gives up the 30 us bound on that egress.
 Otherwise it is dropped. The flow's later frames take the fast path once the learn is
