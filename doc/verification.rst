@@ -1894,17 +1894,23 @@ Rule
 ~~~~
 
 A reset net is a net that drives the asynchronous clear or preset of at least one
-flip-flop (a ``TRELLIS_FF`` with ``SRMODE`` ``ASYNC``). Its causes are found by following
-its assertion cone backwards through combinational logic. A reset-synchronizer stage (a
-flip-flop that is always enabled, whose D is constant or another stage and whose
-asynchronous clear is a reset net) is passed through into its own clear. The cone ends at
-top-level inputs, PLL lock outputs and other flip-flops, which are causes. The
-asynchronous clear of such a flip-flop is not followed, so a reset that reaches another
-one only through a registered flip-flop (``link_up``, a tile's ``run``) does not imply it
-unless it is also named in that reset's cone. A reset net R implies R' when the causes
-of R are a subset of those of R', and
-a flip-flop is cleared by R when its asynchronous clear or preset is R or a net that R
-implies.
+flip-flop (a ``TRELLIS_FF`` with ``SRMODE`` ``ASYNC``), and it is asserted at the level
+that the flip-flop's ``LSRMUX`` gives. Its assertion is read as a boolean function of its
+causes, built backwards through the LUTs from their ``INIT``, the multiplexer cells and
+the DCCA of the ``event_clk`` reset. A reset-synchronizer stage (a flip-flop that is
+always enabled, whose D is constant or another stage and whose asynchronous clear is a
+reset net) takes its clear value while its own clear is asserted and its D otherwise.
+The cone ends at top-level inputs, PLL lock outputs and other flip-flops, which are
+causes, and a carry chain, LUT RAM read or tristate buffer inside a cone is a cause of
+its own. The asynchronous clear of a flip-flop that is a cause is not followed, so a
+reset that reaches another one only through a registered flip-flop (``link_up``, a
+tile's ``run``) does not imply it unless it is also named in that reset's cone. A reset
+net R implies R' when every combination of causes that asserts R also asserts R', which
+the check decides by enumerating the combinations. A gate that asserts only while both
+of its inputs do (the OR of two active-low resets) is
+therefore implied by neither input alone, and a gate that asserts when either does is
+implied by each. A flip-flop is cleared by R when its asynchronous clear or preset is R
+or a net that R implies.
 
 For every reset net R, every flip-flop G that R clears or presets, and every sink F whose
 sampled inputs depend combinationally on G, F must be cleared by R. The sampled inputs
@@ -1957,13 +1963,14 @@ Check
 ~~~~~
 
 The check reads the JSON netlist of ``flow/synth.ys``. It finds the reset nets, their
-causes and every clock domain, then marks each net with the set of reset classes
-(reset nets of equal causes) whose flip-flops reach it, in one pass over the
+assertion functions and every clock domain, then marks each net with the set of reset
+classes (reset nets of equal assertion functions) whose flip-flops reach it, in one pass over the
 combinational cells in topological order. Each sampled input with a mark is judged
 against the rule, and for a failing one the flip-flops behind it are traced back. The
 golden netlist of 4a9ec56 took 20 s. An unknown cell type, a netlist that cannot be read, a
 combinational loop, a netlist without any asynchronous reset and a kept RAM missing from
-the netlist are errors (exit 2). A violation gives exit 1.
+the netlist are errors (exit 2), and so is a reset decision over more than 16 causes. A
+violation gives exit 1.
 
 The report lists each clock domain with its reset nets and whether each resets the whole
 domain, then one line per violation, grouped by crossing (R, the sink's clock domain
@@ -1972,7 +1979,7 @@ and why the sink is not cleared). The self-test's bad case gives:
 .. code-block:: text
 
    domain sink_clk: 4 reset nets clear 17 flip-flops
-     reset (sink_reset_n with source_reset_n) (part): 2 flip-flops
+     reset (sink_reset_n or source_reset_n) (part): 2 flip-flops
      reset both_stages[?] (part): 9 flip-flops
      reset sink_reset_n (whole domain): 2 flip-flops
      reset sink_stages[?] (whole domain): 4 flip-flops
@@ -1984,8 +1991,9 @@ is shown by its instance and the line of its always block
 (``frame_path.port[1].transmit.<loge_tx_editor.v:162>``), or by its net name marked
 ``(synthesis name)`` where it has no source line. Synthesis merges equal synchronizers,
 so one reset net can carry the name of any of them, and the domain list gives its other
-names. A reset made by a gate from several resets is named by them, as in
-``(sink_reset_n with source_reset_n)``.
+names. A reset made by a gate from several resets is named by them, joined by ``and``
+where it asserts only while all of them do, by ``or`` where it asserts when any does
+(``(sink_reset_n or source_reset_n)``) and by ``with`` otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -2009,6 +2017,13 @@ cleared by a reset of both clocks and sampled by a counter that only the sink's 
 reset clears, and must find exactly that violation. It must pass
 ``crossing_good.v``, where the combined reset reaches the sink clock through a
 synchronizer without asynchronous clear and is taken as a synchronous reset.
+``gate_bad.v`` joins two resets by the OR of their active-low nets, and a flip-flop
+cleared by that gate and a flip-flop without reset in the same clock both sample a
+flip-flop cleared by one of the two, so the check must find exactly these two
+violations. ``gate_good.v`` must pass with a sink cleared by the AND of the two nets,
+which either reset asserts, and with a source cleared by the OR feeding a sink cleared
+by one of them. ``gate_wide.v`` joins 24 resets, which must end in the error for too
+many causes.
 ``kept_table.v`` holds a LUT RAM written from flip-flops of its domain's only reset,
 which must pass as a plain RAM and as a RAM that a reset of its domain clears, and fail
 when it is listed as kept through every reset. The check must also
@@ -2019,9 +2034,10 @@ flip-flop whose clock is no clock of the crossing table.
 Not checked
 ~~~~~~~~~~~
 
-- Polarity. Causes are collected without the logic that combines them, so a reset that
-  is asserted only while two resets are both asserted (``txk_reset`` of the port MAC) is
-  taken as implied by either of them.
+- Release and lag. Synchronizer stages are read in their steady state, so the
+  cycles by which a stage or a synchronous copy lags its reset are not seen.
+- Names of gates. ``and`` and ``or`` name only a gate of one LUT, at most two levels
+  deep. The reading itself covers any depth.
 - The value a reset leaves. A sink cleared by R is accepted whatever the reset values of
   G and F, so the accounting of a crossing (``ST_TX_ABORT``, the SRAM flush, the
   slow-path kill handshake) against a late synchronous assertion is left to the

@@ -71,9 +71,15 @@ class NetlistError(Exception):
     pass
 
 
+def lut_init(init):
+    if isinstance(init, int):
+        return init
+    return int(init, 2) if set(str(init)) <= {"0", "1"} else int(init)
+
+
 def lut_inputs(init):
     """The inputs of a LUT4 that its INIT depends on."""
-    value = int(init, 2) if set(str(init)) <= {"0", "1"} else int(init)
+    value = lut_init(init)
     used = []
     for index, pin in enumerate("ABCD"):
         if any((value >> n & 1) != (value >> (n ^ (1 << index)) & 1) for n in range(16)):
@@ -95,6 +101,113 @@ def pins_of(cell):
 
 def constant(bit):
     return isinstance(bit, str)
+
+
+# A reset function is a pair (variables, table) over primary causes in the order of
+# ordered(). Bit n of the table is the value where variable j takes bit j of n.
+MAX_VARIABLES = 16
+
+
+def ordered(variables):
+    return tuple(sorted(set(variables), key=str))
+
+
+def widen(function, variables):
+    """The table of a function over a superset of its variables."""
+    own, table = function
+    if own == variables:
+        return table
+    text = format(table, f"0{1 << len(own)}b")
+    for position, variable in enumerate(variables):
+        if variable in own:
+            continue
+        width = 1 << position
+        text = "".join(text[start:start + width] * 2 for start in range(0, len(text), width))
+    return int(text, 2)
+
+
+def narrow(function):
+    """Drops the variables that a function does not depend on."""
+    variables, table = function
+    text = format(table, f"0{1 << len(variables)}b")
+    kept = list(variables)
+    for position in reversed(range(len(variables))):
+        width = 1 << position
+        chunks = [text[start:start + width] for start in range(0, len(text), width)]
+        if chunks[0::2] == chunks[1::2]:
+            text = "".join(chunks[0::2])
+            del kept[position]
+    return tuple(kept), int(text, 2)
+
+
+def combine(functions, rule, what):
+    """Applies rule(tables, full) to functions widened to their common variables."""
+    variables = ordered(variable for function in functions for variable in function[0])
+    if len(variables) > MAX_VARIABLES:
+        raise NetlistError(f"{what} depends on {len(variables)} primary causes, more than the "
+                           f"{MAX_VARIABLES} that the check enumerates")
+    full = (1 << (1 << len(variables))) - 1
+    return narrow((variables, rule([widen(function, variables) for function in functions], full) & full))
+
+
+def select(table, tables, full):
+    """The table of a gate with the given table over its inputs, from the inputs' tables."""
+    result = 0
+    for row in range(1 << len(tables)):
+        if table >> row & 1:
+            term = full
+            for position, input_table in enumerate(tables):
+                term &= input_table if row >> position & 1 else ~input_table
+            result |= term
+    return result
+
+
+def implies(first, second):
+    """True where every assignment that asserts the first reset asserts the second."""
+    return combine([first, second], lambda tables, full: tables[0] & ~tables[1], "an implication")[1] == 0
+
+
+def describe(function, names):
+    """A reset function as a sum of prime implicants, in the names of its variables."""
+    variables, table = function
+    count = len(variables)
+    if table == 0:
+        return "never"
+    if table == (1 << (1 << count)) - 1:
+        return "always"
+    if count > 8:
+        return "a function of " + ", ".join(sorted(names[variable] for variable in variables))
+    minterms = {term for term in range(1 << count) if table >> term & 1}
+
+    # prime implicants as (value, free mask)
+    implicants, primes = {(term, 0) for term in minterms}, set()
+    while implicants:
+        merged, used = set(), set()
+        for value, free in implicants:
+            for position in range(count):
+                bit = 1 << position
+                if (free | value) & bit or (value | bit, free) not in implicants:
+                    continue
+                merged.add((value, free | bit))
+                used.update([(value, free), (value | bit, free)])
+        primes |= implicants - used
+        implicants = merged
+
+    cover, left = [], set(minterms)
+    candidates = sorted(primes, key=lambda prime: (-bin(prime[1]).count("1"), prime))
+    while left:
+        best = max(candidates, key=lambda prime: sum(1 for term in left if term & ~prime[1] == prime[0]))
+        cover.append(best)
+        left = {term for term in left if term & ~best[1] != best[0]}
+    words = []
+    for value, free in cover:
+        literals = [f"{names[variables[position]]} {'high' if value >> position & 1 else 'low'}"
+                    for position in range(count) if not free >> position & 1]
+        words.append(" and ".join(sorted(literals)))
+    words.sort()
+    if len(words) == 1:
+        return words[0]
+    return " or ".join(f"({word})" if " and " in word else word for word in words)
 
 
 class Netlist:
@@ -216,23 +329,31 @@ class Check:
                 continue
             if not any(re.search(pattern, memory) for memory in memories):
                 raise NetlistError(f"kept RAM '{label}' ({pattern}) is not in the netlist")
-        self.causes_memo = {}
+        self.value_memo = {}
+        self.variable_names = {}
+        self.classes = []
+        self.class_of_function = {}
+        self.class_of_reset = {}
+        self.implied = {}
+        self.reset_names = {}
         self.flop_names = {}
         self.domain_memo = {}
         self.flops = [index for index, cell in enumerate(netlist.cells) if cell["type"] == "TRELLIS_FF"]
+        # resets as (net bit, level that asserts them)
         self.reset_of = {}
         for index in self.flops:
             cell = netlist.cells[index]
             lsr = cell["pins"].get("LSR", "0")
             if str(cell["params"].get("SRMODE", "LSR_OVER_CE")).strip() == "ASYNC" and not constant(lsr):
-                self.reset_of[index] = lsr
+                inverted = str(cell["params"].get("LSRMUX", "LSR")).strip() == "INV"
+                self.reset_of[index] = (lsr, 0 if inverted else 1)
         # block RAM output registers cleared asynchronously count as flip-flops of their port
         for index, cell in enumerate(netlist.cells):
             if cell["type"] in BLOCK_RAM and str(cell["params"].get("RESETMODE", "SYNC")).strip() == "ASYNC":
                 for port, (reset_pin, _, _) in RAM_PORTS[cell["type"]].items():
                     bit = cell["pins"].get(reset_pin, "0")
                     if not constant(bit):
-                        self.reset_of[(index, port)] = bit
+                        self.reset_of[(index, port)] = (bit, 1)
         if not self.reset_of:
             raise NetlistError("no flip-flop with an asynchronous clear or preset, so no reset net to check")
         self.stages = self.find_stages()
@@ -276,45 +397,88 @@ class Check:
             seen += 1
         return bit
 
-    # primary causes of a reset net's assertion
-    def causes(self, bit):
+    def variable(self, key, name):
+        self.variable_names[key] = name
+        return (key,), 2
+
+    # a net of a reset cone as a function of its primary causes
+    def value(self, bit):
         if constant(bit):
-            return frozenset()
-        if bit in self.causes_memo:
-            result = self.causes_memo[bit]
+            if bit in ("0", "1"):
+                return (), int(bit)
+            return self.variable(f"undefined {len(self.variable_names)}", "an undefined constant")
+        if bit in self.value_memo:
+            result = self.value_memo[bit]
             if result is None:
                 raise NetlistError(f"combinational loop through reset net {self.net.name(bit)}")
             return result
-        self.causes_memo[bit] = None
+        self.value_memo[bit] = None
+        what = f"reset net {self.net.name(bit)}"
         if bit not in self.net.driver:
             if bit not in self.net.inputs:
                 raise NetlistError(f"net {self.net.name(bit)} has no driver")
-            result = frozenset([f"input {self.net.inputs[bit]}"])
+            result = self.variable(bit, f"input {self.net.inputs[bit]}")
         else:
             index, pin = self.net.driver[bit]
             cell = self.net.cells[index]
             kind = cell["type"]
+            pins = cell["pins"]
             if kind == "LUT4":
-                result = frozenset().union(*[self.causes(cell["pins"].get(p, "0"))
-                                             for p in lut_inputs(cell["params"].get("INIT", "0"))])
-            elif kind in COMBINATIONAL:
-                inputs = [p for p, outs in COMBINATIONAL[kind].items() if pin.split("[")[0] in outs]
-                result = frozenset().union(*[self.causes(cell["pins"].get(p, "0")) for p in inputs])
-                if kind == "TRELLIS_DPR16X4":
-                    result |= frozenset([f"LUT RAM {memory_name(cell)}"])
+                inputs, table = self.lut_table(cell)
+                result = combine([self.value(input_bit) for input_bit in inputs],
+                                 lambda tables, full: select(table, tables, full), what)
+            elif kind == "PFUMX":
+                result = combine([self.value(pins.get(pin, "0")) for pin in ("C0", "ALUT", "BLUT")],
+                                 lambda t, full: t[0] & t[1] | ~t[0] & t[2], what)
+            elif kind == "L6MUX21":
+                result = combine([self.value(pins.get(pin, "0")) for pin in ("SD", "D1", "D0")],
+                                 lambda t, full: t[0] & t[1] | ~t[0] & t[2], what)
+            elif kind == "DCCA":
+                result = combine([self.value(pins.get(pin, "1")) for pin in ("CLKI", "CE")],
+                                 lambda t, full: t[0] & t[1], what)
             elif kind == "TRELLIS_FF":
                 if index in self.stages:
-                    result = self.causes(self.reset_of[index])
+                    result = self.held(index, self.value(pins.get("DI", "0")))
+                elif index in self.reset_of and self.clear_causes:
+                    result = self.held(index, self.variable(bit, f"flip-flop {self.flop_name(index)}"))
                 else:
-                    result = frozenset([f"flip-flop {self.flop_name(index)}"])
-                    if index in self.reset_of and self.clear_causes:
-                        result |= self.causes(self.reset_of[index])
+                    result = self.variable(bit, f"flip-flop {self.flop_name(index)}")
             elif kind == "EHXPLLL" and pin == "LOCK":
-                result = frozenset([f"PLL lock {self.net.name(bit)}"])
+                result = self.variable(bit, f"PLL lock {self.net.name(bit)}")
+            elif kind == "TRELLIS_DPR16X4":
+                result = self.variable(bit, f"LUT RAM {memory_name(cell)} {pin}")
             else:
-                result = frozenset([f"{kind} {cell['name']}.{pin}"])
-        self.causes_memo[bit] = result
+                # carry chains, buffers with an enable and the terminal cells are left free
+                result = self.variable(bit, f"{kind} {cell['name']}.{pin}")
+        self.value_memo[bit] = result
         return result
+
+    def held(self, index, otherwise):
+        """A flip-flop's output where its own clear sets it, and otherwise elsewhere."""
+        cell = self.net.cells[index]
+        level = 1 if str(cell["params"].get("REGSET", "RESET")).strip() == "SET" else 0
+        return combine([self.assertion(self.reset_of[index]), otherwise],
+                       lambda t, full: (t[0] if level else 0) | ~t[0] & t[1],
+                       f"flip-flop {self.flop_name(index)}")
+
+    def assertion(self, reset):
+        bit, level = reset
+        variables, table = self.value(bit)
+        return (variables, table) if level else (variables, ((1 << (1 << len(variables))) - 1) ^ table)
+
+    def reset_class(self, reset):
+        if reset not in self.class_of_reset:
+            function = self.assertion(reset)
+            if function not in self.class_of_function:
+                self.class_of_function[function] = len(self.classes)
+                self.classes.append(function)
+            self.class_of_reset[reset] = self.class_of_function[function]
+        return self.class_of_reset[reset]
+
+    def implies(self, first, second):
+        if (first, second) not in self.implied:
+            self.implied[(first, second)] = first == second or implies(self.classes[first], self.classes[second])
+        return self.implied[(first, second)]
 
     # clock domain: the PLL output or pin at the root of a clock net
     def domain(self, bit):
@@ -332,25 +496,76 @@ class Check:
         self.domain_memo[bit] = result
         return result
 
-    def reset_name(self, bit, depth=0):
+    def reset_name(self, bit, level=None, depth=0):
         """A readable name for a reset net, looked for back through buffers and inverters, and
-        for a gate of several resets made from theirs."""
+        for a gate of several resets made from theirs. Given the level that asserts the net, a
+        gate that asserts when all or any of its inputs assert is named with "and" or "or"."""
+        if (bit, level, depth) not in self.reset_names:
+            self.reset_names[(bit, level, depth)] = self.find_reset_name(bit, level, depth)
+        return self.reset_names[(bit, level, depth)]
+
+    def find_reset_name(self, bit, level, depth):
         label = self.net.name(bit)
         if not name_rank(label)[0]:
             return label
-        back = self.through_buffers(bit)
+        back, level = self.trace(bit, level)
         if not constant(back) and back in self.net.driver:
             index, pin = self.net.driver[back]
             cell = self.net.cells[index]
             if cell["type"] == "TRELLIS_FF":
                 return self.flop_name(index)
             if cell["type"] == "LUT4" and depth < 2:
-                inputs = [cell["pins"][p] for p in lut_inputs(cell["params"].get("INIT", "0"))
-                          if not constant(cell["pins"].get(p, "0"))]
-                return "(" + " with ".join(sorted(self.reset_name(b, depth + 1) for b in inputs)) + ")"
+                inputs, table = self.lut_table(cell)
+                rows = 1 << len(inputs)
+                if level == 0:
+                    table ^= (1 << rows) - 1
+                asserting = [row for row in range(rows) if table >> row & 1]
+                releasing = [row for row in range(rows) if not table >> row & 1]
+                if level is not None and len(asserting) == 1:
+                    word, levels = " and ", [asserting[0] >> n & 1 for n in range(len(inputs))]
+                elif level is not None and len(releasing) == 1:
+                    word, levels = " or ", [1 - (releasing[0] >> n & 1) for n in range(len(inputs))]
+                else:
+                    word, levels = " with ", [None] * len(inputs)
+                return "(" + word.join(sorted(self.reset_name(input_bit, input_level, depth + 1)
+                                              for input_bit, input_level in zip(inputs, levels))) + ")"
         if not constant(back) and back in self.net.inputs:
             return self.net.inputs[back]
         return self.net.name(back)
+
+    def lut_table(self, cell):
+        """The live inputs of a LUT4 and its table over them, the constant inputs applied."""
+        init = lut_init(cell["params"].get("INIT", "0"))
+        pins = cell["pins"]
+        used = lut_inputs(init)
+        live = [position for position, pin in enumerate("ABCD")
+                if pin in used and pins.get(pin, "0") not in ("0", "1")]
+        fixed = sum(1 << position for position, pin in enumerate("ABCD")
+                    if position not in live and pins.get(pin, "0") == "1")
+        table = 0
+        for row in range(1 << len(live)):
+            index = fixed | sum(1 << position for n, position in enumerate(live) if row >> n & 1)
+            table |= (init >> index & 1) << row
+        return [pins["ABCD"[position]] for position in live], table
+
+    def trace(self, bit, level):
+        """Follows a reset net back through buffers and inverters, with the level that asserts it."""
+        for _ in range(64):
+            if constant(bit) or bit not in self.net.driver:
+                break
+            cell = self.net.cells[self.net.driver[bit][0]]
+            if cell["type"] == "DCCA":
+                bit = cell["pins"].get("CLKI", "0")
+                continue
+            if cell["type"] != "LUT4":
+                break
+            inputs, table = self.lut_table(cell)
+            if len(inputs) != 1 or table not in (1, 2):
+                break
+            bit = inputs[0]
+            if table == 1 and level is not None:
+                level = 1 - level
+        return bit, level
 
     def clock_of(self, key):
         if isinstance(key, tuple):
@@ -432,7 +647,7 @@ class Check:
                 return label
         return None
 
-    # sinks: (cell index, pin, clock bit, what, reset bit or None, kept label or None, sink name)
+    # sinks: (cell index, pin, clock bit, what, reset or None, kept label or None, sink name)
     def sinks(self):
         net = self.net
         found = defaultdict(list)
@@ -482,7 +697,7 @@ class Check:
                     bit = pins.get(pin, "0")
                     if not constant(bit):
                         found[bit].append((index, pin, pins.get(clock, "0"), "D",
-                                           None if constant(reset) else reset, None, cell["name"]))
+                                           None if constant(reset) else (reset, 1), None, cell["name"]))
         return found
 
     def port_writes(self, cell, clock):
@@ -508,29 +723,23 @@ class Check:
         net = self.net
         started = time.time()
 
-        # reset classes by cause set
-        classes, class_of_cause = [], {}
-        g_class = {}
-        for index, bit in self.reset_of.items():
-            key = self.causes(bit)
-            if key not in class_of_cause:
-                class_of_cause[key] = len(classes)
-                classes.append(key)
-            g_class[index] = class_of_cause[key]
+        # reset classes by assertion function
+        g_class = {index: self.reset_class(reset) for index, reset in self.reset_of.items()}
 
-        # every domain's common causes, for exception (b)
+        # a domain is wholly reset by a class that implies each of its resets
         domain_resets = defaultdict(set)
-        for index, bit in self.reset_of.items():
+        for index in self.reset_of:
             domain_resets[self.domain(self.clock_of(index))].add(g_class[index])
-        common = {domain: frozenset.intersection(*[classes[c] for c in members])
-                  for domain, members in domain_resets.items()}
+        whole = {(domain, cls) for domain, members in domain_resets.items() for cls in members
+                 if all(self.implies(cls, other) for other in members)}
         domain_nets = defaultdict(lambda: defaultdict(int))
         aliases = defaultdict(set)
-        for index, bit in self.reset_of.items():
+        for index, (bit, level) in self.reset_of.items():
             domain = self.domain(self.clock_of(index))
-            domain_nets[domain][(self.reset_name(bit), g_class[index])] += 1
+            name = self.reset_name(bit, level)
+            domain_nets[domain][(name, g_class[index])] += 1
             named = net.aliases.get(bit, set()) | net.aliases.get(self.through_buffers(bit), set())
-            aliases[self.reset_name(bit)] |= named - {self.reset_name(bit)}
+            aliases[name] |= named - {name}
 
         # forward masks over the combinational graph, in topological order
         successors = defaultdict(list)
@@ -578,46 +787,51 @@ class Check:
                 continue
             for index, pin, clock, what, reset, kept, name in entries:
                 checked += 1
+                cell = net.cells[index]
+                if cell["type"] == "TRELLIS_FF" and self.first_stage(index):
+                    continue
                 domain = self.domain(clock)
-                reset_causes = self.causes(reset) if reset is not None else None
+                sink_class = self.reset_class(reset) if reset is not None else None
                 bad = 0
-                for cls in range(len(classes)):
+                for cls in range(value.bit_length()):
                     if not value >> cls & 1:
                         continue
-                    if reset_causes is not None and classes[cls] <= reset_causes:
+                    if sink_class is not None and self.implies(cls, sink_class):
                         continue
-                    cell = net.cells[index]
-                    if cell["type"] == "TRELLIS_FF" and self.first_stage(index):
-                        continue
-                    whole = domain in common and classes[cls] <= common[domain]
-                    if reset_causes is None and whole and (kept is None or kept in self.cleared_with_domain):
+                    if reset is None and self.wholly(cls, domain, domain_resets) \
+                            and (kept is None or kept in self.cleared_with_domain):
                         continue
                     bad |= 1 << cls
                 if not bad:
                     continue
                 for g_index in self.sources(bit, bad, g_class):
                     g_name = self.element_name(g_index)
-                    r_name = self.reset_name(self.reset_of[g_index])
+                    r_name = self.reset_name(*self.reset_of[g_index])
                     if reset is not None:
-                        f_reset = f"cleared by {self.reset_name(reset)}"
+                        f_reset = f"cleared by {self.reset_name(*reset)}"
                     elif kept:
                         f_reset = f"kept RAM ({kept})"
                     else:
                         f_reset = "no reset, not implied: " + self.not_implied(g_class[g_index], domain,
-                                                                               classes, domain_nets)
+                                                                               domain_nets)
                     key = (r_name, register(g_name), register(name), f_reset, domain)
                     entry = violations[key]
                     entry["g_bits"].add(g_name)
-                    entry["f_bits"].add(name if net.cells[index]["type"] == "TRELLIS_FF" else f"{name}.{pin}")
+                    entry["f_bits"].add(name if cell["type"] == "TRELLIS_FF" else f"{name}.{pin}")
                     entry["pins"].add(what)
                     groups[(r_name, f_reset, domain)].add(key)
-        return {"classes": classes, "common": common, "domain_nets": domain_nets, "aliases": aliases, "violations": violations, "groups": groups, "checked": checked,
-                "resets": len(set(self.reset_of.values())), "flops": len(self.flops), "ordered": ordered,
-                "seconds": time.time() - started}
+        return {"classes": self.classes, "whole": whole, "domain_nets": domain_nets, "aliases": aliases,
+                "violations": violations, "groups": groups, "checked": checked,
+                "resets": len({bit for bit, _ in self.reset_of.values()}), "flops": len(self.flops),
+                "ordered": ordered, "seconds": time.time() - started}
 
-    def not_implied(self, cls, domain, classes, domain_nets):
+    def wholly(self, cls, domain, domain_resets):
+        members = domain_resets.get(domain)
+        return bool(members) and all(self.implies(cls, other) for other in members)
+
+    def not_implied(self, cls, domain, domain_nets):
         names = sorted({name for (name, other), count in domain_nets.get(domain, {}).items()
-                        if not classes[cls] <= classes[other]})
+                        if not self.implies(cls, other)})
         if not names:
             return "the domain has no reset"
         return ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
@@ -667,7 +881,7 @@ def report(result, limit, out=sys.stdout):
         nets = result["domain_nets"][domain]
         print(f"domain {domain}: {len(nets)} reset nets clear {sum(nets.values())} flip-flops", file=out)
         for (name, cls), count in sorted(nets.items()):
-            whole = "whole domain" if classes[cls] <= result["common"][domain] else "part"
+            whole = "whole domain" if (domain, cls) in result["whole"] else "part"
             also = sorted(result["aliases"].get(name, ()))
             also = f", also named {', '.join(also[:6])}{' and more' if len(also) > 6 else ''}" if also else ""
             print(f"  reset {name} ({whole}): {count} flip-flops{also}", file=out)
@@ -747,6 +961,26 @@ def selftest(folder):
     expect("kept RAM missing from the netlist fails", error is not None and "not in the netlist" in error,
            error or "no error")
 
+    # gates of two resets, asserted while both are (OR of the active-low nets) or while either is
+    gate = synthesize(os.path.join(CASES, "gate_bad.v"), "gate_bad", folder)
+    result, error = judge(gate)
+    keys = sorted(result["violations"]) if result else []
+    cleared = [key for key in keys if key[3].startswith("cleared by")]
+    unreset = [key for key in keys if key[3].startswith("no reset")]
+    expect("gate case has two violations", len(keys) == 2, error or str(keys))
+    expect("sink cleared while both resets are fails on the single reset",
+           len(cleared) == 1 and cleared[0][0].startswith("first_stages") and cleared[0][2] == "joint", str(keys))
+    expect("sink without reset beside that gate fails",
+           len(unreset) == 1 and unreset[0][0].startswith("first_stages") and unreset[0][2] == "plain", str(keys))
+    gate = synthesize(os.path.join(CASES, "gate_good.v"), "gate_good", folder)
+    result, error = judge(gate)
+    expect("gate good case passes", result is not None and not result["violations"],
+           error or str(sorted(result["violations"]) if result else ""))
+    gate = synthesize(os.path.join(CASES, "gate_wide.v"), "gate_wide", folder)
+    result, error = judge(gate)
+    expect("gate of more resets than enumerated fails", error is not None and "primary causes" in error,
+           error or "no error")
+
     with open(good) as handle:
         text = handle.read()
     data = json.loads(text)
@@ -781,12 +1015,14 @@ def main():
     parser.add_argument("netlist", help="yosys JSON netlist after synth_ecp5, or selftest")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "resets"), help="folder for the selftest")
     parser.add_argument("--limit", type=int, default=0, help="violations printed per crossing, 0 for all")
-    parser.add_argument("--causes", action="store_true", help="print the cause set of every reset net")
+    parser.add_argument("--causes", action="store_true",
+                        help="print every reset net's assertion as a function of its primary causes")
     parser.add_argument("--no-kept", action="store_true",
                         help="a netlist without the design's kept RAMs, such as the cases of tests/cases/resets")
     parser.add_argument("--clear-causes", action="store_true",
-                        help="add the causes of the asynchronous clear of every flip-flop that is a cause; "
-                             "this reads implication more widely than the rule and is for comparison only")
+                        help="read a flip-flop that is a cause as its reset value while its own "
+                             "asynchronous clear is asserted; this reads implication more widely than "
+                             "the rule and is for comparison only")
     args = parser.parse_args()
     if args.netlist == "selftest":
         try:
@@ -814,10 +1050,11 @@ def check_netlist(path, limit=0, causes=False, clear_causes=False, kept=KEPT, kn
         return 2
     if causes:
         names = defaultdict(set)
-        for bit in set(check.reset_of.values()):
-            names[check.causes(bit)].add(check.reset_name(bit))
-        for key, members in sorted(names.items(), key=lambda item: sorted(item[1])):
-            print(f"reset {', '.join(sorted(members))}: causes {', '.join(sorted(key))}")
+        for reset in set(check.reset_of.values()):
+            names[check.reset_class(reset)].add(check.reset_name(*reset))
+        for cls, members in sorted(names.items(), key=lambda item: sorted(item[1])):
+            print(f"reset {', '.join(sorted(members))}: asserted when "
+                  f"{describe(check.classes[cls], check.variable_names)}")
     report(result, limit)
     print(f"reset crossings: {'failed' if result['violations'] else 'passed'}, "
           f"{time.time() - started:.1f} s with the netlist read")
