@@ -711,12 +711,13 @@ first cycle after a reset ends is taken normally.
        cycles is answered by the flush.
    * - ``tx_clk``
      - PLL A lock loss, ``CONTROL`` bit 11
-     - The four transmit MACs stop, a frame on the wire is cut (the PHY sends it with
-       a bad FCS), and both sides of the transmit FIFOs are cleared. The cut frame and
-       every whole frame discarded from the FIFO count ``ST_TX_ABORT`` once each, from
-       the frames the ``event_clk`` side has begun less those the wire has finished, so
-       the reset must last at least three ``event_clk`` cycles (the reset controller
-       holds it for 16 ``osc_clk`` cycles). A frame still being written counts when
+     - The four transmit MACs stop on the third or fourth ``tx_clk`` edge after the
+       assertion, a frame on the wire is cut (the PHY sends it with a bad FCS), and
+       both sides of the transmit FIFOs are cleared. The cut frame and every whole
+       frame discarded from the FIFO count ``ST_TX_ABORT`` once each, from the frames
+       the ``event_clk`` side has begun less those the wire has finished, so the reset
+       must last at least eight ``event_clk`` cycles (Reset crossings; the reset
+       controller holds it for 16 ``osc_clk`` cycles). A frame still being written counts when
        its next word is dropped. Hand-offs wait, and the egress rules drop them as
        they age.
    * - ``core_clk``
@@ -768,8 +769,8 @@ Reset crossings
 
 A ready, valid or write enable that a reset clears changes only at an edge of the
 clock that samples it. Each side of a crossing is cleared asynchronously by the reset
-of its own domain, and takes the reset of the other side as a synchronous clear from
-a ``loge_reset_copy``. The copy is two flip-flops without an asynchronous clear, so it
+of its own domain, except the read side of the transmit FIFO (below), and takes the
+reset of the other side as a synchronous clear from a ``loge_reset_copy``. The copy is two flip-flops without an asynchronous clear, so it
 falls on the second or third edge after the assertion and rises on the second or
 third edge after the release. A reset must therefore last at least three cycles of the
 clock that copies it, which every reset of the reset controller does. In ``sram_clk``,
@@ -778,7 +779,26 @@ the ``event_clk`` reset, which the reset controller asserts with those domains' 
 in any case. The resulting rule, which holds in every domain, is that a flip-flop
 cleared asynchronously by one reset feeds only flip-flops cleared by the same reset or
 by one that it always asserts, flip-flops without a reset in a domain whose every
-asynchronous reset it asserts, and the first stages of synchronizers.
+asynchronous reset it asserts, and the first stages of synchronizers. A reset made
+by a gate of two others that asserts only while both do (the OR of their active-low
+nets) is asserted by neither of them alone.
+
+The frame accounting of each transmit MAC and its underrun handshake outlive both of
+the MAC's resets and are cleared synchronously at configuration. The accounting samples
+the MAC's frame start, frame end and abort pulses and the read handshake and data of
+its FIFO. The MAC and the FIFO's read side therefore take their reset
+(``rst_n & tx_rst_n``) as a synchronous clear from the ``tx_clk`` copy
+``txr_rst_n``, and change only at ``tx_clk`` edges. They stop on the edge after the
+copy falls, the third or fourth after the assertion, which is also the last edge at
+which the finished count can move. A stop toggle changes on the next edge and crosses
+to ``event_clk`` beside the finished count. The ``event_clk`` side takes the frames
+lost to the reset one cycle after the toggle has crossed, so the count it reads is
+final. The toggle changes at least 24 ns after the assertion and passes three
+``event_clk`` registers, so it arrives after ``tx_run`` has fallen, and a toggle that
+arrives while ``tx_run`` is high is discarded. It arrives at most 104 ns after the
+assertion (five ``tx_clk`` edges and four ``event_clk`` cycles), and ``tx_run`` rises
+no sooner than 16 ns after the release, so a reset of eight ``event_clk`` cycles
+(128 ns) is counted before the FIFO takes a new word.
 
 A side that learns of the other side's reset from a copy goes on for up to three
 cycles after the assertion, while the other side's cleared pointer can already arrive.
@@ -803,7 +823,8 @@ covers them as the table says.
    * - transmit FIFO write side (``txf_ready``) and the transmit MAC
      - ``event_clk`` or ``tx_clk`` is in reset
      - the write side by ``tx_run``, the ``event_clk`` copy of ``rst_n & tx_rst_n``,
-       the read side and the MAC by their synchronizer of the same reset. Words
+       the read side and the MAC by ``txr_rst_n``, the ``tx_clk`` copy of the same
+       reset. Words
        taken before ``tx_run`` falls belong to frames that the accounting counts as
        begun. The accounting sees the reset as ``tx_run`` too, and counts the lost
        frames after the write side has stopped.

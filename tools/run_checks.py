@@ -345,6 +345,12 @@ def check_faults(args):
     code, out = run([sys.executable, "tb/unit/mac_smoke/mutants.py"],
                     os.path.join(args.build, "faults", "mac_smoke.log"), 1800)
     record("planted faults of the mac_smoke testbench caught", code == 0, last_line(out))
+    # the reset-phase testbench's planted faults take a few minutes, so they run in the release only
+    if args.release:
+        code, out = run([sys.executable, "tb/unit/mac_reset_phase/mutants.py", "--build",
+                         os.path.join(args.build, "faults", "mac_reset_phase"), "--jobs", "4"],
+                        os.path.join(args.build, "faults", "mac_reset_phase.log"), 1800)
+        record("planted faults of the mac_reset_phase testbench caught", code == 0, last_line(out))
 
 
 def check_mutants(args):

@@ -51,7 +51,9 @@ module loge_mac_tx #(
     wire       word_last  = fifo_data[32];
     wire       word_bad   = fifo_data[35];
 
-    always @(posedge clk or negedge rst_n)
+    // The reset is synchronous, so that every output changes only at clk edges: the frame
+    // accounting beside the MAC outlives the reset and samples them.
+    always @(posedge clk)
         if (!rst_n) begin
             state     <= S_IDLE;
             count     <= 4'd0;

@@ -12,6 +12,7 @@ module loge_mac_tx_fifo #(
     output reg  [ADDR_WIDTH:0]   wr_level,
 
     input  wire                  rd_clk,
+    // synchronous clear of the read side
     input  wire                  rd_rst_n,
     output wire                  rd_valid,
     input  wire                  rd_ready,
@@ -116,7 +117,7 @@ module loge_mac_tx_fifo #(
         if (move)
             rd_data <= ram_data;
 
-    always @(posedge rd_clk or negedge rd_rst_n)
+    always @(posedge rd_clk)
         if (!rd_rst_n) begin
             rd_bin          <= {ADDR_WIDTH+1{1'b0}};
             rd_gray         <= {ADDR_WIDTH+1{1'b0}};
@@ -155,9 +156,10 @@ module loge_mac_tx_fifo #(
             rd_level     <= wr_bin_at_rd - rd_bin;
         end
 
-    // pointer crossings
+    // pointer crossings. The read side's synchronizers have no reset: the write side holds
+    // its pointers at zero for the whole of a reset, far longer than two read cycles.
     loge_sync #(.WIDTH(ADDR_WIDTH + 1)) sync_rd (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_at_wr));
-    loge_sync #(.WIDTH(ADDR_WIDTH + 1)) sync_wr (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_at_rd));
-    loge_sync #(.WIDTH(ADDR_WIDTH + 1)) sync_frames (.clk(rd_clk), .rst_n(rd_rst_n), .d(frames_gray), .q(frames_at_rd));
+    loge_sync #(.WIDTH(ADDR_WIDTH + 1)) sync_wr (.clk(rd_clk), .rst_n(1'b1), .d(wr_gray), .q(wr_gray_at_rd));
+    loge_sync #(.WIDTH(ADDR_WIDTH + 1)) sync_frames (.clk(rd_clk), .rst_n(1'b1), .d(frames_gray), .q(frames_at_rd));
 
 endmodule

@@ -158,24 +158,23 @@ module loge_port_mac #(
     assign rxf_status = rx_word[38:36];
 
     // Transmit resets: a reset of either domain clears both fifo sides and stops the mac.
-    // The event_clk side takes the tx_clk reset as a synchronous clear (tx_run).
+    // Both sides take it as a synchronous clear from a copy, the event_clk side as tx_run
+    // and the fifo read side and the mac as txr_rst_n, so that the mac's pulses and the
+    // read handshake, which the frame accounting samples, change only at tx_clk edges.
     /* verilator lint_off SYNCASYNCNET */
     wire tx_arst_n = rst_n & tx_rst_n;
     /* verilator lint_on SYNCASYNCNET */
     wire tx_run;
     wire txr_rst_n;
 
-    loge_reset_copy tx_copy   (.clk(clk),    .arst_n(tx_arst_n), .rst_n(tx_run));
-    loge_reset_sync txr_reset (.clk(tx_clk), .arst_n(tx_arst_n), .rst_n(txr_rst_n));
+    loge_reset_copy tx_copy  (.clk(clk),    .arst_n(tx_arst_n), .rst_n(tx_run));
+    loge_reset_copy txr_copy (.clk(tx_clk), .arst_n(tx_arst_n), .rst_n(txr_rst_n));
 
-    // tx_clk state that outlives a tx_clk reset. The frame count outlives both resets and
-    // is cleared synchronously at configuration, and the underrun handshake is cleared
-    // only when both domains are in reset.
+    // tx_clk state that outlives both resets, the frame count and the underrun handshake,
+    // cleared synchronously at configuration
     wire txe_rst_n;
-    wire txk_rst_n;
 
     loge_reset_copy count_copy (.clk(tx_clk), .arst_n(count_rst_n), .rst_n(txe_rst_n));
-    loge_reset_sync txk_reset  (.clk(tx_clk), .arst_n(rst_n | tx_rst_n), .rst_n(txk_rst_n));
 
     // after a fifo reset the words up to the next frame start are taken and dropped
     reg  hunting;
@@ -265,6 +264,9 @@ module loge_port_mac #(
     localparam [1:0] LEFT_BAD      = 2'd2;
 
     reg                on_wire;
+    reg                tx_stopped;
+    reg                tx_stopped_last;
+    reg                stop_toggle;
     reg  [FRAME_W-1:0] finished_bin;
     reg  [FRAME_W-1:0] finished_gray;
     wire [FRAME_W-1:0] finished_next = finished_bin + 1'b1;
@@ -295,6 +297,21 @@ module loge_port_mac #(
         if (txe_rst_n && taken_late && (mac_start || (on_wire && (mac_end || mac_abort))))
             $error("loge_port_mac: byte count read or cleared with a taken word still to add");
 `endif
+
+    // The mac is cleared at the first edge that sees txr_rst_n low, which is also the last
+    // edge at which the finished count can move. The stop toggle changes one edge later and
+    // tells the event_clk side that the count is final for this reset.
+    always @(posedge tx_clk)
+        if (!txe_rst_n) begin
+            tx_stopped      <= 1'b0;
+            tx_stopped_last <= 1'b0;
+            stop_toggle     <= 1'b0;
+        end else begin
+            tx_stopped      <= !txr_rst_n;
+            tx_stopped_last <= tx_stopped;
+            if (tx_stopped && !tx_stopped_last)
+                stop_toggle <= !stop_toggle;
+        end
 
     always @(posedge tx_clk)
         if (!txe_rst_n) begin
@@ -328,8 +345,9 @@ module loge_port_mac #(
             left_record[finished_bin[3:0]] <= {mac_abort ? LEFT_UNDERRUN : wire_bad ? LEFT_BAD : LEFT_GOOD,
                                                wire_bytes};
 
-    // underrun report, a level handshake so that one raised during a reset of either
-    // domain alone is still counted
+    // Underrun report, a level handshake that outlives both resets so that an underrun
+    // just before a reset is still counted once. Its synchronizers have no reset, and the
+    // event_clk side holds its pulse while that domain is in reset.
     reg  abort_req;
     reg  abort_pending;
     reg  abort_ack;
@@ -337,11 +355,11 @@ module loge_port_mac #(
     wire abort_req_at_event;
     wire abort_start = !abort_req && !abort_ack_at_tx && (abort_pending || mac_abort);
 
-    loge_sync ack_cross (.clk(tx_clk), .rst_n(txk_rst_n), .d(abort_ack), .q(abort_ack_at_tx));
-    loge_sync req_cross (.clk(clk),    .rst_n(rst_n),     .d(abort_req), .q(abort_req_at_event));
+    loge_sync ack_cross (.clk(tx_clk), .rst_n(1'b1), .d(abort_ack), .q(abort_ack_at_tx));
+    loge_sync req_cross (.clk(clk),    .rst_n(1'b1), .d(abort_req), .q(abort_req_at_event));
 
-    always @(posedge tx_clk or negedge txk_rst_n)
-        if (!txk_rst_n) begin
+    always @(posedge tx_clk)
+        if (!txe_rst_n) begin
             abort_req     <= 1'b0;
             abort_pending <= 1'b0;
         end else if (abort_start) begin
@@ -360,22 +378,23 @@ module loge_port_mac #(
     wire tx_live_seen = tx_run;
     wire [FRAME_W-1:0] finished_gray_seen;
     wire event_live;
+    wire stop_seen;
 
     generate
         if (1) begin : finished_cross
-            (* async_reg = "true" *) reg [FRAME_W:0] meta;
-            (* async_reg = "true" *) reg [FRAME_W:0] stable;
+            (* async_reg = "true" *) reg [FRAME_W+1:0] meta;
+            (* async_reg = "true" *) reg [FRAME_W+1:0] stable;
 
             always @(posedge clk)
                 if (!count_rst_n) begin
-                    meta   <= {FRAME_W+1{1'b0}};
-                    stable <= {FRAME_W+1{1'b0}};
+                    meta   <= {FRAME_W+2{1'b0}};
+                    stable <= {FRAME_W+2{1'b0}};
                 end else begin
-                    meta   <= {rst_n, finished_gray};
+                    meta   <= {rst_n, stop_toggle, finished_gray};
                     stable <= meta;
                 end
 
-            assign {event_live, finished_gray_seen} = stable;
+            assign {event_live, stop_seen, finished_gray_seen} = stable;
         end
     endgenerate
 
@@ -388,15 +407,16 @@ module loge_port_mac #(
         end
     endfunction
 
-    // frames lost to a transmit reset are those accepted and not finished. They are taken
-    // once the frozen finished count has crossed and before the fifo accepts a new word,
-    // which needs the reset to last three event_clk cycles. A frame still being written is
-    // left to the hunt, which counts it when its next word is dropped, unless its writer is
-    // in reset too.
+    // Frames lost to a transmit reset are those accepted and not finished. They are taken
+    // after the stop toggle of this reset has crossed, a cycle late so that the finished
+    // count read with it is final, and before the fifo accepts a new word, which needs the
+    // reset to last eight event_clk cycles. A frame still being written is left to the hunt,
+    // which counts it when its next word is dropped, unless its writer is in reset too.
     reg  [FRAME_W-1:0] accepted;
     reg                partial;
     reg                tx_down_last;
-    reg                tx_counted;
+    reg                stop_late;
+    reg                stop_counted;
     reg                cut_owed;
     reg                lost_load;
     reg  [FRAME_W-1:0] lost_held;
@@ -405,7 +425,7 @@ module loge_port_mac #(
     reg  [3:0]         owed_space;
 
     wire [FRAME_W-1:0] finished = gray_decode(finished_gray_seen);
-    wire               tx_cut   = !tx_live_seen && tx_down_last && !tx_counted;
+    wire               tx_cut   = !tx_live_seen && tx_down_last && stop_late != stop_counted;
     wire               defer    = partial && accepted != finished && event_live;
 
     // statistics, a dropped remainder first, then an underrun, then the frames that left.
@@ -416,7 +436,7 @@ module loge_port_mac #(
     wire [1:0]         report_kind   = report_record[12:11];
 
     wire cut_count  = txf_take && hunting && !txf_sof && cut_owed;
-    wire abort_seen = abort_req_at_event && !abort_ack && !cut_count;
+    wire abort_seen = abort_req_at_event && !abort_ack && !cut_count && event_live;
     wire report     = reported != finished && event_live && !cut_count && !abort_seen;
     wire owed_pulse = owed != {FRAME_W{1'b0}} && owed_space == 4'd0 && !lost_load && !cut_count && !abort_seen &&
                       !report && event_live;
@@ -426,21 +446,23 @@ module loge_port_mac #(
             accepted     <= {FRAME_W{1'b0}};
             partial      <= 1'b0;
             tx_down_last <= 1'b0;
-            tx_counted   <= 1'b0;
+            stop_late    <= 1'b0;
+            stop_counted <= 1'b0;
             cut_owed     <= 1'b1;
             lost_load    <= 1'b0;
             lost_held    <= {FRAME_W{1'b0}};
             defer_held   <= 1'b0;
         end else begin
             tx_down_last <= !tx_live_seen;
+            stop_late    <= stop_seen;
             lost_load    <= tx_cut;
             lost_held    <= accepted - finished;
             defer_held   <= defer;
             if (tx_cut) begin
-                accepted   <= finished;
-                partial    <= 1'b0;
-                cut_owed   <= defer;
-                tx_counted <= 1'b1;
+                accepted     <= finished;
+                partial      <= 1'b0;
+                cut_owed     <= defer;
+                stop_counted <= stop_late;
             end else begin
                 if (txf_take && txf_sof)
                     accepted <= accepted + 1'b1;
@@ -448,8 +470,9 @@ module loge_port_mac #(
                     partial <= !txf_eof;
                 if (cut_count)
                     cut_owed <= 1'b0;
+                // a toggle that crossed outside a reset belongs to no count
                 if (tx_live_seen)
-                    tx_counted <= 1'b0;
+                    stop_counted <= stop_late;
             end
         end
 
