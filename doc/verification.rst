@@ -1528,6 +1528,62 @@ window). The editors free a cell at most once per cell streamed, which does not 
 that bound, so at the end the testbench also holds egress 0's single-free request up
 for twelve grants while one more slow-path free waits.
 
+Transmit reset-phase testbench
+------------------------------
+
+``tb/unit/mac_reset_phase`` runs one ``loge_port_mac`` with ``event_clk`` 125 ppm slow
+against ``tx_clk``, so that the phase between them drifts through a whole period. An
+``event_clk`` writer keeps the transmit FIFO full with numbered frames, some of them
+with a requested bad FCS and some that start on an empty FIFO and pause after 64 bytes,
+which ends them in an underrun. Into this traffic the testbench asserts 328 resets of
+640 ns or 1 us, a third each of ``tx_rst_n`` alone, ``rst_n`` alone and both together.
+They are placed at 24 phases across the ``tx_clk`` period in mid-frame and in the gap,
+and cycle by cycle around a frame end, the next frame start, an underrun and a word
+read. Through an ``event_clk`` reset the writer drops its frame, as the egress editor
+does, and through a ``tx_clk`` reset alone it goes on writing, so its remainder is
+dropped by the hunt. Every check prints one line, and a check that never ran fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - ``edge_<net>`` (eight)
+     - ``mac_start``, ``mac_end``, ``mac_abort``, ``tx_rd_valid``, ``tx_rd_ready``,
+       ``tx_rd_data``, ``tx_en`` and ``tx_byte`` change only at a rising edge of
+       ``tx_clk``
+   * - ``stop_edge``, ``stopped_in_reset``, ``fifo_read_cleared``
+     - ``tx_en`` falls by the third ``tx_clk`` edge after the assertion, unless the frame
+       ended first, and from that edge to the release neither the MAC nor the FIFO's
+       read side is active
+   * - ``txf_ready_in_reset``
+     - ``txf_ready`` is low while ``rst_n`` is, and from the fourth ``event_clk`` edge of
+       a ``tx_clk`` reset
+   * - ``wire_frames``, ``recovery``
+     - every frame on the pins is whole with the requested FCS or cut with a bad one,
+       carries the right data and is never sent twice, and every frame taken after a
+       release is sent whole
+   * - ``count_total``, ``count_split``, ``stat_records``, ``no_reset_counts``
+     - in every episode the good, bad-FCS and abort counts add up to the frames whose
+       first word was taken, the good and bad-FCS counts and bytes match the frames
+       that reached the pins whole, an abort carries no bytes, and the episodes without
+       a reset count exactly
+   * - ``trigger``, ``traffic_drains``, ``coverage``, ``testbench_crc``
+     - the testbench itself: every reset found its moment, the traffic drained, each
+       moment was met often enough, and the CRC of the decoder is right
+
+On fe49571, where the MAC and the read side were cleared asynchronously, seven edge
+checks, ``stop_edge`` and ``count_total`` failed. ``count_total`` lost an underrun frame
+in 9 of the 328 episodes, each a reset of both domains within 34 ns after the abort.
+``tb/unit/mac_reset_phase/mutants.py`` plants 13 faults, each of which a named check
+must catch, and runs in ``make release`` only because it takes about 2.5 minutes on
+seven cores.
+
+The testbench models no metastability, so every synchronizer resolves on its first
+edge, and a change that lands exactly on a ``tx_clk`` edge passes the edge checks. The
+order of the statistics records, the receive side and other parameters than the
+defaults are not checked.
+
 Slow-path unit testbench
 ------------------------
 
