@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-2.1-figures.rst`` has the fill of each region on the release seeds
-of Release 2.1 and ``runs/pnr/release-2.1-placement.png`` the placement of the upgrade
+``runs/pnr/release-2.2-figures.rst`` has the fill of each region on the release seeds
+of Release 2.2 and ``runs/pnr/release-2.2-placement.png`` the placement of the upgrade
 release seed. In the upgrade image 80 block RAMs are held on named sites
 (:doc:`spec_floorplan`).
 
@@ -192,8 +192,8 @@ commit. The scheduler (13,707 LUTs against 8,500, and 39 block RAMs against 20) 
 the cores (15,318 against 10,200) exceed their estimates by the most LUTs, followed by
 the packet buffer and the register bus. The MACs, parsers, lookup engines, policers and
 rewrite engines stay under theirs. The placed resources of both images per region, on
-the release seeds of Release 2.1 (golden seed 1, upgrade seed 3, release run of
-184b412, ``runs/pnr/release-2.1-figures.rst``), cells held in each region:
+the release seeds of Release 2.2 (golden seed 1, upgrade seed 3, release run of
+c2e68e5, ``runs/pnr/release-2.2-figures.rst``), cells held in each region:
 
 .. list-table::
    :header-rows: 1
@@ -214,42 +214,42 @@ the release seeds of Release 2.1 (golden seed 1, upgrade seed 3, release run of
      - 53
    * - mac
      - 16,320
-     - 10,958 (67%)
-     - 13,278 (81%)
+     - 11,043 (68%)
+     - 13,324 (82%)
      - 24
      - 12
      - 12
    * - watchdog
      - 792
-     - 344 (43%)
-     - 364 (46%)
+     - 343 (43%)
+     - 363 (46%)
      - 0
      - 0
      - 0
    * - band
      - 24,288
-     - 17,953 (74%)
-     - 18,681 (77%)
+     - 18,736 (77%)
+     - 19,142 (79%)
      - 42
      - 28
      - 42
    * - centre
      - 24,352
-     - 17,894 (73%)
-     - 18,045 (74%)
+     - 17,393 (71%)
+     - 18,183 (75%)
      - 40
      - 38
      - 39
    * - engines
      - 17,888
-     - 13,857 (77%)
-     - 13,554 (76%)
+     - 13,495 (75%)
+     - 13,001 (73%)
      - 48
      - 10
      - 48
 
-In all the golden image places in 61,006 LUT sites and 141 DP16KD, the upgrade image in
-63,922 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
+In all the golden image places in 61,010 LUT sites and 141 DP16KD, the upgrade image in
+64,013 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
 scheduler is 2,834 LUTs against the 5,370 that a tenth of the requirements' estimate
 allows (``flow/unit_resources.py``). In block RAM it is 53 DP16KD, 52 of them the
 subscriber tables, against the 15 allowed, so that bar is not met (README, known issue
@@ -298,8 +298,8 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release run of ``make release`` on commit 184b412 (Release 2.1, the README's
-Release 2.1 section, ``runs/pnr/release-2.1.rst``) met the release bar for both images:
+The release run of ``make release`` on commit c2e68e5 (Release 2.2, the README's
+Release 2.2 section, ``runs/pnr/release-2.2.rst``) met the release bar for both images:
 every seed routed and met every clock, with hold clean, every crossing within its bound
 and every cell in its region, in the pins, PLL settings and region boundaries of
 Release 1.1. The golden release seed is 1 and the upgrade release seed 3, and the flash
@@ -315,36 +315,38 @@ brackets.
      - Seed 3
      - Seed 4
    * - golden ``event_clk`` (62.5)
-     - 65.56 (release seed)
-     - 69.94
-     - 68.56
-     - 67.70
+     - 67.04 (release seed)
+     - 68.98
+     - 65.28
+     - 66.72
    * - golden ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 139.92, 144.15
-     - 146.91, 154.80
-     - 151.52, 150.88
-     - 146.18, 156.03
+     - 148.77, 154.87
+     - 141.20, 143.27
+     - 148.83, 148.61
+     - 148.99, 141.10
    * - upgrade ``event_clk`` (62.5)
-     - 67.89
-     - 67.90
-     - 65.33 (release seed)
-     - 67.72
+     - 63.16
+     - 67.15
+     - 67.44 (release seed)
+     - 68.00
    * - upgrade ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 139.63, 153.47
-     - 147.15, 153.28
-     - 136.22, 146.93
-     - 136.71, 139.92
+     - 139.47, 139.18
+     - 142.37, 143.97
+     - 146.43, 160.05
+     - 152.63, 153.00
    * - ``sram_clk`` (100), golden and upgrade
-     - 176.62, 174.40
-     - 170.91, 170.62
-     - 176.34, 161.42
-     - 176.93, 180.54
+     - 183.99, 162.34
+     - 193.12, 167.42
+     - 192.31, 158.91
+     - 186.25, 153.52
    * - ``core_clk`` (50), golden and upgrade
-     - 64.03, 67.11
-     - 63.04, 68.69
-     - 65.98, 67.96
-     - 63.33, 69.22
+     - 66.18, 69.31
+     - 61.64, 63.42
+     - 62.64, 68.73
+     - 63.98, 65.68
 
+Release 2.1 (commit 184b412, ``runs/pnr/release-2.1.rst``) met the bar on every seed of
+both images before the transmit MAC's reset crossings were mended in Release 2.2.
 Release 2.0 (commit ea43b6f, ``runs/pnr/release-2.0.rst``) met the bar on every seed of
 both images before the mends of Release 2.1. Release 1.1 (commit ec727c2,
 ``runs/pnr/release.rst``) met the bar on every seed of
