@@ -99,7 +99,7 @@ documents only.
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
 | Units out of context | the port MAC of Release 2.2 at its aims on every seed (`tx_clk` 174.61, 186.29 and 179.92 MHz against 166; `make ooc-mac`, `runs/ooc/release-2.2.rst`); the other units, unchanged since 184b412: both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
-| CI time | 156 passed, 0 failed in 1,023 s (`.ci/run` on a clean clone of 6cd5085, whose RTL is that of c2e68e5, with an empty HOME, beside the upgrade seeds of the release run) | `.ci/run` |
+| CI time | 156 passed, 0 failed in 968 s, within the twenty-minute aim (`.ci/run` alone on a clean clone of f5e88ee, whose RTL is that of c2e68e5, with an empty HOME; 1,023 s on 6cd5085 beside the release run's upgrade seeds, and 1,231 s alone on 9c68c06 of Release 2.1). The planted faults of the transmit reset-phase testbench run in `make release` only, to keep them out of CI's time | `.ci/run` |
 
 ### Open
 
@@ -392,13 +392,7 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 0.83 to
    1.45 ns on every seed of both images (release run of c2e68e5), but a window for
    ports 0 or 2 would compete with their transmit logic for the same rows.
-27. **CI close to its twenty-minute aim.** `.ci/run` alone on a clean clone of 9c68c06
-   took 1,231 s, half a minute over the aim, and on a clean clone of 6cd5085, beside the
-   release run's upgrade seeds, 1,023 s. No run alone has been made on the RTL of
-   Release 2.2. The five cases of Release 2.1 add about two minutes of simulation on
-   each image, and the planted faults of the transmit reset-phase testbench run in
-   `make release` only, to stay out of CI's time.
-28. **Transmit statistics at the start of an `event_clk` reset.** The frame accounting
+27. **Transmit statistics at the start of an `event_clk` reset.** The frame accounting
    of a transmit MAC outlives the `event_clk` reset and holds its statistics pulses
    while it sees that reset, but it sees the reset through its synchronizer two
    `event_clk` cycles after the statistics queues are already cleared. A record
