@@ -379,23 +379,8 @@ class Check:
         return stages
 
     def through_buffers(self, bit):
-        """Follows a bit back through one-input LUTs (buffers and inverters) and DCCA."""
-        seen = 0
-        while not constant(bit) and bit in self.net.driver and seen < 64:
-            index, pin = self.net.driver[bit]
-            cell = self.net.cells[index]
-            if cell["type"] == "LUT4":
-                used = lut_inputs(cell["params"].get("INIT", "0"))
-                live = [p for p in used if not constant(cell["pins"].get(p, "0"))]
-                if len(live) != 1:
-                    return bit
-                bit = cell["pins"][live[0]]
-            elif cell["type"] == "DCCA":
-                bit = cell["pins"].get("CLKI", "0")
-            else:
-                return bit
-            seen += 1
-        return bit
+        """Follows a bit back through buffers, inverters and DCCA."""
+        return self.trace(bit, None)[0]
 
     def variable(self, key, name):
         self.variable_names[key] = name
