@@ -1968,6 +1968,15 @@ therefore implied by neither input alone, and a gate that asserts when either do
 implied by each. A flip-flop is cleared by R when its asynchronous clear or preset is R
 or a net that R implies.
 
+A reset copy is a flip-flop without any clear, always enabled, whose output carries the
+``async_reg`` attribute and whose D is a gate of reset nets, their causes, stages and
+other copies (``loge_reset_copy``). Like a stage, it is read in its steady state, as its
+D. A flip-flop without an asynchronous clear has a synchronous reset when its ``LSR``
+(``SRMODE`` ``LSR_OVER_CE``) is driven by a net whose cone, read through gates, stages
+and copies, ends only at causes of reset nets. It is cleared by R when R implies that
+net's assertion. A synchronous clear whose cone reaches any other flip-flop or input was
+made from data logic, and its flip-flop counts as one without a reset.
+
 For every reset net R, every flip-flop G that R clears or presets, and every sink F whose
 sampled inputs depend combinationally on G, F must be cleared by R. The sampled inputs
 are the D, clock enable and synchronous reset of a flip-flop, every port input of a block
@@ -1978,10 +1987,12 @@ and, for the read inputs of that port, as a cleared sink. Two exceptions are all
 
 - F is the first stage of a synchronizer, a flip-flop whose output carries the
   ``async_reg`` attribute and whose D does not come from another such flip-flop of its
-  clock.
-- F has no asynchronous reset, is not a kept RAM, its clock domain has at least one reset
-  net, and R implies every reset net that clears a flip-flop of that domain, so that R
-  resets the whole domain.
+  clock, other than a reset-synchronizer stage, which asserts asynchronously.
+- F has no reset, asynchronous or synchronous, is not a kept RAM, its clock domain has
+  at least one reset net, and R implies every reset net that clears a flip-flop of that
+  domain, so that R resets the whole domain. A flip-flop with a synchronous reset that
+  R does not imply fails, as the frame accounting of the transmit MACs did on the
+  netlists of Release 2.2, which the configuration reset clears synchronously.
 
 A clock domain is the PLL output or pin at the root of the clock net, followed back
 through buffers, inverters and the DCCA of the ``event_clk`` reset. The kept RAMs are
@@ -2079,7 +2090,13 @@ flip-flop cleared by one of the two, so the check must find exactly these two
 violations. ``gate_good.v`` must pass with a sink cleared by the AND of the two nets,
 which either reset asserts, and with a source cleared by the OR feeding a sink cleared
 by one of them. ``gate_wide.v`` joins 24 resets, which must end in the error for too
-many causes.
+many causes. ``sync_clear_bad.v`` has one clock with one asynchronous reset, a valid
+flag that this reset clears and a counter enabled by it that a copy of the
+configuration reset clears synchronously; the check must report the counter, cleared
+synchronously. ``sync_clear_good.v`` must pass with a counter cleared synchronously by
+a copy of the domain's own reset, a counter cleared at configuration that takes the
+valid through a register that such a copy clears, and a register zeroed by a data
+condition.
 ``kept_table.v`` holds a LUT RAM written from flip-flops of its domain's only reset,
 which must pass as a plain RAM and as a RAM that a reset of its domain clears, and fail
 when it is listed as kept through every reset. The check must also
@@ -2092,6 +2109,12 @@ Not checked
 
 - Release and lag. Synchronizer stages are read in their steady state, so the
   cycles by which a stage or a synchronous copy lags its reset are not seen.
+- Synchronous clears from logic. A clear that synthesis folds into a flip-flop's D
+  rather than its ``LSR``, or whose cone reaches a register, is read as no reset, so
+  only the whole-domain exception judges it. On the golden netlist this is so for the
+  cores, which their tile's kill register ``core_hold`` clears, and for the
+  ``event_clk`` logic that the ``CORE_RESET`` bits (``sp_core_reset``) clear, as the
+  rule above reads a reset that reaches another only through a register.
 - Names of gates. ``and`` and ``or`` name only a gate of one LUT, at most two levels
   deep. The reading itself covers any depth.
 - The value a reset leaves. A sink cleared by R is accepted whatever the reset values of

@@ -357,6 +357,16 @@ class Check:
         if not self.reset_of:
             raise NetlistError("no flip-flop with an asynchronous clear or preset, so no reset net to check")
         self.stages = self.find_stages()
+        # the nets where the asynchronous resets' cones end: their causes
+        self.cause_bits = set()
+        for bit in {bit for bit, _ in self.reset_of.values()}:
+            leaves = self.cone_leaves(bit, set())
+            if leaves is None:
+                raise NetlistError(f"reset net {self.net.name(bit)} has a cone of more than 256 nets")
+            self.cause_bits |= leaves
+        self.copies = self.find_copies()
+        # synchronous resets, found in run() once the causes of the asynchronous ones are known
+        self.sync_reset_of = {}
 
     # reset-synchronizer stages: asynchronous clear, always enabled, D constant or another stage
     def find_stages(self):
@@ -377,6 +387,95 @@ class Check:
                     stages.add(index)
                     changed = True
         return stages
+
+    # reset copies: no clear of any kind, always enabled, in async_reg, D a reset net, a
+    # synchronizer stage, another copy or a gate of these
+    def find_copies(self):
+        reset_nets = {self.through_buffers(bit) for bit, _ in self.reset_of.values()}
+        copies = set()
+        candidates = []
+        for index in self.flops:
+            cell = self.net.cells[index]
+            pins = cell["pins"]
+            if index in self.reset_of or not constant(pins.get("LSR", "0")) \
+                    or pins.get("Q") not in self.net.async_reg:
+                continue
+            if str(cell["params"].get("CEMUX", "1")).strip() not in ("1",) and not constant(pins.get("CE", "1")):
+                continue
+            candidates.append(index)
+        changed = True
+        while changed:
+            changed = False
+            for index in candidates:
+                if index in copies:
+                    continue
+                leaves = self.cone_leaves(self.net.cells[index]["pins"].get("DI", "0"), copies)
+                if leaves is not None and all(bit in reset_nets or bit in self.cause_bits
+                                              or self.is_reset_leaf(bit, copies) for bit in leaves):
+                    copies.add(index)
+                    changed = True
+        return copies
+
+    def is_reset_leaf(self, bit, copies):
+        if bit in self.net.inputs:
+            return True
+        driver = self.net.driver.get(bit)
+        if driver is None:
+            return False
+        index, pin = driver
+        cell = self.net.cells[index]
+        return index in self.stages or index in copies or (cell["type"] == "EHXPLLL" and pin == "LOCK")
+
+    def cone_leaves(self, bit, copies, stop=(), limit=256):
+        """The nets where a combinational cone ends, read through gates, buffers, synchronizer
+        stages and reset copies as value() reads them, stopping at the nets of stop; None for a
+        cone wider than limit."""
+        leaves, seen, stack = set(), set(), [bit]
+        while stack:
+            current = stack.pop()
+            if constant(current) or current in seen:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                return None
+            if current in stop or current not in self.net.driver:
+                leaves.add(current)
+                continue
+            index, pin = self.net.driver[current]
+            cell = self.net.cells[index]
+            kind, pins = cell["type"], cell["pins"]
+            if kind == "LUT4":
+                stack.extend(self.lut_table(cell)[0])
+            elif kind == "PFUMX":
+                stack.extend(pins.get(name, "0") for name in ("C0", "ALUT", "BLUT"))
+            elif kind == "L6MUX21":
+                stack.extend(pins.get(name, "0") for name in ("SD", "D1", "D0"))
+            elif kind == "DCCA":
+                stack.extend(pins.get(name, "1") for name in ("CLKI", "CE"))
+            elif kind == "TRELLIS_FF" and index in self.stages:
+                stack.extend([pins.get("DI", "0"), self.reset_of[index][0]])
+            elif kind == "TRELLIS_FF" and index in copies:
+                stack.append(pins.get("DI", "0"))
+            else:
+                leaves.add(current)
+        return leaves
+
+    def find_sync_resets(self):
+        """Flip-flops cleared synchronously by a reset: LSR in synchronous mode, driven by a
+        net whose cone ends only at causes of the asynchronous resets. A synchronous clear that
+        synthesis made from data logic reaches other flip-flops and is not a reset."""
+        found = {}
+        for index in self.flops:
+            cell = self.net.cells[index]
+            lsr = cell["pins"].get("LSR", "0")
+            if index in self.reset_of or constant(lsr):
+                continue
+            leaves = self.cone_leaves(lsr, self.copies)
+            if not leaves or not leaves <= self.cause_bits:
+                continue
+            inverted = str(cell["params"].get("LSRMUX", "LSR")).strip() == "INV"
+            found[index] = (lsr, 0 if inverted else 1)
+        return found
 
     def through_buffers(self, bit):
         """Follows a bit back through buffers, inverters and DCCA."""
@@ -424,6 +523,8 @@ class Check:
             elif kind == "TRELLIS_FF":
                 if index in self.stages:
                     result = self.held(index, self.value(pins.get("DI", "0")))
+                elif index in self.copies:
+                    result = self.value(pins.get("DI", "0"))
                 elif index in self.reset_of and self.clear_causes:
                     result = self.held(index, self.variable(bit, f"flip-flop {self.flop_name(index)}"))
                 else:
@@ -640,11 +741,11 @@ class Check:
             kind, pins = cell["type"], cell["pins"]
             if kind == "TRELLIS_FF":
                 name = self.flop_name(index)
-                reset = self.reset_of.get(index)
+                reset = self.reset_of.get(index, self.sync_reset_of.get(index))
                 sampled = [("DI", "D")]
                 if str(cell["params"].get("CEMUX", "1")).strip() != "1":
                     sampled.append(("CE", "clock enable"))
-                if reset is None and not constant(pins.get("LSR", "0")):
+                if index not in self.reset_of and not constant(pins.get("LSR", "0")):
                     sampled.append(("LSR", "synchronous reset"))
                 for pin, what in sampled:
                     bit = pins.get(pin, "0")
@@ -701,7 +802,8 @@ class Check:
             return True
         driver, pin = self.net.driver[source]
         other = self.net.cells[driver]
-        return not (other["type"] == "TRELLIS_FF" and source in self.net.async_reg
+        # a reset synchronizer's stage asserts asynchronously, so whatever samples it first is a first stage
+        return not (other["type"] == "TRELLIS_FF" and source in self.net.async_reg and driver not in self.stages
                     and self.domain(other["pins"].get("CLK", "0")) == self.domain(cell["pins"].get("CLK", "0")))
 
     def run(self):
@@ -710,6 +812,8 @@ class Check:
 
         # reset classes by assertion function
         g_class = {index: self.reset_class(reset) for index, reset in self.reset_of.items()}
+
+        self.sync_reset_of = self.find_sync_resets()
 
         # a domain is wholly reset by a class that implies each of its resets
         domain_resets = defaultdict(set)
@@ -792,7 +896,9 @@ class Check:
                 for g_index in self.sources(bit, bad, g_class):
                     g_name = self.element_name(g_index)
                     r_name = self.reset_name(*self.reset_of[g_index])
-                    if reset is not None:
+                    if reset is not None and index in self.sync_reset_of and cell["type"] == "TRELLIS_FF":
+                        f_reset = f"cleared synchronously by {self.reset_name(*reset)}"
+                    elif reset is not None:
                         f_reset = f"cleared by {self.reset_name(*reset)}"
                     elif kept:
                         f_reset = f"kept RAM ({kept})"
@@ -808,6 +914,8 @@ class Check:
         return {"classes": self.classes, "whole": whole, "domain_nets": domain_nets, "aliases": aliases,
                 "violations": violations, "groups": groups, "checked": checked,
                 "resets": len({bit for bit, _ in self.reset_of.values()}), "flops": len(self.flops),
+                "sync": len(self.sync_reset_of), "sync_nets": len({bit for bit, _ in self.sync_reset_of.values()}),
+                "copies": len(self.copies),
                 "ordered": ordered, "seconds": time.time() - started}
 
     def wholly(self, cls, domain, domain_resets):
@@ -881,6 +989,8 @@ def report(result, limit, out=sys.stdout):
         if limit and len(keys) > limit:
             print(f"  ... {len(keys) - limit} more", file=out)
     bits = sum(len(entry["f_bits"]) for entry in violations.values())
+    print(f"{result['sync']} flip-flops cleared synchronously by {result['sync_nets']} reset nets, "
+          f"{result['copies']} reset copy stages read in their steady state", file=out)
     print(f"{result['resets']} reset nets in {len(classes)} cause sets, {result['flops']} flip-flops, "
           f"{result['checked']} sampled inputs reached by a cleared flip-flop, {result['seconds']:.1f} s", file=out)
     print(f"{len(violations)} violations ({bits} sink bits) in {len(groups)} crossings", file=out)
@@ -965,6 +1075,19 @@ def selftest(folder):
     result, error = judge(gate)
     expect("gate of more resets than enumerated fails", error is not None and "primary causes" in error,
            error or "no error")
+
+    # a counter cleared synchronously at configuration only, enabled by a flag that a requested reset clears
+    clear = synthesize(os.path.join(CASES, "sync_clear_bad.v"), "sync_clear_bad", folder)
+    result, error = judge(clear)
+    keys = sorted(result["violations"]) if result else []
+    expect("sink cleared synchronously by a reset that the source's does not assert fails",
+           bool(keys) and all(key[1] == "valid" and key[2] == "count" and key[4] == "clk"
+                              and key[3].startswith("cleared synchronously by ") for key in keys),
+           error or str(keys))
+    clear = synthesize(os.path.join(CASES, "sync_clear_good.v"), "sync_clear_good", folder)
+    result, error = judge(clear)
+    expect("sync clear good case passes", result is not None and not result["violations"],
+           error or str(sorted(result["violations"]) if result else ""))
 
     with open(good) as handle:
         text = handle.read()
