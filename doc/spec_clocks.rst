@@ -789,7 +789,10 @@ cleared asynchronously by one reset feeds only flip-flops cleared by the same re
 by one that it always asserts, flip-flops without a reset in a domain whose every
 asynchronous reset it asserts, and the first stages of synchronizers. A reset made
 by a gate of two others that asserts only while both do (the OR of their active-low
-nets) is asserted by neither of them alone.
+nets) is asserted by neither of them alone. A flip-flop cleared synchronously by a
+reset, by a copy of one or by a gate of these has a reset, and the rule reads it as
+cleared by that reset, the copy in its steady state. It is without a reset only where
+its synchronous clear comes from data logic.
 
 The frame accounting of each transmit MAC and its underrun handshake outlive both of
 the MAC's resets and are cleared synchronously at configuration. The accounting samples
@@ -807,6 +810,15 @@ arrives while ``tx_run`` is high is discarded. It arrives at most 104 ns after t
 assertion (five ``tx_clk`` edges and four ``event_clk`` cycles), and ``tx_run`` rises
 no sooner than 16 ns after the release, so a reset of eight ``event_clk`` cycles
 (128 ns) is counted before the FIFO takes a new word.
+
+In ``event_clk`` the editor's hand-off, the FIFO's write side and the hunt flag are
+cleared asynchronously by ``rst_n``. The accounting therefore takes frame starts, frame
+ends and dropped words from three registers (``took_sof``, ``took_eof``,
+``took_drop``) that ``tx_run`` clears synchronously, a cycle after the handshake, and
+samples nothing that ``rst_n`` clears. A handshake that meets the assertion settles in
+these single flip-flops, with a whole cycle before the accounting reads them. The frame
+that it starts is either counted as begun, and then as lost, or lost with the editor's
+events, never counted twice.
 
 A side that learns of the other side's reset from a copy goes on for up to three
 cycles after the assertion, while the other side's cleared pointer can already arrive.

@@ -407,6 +407,25 @@ module loge_port_mac #(
         end
     endfunction
 
+    // The editor, the fifo's write side and the hunt flag are cleared asynchronously by
+    // rst_n, which the accounting outlives, so the accounting takes the write handshake
+    // from these registers, a cycle late. tx_run clears them synchronously, so they change
+    // only at clk edges, and a handshake that meets the assertion resolves here once.
+    reg took_sof;
+    reg took_eof;
+    reg took_drop;
+
+    always @(posedge clk)
+        if (!tx_run) begin
+            took_sof  <= 1'b0;
+            took_eof  <= 1'b0;
+            took_drop <= 1'b0;
+        end else begin
+            took_sof  <= txf_take && txf_sof;
+            took_eof  <= txf_take && txf_eof;
+            took_drop <= txf_take && hunting && !txf_sof;
+        end
+
     // Frames lost to a transmit reset are those accepted and not finished. They are taken
     // after the stop toggle of this reset has crossed, a cycle late so that the finished
     // count read with it is final, and before the fifo accepts a new word, which needs the
@@ -435,7 +454,7 @@ module loge_port_mac #(
     wire [12:0]        report_record = left_record[reported[3:0]];
     wire [1:0]         report_kind   = report_record[12:11];
 
-    wire cut_count  = txf_take && hunting && !txf_sof && cut_owed;
+    wire cut_count  = took_drop && cut_owed;
     wire abort_seen = abort_req_at_event && !abort_ack && !cut_count && event_live;
     wire report     = reported != finished && event_live && !cut_count && !abort_seen;
     wire owed_pulse = owed != {FRAME_W{1'b0}} && owed_space == 4'd0 && !lost_load && !cut_count && !abort_seen &&
@@ -464,10 +483,10 @@ module loge_port_mac #(
                 cut_owed     <= defer;
                 stop_counted <= stop_late;
             end else begin
-                if (txf_take && txf_sof)
+                if (took_sof)
                     accepted <= accepted + 1'b1;
-                if (txf_take && (txf_sof || txf_eof))
-                    partial <= !txf_eof;
+                if (took_sof || took_eof)
+                    partial <= !took_eof;
                 if (cut_count)
                     cut_owed <= 1'b0;
                 // a toggle that crossed outside a reset belongs to no count
