@@ -411,25 +411,15 @@ class Check:
                     continue
                 leaves = self.cone_leaves(self.net.cells[index]["pins"].get("DI", "0"), copies)
                 if leaves is not None and all(bit in reset_nets or bit in self.cause_bits
-                                              or self.is_reset_leaf(bit, copies) for bit in leaves):
+                                              or self.net.driver.get(bit, (None,))[0] in copies | self.stages
+                                              for bit in leaves):
                     copies.add(index)
                     changed = True
         return copies
 
-    def is_reset_leaf(self, bit, copies):
-        if bit in self.net.inputs:
-            return True
-        driver = self.net.driver.get(bit)
-        if driver is None:
-            return False
-        index, pin = driver
-        cell = self.net.cells[index]
-        return index in self.stages or index in copies or (cell["type"] == "EHXPLLL" and pin == "LOCK")
-
-    def cone_leaves(self, bit, copies, stop=(), limit=256):
+    def cone_leaves(self, bit, copies, limit=256):
         """The nets where a combinational cone ends, read through gates, buffers, synchronizer
-        stages and reset copies as value() reads them, stopping at the nets of stop; None for a
-        cone wider than limit."""
+        stages and reset copies as value() reads them; None for a cone wider than limit."""
         leaves, seen, stack = set(), set(), [bit]
         while stack:
             current = stack.pop()
@@ -438,7 +428,7 @@ class Check:
             seen.add(current)
             if len(seen) > limit:
                 return None
-            if current in stop or current not in self.net.driver:
+            if current not in self.net.driver:
                 leaves.add(current)
                 continue
             index, pin = self.net.driver[current]
