@@ -363,7 +363,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    SRAM flush, the kill handshake), output pins or paths through stored RAM contents,
    and only the transmit MAC has a testbench that places resets inside those cycles
    (`tb/unit/mac_reset_phase`, which models no metastability). Gates of resets are
-   named with "and" or "or" only where one LUT makes them. CI runs the check on the
+   named with "and" or "or" only where one LUT makes them. A synchronous clear that
+   synthesis folds into a flip-flop's data logic, or whose cone reaches a register
+   (the cores' kill register `core_hold`, the `CORE_RESET` bits), is read as no reset,
+   so only the whole-domain exception judges its flip-flops. CI runs the check on the
    golden netlist; the upgrade netlist is checked by every place-and-route run.
 24. **Units over their estimates.** Synthesized without flattening (release run of
    c2e68e5, `doc/unit_resources.rst`), the golden image's scheduler takes 13,707 LUTs
