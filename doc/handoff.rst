@@ -170,8 +170,8 @@ the two middle block-RAM rows, the scheduler at the centre, the engines and the 
 controller beside banks 2 and 3, the cores and the register bus in a band above the
 centre, and the watchdog at the top of bank 2. ``flow/floorplan.py`` passes them to
 nextpnr and checks every routed run against them.
-``runs/pnr/release-2.2-figures.rst`` has the fill of each region on the release seeds
-of Release 2.2 and ``runs/pnr/release-2.2-placement.png`` the placement of the upgrade
+``runs/pnr/release-2.3-figures.rst`` has the fill of each region on the release seeds
+of Release 2.3 and ``runs/pnr/release-2.3-placement.png`` the placement of the upgrade
 release seed. In the upgrade image 80 block RAMs are held on named sites
 (:doc:`spec_floorplan`).
 
@@ -192,8 +192,8 @@ commit. The scheduler (13,707 LUTs against 8,500, and 39 block RAMs against 20) 
 the cores (15,318 against 10,200) exceed their estimates by the most LUTs, followed by
 the packet buffer and the register bus. The MACs, parsers, lookup engines, policers and
 rewrite engines stay under theirs. The placed resources of both images per region, on
-the release seeds of Release 2.2 (golden seed 1, upgrade seed 3, release run of
-c2e68e5, ``runs/pnr/release-2.2-figures.rst``), cells held in each region:
+the release seeds of Release 2.3 (golden seed 1, upgrade seed 3, release run of
+e0dd49d, ``runs/pnr/release-2.3-figures.rst``), cells held in each region:
 
 .. list-table::
    :header-rows: 1
@@ -214,42 +214,42 @@ c2e68e5, ``runs/pnr/release-2.2-figures.rst``), cells held in each region:
      - 53
    * - mac
      - 16,320
-     - 11,043 (68%)
-     - 13,324 (82%)
+     - 10,953 (67%)
+     - 13,590 (83%)
      - 24
      - 12
      - 12
    * - watchdog
      - 792
-     - 343 (43%)
-     - 363 (46%)
+     - 345 (44%)
+     - 365 (46%)
      - 0
      - 0
      - 0
    * - band
      - 24,288
-     - 18,736 (77%)
-     - 19,142 (79%)
+     - 18,314 (75%)
+     - 18,697 (77%)
      - 42
      - 28
      - 42
    * - centre
      - 24,352
-     - 17,393 (71%)
-     - 18,183 (75%)
+     - 17,513 (72%)
+     - 17,897 (73%)
      - 40
      - 38
      - 39
    * - engines
      - 17,888
-     - 13,495 (75%)
-     - 13,001 (73%)
+     - 13,901 (78%)
+     - 13,398 (75%)
      - 48
      - 10
      - 48
 
-In all the golden image places in 61,010 LUT sites and 141 DP16KD, the upgrade image in
-64,013 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
+In all the golden image places in 61,026 LUT sites and 141 DP16KD, the upgrade image in
+63,947 LUT sites and 194 DP16KD, of 83,640 and 208. The growth of the policers and the
 scheduler is 2,834 LUTs against the 5,370 that a tenth of the requirements' estimate
 allows (``flow/unit_resources.py``). In block RAM it is 53 DP16KD, 52 of them the
 subscriber tables, against the 15 allowed, so that bar is not met (README, known issue
@@ -298,8 +298,8 @@ failing tests are in ``tests/known_misses.txt``.
 Release figures
 ---------------
 
-The release run of ``make release`` on commit c2e68e5 (Release 2.2, the README's
-Release 2.2 section, ``runs/pnr/release-2.2.rst``) met the release bar for both images:
+The release run of ``make release`` on commit e0dd49d (Release 2.3, the README's
+Release 2.3 section, ``runs/pnr/release-2.3.rst``) met the release bar for both images:
 every seed routed and met every clock, with hold clean, every crossing within its bound
 and every cell in its region, in the pins, PLL settings and region boundaries of
 Release 1.1. The golden release seed is 1 and the upgrade release seed 3, and the flash
@@ -315,36 +315,39 @@ brackets.
      - Seed 3
      - Seed 4
    * - golden ``event_clk`` (62.5)
-     - 67.04 (release seed)
-     - 68.98
-     - 65.28
-     - 66.72
+     - 71.65 (release seed)
+     - 67.88
+     - 69.66
+     - 66.19
    * - golden ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 148.77, 154.87
-     - 141.20, 143.27
-     - 148.83, 148.61
-     - 148.99, 141.10
+     - 149.77, 155.21
+     - 145.94, 160.67
+     - 154.04, 139.30
+     - 142.51, 154.99
    * - upgrade ``event_clk`` (62.5)
-     - 63.16
-     - 67.15
-     - 67.44 (release seed)
-     - 68.00
+     - 69.04
+     - 67.01
+     - 69.06 (release seed)
+     - 65.94
    * - upgrade ``tx_clk`` and lowest ``rx_clk`` (125)
-     - 139.47, 139.18
-     - 142.37, 143.97
-     - 146.43, 160.05
-     - 152.63, 153.00
+     - 147.47, 138.29
+     - 154.18, 143.91
+     - 151.70, 153.59
+     - 152.91, 143.39
    * - ``sram_clk`` (100), golden and upgrade
-     - 183.99, 162.34
-     - 193.12, 167.42
-     - 192.31, 158.91
-     - 186.25, 153.52
+     - 157.04, 171.29
+     - 152.37, 180.02
+     - 160.05, 175.16
+     - 159.54, 186.64
    * - ``core_clk`` (50), golden and upgrade
-     - 66.18, 69.31
-     - 61.64, 63.42
-     - 62.64, 68.73
-     - 63.98, 65.68
+     - 66.26, 64.14
+     - 65.45, 63.63
+     - 66.41, 62.20
+     - 64.28, 63.42
 
+Release 2.2 (commit c2e68e5, ``runs/pnr/release-2.2.rst``) met the bar on every seed of
+both images before the ``event_clk`` half of the transmit MACs' accounting was mended in
+Release 2.3.
 Release 2.1 (commit 184b412, ``runs/pnr/release-2.1.rst``) met the bar on every seed of
 both images before the transmit MAC's reset crossings were mended in Release 2.2.
 Release 2.0 (commit ea43b6f, ``runs/pnr/release-2.0.rst``) met the bar on every seed of

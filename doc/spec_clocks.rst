@@ -105,7 +105,7 @@ a crossing endpoint that no row of its pair takes, or a delay over its bound. Th
 is written by ``python3 flow/crossings.py table LABEL=FOLDER ...`` from the ``pnr.log``
 and ``report.json`` of each run.
 
-.. crossing figures: written by flow/crossings.py from c2e68e5 seed 1, c2e68e5 upgrade seed 3, do not edit by hand
+.. crossing figures: written by flow/crossings.py from e0dd49d seed 1, e0dd49d upgrade seed 3, do not edit by hand
 
 .. list-table::
    :header-rows: 1
@@ -115,57 +115,57 @@ and ``report.json`` of each run.
      - Carries
      - Primitive
      - Bound (ns)
-     - c2e68e5 seed 1
-     - c2e68e5 upgrade seed 3
+     - e0dd49d seed 1
+     - e0dd49d upgrade seed 3
      - Margin (ns)
    * - ``rx_clk[i]``
      - ``event_clk``
      - receive FIFO write pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - 1.18
-     - 1.19
-     - 6.81
+     - 1.13
+     - 1.38
+     - 6.62
    * - ``rx_clk[i]``
      - ``event_clk``
      - clock-presence toggle, every 8 rx_clk cycles
      - two-flop, edge detect
      - 16.0
-     - 1.42
+     - 0.94
      - 1.19
-     - 14.58
+     - 14.81
    * - ``event_clk``
      - ``rx_clk[i]``
      - receive FIFO read pointer (7 bits)
      - gray code, two-flop
      - 8.0
-     - 1.85
-     - 1.59
-     - 6.15
+     - 1.41
+     - 1.58
+     - 6.42
    * - ``event_clk``
      - ``rx_clk[i]``
      - link_up and receive enable into the receive reset
      - reset synchronizer
      - 8.0
-     - 6.57
-     - 5.47
-     - 1.43
+     - 5.63
+     - 5.12
+     - 2.37
    * - ``event_clk``
      - ``tx_clk``
      - transmit FIFO write pointer and frame count (10 bits each)
      - gray code, two-flop
      - 8.0
-     - 1.25
-     - 1.40
-     - 6.60
+     - 1.39
+     - 1.59
+     - 6.41
    * - ``event_clk``
      - ``tx_clk``
      - underrun acknowledge
      - four-phase handshake, two-flop
      - 8.0
-     - 1.20
-     - 1.17
-     - 6.80
+     - 1.38
+     - 1.38
+     - 6.62
    * - ``event_clk``
      - ``tx_clk``
      - event_clk and configuration resets of the transmit side
@@ -179,25 +179,25 @@ and ``report.json`` of each run.
      - transmit FIFO read pointer (10 bits)
      - gray code, two-flop
      - 8.0
-     - 1.18
-     - 1.34
-     - 6.66
+     - 1.33
+     - 1.19
+     - 6.67
    * - ``tx_clk``
      - ``event_clk``
      - frames finished on the wire (10 bits) and the stop toggle
      - gray code and toggle, two-flop
      - 8.0
+     - 1.17
      - 1.20
-     - 1.15
      - 6.80
    * - ``tx_clk``
      - ``event_clk``
      - underrun request
      - four-phase handshake, two-flop
      - 16.0
-     - 1.17
-     - 1.15
-     - 14.83
+     - 1.06
+     - 1.20
+     - 14.80
    * - ``tx_clk``
      - ``event_clk``
      - tx_clk reset into the FIFO and the loss count
@@ -211,49 +211,49 @@ and ``report.json`` of each run.
      - SRAM request FIFO write pointer, response FIFO read pointer (5 and 6 bits)
      - gray code, two-flop
      - 10.0
-     - 1.57
      - 1.21
-     - 8.43
+     - 1.32
+     - 8.68
    * - ``event_clk``
      - ``sram_clk``
      - sweep pacing tick
      - pulse synchronizer
      - 10.0
-     - 1.00
-     - 0.77
-     - 9.00
+     - 1.32
+     - 0.94
+     - 8.68
    * - ``event_clk``
      - ``sram_clk``
      - SWEEP_CONTROL and AGE_LIMIT (quasi-static)
      - two-flop per bit
      - 10.0
-     - 1.44
-     - 1.81
-     - 8.19
+     - 1.36
+     - 1.36
+     - 8.64
    * - ``event_clk``
      - ``sram_clk``
      - event_clk reset of the SRAM side
      - reset synchronizer
      - 10.0
-     - 2.71
-     - 2.39
-     - 7.29
+     - 2.93
+     - 2.80
+     - 7.07
    * - ``sram_clk``
      - ``event_clk``
      - SRAM request FIFO read pointer, response FIFO write pointer
      - gray code, two-flop
      - 10.0
-     - 1.33
-     - 1.11
-     - 8.67
+     - 1.12
+     - 0.94
+     - 8.88
    * - ``sram_clk``
      - ``event_clk``
      - sweep visit and removal pulses
      - pulse synchronizer
      - 16.0
-     - 1.12
-     - 0.92
-     - 14.88
+     - 0.76
+     - 0.94
+     - 15.06
    * - ``sram_clk``
      - ``event_clk``
      - sram_clk reset of the event side
@@ -267,41 +267,41 @@ and ``report.json`` of each run.
      - mailbox and response FIFO write pointers, command FIFO read pointer
      - gray code, two-flop
      - 16.0
-     - 1.34
-     - 1.75
-     - 14.25
+     - 1.53
+     - 1.23
+     - 14.47
    * - ``event_clk``
      - ``core_clk``
      - CORE_RESET request (kill)
      - two-flop
      - 20.0
-     - 1.13
-     - 1.35
-     - 18.65
+     - 1.16
+     - 1.12
+     - 18.84
    * - ``event_clk``
      - ``core_clk``
      - event_clk reset of the core side
      - reset synchronizer
      - 20.0
-     - 2.16
      - 2.23
-     - 17.77
+     - 2.25
+     - 17.75
    * - ``core_clk``
      - ``event_clk``
      - mailbox and response FIFO read pointers, command FIFO write pointer
      - gray code, two-flop
      - 16.0
-     - 1.18
-     - 1.18
-     - 14.82
+     - 1.19
+     - 1.15
+     - 14.81
    * - ``core_clk``
      - ``event_clk``
      - core awake, halt flag, halt cause and address (quasi-static)
      - two-flop
      - 16.0
-     - 1.49
-     - 1.52
-     - 14.48
+     - 1.45
+     - 1.48
+     - 14.52
    * - ``core_clk``
      - ``event_clk``
      - core out of reset
@@ -315,217 +315,217 @@ and ``report.json`` of each run.
      - core side running, copy asserted at event_clk edges
      - two-flop
      - 16.0
-     - 1.75
      - 1.82
-     - 14.18
+     - 1.84
+     - 14.16
    * - ``tx_clk``
      - ``event_clk``
      - transmit side in reset, copy asserted at event_clk edges
      - two-flop
      - 16.0
-     - 1.75
-     - 2.27
-     - 13.73
+     - 1.82
+     - 2.09
+     - 13.91
    * - ``sram_clk``
      - ``event_clk``
      - SRAM side in reset, copy asserted at event_clk edges
      - two-flop
      - 16.0
-     - 1.75
      - 1.82
-     - 14.18
+     - 1.84
+     - 14.16
    * - ``osc_clk``
      - ``event_clk``
      - configuration reset of the frame accounting, synchronous copy
      - two-flop
      - 16.0
-     - 1.41
-     - 1.16
-     - 14.59
+     - 1.37
+     - 0.92
+     - 14.63
    * - ``event_clk``
      - ``tx_clk``
      - configuration reset of the frame accounting, synchronous copy
      - two-flop
      - 8.0
-     - 1.36
+     - 1.63
      - 1.37
-     - 6.63
+     - 6.37
    * - ``event_clk``
      - ``tx_clk``
      - event_clk reset of the transmit MAC and FIFO read side, synchronous copy
      - two-flop
      - 8.0
-     - 1.99
-     - 1.82
-     - 6.01
+     - 2.21
+     - 1.84
+     - 5.79
    * - ``qspi_sck``
      - ``event_clk``
      - request, refused and overrun toggles
      - two-flop, edge detect
      - 16.0
-     - 0.92
-     - 1.12
-     - 14.88
+     - 1.15
+     - 0.91
+     - 14.85
    * - ``qspi_sck``
      - ``event_clk``
      - address (24), write data (32), write flag
      - none, copied after the request
      - 32.0, stable from the request toggle, copied two event_clk cycles after it
-     - 1.88
-     - 1.64
-     - 30.12
+     - 1.36
+     - 1.13
+     - 30.64
    * - ``event_clk``
      - ``qspi_sck``
      - acknowledge toggle
      - two-flop
      - 40.0
-     - 3.88
-     - 1.16
-     - 36.12
+     - 1.11
+     - 1.46
+     - 38.54
    * - ``event_clk``
      - ``qspi_sck``
      - read data (32), error flag
      - none, loaded after the acknowledge
      - 40.0, stable from the acknowledge, loaded one qspi_sck period after the synchronizer
-     - 4.01
-     - 5.14
-     - 34.86
+     - 4.41
+     - 4.44
+     - 35.56
    * - ``event_clk``
      - ``qspi_sck``
      - event_clk reset of the request toggles and transaction state
      - asynchronous reset, released outside a transaction
      - 40.0
-     - 5.02
-     - 4.75
-     - 34.98
+     - 4.43
+     - 4.94
+     - 35.06
    * - ``event_clk``
      - ``osc_clk``
      - keepalive toggle, heartbeat, forwarding enable, watchdog request
      - two-flop
      - 40.0
-     - 4.32
-     - 4.53
-     - 35.47
+     - 3.64
+     - 3.73
+     - 36.27
    * - ``event_clk``
      - ``osc_clk``
      - soft reset requests (4), each held 16 cycles
      - two-flop, rising edge
      - 40.0
-     - 4.75
-     - 4.42
-     - 35.25
+     - 4.46
+     - 2.76
+     - 35.54
    * - ``event_clk``
      - ``osc_clk``
      - watchdog write flag, register number (10), write data (16)
      - none, held with the request
      - 80.0, stable while the request is high, sampled two osc_clk cycles after it rose
-     - 6.51
-     - 6.49
-     - 73.49
+     - 6.65
+     - 7.66
+     - 72.34
    * - ``osc_clk``
      - ``event_clk``
      - watchdog acknowledge
      - two-flop
      - 16.0
-     - 1.27
-     - 1.10
-     - 14.73
+     - 0.98
+     - 1.11
+     - 14.89
    * - ``osc_clk``
      - ``event_clk``
      - PLL lock and lock-loss counts (8 bits each)
      - two-flop, gray code
      - 16.0
-     - 1.62
-     - 1.59
-     - 14.38
+     - 1.38
+     - 1.71
+     - 14.29
    * - ``osc_clk``
      - ``event_clk``
      - watchdog read data (32)
      - none, held with the acknowledge
      - 32.0, stable while the acknowledge is high, sampled two event_clk cycles after it rose
-     - 1.61
-     - 1.39
-     - 30.39
+     - 1.45
+     - 1.45
+     - 30.55
    * - ``osc_clk``
      - ``event_clk``
      - event_clk and configuration resets
      - reset synchronizer
      - 16.0
-     - 3.93
-     - 3.48
-     - 12.07
+     - 3.20
+     - 3.91
+     - 12.09
    * - ``osc_clk``
      - ``core_clk``
      - core_clk reset
      - reset synchronizer
      - 20.0
      - 1.84
-     - 2.22
-     - 17.78
+     - 1.93
+     - 18.07
    * - ``osc_clk``
      - ``sram_clk``
      - sram_clk reset
      - reset synchronizer
      - 10.0
-     - 3.13
-     - 2.98
-     - 6.87
+     - 3.35
+     - 3.08
+     - 6.65
    * - ``osc_clk``
      - ``tx_clk``
      - tx_clk reset
      - reset synchronizer
      - 8.0
      - 5.11
-     - 5.14
-     - 2.86
+     - 5.41
+     - 2.59
    * - pin
      - ``event_clk``
      - mdio read data
      - two-flop
      - 16.0, one event_clk period, as the MDIO budget in doc/io_budgets.rst assumes
-     - 4.25
-     - 4.49
-     - 11.51
+     - 3.70
+     - 4.15
+     - 11.85
    * - pin
      - ``qspi_sck``
      - qspi_io command, address and write data
      - none, sampled on rising qspi_sck
      - 10.0, QSPI input setup budget in doc/io_budgets.rst
-     - 6.05
-     - 5.59
-     - 3.95
+     - 2.23
+     - 2.46
+     - 7.54
    * - pin
      - ``qspi_sck``
      - qspi_cs_n into the transaction state
      - asynchronous reset
      - 17.7, chip-select setup in the QSPI budget of doc/io_budgets.rst
-     - -
-     - -
-     - -
+     - 4.72
+     - 5.22
+     - 12.48
    * - ``event_clk``
      - pin
      - mdc, mdio, phy_reset_n
      - registered in event_clk
      - 16.0, one event_clk period, as the MDIO budget assumes
-     - 6.09
-     - 6.21
-     - 9.79
+     - 7.02
+     - 8.87
+     - 7.13
    * - ``osc_clk``
      - pin
      - relay_inline, prog_n
      - registered in osc_clk, gated by the PLL locks
      - 40.0, one osc_clk period, both are levels
-     - 2.09
-     - 2.32
-     - 37.68
+     - 2.78
+     - 2.23
+     - 37.22
    * - ``qspi_sck``
      - pin
      - qspi_io read data and output enable, on falling qspi_sck
      - registered
      - 7.0, QSPI clock-to-out budget in doc/io_budgets.rst
-     - 6.05
-     - 2.90
-     - 0.95
+     - 2.47
+     - 3.21
+     - 3.79
    * - writer's clock
      - reader's clock
      - FIFO storage (LUT RAM or block RAM)

@@ -1991,8 +1991,7 @@ and, for the read inputs of that port, as a cleared sink. Two exceptions are all
 - F has no reset, asynchronous or synchronous, is not a kept RAM, its clock domain has
   at least one reset net, and R implies every reset net that clears a flip-flop of that
   domain, so that R resets the whole domain. A flip-flop with a synchronous reset that
-  R does not imply fails, as the frame accounting of the transmit MACs did on the
-  netlists of Release 2.2, which the configuration reset clears synchronously.
+  R does not imply fails.
 
 A clock domain is the PLL output or pin at the root of the clock net, followed back
 through buffers, inverters and the DCCA of the ``event_clk`` reset. The kept RAMs are

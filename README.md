@@ -43,7 +43,7 @@ Outside CI:
 |---|---|
 | `make pnr SEED=n` | full-size synthesis, place and route inside the floorplan regions of `flow/floorplan.py`, timing report, region check, bitstream and placement picture in `build/pnr/seed<n>/` |
 | `make flash-image SEED=n [UPGRADE_SEED=m]` | golden image placed and routed on seed n and upgrade image on seed m (n by default), packed for master SPI and assembled into `build/flash/loge_flash.bin`, then read back by `tools/flash_image.py check` (about an hour) |
-| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases and the transmit reset-phase testbench's planted faults, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `build/release/release-figures.rst` (`flow/release_record.py`, committed for Release 2.2 as `runs/pnr/release-2.2-figures.rst`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
+| `make release` | everything that the Release table reports, from a clean checkout: one synthesis, then place and route of the golden and the upgrade image on seeds 1 to 4 (one core each) beside every CI check with the release-only cases and the transmit reset-phase testbench's planted faults, the scheduler's planted faults, and for each image line coverage, the netlist smoke run and the four-state run, and the unit resources of both images (`doc/unit_resources.rst`); then the flash image of the release seeds (`RELEASE_SEED` 1 for the golden image, `RELEASE_UPGRADE_SEED` 3 for the upgrade image) and the figures of `build/release/release-figures.rst` (`flow/release_record.py`, committed for Release 2.3 as `runs/pnr/release-2.3-figures.rst`), which also compare the constraints, the PLL settings and the floorplan regions with those of Release 1.1 and give the region of every unit that the upgrade adds. Each step's exit status and wall time go to `build/release/wall.txt`, and the target fails if any step failed or the release bar (every seed routed, the release seed and two others meeting every clock) was missed |
 | `make ooc` | every unit placed and routed out of context with each clock a third above its target, three seeds each (`flow/ooc/`), the scheduler and the engines in both images and the subscriber policer alone; it stops at the first unit that misses its aim, so `make -k ooc` runs them all |
 | `make -C fw` | the slow-path firmware image, `build/fw/iram.hex` and `build/fw/dram.hex` (riscv64-unknown-elf-gcc, rv32i) |
 | `make -C fw check` | the firmware's host tests against a simulated shell and flow table (a few seconds) |
@@ -60,45 +60,46 @@ Outside CI:
 `build/` is meant to be a link to a folder under `/var/cache`; a stage is redone when
 the content of its inputs changes.
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is Release 2.1 with the reset crossings of the transmit MACs mended in both
-images. The MAC and the read side of its FIFO take their reset as a synchronous clear
-from a `tx_clk` copy, so the frame start, end and abort pulses and the read handshake
-that the frame accounting samples change only at `tx_clk` edges; the lost-frame count
-waits for a stop toggle from the transmit side; and the underrun handshake outlives both
-resets, so an underrun just before a reset of both domains is no longer lost. The
-reset-crossing check now reads a gate of resets exactly, and so read it found 132
-violations on both netlists of Release 2.1 (`runs/checks/reset-crossings-184b412-gates.rst`).
-Its release run is the `make release` of commit c2e68e5 on a clean clone (from 06:40
-UTC on 2026-12-24, 8,832 s, `runs/pnr/release-2.2.rst`, figures in
-`runs/pnr/release-2.2-figures.rst`), and every figure below comes from that run except
-where a row names another source. **The release bar is met for both images**: every
-seed of each routed and met every clock, and every step of the run exited 0. No ECO or
-metal change was made, so none is kept. The commits after c2e68e5 add run records and
-documents only.
+Release 2.3 is Release 2.2 with the reset crossings of the transmit MACs' `event_clk`
+accounting mended in both images. The accounting outlives the `event_clk` reset, and it
+now takes frame starts, frame ends and dropped words from three registers that the
+`event_clk` copy of the transmit reset clears synchronously, instead of sampling the
+editor's hand-off, the FIFO's write handshake and the hunt flag, which that reset clears
+asynchronously. The reset-crossing check now reads a synchronous clear driven by a
+reset, a reset copy or a gate of these as a reset, and so read it found 133 violations
+on the golden netlist of Release 2.2 and 132 on the upgrade netlist
+(`runs/checks/reset-crossings-c2e68e5-syncclear.rst`). Its release run is the
+`make release` of commit e0dd49d on a clean clone (from 14:51 UTC on 2026-12-24,
+5,531 s, `runs/pnr/release-2.3.rst`, figures in `runs/pnr/release-2.3-figures.rst`),
+and every figure below comes from that run except where a row names another source.
+**The release bar is met for both images**: every seed of each routed and met every
+clock, and every step of the run exited 0. No ECO or metal change was made, so none is
+kept. The commits after e0dd49d change the check's code without changing its output
+on the netlists of e0dd49d and c2e68e5, and add run records and documents.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,436 LUT4, 28,128 flip-flops and 141 DP16KD; upgrade image 43,406 LUT4, 30,224 flip-flops and 194 DP16KD; synthesis with no conflicting-driver warning, which fails it | release run, synthesis and netlist-smoke steps |
-| Golden image place and route, seeds 1 to 4 | every seed met every clock, hold clean, every crossing within its bound, every cell in its region: `event_clk` 67.04, 68.98, 65.28 and 66.72 MHz (62.5); `tx_clk` 148.77, 141.20, 148.83 and 148.99 (125); lowest receive clock 154.87, 143.27, 148.61 and 141.10 (125); release seed 1 | release run |
-| Upgrade image place and route, seeds 1 to 4, same pins, clocks and regions | every seed met every clock, hold clean, every crossing within its bound, every cell in its region and each of the 80 held block RAMs on its site: `event_clk` 63.16, 67.15, 67.44 and 68.00 MHz; `tx_clk` 139.47, 142.37, 146.43 and 152.63; lowest receive clock 139.18, 143.97, 160.05 and 153.00; release seed 3. Constraints (262 statements), PLL settings (58 parameters) and the eight region rectangles equal to Release 1.1 (ec727c2); every unit the upgrade adds in its region | release run |
-| Receive clocks on the release seeds (finding of Release 1.1) | at least 1.54 ns of slack on the golden release seed and 1.75 ns on the upgrade release seed (1 ns asked) | release run |
-| Reset crossings | no signal cleared asynchronously by one reset reaches a flip-flop or RAM port that it does not clear, on either netlist, with gates of resets read exactly (132 violations on the Release 2.1 RTL, `runs/checks/reset-crossings-184b412-gates.rst`; 7,414 on Release 2.0, `runs/checks/reset-crossings-4a9ec56.rst`); the transmit MAC's edges, stop and counts checked against resets at 24 phases of `tx_clk` (`tb/unit/mac_reset_phase`, 22 checks, failing on Release 2.1 in its edge checks, `stop_edge` and `count_total`); every crossing listed and within its bound in the routed delays, the table in `doc/spec_clocks.rst` written from the release seeds | release run, synthesis, place-and-route and checks steps |
+| Both images build and pack for the LFE5U-85F-8BG554 | golden image 41,414 LUT4, 28,140 flip-flops and 141 DP16KD; upgrade image 43,551 LUT4, 30,236 flip-flops and 194 DP16KD; synthesis with no conflicting-driver warning, which fails it | release run, synthesis and netlist-smoke steps |
+| Golden image place and route, seeds 1 to 4 | every seed met every clock, hold clean, every crossing within its bound, every cell in its region: `event_clk` 71.65, 67.88, 69.66 and 66.19 MHz (62.5); `tx_clk` 149.77, 145.94, 154.04 and 142.51 (125); lowest receive clock 155.21, 160.67, 139.30 and 154.99 (125); release seed 1 | release run |
+| Upgrade image place and route, seeds 1 to 4, same pins, clocks and regions | every seed met every clock, hold clean, every crossing within its bound, every cell in its region and each of the 80 held block RAMs on its site: `event_clk` 69.04, 67.01, 69.06 and 65.94 MHz; `tx_clk` 147.47, 154.18, 151.70 and 152.91; lowest receive clock 138.29, 143.91, 153.59 and 143.39; release seed 3. Constraints (262 statements), PLL settings (58 parameters) and the eight region rectangles equal to Release 1.1 (ec727c2); every unit the upgrade adds in its region | release run |
+| Receive clocks on the release seeds (finding of Release 1.1) | at least 1.56 ns of slack on the golden release seed and 1.49 ns on the upgrade release seed (1 ns asked) | release run |
+| Reset crossings | no signal cleared asynchronously by one reset reaches a flip-flop or RAM port that it does not clear, on either netlist, with gates of resets read exactly and synchronous clears driven by resets read as resets (133 and 132 violations on the Release 2.2 RTL, `runs/checks/reset-crossings-c2e68e5-syncclear.rst`; 132 on Release 2.1, `runs/checks/reset-crossings-184b412-gates.rst`; 7,414 on Release 2.0, `runs/checks/reset-crossings-4a9ec56.rst`); the transmit MAC's edges, stop and counts checked against resets at 24 phases of `tx_clk` (`tb/unit/mac_reset_phase`, 22 checks, failing on Release 2.1 in its edge checks, `stop_edge` and `count_total`); every crossing listed and within its bound in the routed delays, the table in `doc/spec_clocks.rst` written from the release seeds | release run, synthesis, place-and-route and checks steps |
 | Flash image | golden seed 1 at 0x400000 (2,254,563 bytes) and upgrade seed 3 at 0x000000 (2,377,417 bytes), assembled and read back; the fallback cases `watchdog_fallback` and `watchdog_heartbeat` pass on the upgrade image | release run, flash-image and coverage-upgrade steps |
 | Line rate with 64-byte frames on all ports, order kept, no deadlock | golden `line_rate_full`: maximum latency 3.94 us; upgrade `upgrade_line_rate`: every frame once and in flow order with every flow on a subscriber, maximum latency 4.40 us; `latency_1522` 15.39 us and `latency_mix` 15.40 us | release run, `build/top/results.json` |
 | No frame leaves after 30 us, every dropped frame counted | `transmit_start` (the wire within `B` and 0.9 us of every backlog read), `line_rate_deadline` (an oversubscribed egress for 800 us, no frame past 30 us, none of the egress that is not oversubscribed dropped as `ST_DROP_LATENCY`), `handoff_link_down` and `handoff_tx_disable` (hand-offs swept against a port going down, each frame sent or counted as link down) and `reinject_default_meter` (entry 0's meter word read and written by its own flow only) pass on both images; each failed on the RTL of 4a9ec56 (Release 2.0), `transmit_start` against the 0.2 us that the specification then gave, with a worst frame 294 byte times beyond `B` where 116 are allowed now | release run, checks step |
 | Hierarchical metering, rebinding and the switch in traffic | `hier_metering`, `rebind_subscriber`, `rebind_default`, `upgrade_slow_stall` and the reset of each domain alone on the upgrade image (`upgrade_reset_event`, `_sram`, `_tx`, `_qspi`, `_core`) pass | release run |
 | Top-level cases against the reference model | golden run 62 of 67 and the cases that name no image on the upgrade image 46 of 50; the misses are the learn-latency cases of known issue 1 | release run, checks step (172 checks passed, 0 failed) |
 | Learning at 50,000 new flows a second under 64-byte line rate, subscriber policing on | `learn_100k_upgrade`: 99th percentile 40.46 us against 40.24 us of `learn_100k` on the golden image (target 20 us, known issue 1) | release run |
-| Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 39 planted faults caught, the transmit reset-phase testbench's 13 planted faults and the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
-| Line coverage | golden 95.4% of 5,534 lines by the top-level cases; upgrade image 95.6% of 5,532 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
+| Unit testbenches and planted faults | subscriber policer and second policing pass with their planted faults (13 and 17, all caught), the MAC's 40 planted faults caught, the transmit reset-phase testbench's 13 planted faults and the scheduler's 60 planted faults in `make release` all caught | release run, checks and planted-faults steps |
+| Line coverage | golden 95.4% of 5,543 lines by the top-level cases; upgrade image 95.7% of 5,541 lines; every uncovered line with its reason (target 90%) | release run, coverage steps |
 | Growth of the policers and the scheduler in LUTs | 2,834 LUTs against the 5,370 allowed; per unit and region in `doc/unit_resources.rst` and `doc/handoff.rst` | release run, unit-resources step |
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
-| Units out of context | the port MAC of Release 2.2 at its aims on every seed (`tx_clk` 174.61, 186.29 and 179.92 MHz against 166; `make ooc-mac`, `runs/ooc/release-2.2.rst`); the other units, unchanged since 184b412: both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
+| Units out of context | the port MAC of Release 2.3 at its aims on every seed (`tx_clk` 189.14, 190.01 and 189.39 MHz against 166; `make ooc-mac` on aeeb3bb, whose RTL is that of e0dd49d, `runs/ooc/release-2.3.rst`); the other units, unchanged since 184b412: both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
 | CI time | 156 passed, 0 failed in 968 s, within the twenty-minute aim (`.ci/run` alone on a clean clone of f5e88ee, whose RTL is that of c2e68e5, with an empty HOME; 1,023 s on 6cd5085 beside the release run's upgrade seeds, and 1,231 s alone on 9c68c06 of Release 2.1). The planted faults of the transmit reset-phase testbench run in `make release` only, to keep them out of CI's time | `.ci/run` |
 
 ### Open
@@ -110,6 +111,9 @@ upgrade, 53 DP16KD (41 to 94 in the policers and the scheduler) against the 15 a
 ### History
 
 Figures of earlier RTL are kept in their run records and are not counted above:
+Release 2.2 (commit c2e68e5: `runs/pnr/release-2.2.rst`, `runs/pnr/release-2.2-figures.rst`,
+`runs/ooc/release-2.2.rst`; both images met the bar before the `event_clk` half of the
+transmit MACs' accounting was mended),
 Release 2.1 (commit 184b412: `runs/pnr/release-2.1.rst`, `runs/pnr/release-2.1-figures.rst`,
 `runs/ooc/release-2.1.rst`; both images met the bar before the transmit MAC's reset
 crossings were mended), Release 2.0 (commit ea43b6f: `runs/pnr/release-2.0.rst`, `runs/pnr/release-2.0-figures.rst`,
@@ -193,20 +197,20 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    row, and two of four seeds did not route (`runs/pnr/run18.rst`), so the upgrade image
    holds 80 RAMs on sites of their own (`UPGRADE_SITES` in `flow/floorplan.py`) and the
    parsers of ports 0 and 1 in the mac region (run 17). With that, every upgrade seed
-   routed in 3,443 to 6,971 s of router1 (release run of c2e68e5, with the machine shared
-   for part of it; 2,937 to 3,689 s in the release run of 184b412 and 1,768 to 2,430 s in
-   that of ea43b6f), against 814 to 1,252 s in Release 1.1; a table that grows by one block RAM in either region has no site.
+   routed in 2,926 to 3,603 s of router1 (release run of e0dd49d, with the machine shared
+   for part of it; 3,443 to 6,971 s in that of c2e68e5, 2,937 to 3,689 s in that of
+   184b412 and 1,768 to 2,430 s in that of ea43b6f), against 814 to 1,252 s in Release 1.1; a table that grows by one block RAM in either region has no site.
 4. **Receive and event-clock margins off the release seeds.** In the release run of
-   c2e68e5 upgrade seed 1 kept 0.17 ns on `event_clk` (63.16 MHz), on a path from the
-   register bus address to the slow-path shell's firmware window with 2.65 ns on its
-   first net, and 0.82 ns on port 0's receive clock; golden seed 4 kept 0.91 ns on port
-   0's receive clock. Both are below the 1 ns that the release seeds keep. Holding the
-   receive logic of ports 0 to 2 beside their pins as port 3's is held has not been run,
-   because ports 0 and 2 share those rows with their transmit logic. `event_clk` keeps
-   0.17 to 1.29 ns on the upgrade seeds (63.16 to 68.00 MHz), limited on each by the
-   slow-path shell (its firmware window on seeds 1 to 3, `cell_slot` on seed 4), and 0.68
-   to 1.50 ns on the golden seeds. The reset's
-   release is timed with the clock network counted as zero delay (known issue 5).
+   e0dd49d upgrade seed 1 kept 0.77 ns on port 1's receive clock and golden seed 3 0.82
+   ns on the same clock, both on a path from `rx_stage_dv`; upgrade seed 4 kept 0.84 ns
+   on `event_clk`, in the slow-path shell from `quick_word` to an executor's `record`,
+   and golden seed 4 0.89 ns. These are below the 1 ns that the release seeds keep.
+   Holding the receive logic of ports 0 to 2 beside their pins as port 3's is held has
+   not been run, because ports 0 and 2 share those rows with their transmit logic.
+   `event_clk` keeps 0.84 to 1.52 ns on the upgrade seeds (65.94 to 69.06 MHz), limited
+   by the slow-path shell on seeds 3 and 4, by a read of port 3's receive FIFO on seed 1
+   and by the statistics issue on seed 2, and 0.89 to 2.04 ns on the golden seeds. The
+   reset's release is timed with the clock network counted as zero delay (known issue 5).
 5. **Hold checked on nextpnr's model only.** nextpnr-ecp5 0.11 checks hold after routing
    and prints violations only when there are some; `flow/report.py` fails a seed on a
    violation line and on a missing or cut post-route analysis. The model counts clock
@@ -369,10 +373,10 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    so only the whole-domain exception judges its flip-flops. CI runs the check on the
    golden netlist; the upgrade netlist is checked by every place-and-route run.
 24. **Units over their estimates.** Synthesized without flattening (release run of
-   c2e68e5, `doc/unit_resources.rst`), the golden image's scheduler takes 13,707 LUTs
+   e0dd49d, `doc/unit_resources.rst`), the golden image's scheduler takes 13,707 LUTs
    against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,318 against
-   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,496 LUTs
-   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,365 LUTs and 195
+   10,200 and the packet buffer 4,883 against 2,500; the golden image is 58,488 LUTs
+   and 142 block RAMs against 53,700 and 152, and the upgrade image 61,357 LUTs and 195
    block RAMs (the flat synthesis has one block RAM fewer in each). The MACs, parsers,
    lookup engines and policers stay under their LUT estimates in the golden image; in
    the upgrade image the policers take 4,420 LUTs against 4,000 and 54 block RAMs
@@ -392,8 +396,8 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
 26. **Port 3's receive window and the transmit logic.** Holding port 3's receive logic
    beside its pins (`runs/pnr/run16.rst`) had cost `tx_clk` slack on a path from a
    transmit MAC to its frame record about 60 rows away; since the byte counts take a
-   registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 0.83 to
-   1.45 ns on every seed of both images (release run of c2e68e5), but a window for
+   registered copy of the FIFO handshake (`runs/pnr/run18.rst`) `tx_clk` keeps 0.98 to
+   1.51 ns on every seed of both images (release run of e0dd49d), but a window for
    ports 0 or 2 would compete with their transmit logic for the same rows.
 27. **Transmit statistics at the start of an `event_clk` reset.** The frame accounting
    of a transmit MAC outlives the `event_clk` reset and holds its statistics pulses
