@@ -2029,7 +2029,8 @@ Check
 ~~~~~
 
 The check reads the JSON netlist of ``flow/synth.ys``. It finds the reset nets, their
-assertion functions and every clock domain, then marks each net with the set of reset
+assertion functions, the reset copies, the synchronous resets and every clock domain,
+then marks each net with the set of reset
 classes (reset nets of equal assertion functions) whose flip-flops reach it, in one pass over the
 combinational cells in topological order. Each sampled input with a mark is judged
 against the rule, and for a failing one the flip-flops behind it are traced back. The
