@@ -243,9 +243,23 @@ def check_refmodel(args):
 def check_top(args):
     # the release cases with learning run about ten minutes each, six at a time; the cases
     # that name no image run again on the upgrade image
+    if args.only:
+        top_run(args, "top", "top cases", [])
+        return
+    def run_upgrade():
+        try:
+            top_run(args, "top-upgrade", "top-upgrade cases", ["--image", "upgrade", "--base-only"])
+        except Exception as error:
+            record("top-upgrade cases run", False, f"crashed: {error}")
+
+    upgrade = threading.Thread(target=run_upgrade)
+    # outside a release the two images' cases run side by side, which keeps CI within its time
+    if not args.release:
+        upgrade.start()
     top_run(args, "top", "top cases", [])
-    if not args.only:
-        top_run(args, "top-upgrade", "top-upgrade cases", ["--image", "upgrade", "--base-only"])
+    if args.release:
+        upgrade.start()
+    upgrade.join()
 
 
 def top_run(args, folder, label, options):
