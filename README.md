@@ -77,7 +77,8 @@ and every figure below comes from that run except where a row names another sour
 **The release bar is met for both images**: every seed of each routed and met every
 clock, and every step of the run exited 0. No ECO or metal change was made, so none is
 kept. The commits after e0dd49d change the check's code without changing its output
-on the netlists of e0dd49d and c2e68e5, and add run records and documents.
+on the netlists of e0dd49d and c2e68e5, run the two images' top-level cases side by
+side in CI, and add run records and documents.
 
 ### Met
 
@@ -100,7 +101,7 @@ on the netlists of e0dd49d and c2e68e5, and add run records and documents.
 | Netlist smoke run and four-state run | `smoke` 147 of 147 on the golden netlist and `smoke_upgrade` 167 of 167 on the upgrade netlist with subscriber policing on; no unknown control output in either four-state run | release run |
 | Protocol models with the second policing pass | `upgrade_messages` 2,788,782 states, no error, liveness proved, eight planted faults caught | `make model` on the models of commit 9d53db8, `runs/model/2026-12-23-upgrade_messages.rst` |
 | Units out of context | the port MAC of Release 2.3 at its aims on every seed (`tx_clk` 189.14, 190.01 and 189.39 MHz against 166; `make ooc-mac` on aeeb3bb, whose RTL is that of e0dd49d, `runs/ooc/release-2.3.rst`); the other units, unchanged since 184b412: both schedulers at their 83 MHz aim on every seed (89.10, 89.73, 91.13; with the second pass 88.14, 90.20, 85.40), engines with the subscriber policer 92.30 to 93.80 MHz (`event_clk`) and 174.64 to 202.02 (`sram_clk`), subscriber policer 112.40 to 115.00; slow path below its aims (known issue 17) | `make -k ooc` on 184b412, `runs/ooc/release-2.1.rst` |
-| CI time | 156 passed, 0 failed in 968 s, within the twenty-minute aim (`.ci/run` alone on a clean clone of f5e88ee, whose RTL is that of c2e68e5, with an empty HOME; 1,023 s on 6cd5085 beside the release run's upgrade seeds, and 1,231 s alone on 9c68c06 of Release 2.1). The planted faults of the transmit reset-phase testbench run in `make release` only, to keep them out of CI's time | `.ci/run` |
+| CI time | 156 passed, 0 failed in 932 s, within the twenty-minute aim (`.ci/run` alone on a clean clone of 6d2bb1f, whose RTL is that of e0dd49d, with an empty HOME; 1,256 s alone on 5e8c64d before the two images' top-level cases ran side by side, and 1,161 s on e0dd49d beside the release run). The planted faults of the transmit reset-phase testbench run in `make release` only, to keep them out of CI's time | `.ci/run` |
 
 ### Open
 
