@@ -371,8 +371,12 @@ found by a probe or by reasoning, with its reason. The failing tests are listed 
    named with "and" or "or" only where one LUT makes them. A synchronous clear that
    synthesis folds into a flip-flop's data logic, or whose cone reaches a register
    (the cores' kill register `core_hold`, the `CORE_RESET` bits), is read as no reset,
-   so only the whole-domain exception judges its flip-flops. CI runs the check on the
-   golden netlist; the upgrade netlist is checked by every place-and-route run.
+   so only the whole-domain exception judges its flip-flops. A word handed to a transmit
+   FIFO as the `event_clk` reset asserts is settled by one flip-flop of the accounting
+   (`took_sof`, `took_eof`, `took_drop`), which has a cycle before it is read, as a
+   synchronizer's first stage has; neither the check nor a testbench measures that
+   settling. CI runs the check on the golden netlist; the upgrade netlist is checked by
+   every place-and-route run.
 24. **Units over their estimates.** Synthesized without flattening (release run of
    e0dd49d, `doc/unit_resources.rst`), the golden image's scheduler takes 13,707 LUTs
    against the requirements' 8,500 and 39 block RAMs against 20, the cores 15,318 against
