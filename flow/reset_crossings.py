@@ -44,6 +44,11 @@ COMBINATIONAL = {
     "TRELLIS_DPR16X4": {"RAD[0]": ["DO"], "RAD[1]": ["DO"], "RAD[2]": ["DO"], "RAD[3]": ["DO"]},
 }
 
+# the gates a reset cone is read through: input pins in the order of their rule, and the
+# value of an unconnected pin
+GATES = {"PFUMX": (("C0", "ALUT", "BLUT"), "0"), "L6MUX21": (("SD", "D1", "D0"), "0"),
+         "DCCA": (("CLKI", "CE"), "1")}
+
 # sampled inputs of the clocked cells other than TRELLIS_FF: pin prefix -> (clock pin, what)
 BLOCK_RAM = {
     "DP16KD": (("ADA", "CLKA", "address"), ("DIA", "CLKA", "write data"), ("WEA", "CLKA", "write enable"),
@@ -391,7 +396,6 @@ class Check:
     # reset copies: no clear of any kind, always enabled, in async_reg, D a reset net, a
     # synchronizer stage, another copy or a gate of these
     def find_copies(self):
-        reset_nets = {self.through_buffers(bit) for bit, _ in self.reset_of.values()}
         copies = set()
         candidates = []
         for index in self.flops:
@@ -410,12 +414,14 @@ class Check:
                 if index in copies:
                     continue
                 leaves = self.cone_leaves(self.net.cells[index]["pins"].get("DI", "0"), copies)
-                if leaves is not None and all(bit in reset_nets or bit in self.cause_bits
-                                              or self.net.driver.get(bit, (None,))[0] in copies | self.stages
-                                              for bit in leaves):
+                if leaves is not None and leaves <= self.cause_bits:
                     copies.add(index)
                     changed = True
         return copies
+
+    def gate_inputs(self, cell):
+        pins, default = GATES[cell["type"]]
+        return [cell["pins"].get(pin, default) for pin in pins]
 
     def cone_leaves(self, bit, copies, limit=256):
         """The nets where a combinational cone ends, read through gates, buffers, synchronizer
@@ -436,12 +442,8 @@ class Check:
             kind, pins = cell["type"], cell["pins"]
             if kind == "LUT4":
                 stack.extend(self.lut_table(cell)[0])
-            elif kind == "PFUMX":
-                stack.extend(pins.get(name, "0") for name in ("C0", "ALUT", "BLUT"))
-            elif kind == "L6MUX21":
-                stack.extend(pins.get(name, "0") for name in ("SD", "D1", "D0"))
-            elif kind == "DCCA":
-                stack.extend(pins.get(name, "1") for name in ("CLKI", "CE"))
+            elif kind in GATES:
+                stack.extend(self.gate_inputs(cell))
             elif kind == "TRELLIS_FF" and index in self.stages:
                 stack.extend([pins.get("DI", "0"), self.reset_of[index][0]])
             elif kind == "TRELLIS_FF" and index in copies:
@@ -454,14 +456,16 @@ class Check:
         """Flip-flops cleared synchronously by a reset: LSR in synchronous mode, driven by a
         net whose cone ends only at causes of the asynchronous resets. A synchronous clear that
         synthesis made from data logic reaches other flip-flops and is not a reset."""
-        found = {}
+        found, is_reset = {}, {}
         for index in self.flops:
             cell = self.net.cells[index]
             lsr = cell["pins"].get("LSR", "0")
             if index in self.reset_of or constant(lsr):
                 continue
-            leaves = self.cone_leaves(lsr, self.copies)
-            if not leaves or not leaves <= self.cause_bits:
+            if lsr not in is_reset:
+                leaves = self.cone_leaves(lsr, self.copies)
+                is_reset[lsr] = bool(leaves) and leaves <= self.cause_bits
+            if not is_reset[lsr]:
                 continue
             inverted = str(cell["params"].get("LSRMUX", "LSR")).strip() == "INV"
             found[index] = (lsr, 0 if inverted else 1)
@@ -501,14 +505,11 @@ class Check:
                 inputs, table = self.lut_table(cell)
                 result = combine([self.value(input_bit) for input_bit in inputs],
                                  lambda tables, full: select(table, tables, full), what)
-            elif kind == "PFUMX":
-                result = combine([self.value(pins.get(pin, "0")) for pin in ("C0", "ALUT", "BLUT")],
-                                 lambda t, full: t[0] & t[1] | ~t[0] & t[2], what)
-            elif kind == "L6MUX21":
-                result = combine([self.value(pins.get(pin, "0")) for pin in ("SD", "D1", "D0")],
+            elif kind in ("PFUMX", "L6MUX21"):
+                result = combine([self.value(bit) for bit in self.gate_inputs(cell)],
                                  lambda t, full: t[0] & t[1] | ~t[0] & t[2], what)
             elif kind == "DCCA":
-                result = combine([self.value(pins.get(pin, "1")) for pin in ("CLKI", "CE")],
+                result = combine([self.value(bit) for bit in self.gate_inputs(cell)],
                                  lambda t, full: t[0] & t[1], what)
             elif kind == "TRELLIS_FF":
                 if index in self.stages:
@@ -886,7 +887,7 @@ class Check:
                 for g_index in self.sources(bit, bad, g_class):
                     g_name = self.element_name(g_index)
                     r_name = self.reset_name(*self.reset_of[g_index])
-                    if reset is not None and index in self.sync_reset_of and cell["type"] == "TRELLIS_FF":
+                    if reset is not None and index in self.sync_reset_of:
                         f_reset = f"cleared synchronously by {self.reset_name(*reset)}"
                     elif reset is not None:
                         f_reset = f"cleared by {self.reset_name(*reset)}"
